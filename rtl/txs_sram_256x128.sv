@@ -1,0 +1,26 @@
+// Single-port 256x128 SRAM behind the kit macro fakeram_256x128.
+module txs_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic chip_enable;
+
+  // Chip enable is held low during scan shift so that the shifting address and write pins never reach the array.
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (chip_enable)
+  );
+
+endmodule

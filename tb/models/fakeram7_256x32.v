@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram7_256x32 macro: writes replace the word and reads are registered.
+module fakeram7_256x32 (
+  output reg [31:0]  rd_out,
+  input      [7:0]   addr_in,
+  input              we_in,
+  input      [31:0]  wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [31:0] memory [0:255];
+
+  // The word read in a write cycle is the one stored before the write.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
