@@ -1,0 +1,16 @@
+// Root clock gate of one region, built on the kit's integrated clock gate cell.
+module txs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx4_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
