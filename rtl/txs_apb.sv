@@ -4,7 +4,9 @@ module txs_apb (
   input  logic        reset_n,
 
   // APB
-  input  logic [11:0] apb_addr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] apb_addr,                 // bits 1:0 are ignored
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        apb_sel,
   input  logic        apb_enable,
   input  logic        apb_write,
@@ -70,8 +72,7 @@ module txs_apb (
   logic        bus_start;
   logic        core_available;
   logic        core_ready_fell;
-  logic [1:0]  settle;                          // synchronizers have shown the core since reset
-  logic        settled;
+  logic        default_commit;
 
   logic        select_id;
   logic        select_status;
@@ -93,37 +94,27 @@ module txs_apb (
 
   // STATUS SYNCHRONIZERS
 
+  // These synchronizers run through an APB reset, so STATUS and the core state are right in the first access after it.
   txs_sync u_core_ready_sync (
     .clk      (pclk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (core_ready),
     .data_out (core_ready_pclk)
   );
 
   txs_sync u_generation_sync (
     .clk      (pclk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (generation),
     .data_out (generation_pclk)
   );
 
   txs_sync u_awake_sync (
     .clk      (pclk),
-    .reset_n  (reset_n),
+    .reset_n  (1'b1),
     .data_in  (regions_awake),
     .data_out (awake_pclk)
   );
-
-  // For two cycles after reset the synchronizers still show their reset value, so accesses that read them wait.
-  always_ff @(posedge pclk) begin
-    if (!reset_n) begin
-      settle <= '0;
-    end else begin
-      settle <= {settle[0], 1'b1};
-    end
-  end
-
-  assign settled = settle[1];
 
   // The core is offered accesses only once both defaults have reached it since its last reset.
   assign core_available  = core_ready_pclk & ~dirty_quantum & ~dirty_r2t_limit;
@@ -131,17 +122,17 @@ module txs_apb (
 
   // ADDRESS DECODE
 
-  assign select_id                = (apb_addr == ADDRESS_ID);
-  assign select_status            = (apb_addr == ADDRESS_STATUS);
-  assign select_default_quantum   = (apb_addr == ADDRESS_DEFAULT_QUANTUM);
-  assign select_default_r2t_limit = (apb_addr == ADDRESS_DEFAULT_R2T_LIMIT);
-  assign select_stale_releases    = (apb_addr == ADDRESS_STALE_RELEASES);
-  assign select_ctx_conn          = (apb_addr == ADDRESS_CTX_CONN);
-  assign select_ctx_quantum       = (apb_addr == ADDRESS_CTX_QUANTUM);
-  assign select_ctx_r2t_limit     = (apb_addr == ADDRESS_CTX_R2T_LIMIT);
-  assign select_ctx_credit        = (apb_addr == ADDRESS_CTX_CREDIT);
-  assign select_ctx_deficit       = (apb_addr == ADDRESS_CTX_DEFICIT);
-  assign select_ctx_state         = (apb_addr == ADDRESS_CTX_STATE);
+  assign select_id                = (apb_addr[11:2] == ADDRESS_ID[11:2]);
+  assign select_status            = (apb_addr[11:2] == ADDRESS_STATUS[11:2]);
+  assign select_default_quantum   = (apb_addr[11:2] == ADDRESS_DEFAULT_QUANTUM[11:2]);
+  assign select_default_r2t_limit = (apb_addr[11:2] == ADDRESS_DEFAULT_R2T_LIMIT[11:2]);
+  assign select_stale_releases    = (apb_addr[11:2] == ADDRESS_STALE_RELEASES[11:2]);
+  assign select_ctx_conn          = (apb_addr[11:2] == ADDRESS_CTX_CONN[11:2]);
+  assign select_ctx_quantum       = (apb_addr[11:2] == ADDRESS_CTX_QUANTUM[11:2]);
+  assign select_ctx_r2t_limit     = (apb_addr[11:2] == ADDRESS_CTX_R2T_LIMIT[11:2]);
+  assign select_ctx_credit        = (apb_addr[11:2] == ADDRESS_CTX_CREDIT[11:2]);
+  assign select_ctx_deficit       = (apb_addr[11:2] == ADDRESS_CTX_DEFICIT[11:2]);
+  assign select_ctx_state         = (apb_addr[11:2] == ADDRESS_CTX_STATE[11:2]);
 
   assign zero_quantum   = (apb_wdata[17:0] == '0);
   assign zero_r2t_limit = (apb_wdata[3:0] == '0);
@@ -190,7 +181,7 @@ module txs_apb (
     end else begin
       case (bus_state)
         BUS_IDLE: begin
-          if (apb_sel && (settled || !(select_status || core_access || default_write))) begin
+          if (apb_sel) begin
             apb_rdata <= '0;
             if (refused) begin
               apb_ready  <= 1'b1;
@@ -200,6 +191,9 @@ module txs_apb (
               apb_ready  <= 1'b1;
               apb_slverr <= 1'b1;
               bus_state  <= BUS_DONE;
+            end else if (default_commit) begin
+              apb_ready <= 1'b1;
+              bus_state <= BUS_DONE;
             end else if (core_access || default_write) begin
               bus_state <= BUS_FORWARD;
             end else begin
@@ -228,7 +222,7 @@ module txs_apb (
             apb_ready <= 1'b1;
             if (core_access) begin
               apb_slverr <= response_error;
-              if (!apb_write) begin
+              if (!apb_write && !response_error) begin
                 apb_rdata <= response_rdata;
               end
             end
@@ -256,12 +250,17 @@ module txs_apb (
     end
   end
 
-  // A default write waits in BUS_FORWARD for the handshake, so that a resend in flight never carries an older value after it.
+  // A default write is taken only while the handshake is free, so that a resend in flight never carries an older value after it.
+  assign default_commit = default_write
+                        & request_free
+                        & (((bus_state == BUS_IDLE) & apb_sel & ~refused & ~core_available)
+                        | (bus_state == BUS_FORWARD));
+
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       default_quantum   <= RESET_QUANTUM;
       default_r2t_limit <= RESET_R2T_LIMIT;
-    end else if (bus_state == BUS_FORWARD && default_write && request_free) begin
+    end else if (default_commit) begin
       if (select_default_quantum) begin
         default_quantum <= apb_wdata[17:0];
       end
@@ -283,7 +282,7 @@ module txs_apb (
       core_ready_previous <= core_ready_pclk;
 
       if (core_ready_fell
-          || (bus_state == BUS_FORWARD && default_write && select_default_quantum && request_free && !core_available)
+          || (default_commit && select_default_quantum && !core_available)
           || (bus_state == BUS_RESPONSE && default_write && select_default_quantum && response_valid && response_error)) begin
         dirty_quantum <= 1'b1;
       end else if (resend_active && !resend_r2t_limit && response_valid && !response_error) begin
@@ -291,7 +290,7 @@ module txs_apb (
       end
 
       if (core_ready_fell
-          || (bus_state == BUS_FORWARD && default_write && select_default_r2t_limit && request_free && !core_available)
+          || (default_commit && select_default_r2t_limit && !core_available)
           || (bus_state == BUS_RESPONSE && default_write && select_default_r2t_limit && response_valid && response_error)) begin
         dirty_r2t_limit <= 1'b1;
       end else if (resend_active && resend_r2t_limit && response_valid && !response_error) begin

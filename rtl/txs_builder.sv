@@ -1,6 +1,6 @@
 // PDU header builder with its output FIFO and the pick flow control.
 module txs_builder #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 7                            // with the output register, eight headers
 ) (
   input  logic         clk,
   input  logic         clk_bld,
@@ -63,6 +63,13 @@ module txs_builder #(
   logic [RESERVE_WIDTH-1:0] reserved_next;
   logic [RESERVE_WIDTH-1:0] reserved_ahead;
 
+  function automatic logic [POINTER_WIDTH-1:0] next_pointer(logic [POINTER_WIDTH-1:0] pointer);
+    if (pointer == POINTER_WIDTH'(FIFO_DEPTH - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
   // INCOMING ENTRY
 
   always_comb begin
@@ -100,10 +107,10 @@ module txs_builder #(
       fifo_count    <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= next_pointer(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= next_pointer(read_pointer);
       end
       if (push && !pop) begin
         fifo_count <= fifo_count + 1'b1;
@@ -173,8 +180,9 @@ module txs_builder #(
 
   // PICK FLOW CONTROL
 
-  // Every pick reserves a place from pick_fire until its header has left, so the FIFO and the output register never overflow.
+  // Every pick reserves a place from pick_fire until the cycle after its header has left, so the FIFO and the output register never overflow.
   // A grant in this cycle and one in the next are both counted ahead, because pick_allow reaches the pick one cycle late.
+  // At one header a cycle this holds exactly eight places, so a longer path from pick to bld_valid would lower the rate.
   always_ff @(posedge clk) begin
     if (!reset_n || !core_ready) begin
       transfer_seen <= 1'b0;
