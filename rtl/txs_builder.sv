@@ -29,8 +29,6 @@ module txs_builder #(
   localparam logic [1:0] KIND_R2T      = 2'd2;
 
   localparam int HEADER_BITS   = 194;                     // FLAGS bits 7:6 and bits 223:196 are always zero
-  localparam int POINTER_WIDTH = $clog2(FIFO_DEPTH);
-  localparam int COUNT_WIDTH   = $clog2(FIFO_DEPTH + 1);
   localparam int CAPACITY      = FIFO_DEPTH + 1;          // FIFO entries and the output register
   localparam int RESERVE_WIDTH = $clog2(CAPACITY + 3);
 
@@ -43,11 +41,13 @@ module txs_builder #(
   } entry_t;
 
   entry_t                   incoming;
+  entry_t                   arrival;
+  logic                     arrival_valid;
   entry_t                   entries [FIFO_DEPTH];
   entry_t                   selected;
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [COUNT_WIDTH-1:0]   fifo_count;
+  logic [FIFO_DEPTH-1:0]    write_pointer;             // one-hot
+  logic [FIFO_DEPTH-1:0]    read_pointer;              // one-hot
+  logic [FIFO_DEPTH-1:0]    read_pointer_next;
   logic                     fifo_empty;
   logic                     advance;
   logic                     push;
@@ -63,13 +63,6 @@ module txs_builder #(
   logic [RESERVE_WIDTH-1:0] reserved_next;
   logic [RESERVE_WIDTH-1:0] reserved_ahead;
 
-  function automatic logic [POINTER_WIDTH-1:0] next_pointer(logic [POINTER_WIDTH-1:0] pointer);
-    if (pointer == POINTER_WIDTH'(FIFO_DEPTH - 1)) begin
-      return '0;
-    end
-    return pointer + 1'b1;
-  endfunction
-
   // INCOMING ENTRY
 
   always_comb begin
@@ -83,39 +76,60 @@ module txs_builder #(
     end
   end
 
-  // FIFO STORAGE
+  // ARRIVAL REGISTER
 
-  // Every header is written at the write pointer, so the write enable does not wait for hdr_ready. The slot only counts once pushed.
+  // The fields cross the block in the cycle of bld_valid and are assembled in the next, from this register.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !core_ready) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= bld_valid;
+    end
+  end
+
   always_ff @(posedge clk_bld) begin
     if (bld_valid) begin
-      entries[write_pointer] <= incoming;
+      arrival <= incoming;
+    end
+  end
+
+  // FIFO STORAGE
+
+  // Every arrival is written at the write pointer, so the write enable does not wait for hdr_ready. The slot only counts once pushed.
+  always_ff @(posedge clk_bld) begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (arrival_valid && write_pointer[i]) begin
+        entries[i] <= arrival;
+      end
     end
   end
 
   // FIFO CONTROL
 
   // hdr_ready reaches the output register through the advance gate, because a registered ready would halve the header rate.
-  assign fifo_empty = (fifo_count == '0);
   assign advance    = ~output_valid | hdr_ready;
   assign pop        = advance & ~fifo_empty;
-  assign push       = bld_valid & ~(advance & fifo_empty);
+  assign push       = arrival_valid & ~(advance & fifo_empty);
 
+  assign read_pointer_next = {read_pointer[FIFO_DEPTH-2:0], read_pointer[FIFO_DEPTH-1]};
+
+  // Both pointers are equal when the FIFO is empty and when it is full, so emptiness is kept in its own flag.
   always_ff @(posedge clk) begin
     if (!reset_n || !core_ready) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      fifo_count    <= '0;
+      write_pointer <= FIFO_DEPTH'(1);
+      read_pointer  <= FIFO_DEPTH'(1);
+      fifo_empty    <= 1'b1;
     end else begin
       if (push) begin
-        write_pointer <= next_pointer(write_pointer);
+        write_pointer <= {write_pointer[FIFO_DEPTH-2:0], write_pointer[FIFO_DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= next_pointer(read_pointer);
+        read_pointer <= read_pointer_next;
       end
       if (push && !pop) begin
-        fifo_count <= fifo_count + 1'b1;
+        fifo_empty <= 1'b0;
       end else if (pop && !push) begin
-        fifo_count <= fifo_count - 1'b1;
+        fifo_empty <= (read_pointer_next == write_pointer);
       end
     end
   end
@@ -123,10 +137,14 @@ module txs_builder #(
   // HEADER ASSEMBLY
 
   always_comb begin
-    if (fifo_empty) begin
-      selected = incoming;
-    end else begin
-      selected = entries[read_pointer];
+    selected = arrival;
+    if (!fifo_empty) begin
+      selected = '0;
+      for (int i = 0; i < FIFO_DEPTH; i++) begin
+        if (read_pointer[i]) begin
+          selected = selected | entries[i];
+        end
+      end
     end
   end
 
@@ -165,12 +183,12 @@ module txs_builder #(
     if (!reset_n || !core_ready) begin
       output_valid <= 1'b0;
     end else if (advance) begin
-      output_valid <= ~fifo_empty | bld_valid;
+      output_valid <= ~fifo_empty | arrival_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && (!fifo_empty || bld_valid)) begin
+    if (advance && (!fifo_empty || arrival_valid)) begin
       output_data <= assembled;
     end
   end
@@ -182,7 +200,7 @@ module txs_builder #(
 
   // Every pick reserves a place from pick_fire until the cycle after its header has left, so the FIFO and the output register never overflow.
   // A grant in this cycle and one in the next are both counted ahead, because pick_allow reaches the pick one cycle late.
-  // At one header a cycle this holds exactly eight places, so a longer path from pick to bld_valid would lower the rate.
+  // At one header a cycle this holds exactly eight places, so a longer path from pick to hdr_valid would lower the rate.
   always_ff @(posedge clk) begin
     if (!reset_n || !core_ready) begin
       transfer_seen <= 1'b0;
