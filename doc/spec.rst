@@ -1,0 +1,883 @@
+Mirepoix-TXS specification
+==========================
+
+Mirepoix-TXS is the NVMe/TCP target transmit scheduler of the storage-offload
+NIC. One instance serves one 200 Gb/s port and 1,024 connections, and the NIC
+has two. The back end hands it completions and write commands that await host
+data, the DMA engine hands it C2H data descriptors and H2C-complete releases, and
+the TCP engine hands it send-window grants. Each cycle the block can send one PDU
+header (CapsuleResp, C2HData or R2T) with its routing to the TCP transmit engine.
+Connections are chosen by deficit round robin, within each connection's
+send-window credit and, for an R2T, below its outstanding-R2T limit.
+
+The block is one flat level in ASAP7 with about 80,000 placed standard cells and
+16 SRAM macros, closed at 1.05 GHz at SS (0.63 V, 100 C) with hold also closed at
+FF. What is seen at the ports and registers is given in Mirepoix-TXS interface,
+and this note does not repeat it.
+
+.. list-table:: Names
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module
+     - ``mirepoix_txs``
+   * - sign-off configurations
+     - ``signoff/mirepoix_txs.toml``, and ``signoff/mirepoix_txs_eco.toml`` for
+       the kit update, both with the locked limits
+   * - corners
+     - SS (setup), TT (power and IR drop), FF (hold)
+   * - clocks
+     - ``clk`` 952 ps, shared with the TCP engine, and ``pclk`` 8 ns,
+       asynchronous to ``clk``
+   * - modes
+     - ``func``, and ``shift`` with ``scan_en`` high and both clocks at 10 ns
+   * - resets
+     - ``rst_n`` (core) and ``presetn`` (APB), both active low
+   * - sizing parameter
+     - ``HOT_ENTRIES``, default 128, accepted range 64 to 160
+
+Work and lists
+--------------
+
+Every connection has two FIFO lists of payload entries:
+
+- the response list, holding completions and C2H descriptors together in arrival
+  order,
+- the R2T list, holding write commands that wait for their R2T.
+
+Because completions and descriptors share a list, a CapsuleResp can never pass
+an earlier C2HData of its connection, which NVMe/TCP requires for a read. It also
+keeps a C2HData behind an earlier CapsuleResp, which the protocol allows. No
+arrival stamps are needed. R2Ts are independent of the response list.
+
+A PDU costs its length in bytes: 24 for a CapsuleResp or an R2T, and 24 plus the
+data length for a C2HData. A C2HData carries at most 1 MiB, so a cost is at most
+1,048,600 and fits in 21 bits. The link word of an entry holds the index, kind
+and cost of the next entry, so a pop learns the new head's cost and kind without
+reading the payload.
+
+Scheduling
+----------
+
+Connection state
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - field
+     - width
+     - rule
+   * - credit
+     - 24 bits, signed
+     - a grant adds, a pick subtracts the cost. Saturates at +(2^23 - 1) and
+       -2^23.
+   * - deficit
+     - 22 bits, signed
+     - a pick subtracts the cost, down to -2^21 at most. A round advance adds the
+       quantum.
+   * - quantum
+     - 18 bits
+     - never 0
+   * - R2T count
+     - 4 bits
+     - R2Ts sent and not released, never below 0
+   * - R2T limit
+     - 4 bits
+     - 1 to 15, never 0
+
+The ranges follow from the costs. A pick needs credit above 0, so it leaves the
+credit above -1,048,600, far from -2^23. The deficit is positive only after a
+round advance, so it stays below the largest quantum (262,143), and the floor of
+-2^21 is twice the largest cost.
+
+Pick
+~~~~
+
+An entry of the hot set is *ready* when it is valid (neither filling nor
+evicting), its credit is above 0, and either its response list has a head that
+is not being fetched, or its R2T list has a head that is not being fetched and
+its R2T count is below its limit. A ready entry is *in the round* when its
+deficit is above 0.
+
+Each cycle that ``pick_allow`` is high, the pick grants round robin over the
+entries in the round. When none is in the round, it grants round robin over the
+ready entries instead, which we call the fallback. Both charge the cost to credit
+and deficit, and an R2T adds 1 to the count. When both lists of the granted
+entry may go, a toggle in the entry picks between them and flips at each of its
+picks.
+
+The pick loop closes in one cycle: the registered ready and in-round vectors,
+the two round-robin arbiters, and the next state of the granted entry. The
+granted entry's credit and deficit after the charge decide its eligibility for
+the next cycle's pick, and its eligibility is false while the popped list's next
+head is fetched. No pick uses stale credit or deficit.
+
+Rounds
+~~~~~~
+
+An entry *holds the round* when it is valid, its credit and deficit are above 0,
+and it has work: a response head, or an R2T head with the count below the limit,
+whether fetched or not. When no entry holds the round, the round advances as a
+registered event in the next cycle: every valid entry with work and a deficit at
+or below 0 adds its quantum, all in parallel. An entry joins the round only once
+its deficit is above 0, so a PDU larger than several quanta waits several rounds
+for its in-round turn, as in plain deficit round robin, but never forever. When
+an entry is written back with both lists empty, a positive deficit is cleared to
+0, and debt is kept.
+
+These rules come from four failures of simpler ones:
+
+- Adding the quantum only at a pick lets a deficit below 0 after a large PDU
+  stop its connection for good (quantum 4,096, an 8,192-byte C2HData leaves
+  -24). Every advance therefore tops up every entry with work and no deficit.
+- Requiring credit of at least the cost blocks a C2HData larger than the peer's
+  window for good (256 KiB of credit, 512 KiB of data, nothing in flight, so no
+  grant comes). Credit above 0 is enough, and the TCP engine segments within the
+  real window.
+- Letting the round end while a member only fetches its next head makes quanta
+  meaningless, because every fetch gap starts a new round. Fetching members keep
+  the round open, and the fallback fills the gaps.
+- Without the fallback, deficit debt costs whole cycles. Sixteen connections
+  sending 8,192-byte PDUs with a quantum of 4,096 need two advances a round, and
+  each costs a cycle without a pick. The reference model gives 88.9% of one
+  header a cycle for that case without the fallback and 100% with it (test
+  ``test_r2_5_deficit_debt_keeps_rate``). The same debt would also delay a cold
+  completion: after a 1 MiB C2HData with a quantum of 65,536 the deficit is
+  -983,064 and needs 16 advances, and the model gives 27 cycles of latency
+  without the fallback and 11 with it (``test_r2_5_deficit_debt_keeps_latency``).
+
+Rate
+~~~~
+
+A popped list's next head is written back five cycles after its pick (grant,
+read port, link read, link registered, head written), so a list can be picked
+again every five cycles. Five hot connections with work therefore sustain one
+header a cycle, and four give at most four headers in five cycles. The workload
+keeps 16 connections busy. With more busy connections than entries, refills
+stall the pick now and then.
+
+Order
+~~~~~
+
+Headers of one list leave in arrival order. A completion and a descriptor of one
+connection transferred on the same edge enter the response list descriptor first.
+Across connections the order is free within the rules above. For the testbench,
+the drr run compares the bytes sent by each connection over its steady window,
+with at least six connections backlogged and credit open, with the reference
+model under the same input. The tolerance is one largest cost plus one quantum,
+or 5% of the connection's bytes, whichever is larger. We set it by reasoning
+about the model's timing, which differs from the RTL's by a cycle or two at a
+refill or a memory conflict, and it has not yet been compared with an RTL run.
+
+Transfer tags and releases
+--------------------------
+
+Each accepted write command takes a payload index, and that index is the R2T's
+transfer tag with the reset generation: TTAG is ``{5'b0, generation,
+index[9:0]}``. The index is freed only by the accepted release of its R2T or by
+a core reset, never at the pick, because a second R2T with the same tag could
+otherwise go out while the first is outstanding. An outstanding bit per index is
+set when the R2T is picked and cleared by its accepted release.
+
+A release is accepted when its generation is current, the outstanding bit of its
+index is set, and the connection stored in that index's write command equals the
+release's connection. The stored connection is read from the payload pool, so a
+release competes with header-path reads for a bank and ``rel_ready`` can drop for
+a cycle. An accepted release takes 1 from the count and frees the index. Any
+other release is dropped and counted in STALE_RELEASES, which saturates at
+65,535. ``rel_ready`` consumes every release.
+
+The generation flips at the end of each core reset. While ``rst_n`` and
+``presetn`` are both asserted, which the core sees through a synchronizer of
+``presetn`` on ``clk``, the generation is set to 0 and stays 0 after release.
+
+Two weaknesses remain, and we accept both:
+
+- A core reset that overlaps an APB reset restarts the generation at 0. If it was
+  0 before, a release from before the reset matches, and it is accepted if a new
+  R2T of the same connection now holds the same index.
+- The generation is one bit, so a release that outlives two core resets matches
+  in the same way.
+
+Hot set, ownership and eviction
+-------------------------------
+
+The hot set is a write-back cache of the context of up to ``HOT_ENTRIES``
+connections with work. An entry holds the pick fields (connection, credit,
+deficit, R2T count, list flags, head kind and cost, toggle) and the side fields
+(list heads, SQ head, quantum, R2T limit). The list tails of a hot connection live
+in the ingress tail table, one row an entry, so that an append never needs the
+one read port. While a connection is hot its banks are stale, and every update
+goes to its entry or its tail row.
+
+Four write ports reach every entry:
+
+- W0, pick: charges credit and deficit, counts an R2T out, and later writes the
+  popped list's new head, kind and cost.
+- W1, window: adds a grant to credit.
+- W2, release: takes one from the R2T count.
+- W3, work: an append and the SQ head of a hot connection, refill insertion,
+  eviction, and APB access to a hot context, one operation a cycle.
+
+All four can hit one entry in one cycle. Credit takes the charge and the grant
+in one adder. Each port finds its entry by comparing the connection against every
+claimed entry.
+
+Claim and refill
+~~~~~~~~~~~~~~~~
+
+An entry is free, filling, valid or evicting. On a miss, an append claims a free
+entry at once in the filling state, and from then on W1, W2 and W3 match it and
+their updates accumulate in it. The refill adds the bank values in and never
+overwrites them: credit, deficit and R2T count are added, and the bank's lists
+come first with the lists built while filling joined behind them by one link
+write. The SQ head, quantum and R2T limit take the value written while filling,
+if any, and the bank value otherwise.
+
+Eviction
+~~~~~~~~
+
+An entry whose lists are both empty, with no fetch in flight, is written back
+and freed, so that the block can go idle. When a connection needs an entry and
+none is free, one is evicted. The victim is, in this order:
+
+#. an entry with both lists empty,
+#. an entry that is blocked (credit at or below 0, or only R2T work at its
+   limit),
+#. an entry whose deficit is at or below 0, which is out of the round.
+
+An evicting entry stays matchable until its write-back has left the bank write
+queue. An update that arrives after the read port took the entry's fields goes
+into the write-back.
+
+Waiting connections
+~~~~~~~~~~~~~~~~~~~
+
+A connection that has work and no entry waits in a FIFO kept as a linked list
+through the context banks (the waiting bit and next field of the context word).
+Free entries go to the FIFO head, in order. An evicted connection with work joins
+the tail behind those already waiting. A cold append joins the tail too when no
+entry is free or the FIFO is not empty, and waits in its port register, with
+that port's ready low, until its connection has an entry. One claim and one
+eviction are in progress at a time.
+
+Without the eviction of entries out of the round, a cold connection could wait
+forever: with ``HOT_ENTRIES`` of 128 and connections 0 to 127 each holding two or
+more completions that are refilled before they drain, connection 128 never gets an
+entry. The reference model shows it with four entries (test
+``test_r2_1_connection_outside_hot_set_gets_an_entry``).
+
+The linked FIFO needs three rules:
+
+- A connection is in the FIFO at most once. Its waiting bit is set when it
+  joins and cleared only when it leaves the head.
+- A connection that claimed an entry through an append while still in the FIFO
+  keeps its place and is skipped when it reaches the head.
+- The waiting bit and next field are never written back from a hot entry's copy.
+  Another connection can join behind a hot connection that is still in the FIFO,
+  and an eviction that wrote the stale next field back would cut the FIFO there.
+  The eviction write-back therefore merges these fields from the bank, or the
+  entry's copy is updated whenever the FIFO changes them.
+
+One weakness of the victim rule is listed and not fixed. A connection refilled
+from the FIFO arrives with a deficit at or below 0, because cold connections
+never add their quantum, so it is a victim of the third kind from its first
+valid cycle. While other entries hold the round and are ready every cycle, the
+fallback never runs, and a fresh entry can be evicted again before its first
+pick. The refill and eviction then cycle through the waiting connections without
+sending for them, until the round ends. A bit that marks an entry picked since
+its claim, and exempts unpicked entries from the third kind, would stop that. It
+is not part of the design yet.
+
+Pop and append on one list
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A list of one entry can be popped while an entry is appended to it. The pick
+sets a popping flag on that list. An append that finds the flag set and the tail
+equal to the popped entry writes the new entry as the list's next head itself,
+and W0's later head write for that list is dropped. A read of an address with a
+write still queued takes the queued data, so the walk never reads a stale link.
+
+Payload pool
+------------
+
+The four 256x128 payload macros form one pool of 1,024 entries. The index's bits
+[9:8] select the bank and bits [7:0] the address. A PDU costs one write at
+arrival and one read at its pick, so a kind kept in one single-port macro could
+reach only half a header a cycle, and one C2H macro with two 4 KiB C2HData and a
+CapsuleResp per read gives at most three quarters. Each kind keeps its capacity
+through its own count: at most 512 completions, 256 C2H descriptors and 256 write
+commands held. A port's ready is low while its kind is at its count.
+
+- CapsuleResp and C2HData entries are freed when their payload has been read for
+  the header.
+- A write command's entry is freed only by its accepted release or a core reset.
+
+A new entry is written into a bank that no header-path read uses in that cycle,
+and its link word lives in the link macro of the same number.
+
+Memories
+--------
+
+All 16 macros are the kit's single-port SRAMs. They take one read or one write a
+cycle, and give read data 218 ps after the clock edge in the typical view, which
+sign-off derates by 10%. Connection state is banked by ``conn[1:0]`` and addressed
+by ``conn[9:2]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_crd0..3``
+     - fakeram_256x64
+     - credit, deficit and quantum of one connection bank
+   * - ``u_ctx0..3``
+     - fakeram_256x128
+     - SQ head, R2T count and limit, list heads and tails, waiting FIFO link
+   * - ``u_pay0..3``
+     - fakeram_256x128
+     - the payload pool
+   * - ``u_lnk0..3``
+     - fakeram7_256x32
+     - list links of the payload bank of the same number
+
+.. list-table:: Word layouts
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - memory
+     - bits
+     - field
+   * - u_crd
+     - [23:0]
+     - credit
+   * -
+     - [45:24]
+     - deficit
+   * -
+     - [63:46]
+     - quantum
+   * - u_ctx
+     - [15:0]
+     - SQ head
+   * -
+     - [19:16]
+     - R2T count
+   * -
+     - [23:20]
+     - R2T limit
+   * -
+     - [24]
+     - response list not empty
+   * -
+     - [34:25]
+     - response head
+   * -
+     - [44:35]
+     - response tail
+   * -
+     - [45]
+     - response head kind (0 CapsuleResp, 1 C2HData)
+   * -
+     - [66:46]
+     - response head cost
+   * -
+     - [67]
+     - R2T list not empty
+   * -
+     - [77:68]
+     - R2T head
+   * -
+     - [87:78]
+     - R2T tail
+   * -
+     - [88]
+     - waiting
+   * -
+     - [98:89]
+     - next waiting connection
+   * -
+     - [127:99]
+     - 0
+   * - u_lnk
+     - [9:0]
+     - next index
+   * -
+     - [10]
+     - next kind
+   * -
+     - [31:11]
+     - next cost
+   * - u_pay
+     - [127:0]
+     - the port word: a CQE with the six flags over [69:64], a C2H descriptor,
+       or a write command
+
+The CQE's SQHD field is replaced when the header is built, so the flags can sit
+over it. Every macro has an arbiter in its owner. Header-path reads go first,
+writes wait in a two-entry queue, and a read of an address with a write still
+queued takes the queued data.
+
+Each macro sits behind a wrapper (``txs_sram_256x128``, ``txs_sram_256x64``,
+``txs_sram_256x32``) with the ports ``clk``, ``scan_en``, ``enable``, ``write``,
+``address[7:0]``, ``write_data`` and ``read_data``. Read data appears in the cycle
+after the access, and chip enable is held low while ``scan_en`` is high. The
+kit's Verilog models of these macros OR the written data into the word, so they
+cannot clear a bit. The testbench and sign-off use the project's own behavioural
+model of each macro, which drives read data to X while chip enable is low.
+
+Pipeline and latency
+--------------------
+
+A completion for a cold connection, with credit open, no contention and the
+block idle, goes through these steps. A step happens in the cycle shown and is
+registered at its end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - transfer at the port
+   * - 1
+     - gated regions wake. Payload entry allocated and its write queued. Hot-set
+       lookup misses and claims an entry. Bank read requested.
+   * - 2
+     - credit and context banks read
+   * - 3
+     - refill data registered next to the hot set
+   * - 4
+     - entry written (W3) with the new list state, eligibility set
+   * - 5
+     - pick
+   * - 6
+     - read port gives the head index and SQ head, ``pick_fire`` high
+   * - 7
+     - payload bank read
+   * - 8
+     - payload registered
+   * - 9
+     - payload carried east, ``bld_valid`` high at the builder
+   * - 10
+     - header built into the output register
+   * - 11
+     - ``hdr_valid`` high
+
+The limit is 12 cycles, which leaves one cycle of margin. Any extra stage needs
+a saving elsewhere. Two conditions keep the table:
+
+- The regions must take the edge that ends cycle 1, so the wake enable is formed
+  from the registered port valids without a further register. A registered wake
+  would use the spare cycle.
+- The fallback picks a fresh entry whose deficit is at or below 0 in cycle 5.
+  Without it, a connection with debt would wait for round advances.
+
+For a hot connection an append is written in cycle 1 and the pick can follow in
+cycle 2, so its header can appear in cycle 8. The interface states the bounds a
+testbench uses.
+
+Output stage and back-pressure
+------------------------------
+
+The builder keeps a FIFO of eight headers on the free-running clock and drives
+``hdr_valid`` and ``hdr_data`` from its registers. It counts the picks in flight
+(from ``pick_fire`` to the FIFO) and holds ``pick_allow`` low early enough that no
+header is lost while ``hdr_ready`` is low. ``hdr_ready`` drives only the load
+enables of the output stage and its read pointer, because the output register
+must advance on the edge where a transfer happens.
+
+Eight entries is the least that keeps the full rate. A grant in cycle p reaches
+the FIFO at the end of cycle p+5, and ``pick_allow`` is registered, so when the
+builder decides about a pick in cycle t+1, the picks of cycles t-5 to t are still
+on their way (six), one header sits in the FIFO leaving, and the pick being
+allowed makes eight. Every further cycle of lag in counting the picks needs one
+more entry.
+
+APB and context access
+----------------------
+
+The APB registers live on ``pclk``. Accesses to the core (STALE_RELEASES and the
+CTX registers other than CTX_CONN) cross to ``clk`` through a four-phase
+handshake (``txs_handshake``), and ``apb_ready`` stays low until the core answers.
+The zero checks on quantum and limit are made on the APB side before forwarding.
+In the core, a hot context is read from and written to its entry through W3, and
+a cold one through the context pipeline to the banks. W3 arbitration must give an
+APB access a turn within the 32 ``pclk`` cycles that the interface allows, even
+while appends use W3 every cycle.
+
+DEFAULT_QUANTUM and DEFAULT_R2T_LIMIT are also kept as a copy in the core, which
+the sweep uses. The APB side sends both again after every core reset, and
+STATUS[0] is set only once both have arrived, so that the core copy matches the
+APB copy before any context access is served.
+
+Resets
+------
+
+Each domain's reset alone resets that domain, and the other keeps running. Both
+are asserted asynchronously and released through a two-flop synchronizer in each
+domain (``txs_reset_sync``, flops with asynchronous clear, kept off the scan
+chains). Every other flop takes the synchronized reset synchronously, because no
+ASAP7 scan flop has an asynchronous reset.
+
+After ``rst_n`` the context pipeline sweeps the 256 addresses of ``u_crd0..3`` and
+``u_ctx0..3`` in 256 cycles: credit 0, deficit 0, quantum and limit from the core
+copy of the DEFAULT values, lists empty, not waiting. The pool and its counts are
+cleared, and the generation flips. Every core input ready and ``hdr_valid`` stay
+low until the sweep ends. The core copy of the DEFAULT values and the generation
+survive a core reset alone, and return to 4096, 4 and 0 only while both resets are
+asserted together. After ``presetn`` the APB registers return to their defaults,
+``apb_ready`` is low while it is asserted, and a request in flight is dropped.
+What each reset does at the ports, and what an access in the first cycle after
+each sees, is in Mirepoix-TXS interface, section Resets.
+
+Clocks, gating and idle power
+-----------------------------
+
+The clock enters on the north edge near the middle. Root clock gates (the kit's
+ICG, behind ``txs_clock_gate``) drive four regions: the hot set with the pick,
+the context pipeline, the builder's header assembly, and the ingress payload path
+(allocation, tail table, payload write queues). The port registers, valid and
+data, the idle controller, the output skid control and the reset synchronizers
+stay on the free-running clock, so a transfer in the first cycle after sleep is
+captured whole. The idle controller (``txs_idle``) wakes every region in the cycle
+after any input valid register is set, an APB core request is pending or the core
+reports work, and stops them 32 cycles after the core reports idle with no input
+valid. Synthesis adds finer gating on register enables. Every gate's test enable
+is ``scan_en``.
+
+The core skew target is 60 ps over all ``clk`` registers with the gates in, at
+every corner and with the 5% derate. Branches below different root gates share
+no clock path, so the derate alone adds 5% late on one and 5% early on the other,
+about a tenth of the insertion delay. At 300 ps of insertion that is 30 ps, which
+leaves 30 ps for the tree itself, so insertion must stay near 300 ps or less.
+
+Idle power
+~~~~~~~~~~
+
+The idle target is standard-cell power with no pending work and APB quiet, at
+most 15% of full-load power on the sustained workload. At idle the gated regions
+take no clock, the macros are not enabled, and the data is still. What remains
+is:
+
+- leakage of every cell, which does not fall at idle,
+- the free-running flops and their clock pins: the input port registers
+  (440 data bits and five valids, doubled where a port keeps a second register
+  behind its registered ready), the output register (225 bits), the readies, the
+  idle controller and the synchronizers, about 1,000 flops,
+- the clock trunk from the root to the gates.
+
+We budget the 15% as at most 8% for leakage, 4% for the free-running flops and
+3% for the trunk. The flop share scales with the 1,000 flops that keep their
+clock against the block's whole flop count, which follows from the first
+synthesis. Leakage is the share most at risk, because SLVT may take up to 25% of
+the instances, so SLVT is placed only where a path needs it. The measured figures
+come from the power run on the workload run's activity, recorded in the run
+records.
+
+Scan
+----
+
+There are 17 chains. Chains 0 to 15 run on ``clk`` from ``scan_in[15:0]`` to
+``scan_out[15:0]``, each with a sixteenth of the core flops to within a few
+flops, stitched by location. Chain 16 runs on ``pclk``. One clock a chain means no
+lockup latches. Reset synchronizer flops stay off the chains, and no chain ends
+on a synchronizer's first stage. The RTL top declares the scan ports with the
+outputs tied low until stitching. Chain lengths follow from the first synthesis,
+as recorded in the run records.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle fixed at RTL freeze. Its area is the cell area
+from the first synthesis, scan flops included, plus the 15,449 um2 of macros,
+over the starting utilization of 62%:
+
+- macros: 8 x (16.72 x 84.0) + 4 x (16.72 x 42.0) + 4 x (8.36 x 42.0) =
+  11,236 + 2,809 + 1,404 = 15,449 um2,
+- core area A = (cells + 15,449) / 0.62, width = sqrt(1.5 A), height = width / 1.5.
+
+Utilization counts cells and macros over the core, as sign-off's figure does. The
+outline and the band widths follow from the first synthesis as recorded in the
+run records.
+
+The 84-um macros stand in pairs, one flush with the south edge and one with the
+north, so each pair is a wall with a gap of the height less 168 um. For the gap
+to be at least 8 um the height must be at least 176 um, so the core area at
+least 1.5 x 176^2 = 46,464 um2, and the cell area at least 46,464 x 0.62 - 15,449,
+about 13,360 um2. Below that the walls must be rearranged. The fakeram views
+block M1 to M4 only, so signals cross the walls on M5 to M7 (M6 runs horizontal)
+and through the gap. No macro is rotated, and each faces its pins toward the
+logic it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - band, west to east
+     - contents
+   * - ingress
+     - port registers, pool allocation, tail table, append logic
+   * - payload wall
+     - ``u_pay0`` (south) and ``u_pay1`` (north) in R0, facing ingress.
+       ``u_pay2`` (south) and ``u_pay3`` (north) in MY, facing east.
+   * - list zone
+     - payload read mux, write queues, list walk. ``u_lnk0..3``, two on each
+       edge, each beside its payload bank.
+   * - context wall west
+     - ``u_ctx0`` (south) and ``u_ctx1`` (north) in MY, facing the hot set
+   * - hot set
+     - entries, pick, context pipeline. ``u_crd0`` (south) and ``u_crd1`` (north)
+       at its west end in MY, ``u_crd2`` (south) and ``u_crd3`` (north) at its
+       east end in R0.
+   * - context wall east
+     - ``u_ctx2`` (south) and ``u_ctx3`` (north) in R0, facing the hot set
+   * - builder
+     - builder, output stage, window port registers
+
+Band widths are set from each unit's synthesized area at one target density of
+about 55%, not by eye. The hot set holds most of the cells, so it takes about
+half the width. A floorplan script checks that the walls, halos and pin channels
+fit the height before placement.
+
+The APB registers, the idle controller and the root gates sit at the north edge
+near the middle, beside the clock pins. Pins are on the west (back end and DMA)
+and east (TCP engine) edges on M4 and M6, and on the north edge (APB, scan,
+clocks and resets) on M5 and M7. Signals route on M2 to M7. M8 and M9 carry only
+the power grid, which also has M1 and M2 rails and M5 and M6 straps. Static IR
+drop stays within 3% a rail, with the macros at 5 mW for each 256x128, 3 mW for
+each 256x64 and 2 mW for each 256x32.
+
+Timing budgets
+--------------
+
+- Period 952 ps, less 30 ps of setup uncertainty, leaves 922 ps, and the 5% late
+  derate on the data path leaves about 878 ps of cell and wire delay. Hold
+  uncertainty is 8 ps.
+- Inputs: 430 ps outside on the west leaves 952 - 430 - 30 = 492 ps, about
+  490 ps, to the port register. 380 ps on the east leaves 542 ps, about 540 ps.
+  After the derate that is about 469 ps and 516 ps of delay. The capture clock's
+  insertion delay is not counted, and is margin.
+- Outputs: the launch clock's insertion counts against the same 492 and 542 ps.
+  At 300 ps of insertion, 315 ps derated, about 177 ps on the west and 227 ps on
+  the east remain for clock-to-output and the wire, so every output register
+  stands at its pin on a short clock branch.
+- SRAM reads: 218 ps clock-to-data, derated by 10% to 240 ps. Each macro's read
+  data is registered within about 60 um of its pins, because the macro drives a
+  long wire poorly and its view is typical only, so the long wires start from
+  flops.
+- The pick loop is planned at 600 ps after placement, leaving about 280 ps of the
+  878 ps for wire and repair.
+- Crossings between ``clk`` and ``pclk`` are bounded at 952 ps.
+
+Kit-update ECO budget
+---------------------
+
+The late kit update bans FA, HA, XOR2xp5 and XNOR2xp5 in all three Vt and raises
+the wire capacitance per unit length by 10% on M1 to M7, in the layer RC and the
+extraction rules. It is applied by script at build time, as an ECO on the frozen,
+signed-off routed database, under the same limits. At most 10% of standard-cell
+instances may be changed or moved, about 8,000 at 80,000 placed.
+
+The frozen synthesis keeps the kit platform's usual don't-use list of the weak
+xp and x1p cells. That list already holds HAxp5, XOR2xp5 and XNOR2xp5, so the
+only banned cell left in the frozen netlist is FAx1. The kit has no other full
+adder, so each FAx1 becomes three or four cells (two XOR2 and a MAJ, with an
+inverter where the output polarity needs one). Counting the removed cell, the
+added ones and about two neighbours that legalization moves, one replacement
+costs about five of the budget.
+
+We keep about 2,000 of the 8,000 for the repair of the capacitance increase
+(resizing and buffering on the long routes), which leaves about 6,000 for
+replacements, or about 1,200 FAx1. The limit is therefore 1,000 FAx1 instances,
+counted at every synthesis and recorded in the run records. Placement keeps free
+area beside the adders, and the long routes keep setup slack for 10% more wire
+capacitance.
+
+Unit boundaries
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - module
+     - side
+     - role
+   * - ``txs_ingress``
+     - core
+     - input port registers (cpl, c2h, wcmd, rel, win), arbitration, pool
+       allocation and free vectors, payload write queues and bank arbiters, tail
+       table, append
+   * - ``txs_context``
+     - core
+     - refill and eviction, waiting FIFO, updates to cold connections, APB
+       context access, reset sweep
+   * - ``txs_hotset``, ``txs_hotset_entry``, ``txs_pick``
+     - core
+     - ``HOT_ENTRIES`` entries, one read port, four write ports, the pick
+   * - ``txs_list_walk``
+     - core
+     - pops the picked list, fetches the next head and its cost
+   * - ``txs_builder``
+     - periphery
+     - header assembly, output FIFO, ``pick_allow``
+   * - ``txs_apb``, ``txs_handshake``
+     - periphery
+     - APB registers on ``pclk`` and the crossing to the core
+   * - ``txs_idle``
+     - periphery
+     - wake and sleep of the gated regions
+   * - ``txs_sync``, ``txs_reset_sync``, ``txs_clock_gate``
+     - periphery
+     - synchronizers and clock gates
+   * - ``txs_sram_256x128``, ``txs_sram_256x64``, ``txs_sram_256x32``
+     - periphery
+     - macro wrappers
+   * - ``mirepoix_txs``
+     - periphery
+     - top, clock and reset generation
+
+The core side may add modules (one a file, ``txs_`` prefix) where that helps, and
+they are listed here. The signals between core and periphery are all registered
+on the driving side.
+
+.. list-table:: Clocks and resets, made by the top
+   :header-rows: 1
+   :widths: 26 74
+
+   * - signal
+     - use
+   * - ``clk``
+     - free-running core clock
+   * - ``clk_hot``, ``clk_ctx``, ``clk_bld``, ``clk_ing``
+     - gated region clocks
+   * - ``pclk``
+     - APB clock
+   * - ``core_rst_n``
+     - ``rst_n`` through ``txs_reset_sync`` on ``clk``, active low, used
+       synchronously
+   * - ``apb_rst_n``
+     - ``presetn`` through ``txs_reset_sync`` on ``pclk``
+   * - ``apb_rst_clk_n``
+     - ``presetn`` through ``txs_reset_sync`` on ``clk``, used only for the
+       power-on condition ``!core_rst_n && !apb_rst_clk_n``
+   * - ``scan_en``
+     - to every macro wrapper and clock gate
+
+.. list-table:: Builder boundary
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - direction
+     - meaning
+   * - ``pick_fire``
+     - core to builder
+     - one cycle high in the cycle after each grant (cycle 6)
+   * - ``bld_valid``
+     - core to builder
+     - exactly one per pick, three cycles after its ``pick_fire`` (cycle 9)
+   * - ``bld_kind[1:0]``, ``bld_conn[9:0]``
+     - core to builder
+     - kind and connection of the header
+   * - ``bld_sq_head[15:0]``
+     - core to builder
+     - SQ head read in cycle 6
+   * - ``bld_index[9:0]``, ``bld_generation``
+     - core to builder
+     - payload index and generation, the R2T's tag
+   * - ``bld_payload[127:0]``
+     - core to builder
+     - the stored port word
+   * - ``pick_allow``
+     - builder to core
+     - registered on ``clk``, the pick may grant in this cycle
+
+``hdr_valid`` stays low while the core is not ready.
+
+.. list-table:: Configuration boundary (``clk`` side of the handshake)
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - signal
+     - direction
+     - meaning
+   * - ``cfg_valid``
+     - APB to core
+     - one-cycle pulse per request
+   * - ``cfg_write``, ``cfg_address[5:0]``
+     - APB to core
+     - write, and the APB byte address [7:2]
+   * - ``cfg_conn[9:0]``, ``cfg_wdata[31:0]``
+     - APB to core
+     - CTX_CONN and the written data
+   * - ``cfg_done``
+     - core to APB
+     - one-cycle pulse, exactly one per ``cfg_valid`` unless a core reset
+       intervenes
+   * - ``cfg_rdata[31:0]``
+     - core to APB
+     - read data
+   * - ``cfg_error``
+     - core to APB
+     - the core was not ready, or a zero quantum or limit reached it
+   * - ``core_ready``, ``generation``
+     - core to APB
+     - through ``txs_sync``
+
+.. list-table:: Idle boundary
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - signal
+     - direction
+     - meaning
+   * - ``port_valid_any``
+     - ingress to idle
+     - OR of the registered input valids, free clock
+   * - ``core_busy``
+     - core to idle
+     - any hot entry valid, any pipeline stage active, any write queue not
+       empty, sweep running, or a configuration request in progress
+   * - ``cfg_pending``
+     - APB to idle
+     - a configuration request is pending, ``clk`` side
+   * - region enables
+     - idle to top
+     - one per root gate, all four wake together
+
+Verification
+------------
+
+The reference model (``model/txs_model.py``) applies the rules of this note at
+the transaction level. Given the offers on each port, grants, releases, context
+writes and core resets by cycle, it produces one sequence of headers that may
+leave, with their pick cycles and exact ``hdr_data``. Its timing follows the
+latency table to within a cycle or two, and it models neither memory conflicts
+nor W3 contention. Its checker takes the port transfers and the headers seen at
+``hdr`` (from the model or a testbench trace in JSON) and checks order within each
+list, every header bit, the SQ head's source, the credit and R2T-room conditions
+at each pick, tag uniqueness, the release outcomes and STALE_RELEASES, and that
+nothing is lost when the run drains. It refuses a release whose outcome the
+interface leaves open. Its self-test runs the cases above with the decided rules
+and with the rule each replaced, and shows the checker failing on planted faults
+(a swapped pair, a flipped bit, a dropped header, a missing grant, a lower R2T
+limit, a reused tag).
+
+The self-checking testbench is written from Mirepoix-TXS interface by an engineer
+other than the RTL's author. Its runs are workload, latency, streams, order, drr,
+r2t, refill, backpressure, wake, apb, resets and random. The workload run prints
+``FIGURE header_rate_pct`` and the latency run ``FIGURE cpl_latency_cycles``.
+
+Because the hot set caches context while grants, releases and appends keep
+arriving, the ownership between banks and hot set, and the pipeline that
+refills, evicts, appends and pops, are model-checked in Murphi
+(``model/ownership.m`` and ``model/pipeline.m``) before that RTL is written.
