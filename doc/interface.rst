@@ -590,8 +590,8 @@ less the accepted releases never exceed 256.
 
 Every core input ready is also low while the core is in reset or sweeping. A
 ``cpl``, ``c2h`` or ``wcmd`` transfer for a cold connection that finds no free
-hot-set entry waits in its port register for one, and that port's ready stays
-low meanwhile. The connection then queues for an entry behind the connections
+hot-set entry, or other connections already waiting for one, waits in its port
+register, and that port's ready stays low meanwhile. The connection then queues for an entry behind the connections
 already waiting, and an entry is freed for it by eviction. Other ports go on. Any
 ready may also drop for a few cycles while an internal resource is busy, and the
 testbench must accept that.

@@ -246,6 +246,16 @@ def test_dr_4_pop_and_append_on_a_list_of_one():
         assert_clean(model)
 
 
+def test_same_edge_descriptor_goes_first():
+    stimulus = Stimulus()
+    stimulus.offer(0, WindowGrant(6, 10_000))
+    stimulus.offer(50, Completion(6, 5 << 64))
+    stimulus.offer(50, C2HDescriptor(6, 1, 0, 4096, 8, 1))
+    model = Model().run(stimulus, 200)
+    assert [header.kind for header in sent_by(model, 6)] == [C2H, CAPSULE]
+    assert_clean(model)
+
+
 def test_dr_7_stale_releases_after_core_reset():
     stimulus = Stimulus()
     stimulus.offer(0, WindowGrant(9, 100_000))
@@ -337,15 +347,16 @@ def test_checker_fails_on_planted_faults():
     r2t_conns = [decode_header(word)["conn"] for _, _, word in headers if decode_header(word)["kind"] == R2T]
 
     cases = {
-        "swapped": planted(trace, headers=swapped),
-        "bit": planted(trace, headers=bit_flipped),
-        "dropped": planted(trace, headers=headers[:-1]),
+        "is not the next": planted(trace, headers=swapped),
+        "does not match": planted(trace, headers=bit_flipped),
+        "never sent": planted(trace, headers=headers[:-1]),
         "credit": planted(trace, transfers=no_grant),
     }
-    for name, bad in cases.items():
-        assert check(bad)[0], name
+    for text, bad in cases.items():
+        violations = check(bad)[0]
+        assert any(text in line for line in violations), text
     assert r2t_conns
-    assert check(trace, default_limit=1)[0]
+    assert any("at limit 1" in line for line in check(trace, default_limit=1)[0])
 
 
 def test_checker_refuses_a_release_with_no_fixed_outcome():

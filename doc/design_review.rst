@@ -1,0 +1,236 @@
+Mirepoix-TXS design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again after the scheduling and ownership rules
+changed. Each row below is a fault shown with a concrete case, with the fix that
+the Mirepoix-TXS specification now carries, or the reason there is none, and the
+run that covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to
+R2-5 from the second. Rows S-1 to S-8 were found while the specification and the
+reference model were written.
+
+"test=NAME" is a testbench run, "model test" a test of the reference model's
+self-test, and the Murphi models are ``model/ownership.m`` and
+``model/pipeline.m``. So far only the reference model's self-test has been run
+(20 tests, all passing). The testbench runs, the Murphi models and the flow runs
+named here have not been run yet, and their results go into the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A completion arrives in the first cycle after sleep. Its valid register
+       runs free but its data register was gated, so the block sends the last
+       completion before sleep twice and loses the new one. Grants and releases
+       fail alike.
+     - serious
+     - every port register, valid and data, on the free-running clock (about
+       1,000 flops, counted in the idle budget)
+     - test=wake, test=latency (starts from sleep)
+   * - DR-2
+     - Quantum 4,096, an 8,192-byte C2HData. After the pick the deficit is -24,
+       and with the quantum added only at a pick the connection never becomes
+       eligible again. If every busy connection does this the port stops. A
+       quantum of 0 does it at once.
+     - serious
+     - every round advance adds the quantum to each entry with work and a
+       deficit at or below 0. Writes of 0 to a quantum are refused.
+     - test=drr, test=apb, model test ``test_dr_2_pdus_larger_than_one_and_two_quanta``
+   * - DR-3
+     - A grant for cold connection 5 arrives in the cycle of its completion. It
+       misses the entry, which is valid only from cycle 4, and goes to the bank
+       after the refill read it. The eviction later writes the old credit back,
+       and the grant is lost for good. An update during eviction is lost alike.
+     - serious
+     - an entry is claimed at once in a filling state that W1 to W3 match, and
+       the refill adds the bank values in. An evicting entry stays matchable
+       until its write-back leaves the queue.
+     - Murphi ownership and pipeline models, test=refill
+   * - DR-4
+     - A response list holds one entry E. E is popped in cycle 5 while F is
+       appended. The walk finds the list empty, W0 clears the head while the
+       tail is F, so F is never sent and its buffer leaks. A walk that reads the
+       link ahead of its queued write resends an old entry.
+     - serious
+     - popping flag per list, the append writes the new head itself and W0's
+       head write is dropped. Reads take queued writes.
+     - Murphi pipeline model, test=order, model test
+       ``test_dr_4_pop_and_append_on_a_list_of_one``
+   * - DR-5
+     - With 16 hot connections at one header a cycle, about one append a cycle
+       needs the tail, which lived in the entry behind the one read port that
+       the pick uses every cycle. The rate is at most half.
+     - serious
+     - tails in an ingress tail table, one row an entry
+     - test=workload (``header_rate_pct`` = 100)
+   * - DR-6
+     - Two 4 KiB C2HData and a CapsuleResp per read need a write and a read of
+       the one C2H macro for each C2HData, so the rate is at most three
+       quarters. CapsuleResp-only streams saturate the completion macros alike.
+     - serious
+     - one pool of 1,024 entries over the four payload macros with per-kind
+       counts, writes into a bank no read uses that cycle
+     - test=streams
+   * - DR-7
+     - Connection 9 has three R2Ts outstanding when ``rst_n`` pulses alone. The
+       sweep sets its count to 0 and the three releases then arrive, so the
+       count wraps, or cancels R2Ts sent after the reset.
+     - serious
+     - tag with a generation bit flipped at each core reset, release checked
+       against the outstanding bit and the stored connection, count never below
+       0
+     - test=resets, test=r2t, model test
+       ``test_dr_7_stale_releases_after_core_reset``
+   * - DR-8
+     - The plan's fixed core of 270 x 180 um needed 0.18 um2 a cell. At a
+       realistic size the core is about 264 x 176 um, two 84-um macros leave
+       8 um, and the fixed bands overran the width, with the hot set at about
+       68% local density.
+     - serious
+     - outline and band widths from the first synthesis at one density, walls
+       crossed on M5 to M7, fit checked before placement
+     - floorplan check, placement run with its density map
+   * - DR-9
+     - With 10,000 to 13,000 XOR-type functions, half on the four banned cells,
+       the kit update would need 5,000 to 6,500 replacements, each moving
+       neighbours, beyond the 8,000 changed or moved before any capacitance
+       repair.
+     - serious
+     - the usual don't-use list of weak cells in the frozen synthesis, banned
+       cells counted at every synthesis, free area and slack left. The count
+       limit is corrected by S-2.
+     - synthesis record (count), ECO run with its budget script
+   * - DR-10
+     - An entry's fields (at least 160 flops) and logic (at least 300 cells)
+       give at least 460 cells, about 96,000 at 128 entries, not 80,000, and
+       chain lengths and outline were derived from the lower figure.
+     - moderate
+     - ``HOT_ENTRIES``, outline and chain lengths follow the first synthesis
+     - synthesis record with cells by unit
+   * - DR-11
+     - A list can be picked only every five cycles, so four busy connections
+       give at most four headers in five cycles.
+     - moderate
+     - the claim is five or more connections, and the workload keeps 16 busy
+     - test=workload
+   * - R2-1
+     - ``HOT_ENTRIES`` 128, connections 0 to 127 each with two or more
+       completions, refilled before they drain. Connection 128 never gets an
+       entry, because only empty or blocked entries were evicted.
+     - serious
+     - an entry out of the round is evicted while others wait, and waiting
+       connections are refilled from a FIFO in order
+     - test=refill, Murphi ownership model, model test
+       ``test_r2_1_connection_outside_hot_set_gets_an_entry``
+   * - R2-2
+     - 256 KiB of credit and a 512 KiB C2HData with nothing in flight, so no
+       grant comes. With credit of at least the cost required, the connection
+       is blocked for good.
+     - serious
+     - a header may go with credit above 0, and the charge may take credit
+       below 0
+     - test=streams, test=drr, model test ``test_r2_2_c2h_larger_than_window``
+   * - R2-3
+     - The write command's index was freed at the pick. A new write command of
+       the same connection takes it while the first R2T is outstanding, and two
+       R2Ts carry the same tag.
+     - serious
+     - the index is freed only by its accepted release or a core reset, with an
+       outstanding bit per index and the release checked against the stored
+       connection
+     - test=r2t, model test ``test_r2_3_transfer_tags_stay_unique``
+   * - R2-4
+     - Quantum 40,960 for A and 4,096 for B, both with 4,096-byte C2HData. The
+       round ended whenever A only fetched its next head, so B's quantum was
+       refilled every few cycles and A and B alternated one for one.
+     - serious
+     - a member with positive deficit keeps the round open while it fetches,
+       and the fallback fills the gaps. In the model, with ten connections and
+       A at twice the others' quantum, A takes 10 of the first 60 picks instead
+       of 6.
+     - test=drr, model test ``test_r2_4_round_stays_open_while_a_member_fetches``
+   * - R2-5
+     - A 1 MiB C2HData leaves a deficit of -983,064, so a later completion waits
+       16 advances, beyond 12 cycles. Sixteen connections with 8,192-byte PDUs
+       and a quantum of 4,096 reach only 89% of the rate.
+     - serious
+     - the fallback grants an entry ready except for deficit in any cycle where
+       no entry of the round can go, charging its deficit. The model gives 11
+       cycles and 100% with it, 27 cycles and 88.9% without.
+     - test=latency, test=workload, test=drr, model tests ``test_r2_5_*``
+   * - S-1
+     - Connection C claims an entry through an append while still queued in the
+       waiting FIFO, with nothing queued behind it. Y is evicted and joins
+       behind C, which writes C's next field in the bank. Then C is evicted and
+       its entry writes back its stale copy, with no next. Y drops out of the
+       FIFO, and its queued work waits until a new append for Y arrives.
+     - serious
+     - a connection is in the FIFO at most once and is skipped at the head if
+       hot. The waiting fields are never written back from a hot entry's copy.
+     - not yet covered. It needs a refill case with a connection that claims an
+       entry while queued, and the ownership model does not hold the FIFO.
+   * - S-2
+     - The frozen netlist's only banned cell is FAx1, because the don't-use list
+       already holds the other three. Each FAx1 becomes three or four cells and
+       moves about two neighbours, about five of the budget, so the planned
+       2,000 would use about 10,000 of the 8,000 before any capacitance repair.
+     - serious
+     - at most 1,000 FAx1, leaving about 2,000 for the capacitance repair
+     - synthesis record (count), ECO run with its budget script
+   * - S-3
+     - Refilled connections arrive with a deficit at or below 0, so they are
+       victims of the third kind from their first valid cycle. With five or more
+       entries in the round and ready every cycle, the fallback never runs, and
+       a refilled entry can be evicted again before its first pick, until the
+       round ends.
+     - moderate
+     - none yet. A bit marking an entry picked since its claim, exempting
+       unpicked entries from the third kind, would stop it. Rounds always end,
+       so the wait is bounded.
+     - not covered. The model's workloads tried so far did not show it,
+       because their fallback picks served the refilled entries.
+   * - S-4
+     - Two statements of the builder timing disagreed: ``bld_valid`` four cycles
+       after ``pick_fire``, and ``pick_fire`` in cycle 6 with ``bld_valid`` in
+       cycle 9. A builder that counted picks in flight on the first would hold
+       one pick too many or too few.
+     - minor
+     - ``bld_valid`` three cycles after ``pick_fire``, as in the latency table
+     - test=latency, test=backpressure
+   * - S-5
+     - A completion and the last C2H descriptor of its read arrive for one
+       connection on the same edge. Appended completion first, the CapsuleResp
+       leaves ahead of the read's data.
+     - moderate
+     - a descriptor and a completion of one edge enter the response list
+       descriptor first
+     - test=order, model test ``test_same_edge_descriptor_goes_first``
+   * - S-6
+     - DEFAULT_QUANTUM is written while the core is in reset. The forward is
+       dropped, and the APB register reads the new value while the core keeps
+       the old one for every later sweep.
+     - moderate
+     - the APB side sends both DEFAULT values again after each core reset, and
+       STATUS[0] waits for them
+     - test=resets, test=apb
+   * - S-7
+     - Output ports: the launch clock's insertion (300 ps, 315 ps derated)
+       leaves about 177 ps of the west budget for clock-to-output and the wire.
+       An output register 100 um inside the block misses it.
+     - moderate
+     - every output register at its pin on a short clock branch
+     - placement run, sign-off port budgets
+   * - S-8
+     - A CapsuleResp-only stream writes the SQ head through W3 every cycle, so
+       an APB access to a hot context that also needs W3 could wait without
+       bound.
+     - moderate
+     - W3 gives an APB access a turn within the 32 ``pclk`` cycles the interface
+       allows
+     - test=apb (hot context during a CapsuleResp stream)
