@@ -872,6 +872,14 @@ and with the rule each replaced, and shows the checker failing on planted faults
 (a swapped pair, a flipped bit, a dropped header, a missing grant, a lower R2T
 limit, a reused tag).
 
+A testbench trace for the checker is one JSON object with ``transfers`` (lists of
+cycle, port name and the port word in hex), ``headers`` (the cycle ``hdr_valid``
+rose, the transfer cycle and ``hdr_data`` in hex), ``context_writes`` (cycle,
+connection, ``quantum`` or ``r2t_limit``, value), ``core_resets`` (cycles) and
+``drained`` (true when every accepted input should have left).
+``python3 model/txs_model.py TRACE`` checks it and exits 1 on a violation and 2 on
+a release with no fixed outcome.
+
 The self-checking testbench is written from Mirepoix-TXS interface by an engineer
 other than the RTL's author. Its runs are workload, latency, streams, order, drr,
 r2t, refill, backpressure, wake, apb, resets and random. The workload run prints
