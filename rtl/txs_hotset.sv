@@ -1,0 +1,834 @@
+// Hot set of connection contexts with its pick, one read port and four write ports.
+module txs_hotset #(
+  parameter int HOT_ENTRIES = 128
+) (
+  input  logic                   clk_hot,
+  input  logic                   core_rst_n,
+
+  // appends from the ingress (W3 lookup)
+  input  logic                   append_valid,
+  input  logic [9:0]             append_conn,
+  input  logic                   append_list,          // 0 response list, 1 R2T list
+  input  logic [9:0]             append_index,
+  input  logic                   append_kind,          // 0 CapsuleResp, 1 C2HData
+  input  logic [20:0]            append_cost,
+  input  logic                   append_sq_valid,
+  input  logic [15:0]            append_sq_head,
+  output logic                   append_ready,
+
+  // window grants (W1) and accepted releases (W2)
+  input  logic                   window_valid,
+  input  logic [9:0]             window_conn,
+  input  logic [23:0]            window_grant,
+  output logic                   window_ready,
+  input  logic                   release_valid,
+  input  logic [9:0]             release_conn,
+  output logic                   release_ready,
+
+  // updates to cold connections
+  output logic                   cold_window_valid,
+  output logic [9:0]             cold_window_conn,
+  output logic [23:0]            cold_window_grant,
+  input  logic                   cold_window_ready,
+  output logic                   cold_release_valid,
+  output logic [9:0]             cold_release_conn,
+  input  logic                   cold_release_ready,
+
+  // claims of free entries
+  output logic                   claim_valid,
+  output logic [7:0]             claim_entry,
+  output logic [9:0]             claim_conn,
+  output logic                   claim_append,         // the claim took an append with it
+  output logic                   claim_list,
+  output logic [9:0]             claim_index,
+  output logic                   claim_kind,
+  output logic [20:0]            claim_cost,
+  input  logic                   claim_ready,
+  output logic                   claim_stalled,        // a miss waits for a free entry
+  output logic                   entry_free_any,
+
+  // lookups by the context
+  input  logic                   lookup_valid,
+  input  logic [9:0]             lookup_conn,
+  input  logic                   lookup_claim,         // claim an entry on a miss
+  output logic                   lookup_done,
+  output logic                   lookup_hit,
+  output logic [7:0]             lookup_entry,
+
+  // W3 operations of the context
+  output logic                   context_ready,        // a W3 operation offered now is taken
+  input  logic                   refill_valid,
+  input  logic [7:0]             refill_entry,
+  input  logic [23:0]            refill_credit,
+  input  logic                   refill_credit_positive,
+  input  logic [21:0]            refill_deficit,
+  input  logic                   refill_deficit_positive,
+  input  logic [17:0]            refill_quantum,
+  input  logic [15:0]            refill_sq_head,
+  input  logic [3:0]             refill_r2t_count,
+  input  logic [3:0]             refill_r2t_limit,
+  input  logic                   refill_response_load,
+  input  logic [9:0]             refill_response_head,
+  input  logic                   refill_response_kind,
+  input  logic [20:0]            refill_response_cost,
+  input  logic                   refill_response_tail_load,
+  input  logic [9:0]             refill_response_tail,
+  input  logic                   refill_r2t_load,
+  input  logic [9:0]             refill_r2t_head,
+  input  logic                   refill_r2t_tail_load,
+  input  logic [9:0]             refill_r2t_tail,
+  input  logic                   refill_link_valid,    // bank list ahead of the claimed append
+  input  logic [9:0]             refill_link_index,
+  input  logic [31:0]            refill_link_data,
+  input  logic                   config_valid,
+  input  logic [7:0]             config_entry,
+  input  logic                   config_quantum,       // 1 quantum, 0 R2T limit
+  input  logic [17:0]            config_value,
+  input  logic                   readout_valid,        // read port and tail row, needs pick_block the cycle before
+  input  logic [7:0]             readout_entry,
+  input  logic                   readout_release,      // free the entry with the readout
+
+  // eviction
+  input  logic                   evict_mark,
+  input  logic                   evict_close,
+  input  logic [7:0]             evict_entry,
+  output logic                   evict_quiet,          // victim has nothing in flight
+  output logic                   victim_empty_valid,
+  output logic [7:0]             victim_empty_entry,
+  output logic                   victim_blocked_valid,
+  output logic [7:0]             victim_blocked_entry,
+  output logic                   victim_round_valid,
+  output logic [7:0]             victim_round_entry,
+
+  // readout to the context
+  output logic                   readout_done,
+  output logic [9:0]             readout_conn,
+  output logic [23:0]            readout_credit,
+  output logic [21:0]            readout_deficit,
+  output logic [3:0]             readout_r2t_count,
+  output logic [15:0]            readout_sq_head,
+  output logic                   readout_response_valid,
+  output logic [9:0]             readout_response_head,
+  output logic                   readout_response_kind,
+  output logic [20:0]            readout_response_cost,
+  output logic [9:0]             readout_response_tail,
+  output logic                   readout_r2t_valid,
+  output logic [9:0]             readout_r2t_head,
+  output logic [9:0]             readout_r2t_tail,
+
+  // pick
+  input  logic                   pick_allow,
+  input  logic                   pick_block,
+  output logic                   pick_fire,
+
+  // read port to the list walk
+  output logic                   read_valid,
+  output logic [7:0]             read_entry,
+  output logic [HOT_ENTRIES-1:0] read_select,
+  output logic                   read_list,
+  output logic [9:0]             read_conn,
+  output logic [9:0]             read_head,
+  output logic                   read_kind,
+  output logic [15:0]            read_sq_head,
+
+  // W0 from the list walk
+  input  logic                   pop_valid,
+  input  logic [7:0]             pop_entry,
+  input  logic                   pop_list,
+  input  logic                   pop_empty,
+  input  logic [9:0]             pop_head,
+  input  logic                   pop_kind,
+  input  logic [20:0]            pop_cost,
+
+  // tail table in the ingress
+  output logic [HOT_ENTRIES-1:0] tail_row,
+  output logic                   tail_write,
+  output logic                   tail_list,
+  output logic [9:0]             tail_index,
+  output logic                   tail_load_response,
+  output logic [9:0]             tail_response_load,
+  output logic                   tail_load_r2t,
+  output logic [9:0]             tail_r2t_load,
+  output logic                   tail_clear,
+  input  logic                   tail_response_valid,
+  input  logic [9:0]             tail_response,
+  input  logic                   tail_r2t_valid,
+  input  logic [9:0]             tail_r2t,
+
+  // link writes
+  output logic                   link_write_valid,
+  output logic [9:0]             link_write_index,
+  output logic [31:0]            link_write_data,
+  input  logic [3:0]             link_write_done,      // one queued link write reached its macro
+
+  output logic                   hotset_busy
+);
+
+  localparam int N = HOT_ENTRIES;
+
+  localparam int APPEND_WIDTH = 10 + 1 + 10 + 1 + 21 + 1 + 16;
+
+  // ENTRY VECTORS
+
+  logic [N-1:0] ready_vector;
+  logic [N-1:0] in_round_vector;
+  logic [N-1:0] holds_vector;
+  logic [N-1:0] grant_vector;
+  logic [N-1:0] window_hit_vector;
+  logic [N-1:0] release_hit_vector;
+  logic [N-1:0] lookup_hit_vector;
+  logic [N-1:0] free_vector;
+  logic [N-1:0] filling_vector;
+  logic [N-1:0] fetching_vector;
+  logic [N-1:0] empty_vector;
+  logic [N-1:0] blocked_vector;
+  logic [N-1:0] round_vector;
+  logic [N-1:0] claim_vector;
+  logic [N-1:0] head_write_vector;
+  logic [N-1:0] sq_write_vector;
+  logic [N-1:0] refill_vector;
+  logic [N-1:0] quantum_vector;
+  logic [N-1:0] limit_vector;
+  logic [N-1:0] release_entry_vector;
+  logic [N-1:0] evict_vector;
+  logic [N-1:0] window_next_vector;
+  logic [N-1:0] window_apply_vector;
+  logic [N-1:0] release_apply_vector;
+  logic [N-1:0] context_row;
+  logic [N-1:0] read_port_select;
+
+  logic [9:0]   entry_conn [N];
+  logic         entry_picked_list [N];
+  logic         entry_response_valid [N];
+  logic [9:0]   entry_response_head [N];
+  logic         entry_response_kind [N];
+  logic [20:0]  entry_response_cost [N];
+  logic         entry_r2t_valid [N];
+  logic [9:0]   entry_r2t_head [N];
+  logic [15:0]  entry_sq_head [N];
+  logic [23:0]  entry_credit [N];
+  logic [21:0]  entry_deficit [N];
+  logic [3:0]   entry_r2t_count [N];
+
+  logic         advance;
+  logic         pick_granted_valid;
+  logic [N-1:0] pick_granted;
+
+  // HELPERS
+
+  function automatic logic [N-1:0] prefix_or(input logic [N-1:0] value);
+    logic [N-1:0] result;
+    result = value;
+    for (int level = 0; (1 << level) < N; level++) begin
+      for (int i = 0; i < N; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          result[i] = result[i] | result[((i >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [N-1:0] first_set(input logic [N-1:0] value);
+    logic [N-1:0] below;
+    below = prefix_or(value) << 1;
+    return value & ~below;
+  endfunction
+
+  function automatic logic [7:0] encode(input logic [N-1:0] one_hot);
+    logic [7:0] index;
+    index = '0;
+    for (int i = 0; i < N; i++) begin
+      if (one_hot[i]) begin
+        index = index | 8'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [N-1:0] decode(input logic [7:0] index);
+    logic [N-1:0] one_hot;
+    for (int i = 0; i < N; i++) begin
+      one_hot[i] = (index == 8'(i));
+    end
+    return one_hot;
+  endfunction
+
+  // STAGE B: APPEND LOOKUP AND CLAIM
+
+  logic                    append_buffer_valid;
+  logic [APPEND_WIDTH-1:0] append_buffer_data;
+  logic                    append_take;
+  logic [9:0]              b_conn;
+  logic                    b_list;
+  logic [9:0]              b_index;
+  logic                    b_kind;
+  logic [20:0]             b_cost;
+  logic                    b_sq_valid;
+  logic [15:0]             b_sq_head;
+  logic                    b_hit;
+  logic [N-1:0]            b_first_free;
+  logic                    b_free_any;
+  logic                    b_claim;
+  logic                    c_accept;
+
+  txs_skid #(
+    .WIDTH (APPEND_WIDTH)
+  ) u_append_buffer (
+    .clk        (clk_hot),
+    .core_rst_n (core_rst_n),
+    .accept     (1'b1),
+    .in_valid   (append_valid),
+    .in_ready   (append_ready),
+    .in_data    ({append_conn, append_list, append_index, append_kind, append_cost, append_sq_valid, append_sq_head}),
+    .out_valid  (append_buffer_valid),
+    .out_ready  (append_take),
+    .out_data   (append_buffer_data)
+  );
+
+  assign {b_list, b_index, b_kind, b_cost, b_sq_valid, b_sq_head} = append_buffer_data[APPEND_WIDTH-11:0];
+
+  // A lookup of the context is a one-cycle pulse and goes ahead of the appends.
+  assign b_conn       = lookup_valid ? lookup_conn : append_buffer_data[APPEND_WIDTH-1 -: 10];
+  assign b_hit        = |lookup_hit_vector;
+  assign b_first_free = first_set(free_vector);
+  assign b_free_any   = |free_vector;
+
+  always_comb begin
+    append_take = 1'b0;
+    b_claim     = 1'b0;
+    if (lookup_valid) begin
+      b_claim = lookup_claim & ~b_hit & b_free_any & claim_ready;
+    end else if (append_buffer_valid & c_accept) begin
+      if (b_hit) begin
+        append_take = 1'b1;
+      end else if (b_free_any & claim_ready) begin
+        append_take = 1'b1;
+        b_claim     = 1'b1;
+      end
+    end
+  end
+
+  assign claim_vector = b_claim ? b_first_free : '0;
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      claim_valid    <= 1'b0;
+      claim_entry    <= '0;
+      claim_conn     <= '0;
+      claim_append   <= 1'b0;
+      claim_list     <= 1'b0;
+      claim_index    <= '0;
+      claim_kind     <= 1'b0;
+      claim_cost     <= '0;
+      claim_stalled  <= 1'b0;
+      entry_free_any <= 1'b0;
+      lookup_done    <= 1'b0;
+      lookup_hit     <= 1'b0;
+      lookup_entry   <= '0;
+    end else begin
+      claim_valid    <= b_claim;
+      claim_entry    <= encode(b_first_free);
+      claim_conn     <= b_conn;
+      claim_append   <= ~lookup_valid;
+      claim_list     <= b_list;
+      claim_index    <= b_index;
+      claim_kind     <= b_kind;
+      claim_cost     <= b_cost;
+      claim_stalled  <= ~lookup_valid & append_buffer_valid & ~b_hit & ~b_free_any;
+      entry_free_any <= |(free_vector & ~claim_vector);
+      lookup_done    <= lookup_valid;
+      lookup_hit     <= b_hit;
+      lookup_entry   <= b_hit ? encode(lookup_hit_vector) : encode(b_first_free);
+    end
+  end
+
+  // STAGE C: W3 OPERATIONS
+
+  logic         c_valid;
+  logic         c_claim;                 // first append of a claimed entry
+  logic [N-1:0] c_row;
+  logic         c_list;
+  logic [9:0]   c_index;
+  logic         c_kind;
+  logic [20:0]  c_cost;
+  logic         c_sq_valid;
+  logic [15:0]  c_sq_head;
+  logic         c_target_filling;
+  logic         context_op;
+  logic         context_go;
+  logic [7:0]   context_entry;
+  logic         append_go;
+  logic         claim_go;
+  logic         tail_found;
+  logic [9:0]   tail_found_index;
+  logic [1:0]   link_credit [4];
+  logic         link_credit_ok;
+  logic         link_issue;
+  logic [9:0]   link_issue_index;
+  logic [31:0]  link_issue_data;
+
+  assign c_target_filling = |(c_row & filling_vector);
+  assign link_credit_ok   = (link_credit[0] != 2'd0) & (link_credit[1] != 2'd0) & (link_credit[2] != 2'd0) & (link_credit[3] != 2'd0);
+
+  // The claim's own append goes first, so a refill never meets a claimed head not yet written.
+  assign claim_go      = c_valid & c_claim;
+  assign context_op    = refill_valid | config_valid | readout_valid;
+  assign context_ready = ~claim_go & link_credit_ok;
+  assign context_go    = context_op & context_ready;
+  assign append_go     = c_valid & ~c_claim & ~context_op & ~c_target_filling & link_credit_ok;
+  assign c_accept      = ~c_valid | claim_go | append_go;
+
+  always_comb begin
+    if (refill_valid) begin
+      context_entry = refill_entry;
+    end else if (config_valid) begin
+      context_entry = config_entry;
+    end else begin
+      context_entry = readout_entry;
+    end
+  end
+
+  assign context_row = decode(context_entry);
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      c_valid    <= 1'b0;
+      c_claim    <= 1'b0;
+      c_row      <= '0;
+      c_list     <= 1'b0;
+      c_index    <= '0;
+      c_kind     <= 1'b0;
+      c_cost     <= '0;
+      c_sq_valid <= 1'b0;
+      c_sq_head  <= '0;
+    end else if (c_accept) begin
+      c_valid    <= append_take;
+      c_claim    <= b_claim;
+      c_row      <= b_claim ? b_first_free : lookup_hit_vector;
+      c_list     <= b_list;
+      c_index    <= b_index;
+      c_kind     <= b_kind;
+      c_cost     <= b_cost;
+      c_sq_valid <= b_sq_valid;
+      c_sq_head  <= b_sq_head;
+    end
+  end
+
+  // Tail table row
+  assign tail_row           = context_op ? context_row : c_row;
+  assign tail_write         = claim_go | append_go;
+  assign tail_list          = c_list;
+  assign tail_index         = c_index;
+  assign tail_load_response = context_go & refill_valid & refill_response_tail_load;
+  assign tail_response_load = refill_response_tail;
+  assign tail_load_r2t      = context_go & refill_valid & refill_r2t_tail_load;
+  assign tail_r2t_load      = refill_r2t_tail;
+  assign tail_clear         = context_go & ~refill_valid & ~config_valid & readout_release;
+
+  assign tail_found       = c_list ? tail_r2t_valid : tail_response_valid;
+  assign tail_found_index = c_list ? tail_r2t : tail_response;
+
+  // An append behind a present tail writes the tail's link, otherwise it becomes the head.
+  assign head_write_vector = (claim_go | (append_go & ~tail_found)) ? c_row : '0;
+  assign sq_write_vector   = ((claim_go | append_go) & c_sq_valid) ? c_row : '0;
+  assign refill_vector     = (context_go & refill_valid) ? context_row : '0;
+  assign quantum_vector    = (context_go & ~refill_valid & config_valid & config_quantum) ? context_row : '0;
+  assign limit_vector      = (context_go & ~refill_valid & config_valid & ~config_quantum) ? context_row : '0;
+  assign release_entry_vector = tail_clear ? context_row : '0;
+
+  always_comb begin
+    link_issue       = 1'b0;
+    link_issue_index = tail_found_index;
+    link_issue_data  = {c_cost, c_kind, c_index};
+    if (context_go & refill_valid & refill_link_valid) begin
+      link_issue       = 1'b1;
+      link_issue_index = refill_link_index;
+      link_issue_data  = refill_link_data;
+    end else if (append_go & tail_found) begin
+      link_issue = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      link_write_valid <= 1'b0;
+      link_write_index <= '0;
+      link_write_data  <= '0;
+    end else begin
+      link_write_valid <= link_issue;
+      link_write_index <= link_issue_index;
+      link_write_data  <= link_issue_data;
+    end
+  end
+
+  // Each link bank takes at most two writes that have not reached its macro.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_link_credit
+    logic taken;
+    assign taken = link_issue & (link_issue_index[9:8] == 2'(bank));
+    always_ff @(posedge clk_hot) begin
+      if (!core_rst_n) begin
+        link_credit[bank] <= 2'd2;
+      end else begin
+        link_credit[bank] <= link_credit[bank] - 2'(taken) + 2'(link_write_done[bank]);
+      end
+    end
+  end
+
+  // W1: WINDOW GRANTS
+
+  logic         window_buffer_valid;
+  logic [33:0]  window_buffer_data;
+  logic         window_take;
+  logic         window_hit;
+  logic         window_apply_valid;
+  logic [N-1:0] window_apply_row;
+  logic [23:0]  window_apply_grant;
+  logic         window_hold;
+  logic         window_stage_free;
+
+  txs_skid #(
+    .WIDTH (34)
+  ) u_window_buffer (
+    .clk        (clk_hot),
+    .core_rst_n (core_rst_n),
+    .accept     (1'b1),
+    .in_valid   (window_valid),
+    .in_ready   (window_ready),
+    .in_data    ({window_conn, window_grant}),
+    .out_valid  (window_buffer_valid),
+    .out_ready  (window_take),
+    .out_data   (window_buffer_data)
+  );
+
+  assign window_hit = |window_hit_vector;
+
+  // A refill and a grant to one filling entry would need two adders, so the grant waits a cycle.
+  assign window_hold       = window_apply_valid & |(window_apply_row & refill_vector);
+  assign window_stage_free = ~window_apply_valid | ~window_hold;
+  assign window_take       = window_buffer_valid & (window_hit ? window_stage_free : cold_window_ready);
+  assign window_next_vector  = ((window_buffer_valid & window_hit & window_stage_free) ? window_hit_vector : '0)
+                             | (window_hold ? window_apply_row : '0);
+  assign window_apply_vector = (window_apply_valid & ~window_hold) ? window_apply_row : '0;
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      window_apply_valid <= 1'b0;
+      window_apply_row   <= '0;
+      window_apply_grant <= '0;
+      cold_window_valid  <= 1'b0;
+      cold_window_conn   <= '0;
+      cold_window_grant  <= '0;
+    end else begin
+      if (window_stage_free) begin
+        window_apply_valid <= window_buffer_valid & window_hit;
+        window_apply_row   <= window_hit_vector;
+        window_apply_grant <= window_buffer_data[23:0];
+      end
+      cold_window_valid <= window_take & ~window_hit;
+      cold_window_conn  <= window_buffer_data[33:24];
+      cold_window_grant <= window_buffer_data[23:0];
+    end
+  end
+
+  // W2: RELEASES
+
+  logic         release_buffer_valid;
+  logic [9:0]   release_buffer_conn;
+  logic         release_take;
+  logic         release_hit;
+  logic         release_apply_valid;
+  logic [N-1:0] release_apply_row;
+  logic         release_hold;
+  logic         release_stage_free;
+
+  txs_skid #(
+    .WIDTH (10)
+  ) u_release_buffer (
+    .clk        (clk_hot),
+    .core_rst_n (core_rst_n),
+    .accept     (1'b1),
+    .in_valid   (release_valid),
+    .in_ready   (release_ready),
+    .in_data    (release_conn),
+    .out_valid  (release_buffer_valid),
+    .out_ready  (release_take),
+    .out_data   (release_buffer_conn)
+  );
+
+  assign release_hit          = |release_hit_vector;
+  assign release_hold         = release_apply_valid & |(release_apply_row & refill_vector);
+  assign release_stage_free   = ~release_apply_valid | ~release_hold;
+  assign release_take         = release_buffer_valid & (release_hit ? release_stage_free : cold_release_ready);
+  assign release_apply_vector = (release_apply_valid & ~release_hold) ? release_apply_row : '0;
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      release_apply_valid <= 1'b0;
+      release_apply_row   <= '0;
+      cold_release_valid  <= 1'b0;
+      cold_release_conn   <= '0;
+    end else begin
+      if (release_stage_free) begin
+        release_apply_valid <= release_buffer_valid & release_hit;
+        release_apply_row   <= release_hit_vector;
+      end
+      cold_release_valid <= release_take & ~release_hit;
+      cold_release_conn  <= release_buffer_conn;
+    end
+  end
+
+  // ENTRIES
+
+  assign evict_vector = decode(evict_entry);
+
+  for (genvar i = 0; i < N; i++) begin : gen_entry
+    txs_hotset_entry #(
+      .INDEX (i)
+    ) u_entry (
+      .clk_hot                 (clk_hot),
+      .core_rst_n              (core_rst_n),
+      .grant                   (grant_vector[i]),
+      .advance                 (advance),
+      .ready                   (ready_vector[i]),
+      .in_round                (in_round_vector[i]),
+      .holds_round             (holds_vector[i]),
+      .window_conn             (window_buffer_data[33:24]),
+      .release_conn            (release_buffer_conn),
+      .lookup_conn             (b_conn),
+      .window_hit              (window_hit_vector[i]),
+      .release_hit             (release_hit_vector[i]),
+      .lookup_hit              (lookup_hit_vector[i]),
+      .window_next             (window_next_vector[i]),
+      .window_apply            (window_apply_vector[i]),
+      .window_grant            (window_apply_grant),
+      .release_apply           (release_apply_vector[i]),
+      .claim                   (claim_vector[i]),
+      .append_list             (c_list),
+      .append_index            (c_index),
+      .append_kind             (c_kind),
+      .append_cost             (c_cost),
+      .append_sq_head          (c_sq_head),
+      .head_write              (head_write_vector[i]),
+      .sq_write                (sq_write_vector[i]),
+      .refill                  (refill_vector[i]),
+      .refill_credit           (refill_credit),
+      .refill_credit_positive  (refill_credit_positive),
+      .refill_deficit          (refill_deficit),
+      .refill_deficit_positive (refill_deficit_positive),
+      .refill_quantum          (refill_quantum),
+      .refill_sq_head          (refill_sq_head),
+      .refill_r2t_count        (refill_r2t_count),
+      .refill_r2t_limit        (refill_r2t_limit),
+      .refill_response_load    (refill_response_load),
+      .refill_response_head    (refill_response_head),
+      .refill_response_kind    (refill_response_kind),
+      .refill_response_cost    (refill_response_cost),
+      .refill_r2t_load         (refill_r2t_load),
+      .refill_r2t_head         (refill_r2t_head),
+      .quantum_write           (quantum_vector[i]),
+      .limit_write             (limit_vector[i]),
+      .config_value            (config_value),
+      .pop_valid               (pop_valid),
+      .pop_entry               (pop_entry),
+      .pop_list                (pop_list),
+      .pop_empty               (pop_empty),
+      .pop_head                (pop_head),
+      .pop_kind                (pop_kind),
+      .pop_cost                (pop_cost),
+      .evict_mark              (evict_mark & evict_vector[i]),
+      .evict_close             (evict_close & evict_vector[i]),
+      .release_entry           (release_entry_vector[i]),
+      .entry_free              (free_vector[i]),
+      .entry_filling           (filling_vector[i]),
+      .fetching                (fetching_vector[i]),
+      .victim_empty            (empty_vector[i]),
+      .victim_blocked          (blocked_vector[i]),
+      .victim_out_of_round     (round_vector[i]),
+      .conn                    (entry_conn[i]),
+      .picked_list             (entry_picked_list[i]),
+      .response_valid          (entry_response_valid[i]),
+      .response_head           (entry_response_head[i]),
+      .response_kind           (entry_response_kind[i]),
+      .response_cost           (entry_response_cost[i]),
+      .r2t_valid               (entry_r2t_valid[i]),
+      .r2t_head                (entry_r2t_head[i]),
+      .sq_head                 (entry_sq_head[i]),
+      .credit                  (entry_credit[i]),
+      .deficit                 (entry_deficit[i]),
+      .r2t_count               (entry_r2t_count[i])
+    );
+  end
+
+  // PICK
+
+  txs_pick #(
+    .HOT_ENTRIES (N)
+  ) u_pick (
+    .clk_hot       (clk_hot),
+    .core_rst_n    (core_rst_n),
+    .in_round      (in_round_vector),
+    .ready         (ready_vector),
+    .allow         (pick_allow & ~pick_block),
+    .grant         (grant_vector),
+    .granted_valid (pick_granted_valid),
+    .granted       (pick_granted)
+  );
+
+  assign pick_fire = pick_granted_valid;
+
+  // Round advance when no entry holds the round and some entry could still go.
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      advance <= 1'b0;
+    end else begin
+      advance <= ~|holds_vector & |ready_vector;
+    end
+  end
+
+  // READ PORT
+
+  logic        port_picked_list;
+  logic [9:0]  port_conn;
+  logic        port_response_valid;
+  logic [9:0]  port_response_head;
+  logic        port_response_kind;
+  logic [20:0] port_response_cost;
+  logic        port_r2t_valid;
+  logic [9:0]  port_r2t_head;
+  logic [15:0] port_sq_head;
+  logic [23:0] port_credit;
+  logic [21:0] port_deficit;
+  logic [3:0]  port_r2t_count;
+  logic        readout_go;
+
+  // The context takes the read port only in a cycle after pick_block held the pick.
+  assign readout_go       = context_go & ~refill_valid & ~config_valid;
+  assign read_port_select = pick_granted_valid ? pick_granted : (readout_go ? context_row : '0);
+
+  always_comb begin
+    port_picked_list    = 1'b0;
+    port_conn           = '0;
+    port_response_valid = 1'b0;
+    port_response_head  = '0;
+    port_response_kind  = 1'b0;
+    port_response_cost  = '0;
+    port_r2t_valid      = 1'b0;
+    port_r2t_head       = '0;
+    port_sq_head        = '0;
+    port_credit         = '0;
+    port_deficit        = '0;
+    port_r2t_count      = '0;
+    for (int i = 0; i < N; i++) begin
+      if (read_port_select[i]) begin
+        port_picked_list    = port_picked_list | entry_picked_list[i];
+        port_conn           = port_conn | entry_conn[i];
+        port_response_valid = port_response_valid | entry_response_valid[i];
+        port_response_head  = port_response_head | entry_response_head[i];
+        port_response_kind  = port_response_kind | entry_response_kind[i];
+        port_response_cost  = port_response_cost | entry_response_cost[i];
+        port_r2t_valid      = port_r2t_valid | entry_r2t_valid[i];
+        port_r2t_head       = port_r2t_head | entry_r2t_head[i];
+        port_sq_head        = port_sq_head | entry_sq_head[i];
+        port_credit         = port_credit | entry_credit[i];
+        port_deficit        = port_deficit | entry_deficit[i];
+        port_r2t_count      = port_r2t_count | entry_r2t_count[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      read_valid   <= 1'b0;
+      read_entry   <= '0;
+      read_select  <= '0;
+      read_list    <= 1'b0;
+      read_conn    <= '0;
+      read_head    <= '0;
+      read_kind    <= 1'b0;
+      read_sq_head <= '0;
+    end else begin
+      read_valid   <= pick_granted_valid;
+      read_select  <= pick_granted;
+      read_entry   <= encode(pick_granted);
+      read_list    <= port_picked_list;
+      read_conn    <= port_conn;
+      read_head    <= port_picked_list ? port_r2t_head : port_response_head;
+      read_kind    <= port_response_kind;
+      read_sq_head <= port_sq_head;
+    end
+  end
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      readout_done           <= 1'b0;
+      readout_conn           <= '0;
+      readout_credit         <= '0;
+      readout_deficit        <= '0;
+      readout_r2t_count      <= '0;
+      readout_sq_head        <= '0;
+      readout_response_valid <= 1'b0;
+      readout_response_head  <= '0;
+      readout_response_kind  <= 1'b0;
+      readout_response_cost  <= '0;
+      readout_response_tail  <= '0;
+      readout_r2t_valid      <= 1'b0;
+      readout_r2t_head       <= '0;
+      readout_r2t_tail       <= '0;
+    end else begin
+      readout_done <= readout_go;
+      if (readout_go) begin
+        readout_conn           <= port_conn;
+        readout_credit         <= port_credit;
+        readout_deficit        <= port_deficit;
+        readout_r2t_count      <= port_r2t_count;
+        readout_sq_head        <= port_sq_head;
+        readout_response_valid <= port_response_valid;
+        readout_response_head  <= port_response_head;
+        readout_response_kind  <= port_response_kind;
+        readout_response_cost  <= port_response_cost;
+        readout_response_tail  <= tail_response;
+        readout_r2t_valid      <= port_r2t_valid;
+        readout_r2t_head       <= port_r2t_head;
+        readout_r2t_tail       <= tail_r2t;
+      end
+    end
+  end
+
+  // VICTIMS AND STATUS
+
+  logic [N-1:0] empty_first;
+  logic [N-1:0] blocked_first;
+  logic [N-1:0] round_first;
+
+  assign empty_first   = first_set(empty_vector & ~evict_vector);
+  assign blocked_first = first_set(blocked_vector & ~evict_vector);
+  assign round_first   = first_set(round_vector & ~evict_vector);
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      victim_empty_valid   <= 1'b0;
+      victim_empty_entry   <= '0;
+      victim_blocked_valid <= 1'b0;
+      victim_blocked_entry <= '0;
+      victim_round_valid   <= 1'b0;
+      victim_round_entry   <= '0;
+      evict_quiet          <= 1'b0;
+      hotset_busy          <= 1'b0;
+    end else begin
+      victim_empty_valid   <= |empty_first;
+      victim_empty_entry   <= encode(empty_first);
+      victim_blocked_valid <= |blocked_first;
+      victim_blocked_entry <= encode(blocked_first);
+      victim_round_valid   <= |round_first;
+      victim_round_entry   <= encode(round_first);
+      evict_quiet          <= ~|(evict_vector & fetching_vector)
+                            & ~(c_valid & |(c_row & evict_vector))
+                            & ~(window_apply_valid & |(window_apply_row & evict_vector))
+                            & ~(release_apply_valid & |(release_apply_row & evict_vector));
+      hotset_busy          <= ~&free_vector | append_buffer_valid | c_valid | window_buffer_valid | window_apply_valid
+                            | release_buffer_valid | release_apply_valid | pick_granted_valid | link_write_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,585 @@
+// Core input ports, payload pool allocation, release checks and the tail table.
+module txs_ingress #(
+  parameter int HOT_ENTRIES = 128
+) (
+  input  logic                   clk,                  // free-running, port registers
+  input  logic                   clk_ing,
+  input  logic                   core_rst_n,
+
+  // ports
+  input  logic                   cpl_valid,
+  output logic                   cpl_ready,
+  input  logic [143:0]           cpl_data,
+  input  logic                   c2h_valid,
+  output logic                   c2h_ready,
+  input  logic [127:0]           c2h_data,
+  input  logic                   wcmd_valid,
+  output logic                   wcmd_ready,
+  input  logic [95:0]            wcmd_data,
+  input  logic                   rel_valid,
+  output logic                   rel_ready,
+  input  logic [23:0]            rel_data,
+  input  logic                   win_valid,
+  output logic                   win_ready,
+  input  logic [47:0]            win_data,
+  output logic                   port_valid_any,
+
+  input  logic                   core_ready,
+  input  logic                   generation,
+
+  // appends to the hot set
+  output logic                   append_valid,
+  output logic [9:0]             append_conn,
+  output logic                   append_list,          // 0 response list, 1 R2T list
+  output logic [9:0]             append_index,
+  output logic                   append_kind,          // 0 CapsuleResp, 1 C2HData
+  output logic [20:0]            append_cost,
+  output logic                   append_sq_valid,
+  output logic [15:0]            append_sq_head,
+  input  logic                   append_ready,
+
+  // window grants and accepted releases to the hot set
+  output logic                   window_valid,
+  output logic [9:0]             window_conn,
+  output logic [23:0]            window_grant,
+  input  logic                   window_ready,
+  output logic                   release_valid,
+  output logic [9:0]             release_conn,
+  input  logic                   release_ready,
+  output logic                   stale_release,        // one dropped release
+
+  // payload writes
+  output logic                   payload_write_valid,
+  output logic [9:0]             payload_write_index,
+  output logic [127:0]           payload_write_data,
+  input  logic [3:0]             payload_write_done,   // one queued payload write reached its macro
+
+  // payload read for a release check
+  output logic                   release_read_valid,
+  output logic [9:0]             release_read_index,
+  input  logic                   release_read_taken,   // the walk read it, its slot is free
+  input  logic                   release_read_done,
+  input  logic [9:0]             release_read_conn,
+
+  // frees and sent R2Ts from the list walk
+  input  logic                   free_valid,
+  input  logic [9:0]             free_index,
+  input  logic                   free_kind,            // 0 CapsuleResp, 1 C2HData
+  input  logic                   r2t_sent_valid,
+  input  logic [9:0]             r2t_sent_index,
+
+  // tail table, one row a hot entry
+  input  logic [HOT_ENTRIES-1:0] tail_row,
+  input  logic                   tail_write,
+  input  logic                   tail_list,
+  input  logic [9:0]             tail_index,
+  input  logic                   tail_load_response,
+  input  logic [9:0]             tail_response_load,
+  input  logic                   tail_load_r2t,
+  input  logic [9:0]             tail_r2t_load,
+  input  logic                   tail_clear,
+  output logic                   tail_response_valid,
+  output logic [9:0]             tail_response,
+  output logic                   tail_r2t_valid,
+  output logic [9:0]             tail_r2t,
+
+  // pop check against the tail
+  input  logic                   read_valid,
+  input  logic [HOT_ENTRIES-1:0] read_select,
+  input  logic                   read_list,
+  input  logic [9:0]             read_head,
+  output logic                   tail_popped,          // the popped entry was the tail
+
+  output logic                   ingress_busy
+);
+
+  localparam int N = HOT_ENTRIES;
+
+  localparam logic [20:0] PLAIN_COST = 21'd24;
+
+  // PORT REGISTERS
+
+  logic         cpl_held;
+  logic [143:0] cpl_word;
+  logic         cpl_take;
+  logic         c2h_held;
+  logic [127:0] c2h_word;
+  logic         c2h_take;
+  logic         wcmd_held;
+  logic [95:0]  wcmd_word;
+  logic         wcmd_take;
+  logic         rel_held;
+  logic [20:0]  rel_word;
+  logic         rel_take;
+  logic         win_held;
+  logic [33:0]  win_word;
+
+  logic [9:0]   cpl_count;
+  logic [8:0]   c2h_count;
+  logic [8:0]   wcmd_count;
+  logic [9:0]   cpl_count_next;
+  logic [8:0]   c2h_count_next;
+  logic [8:0]   wcmd_count_next;
+  logic         wcmd_freed;
+
+  txs_skid #(.WIDTH (144)) u_cpl_port (
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (cpl_count_next < 10'd512)),
+    .in_valid (cpl_valid), .in_ready (cpl_ready), .in_data (cpl_data),
+    .out_valid (cpl_held), .out_ready (cpl_take), .out_data (cpl_word)
+  );
+
+  txs_skid #(.WIDTH (128)) u_c2h_port (
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (c2h_count_next < 9'd256)),
+    .in_valid (c2h_valid), .in_ready (c2h_ready), .in_data (c2h_data),
+    .out_valid (c2h_held), .out_ready (c2h_take), .out_data (c2h_word)
+  );
+
+  txs_skid #(.WIDTH (96)) u_wcmd_port (
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (wcmd_count_next < 9'd256)),
+    .in_valid (wcmd_valid), .in_ready (wcmd_ready), .in_data (wcmd_data),
+    .out_valid (wcmd_held), .out_ready (wcmd_take), .out_data (wcmd_word)
+  );
+
+  // Reserved bits of the release and window words are not kept.
+  txs_skid #(.WIDTH (21)) u_rel_port (
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready),
+    .in_valid (rel_valid), .in_ready (rel_ready), .in_data (rel_data[20:0]),
+    .out_valid (rel_held), .out_ready (rel_take), .out_data (rel_word)
+  );
+
+  txs_skid #(.WIDTH (34)) u_win_port (
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready),
+    .in_valid (win_valid), .in_ready (win_ready), .in_data (win_data[33:0]),
+    .out_valid (win_held), .out_ready (window_ready), .out_data (win_word)
+  );
+
+  assign port_valid_any = cpl_held | c2h_held | wcmd_held | rel_held | win_held;
+
+  assign window_valid = win_held;
+  assign window_conn  = win_word[9:0];
+  assign window_grant = win_word[33:10];
+
+  // KIND COUNTS
+
+  // A place is counted from the port transfer, so the pool always has an index for every held entry.
+  assign cpl_count_next  = cpl_count + 10'(cpl_valid & cpl_ready) - 10'(free_valid & !free_kind);
+  assign c2h_count_next  = c2h_count + 9'(c2h_valid & c2h_ready) - 9'(free_valid & free_kind);
+  assign wcmd_count_next = wcmd_count + 9'(wcmd_valid & wcmd_ready) - 9'(wcmd_freed);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cpl_count  <= '0;
+      c2h_count  <= '0;
+      wcmd_count <= '0;
+    end else begin
+      cpl_count  <= cpl_count_next;
+      c2h_count  <= c2h_count_next;
+      wcmd_count <= wcmd_count_next;
+    end
+  end
+
+  // POOL ALLOCATION
+
+  logic [255:0] free_map [4];
+  logic [3:0]   candidate_valid;
+  logic [7:0]   candidate_index [4];
+  logic [1:0]   payload_credit [4];
+  logic [1:0]   bank_pointer;
+  logic [1:0]   last_bank;
+  logic         last_bank_valid;
+  logic [3:0]   bank_usable;
+  logic         bank_found;
+  logic [1:0]   bank_chosen;
+  logic [9:0]   allocated;
+  logic         allocate;
+  logic         release_free;
+  logic [9:0]   release_free_index;
+
+  function automatic logic [15:0] first_of_sixteen(input logic [15:0] value);
+    logic [15:0] below;
+    below[0] = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      below[i] = below[i-1] | value[i-1];
+    end
+    return value & ~below;
+  endfunction
+
+  function automatic logic [3:0] encode_sixteen(input logic [15:0] one_hot);
+    logic [3:0] index;
+    index = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (one_hot[i]) begin
+        index = index | 4'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // The first free index of each bank is found from the registered map in two levels of sixteen. A bank
+  // is not used in two cycles running, because its candidate is then one cycle old.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
+    logic [15:0] group_any;
+    logic [15:0] group_first;
+    logic [15:0] group_word;
+    logic [15:0] bit_first;
+
+    for (genvar group = 0; group < 16; group++) begin : gen_group
+      assign group_any[group] = |free_map[bank][group*16 +: 16];
+    end
+
+    assign group_first = first_of_sixteen(group_any);
+
+    always_comb begin
+      group_word = '0;
+      for (int group = 0; group < 16; group++) begin
+        if (group_first[group]) begin
+          group_word = group_word | free_map[bank][group*16 +: 16];
+        end
+      end
+    end
+
+    assign bit_first = first_of_sixteen(group_word);
+
+    always_ff @(posedge clk_ing) begin
+      if (!core_rst_n) begin
+        candidate_valid[bank] <= 1'b0;
+        candidate_index[bank] <= '0;
+        payload_credit[bank]  <= 2'd2;
+      end else begin
+        candidate_valid[bank] <= |group_any;
+        candidate_index[bank] <= {encode_sixteen(group_first), encode_sixteen(bit_first)};
+        payload_credit[bank]  <= payload_credit[bank] - 2'(allocate & (bank_chosen == 2'(bank))) + 2'(payload_write_done[bank]);
+      end
+    end
+
+    assign bank_usable[bank] = candidate_valid[bank] & (payload_credit[bank] != 2'd0) & ~(last_bank_valid & (last_bank == 2'(bank)));
+  end
+
+  always_comb begin
+    bank_found  = 1'b0;
+    bank_chosen = bank_pointer;
+    for (int step = 3; step >= 0; step--) begin
+      if (bank_usable[2'(bank_pointer + 2'(step))]) begin
+        bank_found  = 1'b1;
+        bank_chosen = 2'(bank_pointer + 2'(step));
+      end
+    end
+  end
+
+  assign allocated = {bank_chosen, candidate_index[bank_chosen]};
+
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      bank_pointer    <= '0;
+      last_bank       <= '0;
+      last_bank_valid <= 1'b0;
+    end else begin
+      last_bank_valid <= allocate;
+      last_bank       <= bank_chosen;
+      if (allocate) begin
+        bank_pointer <= bank_chosen + 1'b1;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_map
+    always_ff @(posedge clk_ing) begin
+      if (!core_rst_n) begin
+        free_map[bank] <= '1;
+      end else begin
+        for (int i = 0; i < 256; i++) begin
+          if (allocate & (allocated == {2'(bank), 8'(i)})) begin
+            free_map[bank][i] <= 1'b0;
+          end else if ((free_valid & (free_index == {2'(bank), 8'(i)})) | (release_free & (release_free_index == {2'(bank), 8'(i)}))) begin
+            free_map[bank][i] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // PAYLOAD ARBITRATION
+
+  logic [1:0]   source_pointer;          // 0 completions, 1 C2H, 2 write commands
+  logic [1:0]   source;
+  logic         source_valid;
+  logic [20:0]  c2h_cost;
+
+  always_comb begin
+    source       = source_pointer;
+    source_valid = 1'b0;
+    for (int step = 2; step >= 0; step--) begin
+      logic [1:0] candidate;
+      candidate = (source_pointer + 2'(step) >= 2'd3) ? (source_pointer + 2'(step) - 2'd3) : (source_pointer + 2'(step));
+      if ((candidate == 2'd0 & cpl_held) | (candidate == 2'd1 & c2h_held) | (candidate == 2'd2 & wcmd_held)) begin
+        source       = candidate;
+        source_valid = 1'b1;
+      end
+    end
+  end
+
+  assign c2h_cost = PLAIN_COST + c2h_word[78:58];
+
+  assign append_valid = source_valid & bank_found;
+  assign allocate     = append_valid & append_ready;
+  assign cpl_take     = allocate & (source == 2'd0);
+  assign c2h_take     = allocate & (source == 2'd1);
+  assign wcmd_take    = allocate & (source == 2'd2);
+
+  always_comb begin
+    append_conn     = cpl_word[137:128];
+    append_list     = 1'b0;
+    append_kind     = 1'b0;
+    append_cost     = PLAIN_COST;
+    append_sq_valid = 1'b1;
+    append_sq_head  = cpl_word[79:64];
+    if (source == 2'd1) begin
+      append_conn     = c2h_word[9:0];
+      append_kind     = 1'b1;
+      append_cost     = c2h_cost;
+      append_sq_valid = 1'b0;
+    end else if (source == 2'd2) begin
+      append_conn     = wcmd_word[9:0];
+      append_list     = 1'b1;
+      append_sq_valid = 1'b0;
+    end
+  end
+
+  assign append_index = allocated;
+
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      source_pointer      <= '0;
+      payload_write_valid <= 1'b0;
+      payload_write_index <= '0;
+      payload_write_data  <= '0;
+    end else begin
+      payload_write_valid <= allocate;
+      payload_write_index <= allocated;
+      if (allocate) begin
+        source_pointer <= (source == 2'd2) ? 2'd0 : source + 1'b1;
+        case (source)
+          2'd0:    payload_write_data <= {cpl_word[127:70], cpl_word[143:138], cpl_word[63:0]};
+          2'd1:    payload_write_data <= c2h_word;
+          default: payload_write_data <= {32'd0, wcmd_word};
+        endcase
+      end
+    end
+  end
+
+  // RELEASE CHECK
+
+  logic [1023:0] outstanding;
+  logic [9:0]    rel_index;
+  logic          rel_tag_ok;
+  logic          rel_in_flight;
+  logic          read_slot_free;
+  logic          rel_issue;
+  logic          rel_drop;
+  logic [9:0]    flight_index [2];
+  logic [9:0]    flight_conn [2];
+  logic [1:0]    flight_valid;
+  logic [1:0]    flight_resolved;
+  logic [1:0]    flight_match;
+  logic          retire;
+  logic          retire_accept;
+  logic          retire_reject;
+  logic          output_free;
+
+  assign rel_index     = rel_word[19:10];
+  assign rel_tag_ok    = (rel_word[20] == generation) & outstanding[rel_index];
+  assign rel_in_flight = (flight_valid[0] & (flight_index[0] == rel_index)) | (flight_valid[1] & (flight_index[1] == rel_index));
+
+  // A release whose index is still being checked waits, so one tag is never accepted twice.
+  assign rel_drop  = rel_held & ~rel_tag_ok & ~retire_reject;
+  assign rel_issue = rel_held & rel_tag_ok & ~rel_in_flight & read_slot_free & ~flight_valid[1];
+  assign rel_take  = rel_drop | rel_issue;
+
+  // Entry 0 is the oldest; results come back in order.
+  assign output_free   = ~release_valid | release_ready;
+  assign retire        = flight_valid[0] & flight_resolved[0] & (~flight_match[0] | output_free);
+  assign retire_accept = retire & flight_match[0];
+  assign retire_reject = retire & ~flight_match[0];
+
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      flight_valid       <= '0;
+      flight_resolved    <= '0;
+      flight_match       <= '0;
+      flight_index[0]    <= '0;
+      flight_index[1]    <= '0;
+      flight_conn[0]     <= '0;
+      flight_conn[1]     <= '0;
+      read_slot_free     <= 1'b1;
+      release_read_valid <= 1'b0;
+      release_read_index <= '0;
+    end else begin
+      logic [1:0]  valid_next;
+      logic [1:0]  resolved_next;
+      logic [1:0]  match_next;
+      logic [9:0]  index_next [2];
+      logic [9:0]  conn_next [2];
+      valid_next    = flight_valid;
+      resolved_next = flight_resolved;
+      match_next    = flight_match;
+      index_next    = flight_index;
+      conn_next     = flight_conn;
+      if (release_read_done) begin
+        if (flight_valid[0] & ~flight_resolved[0]) begin
+          resolved_next[0] = 1'b1;
+          match_next[0]    = (flight_conn[0] == release_read_conn);
+        end else begin
+          resolved_next[1] = 1'b1;
+          match_next[1]    = (flight_conn[1] == release_read_conn);
+        end
+      end
+      if (retire) begin
+        valid_next[0]    = valid_next[1];
+        resolved_next[0] = resolved_next[1];
+        match_next[0]    = match_next[1];
+        index_next[0]    = index_next[1];
+        conn_next[0]     = conn_next[1];
+        valid_next[1]    = 1'b0;
+        resolved_next[1] = 1'b0;
+      end
+      if (rel_issue) begin
+        if (~valid_next[0]) begin
+          valid_next[0]    = 1'b1;
+          resolved_next[0] = 1'b0;
+          index_next[0]    = rel_index;
+          conn_next[0]     = rel_word[9:0];
+        end else begin
+          valid_next[1]    = 1'b1;
+          resolved_next[1] = 1'b0;
+          index_next[1]    = rel_index;
+          conn_next[1]     = rel_word[9:0];
+        end
+      end
+      flight_valid       <= valid_next;
+      flight_resolved    <= resolved_next;
+      flight_match       <= match_next;
+      flight_index       <= index_next;
+      flight_conn        <= conn_next;
+      release_read_valid <= rel_issue;
+      release_read_index <= rel_index;
+      read_slot_free     <= (read_slot_free & ~rel_issue) | release_read_taken;
+    end
+  end
+
+  assign release_free       = retire_accept;
+  assign release_free_index = flight_index[0];
+  assign wcmd_freed         = retire_accept;
+
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      release_valid <= 1'b0;
+      release_conn  <= '0;
+      stale_release <= 1'b0;
+    end else begin
+      if (retire_accept) begin
+        release_valid <= 1'b1;
+        release_conn  <= flight_conn[0];
+      end else if (release_ready) begin
+        release_valid <= 1'b0;
+      end
+      stale_release <= rel_drop | retire_reject;
+    end
+  end
+
+  // Outstanding R2Ts, set when the R2T is sent and cleared by its accepted release.
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      outstanding <= '0;
+    end else begin
+      for (int i = 0; i < 1024; i++) begin
+        if (r2t_sent_valid & (r2t_sent_index == 10'(i))) begin
+          outstanding[i] <= 1'b1;
+        end else if (retire_accept & (flight_index[0] == 10'(i))) begin
+          outstanding[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // TAIL TABLE
+
+  logic [N-1:0] row_response_valid;
+  logic [9:0]   row_response [N];
+  logic [N-1:0] row_r2t_valid;
+  logic [9:0]   row_r2t [N];
+  logic         selected_valid;
+  logic [9:0]   selected_tail;
+  logic         pop_check;
+  logic         popped;
+
+  always_comb begin
+    tail_response_valid = 1'b0;
+    tail_response       = '0;
+    tail_r2t_valid      = 1'b0;
+    tail_r2t            = '0;
+    selected_valid      = 1'b0;
+    selected_tail       = '0;
+    for (int i = 0; i < N; i++) begin
+      if (tail_row[i]) begin
+        tail_response_valid = tail_response_valid | row_response_valid[i];
+        tail_response       = tail_response | row_response[i];
+        tail_r2t_valid      = tail_r2t_valid | row_r2t_valid[i];
+        tail_r2t            = tail_r2t | row_r2t[i];
+      end
+      if (read_select[i]) begin
+        selected_valid = selected_valid | (read_list ? row_r2t_valid[i] : row_response_valid[i]);
+        selected_tail  = selected_tail | (read_list ? row_r2t[i] : row_response[i]);
+      end
+    end
+  end
+
+  // An append to the same list in the pop's cycle links behind the popped entry, so the list is not left empty.
+  assign pop_check = read_valid & selected_valid & (selected_tail == read_head)
+                   & ~(tail_write & (tail_list == read_list) & |(tail_row & read_select));
+  assign popped    = pop_check;
+
+  for (genvar i = 0; i < N; i++) begin : gen_tail_row
+    always_ff @(posedge clk_ing) begin
+      if (!core_rst_n) begin
+        row_response_valid[i] <= 1'b0;
+        row_response[i]       <= '0;
+        row_r2t_valid[i]      <= 1'b0;
+        row_r2t[i]            <= '0;
+      end else if (tail_row[i] & tail_clear) begin
+        row_response_valid[i] <= 1'b0;
+        row_r2t_valid[i]      <= 1'b0;
+      end else begin
+        if (tail_row[i] & tail_write & ~tail_list) begin
+          row_response_valid[i] <= 1'b1;
+          row_response[i]       <= tail_index;
+        end else if (tail_row[i] & tail_load_response) begin
+          row_response_valid[i] <= 1'b1;
+          row_response[i]       <= tail_response_load;
+        end else if (read_select[i] & popped & ~read_list) begin
+          row_response_valid[i] <= 1'b0;
+        end
+        if (tail_row[i] & tail_write & tail_list) begin
+          row_r2t_valid[i] <= 1'b1;
+          row_r2t[i]       <= tail_index;
+        end else if (tail_row[i] & tail_load_r2t) begin
+          row_r2t_valid[i] <= 1'b1;
+          row_r2t[i]       <= tail_r2t_load;
+        end else if (read_select[i] & popped & read_list) begin
+          row_r2t_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      tail_popped  <= 1'b0;
+      ingress_busy <= 1'b0;
+    end else begin
+      tail_popped  <= popped;
+      ingress_busy <= (|flight_valid) | release_valid | payload_write_valid | release_read_valid
+                    | (payload_credit[0] != 2'd2) | (payload_credit[1] != 2'd2) | (payload_credit[2] != 2'd2) | (payload_credit[3] != 2'd2);
+    end
+  end
+
+endmodule
