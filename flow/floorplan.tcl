@@ -1,0 +1,253 @@
+source flow/setup.tcl
+
+# NETLIST
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+read_design_constraints
+
+# SCAN FLOPS
+source flow/scan_swap.tcl
+
+# AREAS
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um2 {master} {
+    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
+}
+set cell_area 0.0
+set macro_area 0.0
+set unit_area [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [um2 $master]}]
+        continue
+    }
+    set cell_area [expr {$cell_area + [um2 $master]}]
+    set unit [lindex [split [$inst getName] .] 0]
+    if {![dict exists $unit_area $unit]} {
+        dict set unit_area $unit 0.0
+    }
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [um2 $master]}]
+}
+
+# OUTLINE
+# Cells with their scan flops and the macros fill 62% of a core of 3:2. The core is a whole
+# number of rows and sites, and the die leaves 2.16 um all round, a common multiple of the row
+# height and the M4 and M5 track pitches.
+set utilization 0.62
+set row_height 0.27
+set site_width 0.054
+set margin 2.16
+set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 1.5) / $row_height) * $row_height}]
+set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS BY NAME
+proc find_macro {name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\\.)$name\\." [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no macro instance under $name"
+}
+proc macro_size {name} {
+    set master [[find_macro $name] getMaster]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+lassign [macro_size u_pay0] wide_width wide_height
+lassign [macro_size u_crd0] credit_width credit_height
+lassign [macro_size u_lnk0] link_width link_height
+
+# Each wall is a pair of macros flush with the south and north edges, so the core must hold
+# two macros with a gap that cells and wires can pass through.
+set halo 2.0
+set wall_gap [expr {$core_height - 2 * $wide_height}]
+if {$wall_gap < 2 * $halo + 4 * $row_height} {
+    error "a core of $core_height um leaves a gap of $wall_gap um between the walls' macros"
+}
+
+# BAND WIDTHS
+# Bands west to east: ingress, payload wall, list zone, context wall west, hot set, context
+# wall east, builder. Each logic band is as wide as its units' cells need at one density,
+# plus the room its own macros and their halos take. Units not named here go to the hot
+# set band, which also holds the APB registers, the idle controller and the root gates.
+set band_units {
+    ingress {u_ingress}
+    list {u_walk}
+    builder {u_builder}
+}
+set band_area [dict create ingress 0.0 list 0.0 hot 0.0 builder 0.0]
+dict for {unit area} $unit_area {
+    set band hot
+    dict for {name units} $band_units {
+        if {$unit in $units} {
+            set band $name
+        }
+    }
+    dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+}
+
+# A macro that faces another macro across a band keeps a channel in front of its pins that
+# is wide enough for taps in every row piece and for hold buffers.
+set channel 15.0
+set wall_width [expr {2 * $wide_width + 0.5 + 2 * $halo}]
+set context_wall_width [expr {$wide_width + 2 * $halo}]
+set band_macro_area [dict create \
+    ingress 0.0 \
+    list [expr {4 * ($link_width + $halo) * ($link_height + $halo)}] \
+    hot [expr {4 * ($credit_width + 2 * $halo) * ($credit_height + $halo)}] \
+    builder 0.0]
+set band_least_width [dict create \
+    ingress $channel \
+    list [expr {2 * ($link_width + $channel) + 0.5}] \
+    hot [expr {2 * ($credit_width + 2 * $channel)}] \
+    builder $channel]
+
+set logic_width [expr {$core_width - $wall_width - 2 * $context_wall_width}]
+set free_bands [dict keys $band_area]
+set band_width [dict create]
+while 1 {
+    set room [expr {$logic_width * $core_height}]
+    set needed 0.0
+    foreach band [dict keys $band_area] {
+        if {$band in $free_bands} {
+            set room [expr {$room - [dict get $band_macro_area $band]}]
+            set needed [expr {$needed + [dict get $band_area $band]}]
+        } else {
+            set room [expr {$room - [dict get $band_width $band] * $core_height}]
+        }
+    }
+    set density [expr {$needed / $room}]
+    set narrow {}
+    foreach band $free_bands {
+        set width [expr {([dict get $band_area $band] / $density + [dict get $band_macro_area $band]) / $core_height}]
+        dict set band_width $band $width
+        if {$width < [dict get $band_least_width $band]} {
+            lappend narrow $band
+        }
+    }
+    if {![llength $narrow]} break
+    foreach band $narrow {
+        dict set band_width $band [dict get $band_least_width $band]
+        set free_bands [lsearch -all -inline -not -exact $free_bands $band]
+    }
+}
+if {$density > 0.75} {
+    error "the bands need a density of $density"
+}
+
+# MACRO PLACEMENT
+# Macros are never rotated: R0 has the pins on the west edge, MY on the east edge, and each
+# faces the logic it serves. South macros sit on the core's bottom edge and north macros on
+# its top edge, lowered onto the M4 track grid of the pins where needed.
+set pitch 0.048
+proc snap {value} {
+    expr {floor($value / $::site_width + 1e-6) * $::site_width}
+}
+proc place_pair {south north x orientation} {
+    lassign [macro_size $south] width height
+    set north_y [expr {floor(($::core_top - $height) / $::pitch + 1e-6) * $::pitch}]
+    place_macro -macro_name [[find_macro $south] getName] -location [list [snap $x] $::core_bottom] -orientation $orientation
+    place_macro -macro_name [[find_macro $north] getName] -location [list [snap $x] $north_y] -orientation $orientation
+}
+
+# Macros that stand back to back keep half a micron between them, since each is moved onto
+# the track grid of its own pins.
+set back_gap 0.5
+set x [expr {$core_left + [dict get $band_width ingress] + $halo}]
+place_pair u_pay0 u_pay1 $x R0
+place_pair u_pay2 u_pay3 [expr {$x + $wide_width + $back_gap}] MY
+set list_left [expr {$x + 2 * $wide_width + $back_gap + $halo}]
+set list_middle [expr {$list_left + [dict get $band_width list] / 2}]
+place_pair u_lnk2 u_lnk3 [expr {$list_middle - $link_width - $back_gap / 2}] R0
+place_pair u_lnk0 u_lnk1 [expr {$list_middle + $back_gap / 2}] MY
+
+set x [expr {$list_left + [dict get $band_width list] + $halo}]
+place_pair u_ctx0 u_ctx1 $x MY
+set hot_left [expr {$x + $wide_width + $halo}]
+set hot_right [expr {$hot_left + [dict get $band_width hot]}]
+place_pair u_crd0 u_crd1 [expr {$hot_left + $channel}] MY
+place_pair u_crd2 u_crd3 [expr {$hot_right - $channel - $credit_width}] R0
+place_pair u_ctx2 u_ctx3 [expr {$hot_right + $halo}] R0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# PINS
+source flow/pin_order.tcl
+proc expand_buses {names} {
+    set bits {}
+    foreach name $names {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus high low]} {
+            for {set bit $high} {$bit >= $low} {incr bit -1} {
+                lappend bits "$bus\[$bit\]"
+            }
+        } else {
+            lappend bits $name
+        }
+    }
+    return $bits
+}
+
+# Pins alternate between the two layers of their edge, spread evenly from start to end (um
+# along the edge, from its south or west end).
+proc place_edge_pins {edge names layers start end} {
+    set pins [expand_buses $names]
+    set step [expr {($end - $start) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+        set along [expr {$start + ($index + 0.5) * $step}]
+        switch $edge {
+            west {set location [list 0 [expr {$::core_bottom + $along}]]}
+            east {set location [list [expr {$::core_right + $::margin}] [expr {$::core_bottom + $along}]]}
+            north {set location [list [expr {$::core_left + $along}] [expr {$::core_top + $::margin}]]}
+        }
+        place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] -location $location -force_to_die_boundary
+        incr index
+    }
+}
+place_edge_pins west $west_pins {M4 M6} 2.0 [expr {$core_height - 2.0}]
+place_edge_pins east $east_pins {M4 M6} 2.0 [expr {$core_height - 2.0}]
+
+set hot_middle [expr {($hot_left + $hot_right) / 2 - $core_left}]
+set middle_span [expr {0.5 * [llength [expand_buses $north_middle_pins]]}]
+set middle_start [expr {$hot_middle - $middle_span / 2}]
+place_edge_pins north $north_west_pins {M5 M7} 4.0 [expr {$middle_start - 4.0}]
+place_edge_pins north $north_middle_pins {M5 M7} $middle_start [expr {$middle_start + $middle_span}]
+place_edge_pins north $north_east_pins {M5 M7} [expr {$middle_start + $middle_span + 4.0}] [expr {$core_width - 4.0}]
+
+# TAPS
+# Rows stop 2 um short of the macros, which keeps cells clear of the macro edges.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+# RECORD
+set folder $::env(FLOW_STAGE_DIR)
+file mkdir $folder
+set record [open $folder/floorplan.txt w]
+puts $record "cell_area_um2 [format %.1f $cell_area]"
+puts $record "macro_area_um2 [format %.1f $macro_area]"
+puts $record "core_width_um [format %.3f $core_width]"
+puts $record "core_height_um [format %.3f $core_height]"
+puts $record "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $record "band_density [format %.4f $density]"
+puts $record "halo_um $halo"
+puts $record "channel_um $channel"
+dict for {band width} $band_width {
+    puts $record "band_${band}_um [format %.2f $width] cells_um2 [format %.1f [dict get $band_area $band]]"
+}
+close $record
+puts [read [open $folder/floorplan.txt]]
+
+save_stage $folder floorplan

@@ -1,0 +1,61 @@
+source flow/setup.tcl
+read_db $::env(FLOW_INPUT_DB)
+read_design_constraints
+
+set folder $::env(FLOW_STAGE_DIR)
+set floorplan_record [open $::env(FLOW_FLOORPLAN_RECORD)]
+set band_density [lindex [regexp -inline {band_density (\S+)} [read $floorplan_record]] 1]
+close $floorplan_record
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
+
+# KEPT CELLS
+# The clock gates are the root gates of the regions and stay as the RTL placed them.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+
+# Full adders keep a free site on each side, so that the kit update's replacement of each by
+# smaller cells fits where it stands.
+set_placement_padding -masters [get_lib_cells */FAx1_ASAP7_75t_*] -left 1 -right 1
+
+# The placer aims a little above the density at which the band widths were worked out, so that
+# each unit can settle within its band.
+set placement_density [expr {min($band_density + 0.10, 0.80)}]
+
+# FIRST PLACEMENT AND SCAN CHAINS
+global_placement -density $placement_density
+source flow/scan_stitch.tcl
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -routability_driven -density $placement_density
+
+# REPAIR
+# The scan enable fans out to every scan flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $folder/setup_paths.txt
+report_checks -path_delay min -group_path_count 5 > $folder/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
+set summary [open $folder/summary.txt w]
+puts $summary "wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+puts $summary "tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
+puts $summary "scan_en_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]]"
+close $summary
+report_design_area
+report_wns
+report_tns
+
+save_stage $folder place
+write_verilog $folder/place.v

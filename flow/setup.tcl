@@ -1,0 +1,82 @@
+# Read by every stage. The make include exports PLATFORM_DIR, FLOW_THREADS and the stage's
+# own paths; the stage scripts name what they read and write.
+
+set design mirepoix_txs
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+foreach macro $sram_masters {
+    read_lef $platform/lef/$macro.lef
+}
+
+# TIMING LIBRARIES
+# Setup is closed at SS; FF joins for hold once the clock tree is built.
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "SS"}]
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    foreach vt {LVT SLVT RVT} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    # The macros have a typical view only, which every corner reads.
+    foreach macro $sram_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# The platform's weak cells stay out for timing, as in synthesis, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# Signals stay on M2 to M7, and M8 and M9 carry only the power grid.
+set signal_bottom M2
+set signal_top M7
+set clock_bottom M4
+
+# CONSTRAINTS AND WIRES
+proc read_design_constraints {} {
+    read_sdc constraints/func.sdc
+    source $::platform/setRC.tcl
+
+    # The clock tree is built on M5, whose resistance is well under the platform's average.
+    set_wire_rc -clock -layer M5
+
+    # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+    # Settings of the layout tool beyond OpenROAD's own, if the make include names them.
+    if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+        source $::env(FLOW_HOOKS)
+    }
+}
+
+# STAGE RESULTS
+proc save_stage {folder name} {
+    file mkdir $folder
+    write_db $folder/$name.odb
+    write_def $folder/$name.def
+}
+
+# Instances whose hierarchical name starts with one of the prefixes.
+proc instances_under {prefixes} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string first "$prefix." $name] == 0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
