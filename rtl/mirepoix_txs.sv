@@ -122,10 +122,10 @@ module mirepoix_txs #(
   logic                   payload_write_valid;
   logic [9:0]             payload_write_index;
   logic [127:0]           payload_write_data;
-  logic [3:0]             payload_queue_full;
+  logic [3:0]             payload_write_done;
   logic                   release_read_valid;
   logic [9:0]             release_read_index;
-  logic                   release_read_busy;
+  logic                   release_read_taken;
   logic                   release_read_done;
   logic [9:0]             release_read_conn;
   logic                   free_valid;
@@ -167,7 +167,6 @@ module mirepoix_txs #(
   logic [9:0]             claim_index;
   logic                   claim_kind;
   logic [20:0]            claim_cost;
-  logic                   claim_sq_valid;
   logic                   claim_ready;
   logic                   claim_stalled;
   logic                   entry_free_any;
@@ -247,7 +246,7 @@ module mirepoix_txs #(
   logic                   link_write_valid;
   logic [9:0]             link_write_index;
   logic [31:0]            link_write_data;
-  logic [3:0]             link_queue_full;
+  logic [3:0]             link_write_done;
   logic                   hotset_busy;
   logic                   walk_busy;
 
@@ -412,10 +411,10 @@ module mirepoix_txs #(
     .payload_write_valid (payload_write_valid),
     .payload_write_index (payload_write_index),
     .payload_write_data  (payload_write_data),
-    .payload_queue_full  (payload_queue_full),
+    .payload_write_done  (payload_write_done),
     .release_read_valid  (release_read_valid),
     .release_read_index  (release_read_index),
-    .release_read_busy   (release_read_busy),
+    .release_read_taken  (release_read_taken),
     .release_read_done   (release_read_done),
     .release_read_conn   (release_read_conn),
     .free_valid          (free_valid),
@@ -480,7 +479,6 @@ module mirepoix_txs #(
     .claim_index               (claim_index),
     .claim_kind                (claim_kind),
     .claim_cost                (claim_cost),
-    .claim_sq_valid            (claim_sq_valid),
     .claim_ready               (claim_ready),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
@@ -579,13 +577,11 @@ module mirepoix_txs #(
     .link_write_valid          (link_write_valid),
     .link_write_index          (link_write_index),
     .link_write_data           (link_write_data),
-    .link_queue_full           (link_queue_full),
+    .link_write_done           (link_write_done),
     .hotset_busy               (hotset_busy)
   );
 
-  txs_context #(
-    .HOT_ENTRIES (HOT_ENTRIES)
-  ) u_context (
+  txs_context u_context (
     .clk_ctx                   (clk_ctx),
     .core_rst_n                (core_rst_n),
     .apb_rst_clk_n             (apb_rst_clk_n),
@@ -606,6 +602,7 @@ module mirepoix_txs #(
     .walk_busy                 (walk_busy),
     .stale_release             (stale_release),
     .append_valid              (append_valid),
+    .append_ready              (append_ready),
     .append_conn               (append_conn),
     .cold_window_valid         (cold_window_valid),
     .cold_window_conn          (cold_window_conn),
@@ -622,7 +619,6 @@ module mirepoix_txs #(
     .claim_index               (claim_index),
     .claim_kind                (claim_kind),
     .claim_cost                (claim_cost),
-    .claim_sq_valid            (claim_sq_valid),
     .claim_ready               (claim_ready),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
@@ -725,14 +721,14 @@ module mirepoix_txs #(
     .payload_write_valid (payload_write_valid),
     .payload_write_index (payload_write_index),
     .payload_write_data  (payload_write_data),
-    .payload_queue_full  (payload_queue_full),
+    .payload_write_done  (payload_write_done),
     .link_write_valid    (link_write_valid),
     .link_write_index    (link_write_index),
     .link_write_data     (link_write_data),
-    .link_queue_full     (link_queue_full),
+    .link_write_done     (link_write_done),
     .release_read_valid  (release_read_valid),
     .release_read_index  (release_read_index),
-    .release_read_busy   (release_read_busy),
+    .release_read_taken  (release_read_taken),
     .release_read_done   (release_read_done),
     .release_read_conn   (release_read_conn),
     .walk_busy           (walk_busy)
