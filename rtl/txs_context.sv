@@ -161,6 +161,7 @@ module txs_context (
     OP_RELEASE,
     OP_CONFIG,
     OP_EVICT,
+    OP_DEQUEUE,
     OP_DEQUEUE_SKIP,
     OP_WAIT_LINK
   } op_t;
@@ -664,14 +665,11 @@ module txs_context (
               state <= RESPOND;
             end
           end else if (choose_dequeue) begin
-            op           <= OP_DEQUEUE_SKIP;
-            op_conn      <= waiting_head;
-            op_bank      <= waiting_head[1:0];
-            lookup_valid <= 1'b1;
-            lookup_conn  <= waiting_head;
-            lookup_claim <= 1'b1;
-            state        <= LOOKUP;
-            cold_turn    <= 1'b1;
+            op        <= OP_DEQUEUE;
+            op_conn   <= waiting_head;
+            op_bank   <= waiting_head[1:0];
+            state     <= READ;
+            cold_turn <= 1'b1;
           end else if (choose_speculate) begin
             op      <= OP_REFILL;
             op_conn <= append_conn;
@@ -708,9 +706,10 @@ module txs_context (
         LOOKUP_RESULT: begin
           op_hot   <= lookup_done & lookup_hit;
           op_entry <= lookup_entry;
-          if (op == OP_DEQUEUE_SKIP) begin
+          if (op == OP_DEQUEUE) begin
             if (lookup_done & lookup_hit) begin
-              state <= READ;
+              op    <= OP_DEQUEUE_SKIP;
+              state <= ACT;
             end else begin
               // A claim joins the claim queue, and its refill takes the connection off the waiting list.
               dequeue_pending <= claim_valid;
@@ -786,6 +785,19 @@ module txs_context (
             end
             OP_WINDOW, OP_RELEASE, OP_WAIT_LINK: begin
               state <= IDLE;
+            end
+            OP_DEQUEUE: begin
+              // A waiting connection whose lists have emptied needs no entry.
+              if (ctx_word[24] | ctx_word[67]) begin
+                lookup_valid <= 1'b1;
+                lookup_conn  <= op_conn;
+                lookup_claim <= 1'b1;
+                state        <= LOOKUP;
+              end else begin
+                waiting_head  <= ctx_word[98:89];
+                waiting_valid <= (waiting_head != waiting_tail);
+                state         <= IDLE;
+              end
             end
             OP_DEQUEUE_SKIP: begin
               waiting_head  <= ctx_word[98:89];
@@ -974,6 +986,10 @@ module txs_context (
         end
         OP_REFILL: begin
           ctx_store      = refill_writes_ctx & context_ready;
+          ctx_write_data = {ctx_word[127:89], 1'b0, ctx_word[87:0]};
+        end
+        OP_DEQUEUE: begin
+          ctx_store      = ~(ctx_word[24] | ctx_word[67]);
           ctx_write_data = {ctx_word[127:89], 1'b0, ctx_word[87:0]};
         end
         OP_DEQUEUE_SKIP: begin

@@ -416,7 +416,7 @@ module txs_hotset #(
   end
 
   // Tail table row
-  assign tail_row           = context_op ? context_row : c_row;
+  assign tail_row           = context_go ? context_row : c_row;
   assign tail_write         = claim_go | append_go;
   assign tail_list          = c_list;
   assign tail_index         = c_index;

@@ -300,21 +300,56 @@ module txs_ingress #(
 
   // PAYLOAD ARBITRATION
 
-  logic [1:0]   source_pointer;          // 0 completions, 1 C2H, 2 write commands
-  logic [1:0]   source;
+  // Completions and C2H descriptors share the response list, so they leave the ports in the order of their
+  // transfers; a C2H descriptor goes first when both transfer on one edge. Write commands take turns with them.
+  logic [3:0]   order;                   // 1 for a C2H descriptor, oldest in bit 0
+  logic [2:0]   order_count;
+  logic         cpl_transfer;
+  logic         c2h_transfer;
+  logic         response_held;
+  logic         response_is_c2h;
+  logic         response_turn;
+  logic [1:0]   source;                  // 0 completions, 1 C2H, 2 write commands
   logic         source_valid;
   logic [20:0]  c2h_cost;
 
-  always_comb begin
-    source       = source_pointer;
-    source_valid = 1'b0;
-    for (int step = 2; step >= 0; step--) begin
-      logic [1:0] candidate;
-      candidate = (source_pointer + 2'(step) >= 2'd3) ? (source_pointer + 2'(step) - 2'd3) : (source_pointer + 2'(step));
-      if ((candidate == 2'd0 & cpl_held) | (candidate == 2'd1 & c2h_held) | (candidate == 2'd2 & wcmd_held)) begin
-        source       = candidate;
-        source_valid = 1'b1;
+  assign cpl_transfer    = cpl_valid & cpl_ready;
+  assign c2h_transfer    = c2h_valid & c2h_ready;
+  assign response_held   = (order_count != '0);
+  assign response_is_c2h = order[0];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order       <= '0;
+      order_count <= '0;
+    end else begin
+      logic [3:0] shifted;
+      logic [2:0] count;
+      shifted = order;
+      count   = order_count;
+      if (cpl_take | c2h_take) begin
+        shifted = {1'b0, order[3:1]};
+        count   = count - 1'b1;
       end
+      if (c2h_transfer) begin
+        shifted[count[1:0]] = 1'b1;
+        count               = count + 1'b1;
+      end
+      if (cpl_transfer) begin
+        shifted[count[1:0]] = 1'b0;
+        count               = count + 1'b1;
+      end
+      order       <= shifted;
+      order_count <= count;
+    end
+  end
+
+  always_comb begin
+    source_valid = response_held | wcmd_held;
+    if (response_held & (~wcmd_held | response_turn)) begin
+      source = response_is_c2h ? 2'd1 : 2'd0;
+    end else begin
+      source = 2'd2;
     end
   end
 
@@ -349,7 +384,7 @@ module txs_ingress #(
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
-      source_pointer      <= '0;
+      response_turn       <= 1'b1;
       payload_write_valid <= 1'b0;
       payload_write_index <= '0;
       payload_write_data  <= '0;
@@ -357,7 +392,7 @@ module txs_ingress #(
       payload_write_valid <= allocate;
       payload_write_index <= allocated;
       if (allocate) begin
-        source_pointer <= (source == 2'd2) ? 2'd0 : source + 1'b1;
+        response_turn <= (source == 2'd2);
         case (source)
           2'd0:    payload_write_data <= {cpl_word[127:70], cpl_word[143:138], cpl_word[63:0]};
           2'd1:    payload_write_data <= c2h_word;
