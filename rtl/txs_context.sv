@@ -521,7 +521,7 @@ module txs_context (
     evict_victim_valid = 1'b0;
     evict_victim       = victim_empty_entry;
     evict_needed       = 1'b0;
-    if (victim_empty_valid) begin
+    if (victim_empty_valid & (claim_stalled | ~entry_free_any)) begin
       evict_victim_valid = 1'b1;
       evict_needed       = 1'b1;
     end else if (victim_blocked_valid & (claim_stalled | (waiting_valid & ~entry_free_any & ~dequeue_pending))) begin
@@ -659,7 +659,6 @@ module txs_context (
               lookup_valid <= 1'b1;
               lookup_conn  <= request_conn;
               lookup_claim <= 1'b0;
-              pick_block   <= request_read_hot;
               state        <= LOOKUP;
             end else begin
               state <= RESPOND;
@@ -716,10 +715,10 @@ module txs_context (
               state           <= IDLE;
             end
           end else if (lookup_done & lookup_hit & request_read_hot) begin
-            state <= READOUT;
+            pick_block <= 1'b1;
+            state      <= READOUT;
           end else begin
-            pick_block <= 1'b0;
-            state      <= READ;
+            state <= READ;
           end
         end
 
@@ -733,7 +732,6 @@ module txs_context (
         EVICT_QUIET: begin
           if (evict_quiet) begin
             evict_close <= 1'b1;
-            pick_block  <= 1'b1;
             settle      <= 3'd3;
             state       <= EVICT_DRAIN;
           end
@@ -742,25 +740,27 @@ module txs_context (
         EVICT_DRAIN: begin
           settle <= settle - 1'b1;
           if ((settle == 3'd1) & evict_quiet) begin
-            state <= READOUT;
+            pick_block <= 1'b1;
+            state      <= READOUT;
           end else if (settle == 3'd1) begin
             settle <= 3'd1;
           end
         end
 
+        // pick_block is high from the cycle before the readout until the read port takes it.
         READOUT: begin
           readout_valid   <= 1'b1;
           readout_entry   <= op_entry;
           readout_release <= (op == OP_EVICT);
           if (readout_valid & context_ready) begin
             readout_valid <= 1'b0;
+            pick_block    <= 1'b0;
             state         <= READOUT_WAIT;
           end
         end
 
         READOUT_WAIT: begin
           if (readout_done) begin
-            pick_block <= 1'b0;
             if (op == OP_EVICT) begin
               op_conn <= readout_conn;
               op_bank <= readout_conn[1:0];
@@ -954,7 +954,7 @@ module txs_context (
   assign evict_deficit = (~evict_has_work & ~readout_deficit[21]) ? 22'd0 : readout_deficit;
 
   assign evict_ctx = {29'd0,
-                      ctx_word[98:88] | {(evict_has_work & ~ctx_word[88]), 10'd0},
+                      ctx_word[98:89], ctx_word[88] | evict_has_work,
                       readout_r2t_tail, readout_r2t_head, readout_r2t_valid,
                       readout_response_cost, readout_response_kind, readout_response_tail, readout_response_head, readout_response_valid,
                       ctx_word[23:20], readout_r2t_count, readout_sq_head};

@@ -364,17 +364,21 @@ module txs_hotset #(
   logic [9:0]   tail_found_index;
   logic [1:0]   link_credit [4];
   logic         link_credit_ok;
+  logic         refill_credit_ok;
   logic         link_issue;
   logic [9:0]   link_issue_index;
   logic [31:0]  link_issue_data;
 
   assign c_target_filling = |(c_row & filling_vector);
-  assign link_credit_ok   = (link_credit[0] != 2'd0) & (link_credit[1] != 2'd0) & (link_credit[2] != 2'd0) & (link_credit[3] != 2'd0);
+
+  // An append waits only for the link bank of the tail it writes behind.
+  assign link_credit_ok   = ~tail_found | (link_credit[tail_found_index[9:8]] != 2'd0);
+  assign refill_credit_ok = ~(refill_valid & refill_link_valid) | (link_credit[refill_link_index[9:8]] != 2'd0);
 
   // The claim's own append goes first, so a refill never meets a claimed head not yet written.
   assign claim_go      = c_valid & c_claim;
   assign context_op    = refill_valid | config_valid | readout_valid;
-  assign context_ready = ~claim_go & link_credit_ok;
+  assign context_ready = ~claim_go & refill_credit_ok;
   assign context_go    = context_op & context_ready;
   assign append_go     = c_valid & ~c_claim & ~context_op & ~c_target_filling & link_credit_ok;
   assign c_accept      = ~c_valid | claim_go | append_go;
@@ -826,7 +830,7 @@ module txs_hotset #(
                             & ~(c_valid & |(c_row & evict_vector))
                             & ~(window_apply_valid & |(window_apply_row & evict_vector))
                             & ~(release_apply_valid & |(release_apply_row & evict_vector));
-      hotset_busy          <= ~&free_vector | append_buffer_valid | c_valid | window_buffer_valid | window_apply_valid
+      hotset_busy          <= ~&(free_vector | empty_vector) | append_buffer_valid | c_valid | window_buffer_valid | window_apply_valid
                             | release_buffer_valid | release_apply_valid | pick_granted_valid | link_write_valid;
     end
   end
