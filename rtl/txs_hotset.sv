@@ -507,8 +507,9 @@ module txs_hotset #(
 
   assign window_hit = |window_hit_vector;
 
-  // A refill and a grant to one filling entry would need two adders, so the grant waits a cycle.
-  assign window_hold       = window_apply_valid & |(window_apply_row & refill_vector);
+  // A grant or release for a filling entry waits in its apply stage until the refill has made the entry
+  // valid, so the refill loads the bank values as they are and the update follows them.
+  assign window_hold       = window_apply_valid & |(window_apply_row & filling_vector);
   assign window_stage_free = ~window_apply_valid | ~window_hold;
   assign window_take       = window_buffer_valid & (window_hit ? window_stage_free : cold_window_ready);
   assign window_next_vector  = ((window_buffer_valid & window_hit & window_stage_free) ? window_hit_vector : '0)
@@ -561,7 +562,7 @@ module txs_hotset #(
   );
 
   assign release_hit          = |release_hit_vector;
-  assign release_hold         = release_apply_valid & |(release_apply_row & refill_vector);
+  assign release_hold         = release_apply_valid & |(release_apply_row & filling_vector);
   assign release_stage_free   = ~release_apply_valid | ~release_hold;
   assign release_take         = release_buffer_valid & (release_hit ? release_stage_free : cold_release_ready);
   assign release_apply_vector = (release_apply_valid & ~release_hold) ? release_apply_row : '0;

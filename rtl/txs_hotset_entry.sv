@@ -108,7 +108,7 @@ module txs_hotset_entry #(
   logic [23:0] credit_q;
   logic [21:0] deficit_q;
   logic [17:0] quantum_q;
-  logic [3:0]  count_q;                           // pending releases while filling
+  logic [3:0]  count_q;
   logic [3:0]  limit_q;
   logic        response_valid_q;
   logic [9:0]  response_head_q;
@@ -144,7 +144,6 @@ module txs_hotset_entry #(
   logic [22:0] deficit_difference;
   logic [21:0] deficit_charged;
   logic        deficit_charged_positive;
-  logic [25:0] credit_operand;
   logic [25:0] credit_sum;
   logic [23:0] credit_added;
   logic [21:0] deficit_added;
@@ -152,7 +151,6 @@ module txs_hotset_entry #(
   logic        add_quantum;
   logic [4:0]  count_raised;
   logic [3:0]  count_next;
-  logic [3:0]  refill_count;
   logic        pop_hit;
   logic        response_pop;
   logic        r2t_pop;
@@ -205,9 +203,7 @@ module txs_hotset_entry #(
 
   // CREDIT ADD
 
-  // One adder takes a window grant, or the bank credit at refill; the hot set never offers both in one cycle.
-  assign credit_operand = refill ? {{2{refill_credit[23]}}, refill_credit} : {2'b0, window_grant};
-  assign credit_sum     = {{2{credit_q[23]}}, credit_q} + credit_operand;
+  assign credit_sum = {{2{credit_q[23]}}, credit_q} + {2'b0, window_grant};
 
   always_comb begin
     if (~credit_sum[25] & (credit_sum[24:23] != 2'b00)) begin
@@ -237,7 +233,6 @@ module txs_hotset_entry #(
     end
   end
 
-  assign refill_count = (refill_r2t_count > count_q) ? (refill_r2t_count - count_q) : 4'd0;
 
   // LIST UPDATES
 
@@ -280,7 +275,7 @@ module txs_hotset_entry #(
   // show one cycle later, which only delays a pick. The pick's own charge is exact.
   assign list_credit_positive  = refill ? refill_credit_positive : credit_positive;
   assign list_deficit_positive = refill ? refill_deficit_positive : deficit_positive;
-  assign list_r2t_room         = refill ? (refill_count < refill_r2t_limit) : r2t_room;
+  assign list_r2t_room         = refill ? (refill_r2t_count < refill_r2t_limit) : r2t_room;
 
   assign stay_ready    = list_credit_positive & ((response_valid_next & ~response_fetch_next) | (r2t_valid_next & ~r2t_fetch_next & list_r2t_room));
   assign stay_in_round = stay_ready & list_deficit_positive;
@@ -348,9 +343,11 @@ module txs_hotset_entry #(
       credit_q <= '0;
     end else if (claim) begin
       credit_q <= '0;
+    end else if (refill) begin
+      credit_q <= refill_credit;
     end else if (grant) begin
       credit_q <= credit_charged;
-    end else if (window_apply | refill) begin
+    end else if (window_apply) begin
       credit_q <= credit_added;
     end
   end
@@ -404,11 +401,7 @@ module txs_hotset_entry #(
     end else if (claim) begin
       count_q <= '0;
     end else if (refill) begin
-      count_q <= refill_count;
-    end else if (filling) begin
-      if (release_apply & (count_q != 4'hF)) begin
-        count_q <= count_q + 1'b1;
-      end
+      count_q <= refill_r2t_count;
     end else begin
       count_q <= count_next;
     end
