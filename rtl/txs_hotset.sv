@@ -508,13 +508,14 @@ module txs_hotset #(
   assign window_hit = |window_hit_vector;
 
   // A grant or release for a filling entry waits in its apply stage until the refill has made the entry
-  // valid, so the refill loads the bank values as they are and the update follows them.
+  // valid, so the refill loads the bank values as they are and the update follows them. The entry itself
+  // ignores an apply while it fills.
   assign window_hold       = window_apply_valid & |(window_apply_row & filling_vector);
   assign window_stage_free = ~window_apply_valid | ~window_hold;
   assign window_take       = window_buffer_valid & (window_hit ? window_stage_free : cold_window_ready);
   assign window_next_vector  = ((window_buffer_valid & window_hit & window_stage_free) ? window_hit_vector : '0)
                              | (window_hold ? window_apply_row : '0);
-  assign window_apply_vector = (window_apply_valid & ~window_hold) ? window_apply_row : '0;
+  assign window_apply_vector = window_apply_valid ? window_apply_row : '0;
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
@@ -565,7 +566,7 @@ module txs_hotset #(
   assign release_hold         = release_apply_valid & |(release_apply_row & filling_vector);
   assign release_stage_free   = ~release_apply_valid | ~release_hold;
   assign release_take         = release_buffer_valid & (release_hit ? release_stage_free : cold_release_ready);
-  assign release_apply_vector = (release_apply_valid & ~release_hold) ? release_apply_row : '0;
+  assign release_apply_vector = release_apply_valid ? release_apply_row : '0;
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin

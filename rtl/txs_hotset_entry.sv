@@ -138,14 +138,15 @@ module txs_hotset_entry #(
   logic        r2t_go;
   logic        choice;
   logic [20:0] cost;
-  logic [24:0] credit_difference;
-  logic [23:0] credit_charged;
   logic        credit_charged_positive;
+  logic        window_take;
+  logic        release_take;
+  logic [25:0] credit_operand;
   logic [22:0] deficit_difference;
   logic [21:0] deficit_charged;
   logic        deficit_charged_positive;
   logic [25:0] credit_sum;
-  logic [23:0] credit_added;
+  logic [23:0] credit_next;
   logic [21:0] deficit_added;
   logic        owes;
   logic        add_quantum;
@@ -193,27 +194,33 @@ module txs_hotset_entry #(
   assign choice = (response_go & r2t_go) ? ~picked_list_q : ~response_go;
   assign cost   = choice ? R2T_COST : response_cost_q;
 
-  assign credit_difference       = {credit_q[23], credit_q} - {4'b0, cost};
-  assign credit_charged          = (credit_difference[24] & ~credit_difference[23]) ? 24'h800000 : credit_difference[23:0];
-  assign credit_charged_positive = ~credit_charged[23] & (credit_charged != '0);
 
-  assign deficit_difference       = {deficit_q[21], deficit_q} - {2'b0, cost};
-  assign deficit_charged          = (deficit_difference[22] & ~deficit_difference[21]) ? 22'h200000 : deficit_difference[21:0];
-  assign deficit_charged_positive = ~deficit_charged[21] & (deficit_charged != '0);
+  // A charge leaves a positive value exactly when the value exceeds the cost, so eligibility after a pick
+  // takes two comparisons and the subtractions stay off the pick loop.
+  assign credit_charged_positive  = ~credit_q[23] & (credit_q[22:0] > {2'b0, cost});
+  assign deficit_charged_positive = ~deficit_q[21] & (deficit_q[20:0] > cost);
 
-  // CREDIT ADD
+  assign deficit_difference = {deficit_q[21], deficit_q} - {2'b0, cost};
+  assign deficit_charged    = (deficit_difference[22] & ~deficit_difference[21]) ? 22'h200000 : deficit_difference[21:0];
 
-  assign credit_sum = {{2{credit_q[23]}}, credit_q} + {2'b0, window_grant};
+  // CREDIT ADDER
+
+  // One adder takes the charge of a pick or a window grant. They never meet, because an entry whose grant
+  // applies in a cycle was held out of that cycle's pick.
+  assign window_take    = window_apply & ~filling;
+  assign credit_operand = window_take ? {2'b0, window_grant} : -{5'b0, cost};
+  assign credit_sum     = {{2{credit_q[23]}}, credit_q} + credit_operand;
 
   always_comb begin
     if (~credit_sum[25] & (credit_sum[24:23] != 2'b00)) begin
-      credit_added = 24'h7FFFFF;
+      credit_next = 24'h7FFFFF;
     end else if (credit_sum[25] & (credit_sum[24:23] != 2'b11)) begin
-      credit_added = 24'h800000;
+      credit_next = 24'h800000;
     end else begin
-      credit_added = credit_sum[23:0];
+      credit_next = credit_sum[23:0];
     end
   end
+
 
   // DEFICIT QUANTUM
 
@@ -223,10 +230,12 @@ module txs_hotset_entry #(
 
   // R2T COUNT
 
+  assign release_take = release_apply & ~filling;
+
   assign count_raised = {1'b0, count_q} + {4'b0, grant & choice};
 
   always_comb begin
-    if (release_apply & (count_raised != '0)) begin
+    if (release_take & (count_raised != '0)) begin
       count_next = count_raised[3:0] - 1'b1;
     end else begin
       count_next = count_raised[3:0];
@@ -345,10 +354,8 @@ module txs_hotset_entry #(
       credit_q <= '0;
     end else if (refill) begin
       credit_q <= refill_credit;
-    end else if (grant) begin
-      credit_q <= credit_charged;
-    end else if (window_apply) begin
-      credit_q <= credit_added;
+    end else if (grant | window_take) begin
+      credit_q <= credit_next;
     end
   end
 
