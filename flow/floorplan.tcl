@@ -16,7 +16,6 @@ proc um2 {master} {
 }
 set cell_area 0.0
 set macro_area 0.0
-set unit_area [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -24,11 +23,6 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [um2 $master]}]
-    set unit [lindex [split [$inst getName] .] 0]
-    if {![dict exists $unit_area $unit]} {
-        dict set unit_area $unit 0.0
-    }
-    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [um2 $master]}]
 }
 
 # OUTLINE
@@ -80,20 +74,35 @@ if {$wall_gap < 2 * $halo + 4 * $row_height} {
 # wall east, builder. Each logic band is as wide as its units' cells need at one density,
 # plus the room its own macros and their halos take. Units not named here go to the hot
 # set band, which also holds the APB registers, the idle controller and the root gates.
+# The ingress band holds the port registers of the west edge. The tail table, allocation and
+# append logic of the ingress have one row per hot entry and are matched against the entries
+# every cycle, so they are left to the placer between the west ports and the hot set.
 set band_units {
-    ingress {u_ingress}
+    ingress {u_ingress.u_cpl_port u_ingress.u_c2h_port u_ingress.u_wcmd_port u_ingress.u_rel_port}
     list {u_walk}
-    builder {u_builder}
+    builder {u_builder u_ingress.u_win_port}
 }
-set band_area [dict create ingress 0.0 list 0.0 hot 0.0 builder 0.0]
-dict for {unit area} $unit_area {
+proc band_of {name} {
+    set name [string map {\\ {}} $name]
     set band hot
-    dict for {name units} $band_units {
-        if {$unit in $units} {
-            set band $name
+    set matched 0
+    dict for {candidate prefixes} $::band_units {
+        foreach prefix $prefixes {
+            if {[string first "$prefix." $name] == 0 && [string length $prefix] > $matched} {
+                set band $candidate
+                set matched [string length $prefix]
+            }
         }
     }
-    dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+    return $band
+}
+set band_area [dict create ingress 0.0 list 0.0 hot 0.0 builder 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set band [band_of [$inst getName]]
+        dict set band_area $band [expr {[dict get $band_area $band] + [um2 $master]}]
+    }
 }
 
 # A macro that faces another macro across a band keeps a channel in front of its pins that
@@ -112,37 +121,25 @@ set band_least_width [dict create \
     hot [expr {2 * ($credit_width + 2 * $channel)}] \
     builder $channel]
 
-set logic_width [expr {$core_width - $wall_width - 2 * $context_wall_width}]
-set free_bands [dict keys $band_area]
+# The density is that of all cells over all the room that the macros and their halos leave,
+# the walls' gaps included. A band that its own cells leave partly empty (the list zone,
+# which is as wide as its link macros and their channels need) lends that room to the hot
+# set's cells, which take the rest of the width.
+set wall_macro_area [expr {(4 * $wide_width + 0.5 + 4 * $halo) * ($wide_height + $halo) * 2}]
+set free_area [expr {$core_width * $core_height - $wall_macro_area
+    - [dict get $band_macro_area list] - [dict get $band_macro_area hot]}]
+set density [expr {$cell_area / $free_area}]
 set band_width [dict create]
-while 1 {
-    set room [expr {$logic_width * $core_height}]
-    set needed 0.0
-    foreach band [dict keys $band_area] {
-        if {$band in $free_bands} {
-            set room [expr {$room - [dict get $band_macro_area $band]}]
-            set needed [expr {$needed + [dict get $band_area $band]}]
-        } else {
-            set room [expr {$room - [dict get $band_width $band] * $core_height}]
-        }
-    }
-    set density [expr {$needed / $room}]
-    set narrow {}
-    foreach band $free_bands {
-        set width [expr {([dict get $band_area $band] / $density + [dict get $band_macro_area $band]) / $core_height}]
-        dict set band_width $band $width
-        if {$width < [dict get $band_least_width $band]} {
-            lappend narrow $band
-        }
-    }
-    if {![llength $narrow]} break
-    foreach band $narrow {
-        dict set band_width $band [dict get $band_least_width $band]
-        set free_bands [lsearch -all -inline -not -exact $free_bands $band]
-    }
+foreach band {ingress list builder} {
+    set width [expr {([dict get $band_area $band] / $density + [dict get $band_macro_area $band]) / $core_height}]
+    dict set band_width $band [expr {max($width, [dict get $band_least_width $band])}]
 }
-if {$density > 0.75} {
-    error "the bands need a density of $density"
+dict set band_width hot [expr {$core_width - $wall_width - 2 * $context_wall_width
+    - [dict get $band_width ingress] - [dict get $band_width list] - [dict get $band_width builder]}]
+set hot_density [expr {[dict get $band_area hot]
+    / ([dict get $band_width hot] * $core_height - [dict get $band_macro_area hot])}]
+if {$density > 0.75 || [dict get $band_width hot] < [dict get $band_least_width hot]} {
+    error "cells need a density of $density, and the hot set $hot_density in a band of [dict get $band_width hot] um"
 }
 
 # MACRO PLACEMENT
@@ -183,6 +180,30 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# BAND REGIONS
+# The west port registers and the builder lie at the west and east edges, behind walls of
+# SRAMs, and the placer pulls both toward the middle of the block unless their cells are held
+# to their bands. The regions are inclusive: other cells may still use the room left in them.
+proc band_region {band left right} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $::dbu)}] [expr {round($::core_bottom * $::dbu)}] \
+        [expr {round($right * $::dbu)}] [expr {round($::core_top * $::dbu)}]
+    set group [odb::dbGroup_create $block "${band}_cells"]
+    $region addGroup $group
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] && [band_of [$inst getName]] eq $band} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "region $band: $count cells from [format %.2f $left] to [format %.2f $right] um"
+}
+band_region ingress $core_left [expr {$core_left + [dict get $band_width ingress]}]
+band_region builder [expr {$hot_right + 2 * $halo + $wide_width}] $core_right
 
 # PINS
 source flow/pin_order.tcl
@@ -242,6 +263,7 @@ puts $record "core_width_um [format %.3f $core_width]"
 puts $record "core_height_um [format %.3f $core_height]"
 puts $record "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
 puts $record "band_density [format %.4f $density]"
+puts $record "hot_band_density [format %.4f $hot_density]"
 puts $record "halo_um $halo"
 puts $record "channel_um $channel"
 dict for {band width} $band_width {

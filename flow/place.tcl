@@ -35,21 +35,24 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
 
 # REPAIR
-# The scan enable fans out to every scan flop and gets its buffer tree here.
+# The scan enable fans out to every scan flop and gets its buffer tree here. Setup is repaired
+# on legal places: repaired on the global placement, it was lost again in legalization.
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
-improve_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $folder/setup_paths.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt
+report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $folder/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 5 > $folder/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
 set summary [open $folder/summary.txt w]
-puts $summary "wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+puts $summary "worst_slack_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]"
 puts $summary "tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
 puts $summary "scan_en_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]]]]"
 close $summary

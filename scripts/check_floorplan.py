@@ -262,7 +262,11 @@ def driver_of(net):
 
 
 def is_repeater(inst):
-    return re.match(r"^(BUF|HB|INV)", inst.getMaster().getName()) is not None
+    return re.match(r"^(BUF|HB|INV|CKINV)", inst.getMaster().getName()) is not None
+
+
+def is_inverter(inst):
+    return re.match(r"^(INV|CKINV)", inst.getMaster().getName()) is not None
 
 
 CLOCK_ROOTS = {}
@@ -282,7 +286,7 @@ def clock_port(net):
                 inst = driver.getInst()
                 if inst.getMaster().getName().startswith("ICG"):
                     CLOCK_ROOTS[net.getId()] = clock_port(inst.findITerm("CLK").getNet())
-                elif is_repeater(inst) or inst.getMaster().getName().startswith("CKINV"):
+                elif is_repeater(inst):
                     inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
                     CLOCK_ROOTS[net.getId()] = clock_port(inputs[0].getNet())
     return CLOCK_ROOTS[net.getId()]
@@ -374,24 +378,27 @@ def check_scan(block, module_map):
     if missed:
         fail(f"{len(missed)} scan flops are on no chain, such as {missed[0]}")
 
-    # Every scan enable pin hangs on the scan_en port, through buffers only.
+    # Every scan enable pin hangs on the scan_en port, through repeaters that keep its polarity.
     root = {}
 
     def enable_root(net):
+        """The port at the root of a net through repeaters, and whether it arrives inverted."""
         if net is None:
-            return ""
+            return ("", False)
         if net.getId() not in root:
-            root[net.getId()] = ""
+            root[net.getId()] = ("", False)
             if net.getBTerms():
-                root[net.getId()] = net.getBTerms()[0].getName()
+                root[net.getId()] = (net.getBTerms()[0].getName(), False)
             else:
                 driver = driver_of(net)
                 if driver is not None and is_repeater(driver.getInst()):
                     inputs = [iterm for iterm in driver.getInst().getITerms() if iterm.isInputSignal()]
-                    root[net.getId()] = enable_root(inputs[0].getNet())
+                    port, inverted = enable_root(inputs[0].getNet())
+                    root[net.getId()] = (port, inverted != is_inverter(driver.getInst()))
         return root[net.getId()]
 
-    open_enables = sum(1 for inst in scan_flops if enable_root(inst.findITerm("SE").getNet()) != "scan_en")
+    open_enables = sum(1 for inst in scan_flops
+                       if enable_root(inst.findITerm("SE").getNet()) != ("scan_en", False))
     if open_enables:
         fail(f"{open_enables} scan flops do not take their enable from scan_en")
     enable_loads = len(block.findBTerm("scan_en").getNet().getITerms())
