@@ -1,6 +1,6 @@
 // Top level of the Mirepoix-TXS transmit scheduler.
 module mirepoix_txs #(
-  parameter int HOT_ENTRIES = 128
+  parameter int HOT_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         pclk,
