@@ -426,17 +426,20 @@ module txs_context (
   end
 
   // A refill must see every cold update queued for its connection before the claim, so it waits behind them.
-  function automatic logic cold_pending(input logic [9:0] conn);
-    logic found;
-    found = (cold_window_valid & (cold_window_conn == conn)) | (cold_release_valid & (cold_release_conn == conn));
-    for (int i = 0; i < 4; i++) begin
-      found = found | (window_queue_valid[i] & (window_queue_conn[i] == conn))
-                    | (release_queue_valid[i] & (release_queue_conn[i] == conn));
-    end
-    return found;
-  endfunction
+  logic speculation_conflict;
 
-  assign claim_conflict = cold_pending(claim_head.conn);
+  always_comb begin
+    claim_conflict       = (cold_window_valid & (cold_window_conn == claim_head.conn))
+                         | (cold_release_valid & (cold_release_conn == claim_head.conn));
+    speculation_conflict = (cold_window_valid & (cold_window_conn == op_conn))
+                         | (cold_release_valid & (cold_release_conn == op_conn));
+    for (int i = 0; i < 4; i++) begin
+      claim_conflict       = claim_conflict | (window_queue_valid[i] & (window_queue_conn[i] == claim_head.conn))
+                                            | (release_queue_valid[i] & (release_queue_conn[i] == claim_head.conn));
+      speculation_conflict = speculation_conflict | (window_queue_valid[i] & (window_queue_conn[i] == op_conn))
+                                                  | (release_queue_valid[i] & (release_queue_conn[i] == op_conn));
+    end
+  end
 
   // WAITING CONNECTIONS
 
@@ -444,6 +447,25 @@ module txs_context (
   logic [9:0] waiting_head;
   logic [9:0] waiting_tail;
   logic       dequeue_pending;           // a dequeued connection's refill is still in the claim queue
+
+  // SEQUENCE STATE
+
+  logic        claim_head_append;
+  logic        claim_head_list;
+  logic [9:0]  claim_head_index;
+  logic        claim_head_kind;
+  logic [20:0] claim_head_cost;
+  logic        response_ready;
+  logic [31:0] response_data;
+  logic        response_error;
+  logic        bank_response_valid;
+  logic        bank_r2t_valid;
+  logic        refill_offer;
+  logic        refill_writes_ctx;
+  logic        merge_response;
+  logic        merge_r2t;
+  logic        evict_has_work;
+  logic [9:0]  evicted_conn;
 
   // APB REQUEST
 
@@ -553,26 +575,9 @@ module txs_context (
 
   // The early read is used only if its append claimed an entry and no cold update for the connection came first.
   assign speculation_confirmed = (state == SPECULATE_DATA) & claim_valid & claim_append & (claim_conn == op_conn)
-                               & ~cold_pending(op_conn);
+                               & ~speculation_conflict;
 
   // MAIN SEQUENCE
-
-  logic        claim_head_append;
-  logic        claim_head_list;
-  logic [9:0]  claim_head_index;
-  logic        claim_head_kind;
-  logic [20:0] claim_head_cost;
-  logic        response_ready;
-  logic [31:0] response_data;
-  logic        response_error;
-  logic        bank_response_valid;
-  logic        bank_r2t_valid;
-  logic        refill_offer;
-  logic        refill_writes_ctx;
-  logic        merge_response;
-  logic        merge_r2t;
-  logic        evict_has_work;
-  logic [9:0]  evicted_conn;
 
   assign bank_read = (state == SPECULATE) | (state == READ);
 

@@ -209,7 +209,7 @@ module txs_list_walk (
   logic [1:0]  check_bank;
   logic [127:0] payload_fresh;
   logic [31:0]  link_fresh;
-  logic [127:0] check_fresh;
+  logic [9:0]   check_fresh;
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
@@ -240,7 +240,7 @@ module txs_list_walk (
   // A queued write to the address read wins over the macro's word.
   assign payload_fresh = payload_forward_hit[fetch_bank] ? payload_forward_data[fetch_bank] : payload_read_data[fetch_bank];
   assign link_fresh    = link_forward_hit[fetch_bank] ? link_forward_data[fetch_bank] : link_read_data[fetch_bank];
-  assign check_fresh   = payload_forward_hit[check_bank] ? payload_forward_data[check_bank] : payload_read_data[check_bank];
+  assign check_fresh   = payload_forward_hit[check_bank] ? payload_forward_data[check_bank][9:0] : payload_read_data[check_bank][9:0];
 
   // BUILDER REQUEST AND HEAD WRITE
 
@@ -293,7 +293,7 @@ module txs_list_walk (
       r2t_sent_index <= fetch_head;
 
       release_read_done <= check_valid;
-      release_read_conn <= check_fresh[9:0];
+      release_read_conn <= check_fresh;
     end
   end
 
