@@ -282,9 +282,11 @@ module txs_list_walk (
       pop_entry <= fetch_entry;
       pop_list  <= fetch_list;
       pop_empty <= tail_popped;
-      pop_head  <= link_fresh[9:0];
-      pop_kind  <= link_fresh[10] & ~fetch_list;
-      pop_cost  <= fetch_list ? R2T_COST : link_fresh[31:11];
+      if (fetch_valid) begin
+        pop_head <= link_fresh[9:0];
+        pop_kind <= link_fresh[10] & ~fetch_list;
+        pop_cost <= fetch_list ? R2T_COST : link_fresh[31:11];
+      end
 
       free_valid     <= fetch_valid & ~fetch_list;
       free_index     <= fetch_head;
@@ -293,7 +295,9 @@ module txs_list_walk (
       r2t_sent_index <= fetch_head;
 
       release_read_done <= check_valid;
-      release_read_conn <= check_fresh;
+      if (check_valid) begin
+        release_read_conn <= check_fresh;
+      end
     end
   end
 
