@@ -807,9 +807,10 @@ module txs_hotset #(
   logic [N-1:0] blocked_first;
   logic [N-1:0] round_first;
 
-  assign empty_first   = first_set(empty_vector & ~evict_vector);
-  assign blocked_first = first_set(blocked_vector & ~evict_vector);
-  assign round_first   = first_set(round_vector & ~evict_vector);
+  // Victims are valid entries, so the entry being evicted is never offered again.
+  assign empty_first   = first_set(empty_vector);
+  assign blocked_first = first_set(blocked_vector);
+  assign round_first   = first_set(round_vector);
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
