@@ -148,7 +148,6 @@ module txs_context (
     LOOKUP_RESULT,
     EVICT_SETTLE,
     EVICT_QUIET,
-    EVICT_CLOSE,
     EVICT_DRAIN,
     READOUT,
     READOUT_WAIT,
@@ -467,7 +466,7 @@ module txs_context (
   logic        evict_has_work;
   logic [9:0]  evicted_conn;
 
-  // APB REQUEST
+  // CONFIGURATION REQUEST
 
   logic        request_pending;
   logic        request_write;
@@ -858,7 +857,7 @@ module txs_context (
     end
   end
 
-  // WAIT_LINK needs the evicted connection after op_conn moves to the old tail.
+  // The link of the old tail needs the evicted connection after op_conn has moved to that tail.
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
