@@ -39,7 +39,7 @@ FLOW_COMMON := flow/setup.tcl constraints/func.sdc $(TOOL_FILES)
 
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 
-$(FLOW_DIR)/floorplan/inputs.md5: $(SYNTH_NETLIST) $(MODULE_MAP) FORCE
+$(FLOW_DIR)/floorplan/inputs.md5: $(SYNTH_NETLIST) $(MODULE_MAP) $(SYNTH_DIR)/report.txt FORCE
 	@scripts/stamp $@ $(SYNTH_NETLIST) $(MODULE_MAP) $(FLOW_COMMON) \
 	    flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.tcl
 

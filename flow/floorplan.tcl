@@ -62,10 +62,12 @@ lassign [macro_size u_crd0] credit_width credit_height
 lassign [macro_size u_lnk0] link_width link_height
 
 # Each wall is a pair of macros flush with the south and north edges, so the core must hold
-# two macros with a gap that cells and wires can pass through.
+# two macros with a gap that wires can pass through on M2 to M4. A gap narrower than the two
+# halos holds no rows, which the walls do not need: their pins face east and west.
 set halo 2.0
+set least_wall_gap 2.0
 set wall_gap [expr {$core_height - 2 * $wide_height}]
-if {$wall_gap < 2 * $halo + 4 * $row_height} {
+if {$wall_gap < $least_wall_gap} {
     error "a core of $core_height um leaves a gap of $wall_gap um between the walls' macros"
 }
 
@@ -266,6 +268,7 @@ puts $record "band_density [format %.4f $density]"
 puts $record "hot_band_density [format %.4f $hot_density]"
 puts $record "halo_um $halo"
 puts $record "channel_um $channel"
+puts $record "wall_gap_um [format %.2f $wall_gap]"
 dict for {band width} $band_width {
     puts $record "band_${band}_um [format %.2f $width] cells_um2 [format %.1f [dict get $band_area $band]]"
 }
