@@ -21,8 +21,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 }
 
 # The platform's weak cells stay out for timing. DFFHQx4 has no scan twin, and scan flops
-# and clock gates come only from the RTL and the scan insertion.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*}
+# and clock gates come only from the RTL and the scan insertion. FAx1 stays out as well: the
+# kit update bans FA, HA, XOR2xp5 and XNOR2xp5, and the last three are already weak cells, so
+# the frozen netlist then holds none of the four.
+set_dont_use {FAx1_ASAP7* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*}
 
 # DESIGN
 read_rtl -top $top {*}$::env(SYNTH_RTL)
