@@ -54,7 +54,7 @@
   "model": "model/txs_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "header_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
