@@ -7,7 +7,8 @@ PYTHON := python3
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place check-floorplan equiv model ci clean FORCE
+.PHONY: all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
+    check-banned check-utilization equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -65,6 +66,64 @@ $(FLOW_DIR)/place/inputs.md5: $(FLOW_DIR)/pdn/pdn.odb FORCE
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place/inputs.md5
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place,FLOW_INPUT_DB=$(FLOW_DIR)/pdn/pdn.odb FLOW_FLOORPLAN_RECORD=$(FLOW_DIR)/floorplan/floorplan.txt)
 
+# CLOCK TREE
+# From here on the three corners are loaded together: setup is repaired at SS, hold at FF,
+# and clock slew is read at TT.
+LAYOUT_CORNERS := FLOW_CORNERS="SS TT FF"
+
+cts: $(FLOW_DIR)/cts/cts.odb
+
+$(FLOW_DIR)/cts/inputs.md5: $(FLOW_DIR)/place/place.odb FORCE
+	@scripts/stamp $@ $(FLOW_DIR)/place/place.odb $(FLOW_COMMON) flow/cts.tcl
+
+$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.md5
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts,FLOW_INPUT_DB=$(FLOW_DIR)/place/place.odb $(LAYOUT_CORNERS))
+
+# ROUTING
+route: $(FLOW_DIR)/final.def
+
+$(FLOW_DIR)/route/inputs.md5: $(FLOW_DIR)/cts/cts.odb FORCE
+	@scripts/stamp $@ $(FLOW_DIR)/cts/cts.odb $(FLOW_COMMON) flow/route.tcl
+
+$(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.md5
+	$(call run_layout,flow/route.tcl,$(FLOW_DIR)/route,FLOW_INPUT_DB=$(FLOW_DIR)/cts/cts.odb $(LAYOUT_CORNERS))
+
+# ROUTED REPAIR
+# The last setup and hold misses are repaired on the routed database, with extracted wires,
+# and only the nets that the repair touched are routed again.
+$(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/route/route.odb FORCE
+	@scripts/stamp $@ $(FLOW_DIR)/route/route.odb $(FLOW_COMMON) flow/route_repair.tcl
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final/inputs.md5
+	$(call run_layout,flow/route_repair.tcl,$(FLOW_DIR)/final,FLOW_INPUT_DB=$(FLOW_DIR)/route/route.odb $(LAYOUT_CORNERS))
+	cp $(FLOW_DIR)/final/final.odb $(FLOW_DIR)/final.odb
+	cp $(FLOW_DIR)/final/final.def $(FLOW_DIR)/final.def
+
+# GDS
+# The cells' own layouts are placed as instances; the SRAM macros have none and stay black
+# boxes.
+SRAM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/write_gds.py
+	$(PYTHON) scripts/write_gds.py $(FLOW_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
+	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+# LAYOUT PICTURE
+picture: runs/layout.png
+
+runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ \
+	    openroad -gui -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# SIGN-OFF
+# The whole run takes 20 to 40 minutes and about 36 GB: one at a time, and nothing else heavy
+# beside it.
+signoff: $(FLOW_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
 # FLOORPLAN AND SCAN RULES
 # The check also runs on a floorplan with planted faults, which it must reject with exactly
 # the expected findings.
@@ -77,6 +136,36 @@ check-floorplan: $(FLOW_DIR)/place/place.odb
 	if $(CHECK_FLOORPLAN) --stage floorplan tests/cases/floorplan_faults.def > $(FLOW_DIR)/check_faults.txt; then \
 	    echo "the floorplan check passed tests/cases/floorplan_faults.def"; exit 1; fi
 	grep "^FAIL" $(FLOW_DIR)/check_faults.txt | diff - tests/cases/floorplan_faults.expected
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# Each check also runs on a case with planted faults, which it must reject with exactly the
+# expected findings.
+CHECK_DIR := $(FLOW_DIR)/checks
+CHECK_CELLS := $(PYTHON) scripts/check_cells.py --lef-dir $(PLATFORM_DIR)/lef
+CHECK_CORNERS := SS TT FF
+
+check-skew: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	for corner in $(CHECK_CORNERS); do \
+	    CHECK_DEF=$(FLOW_DIR)/final.def CHECK_CORNER=$$corner CHECK_PARASITICS=extracted \
+	        CHECK_OUT=$(CHECK_DIR)/clock_latency_$$corner.tsv \
+	        openroad -exit scripts/clock_latency.tcl > $(CHECK_DIR)/clock_latency_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/clock_latency_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_skew.py $(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_latency_$(corner).tsv) \
+	    > $(CHECK_DIR)/skew.txt || { cat $(CHECK_DIR)/skew.txt; exit 1; }
+	cat $(CHECK_DIR)/skew.txt
+	if $(PYTHON) scripts/check_skew.py tests/cases/skew_faults.tsv > $(CHECK_DIR)/skew_faults.txt; then \
+	    echo "the skew check passed tests/cases/skew_faults.tsv"; exit 1; fi
+	grep "^FAIL" $(CHECK_DIR)/skew_faults.txt | diff - tests/cases/skew_faults.expected
+
+check-vt check-banned check-utilization: check-%: $(FLOW_DIR)/final.def
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_CELLS) --check $* $(FLOW_DIR)/final.def > $(CHECK_DIR)/$*.txt || { cat $(CHECK_DIR)/$*.txt; exit 1; }
+	cat $(CHECK_DIR)/$*.txt
+	if $(CHECK_CELLS) --check $* tests/cases/cell_faults.def > $(CHECK_DIR)/$*_faults.txt; then \
+	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
+	grep "^FAIL" $(CHECK_DIR)/$*_faults.txt | diff - tests/cases/cell_faults_$*.expected
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with the scan chains held in functional mode.

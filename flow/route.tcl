@@ -1,0 +1,84 @@
+source flow/setup.tcl
+read_db $::env(FLOW_INPUT_DB)
+set ::clock_tree_built 1
+read_design_constraints
+set_propagated_clock [all_clocks]
+
+set folder $::env(FLOW_STAGE_DIR)
+set period 952.0
+
+# ROUTING LAYERS
+# M2 carries the rails' vias and most pin access, so it gives up more of its tracks.
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
+set_global_routing_layer_adjustment M2 0.4
+
+# GLOBAL ROUTE
+# The route stops with an error on overflow, so detailed routing never starts on a
+# congested die.
+global_route -guide_file $folder/route.guide -congestion_report_file $folder/congestion.rpt
+estimate_parasitics -global_routing
+report_wns > $folder/global_route_before_repair.txt
+report_tns >> $folder/global_route_before_repair.txt
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3
+detailed_placement
+global_route -end_incremental -guide_file $folder/route.guide -congestion_report_file $folder/congestion.rpt
+estimate_parasitics -global_routing
+
+# Detailed routing starts only with timing nearly met: a setup miss beyond 2% of the period
+# or any hold miss beyond 10 ps is mended at the placement, not by the router.
+# FLOW_ROUTE_WITH_MISSES=1 routes all the same, for a layout that is to be judged whole.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set report [open $folder/global_route.txt w]
+puts $report "setup_wns_ps [format %.1f $setup_slack]"
+puts $report "setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "hold_wns_ps [format %.1f $hold_slack]"
+close $report
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/global_route_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/global_route_hold_paths.txt
+if {$setup_slack < -0.02 * $period || $hold_slack < -10.0} {
+    set message "after repair on global routes setup slack is $setup_slack ps and hold slack $hold_slack ps"
+    if {![info exists ::env(FLOW_ROUTE_WITH_MISSES)] || $::env(FLOW_ROUTE_WITH_MISSES) ne "1"} {
+        error $message
+    }
+    puts "routing with misses: $message"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# RESULTS
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage $folder route
+write_verilog $folder/route.v
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
+set summary [open $folder/summary.txt w]
+foreach corner $flow_corners {
+    with_output_to_variable setup {report_checks -path_delay max -corner $corner -format end -group_path_count 1}
+    with_output_to_variable hold {report_checks -path_delay min -corner $corner -format end -group_path_count 1}
+    puts $summary "== $corner"
+    puts $summary [string trim $setup]
+    puts $summary [string trim $hold]
+}
+puts $summary "worst_slack_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]"
+puts $summary "tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
+puts $summary "worst_hold_slack_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]"
+close $summary
+report_design_area
