@@ -173,6 +173,7 @@ module txs_hotset #(
   logic [N-1:0] ready_vector;
   logic [N-1:0] in_round_vector;
   logic [N-1:0] holds_vector;
+  logic [N-1:0] owes_vector;
   logic [N-1:0] grant_vector;
   logic [N-1:0] window_hit_vector;
   logic [N-1:0] release_hit_vector;
@@ -599,6 +600,7 @@ module txs_hotset #(
       .ready                   (ready_vector[i]),
       .in_round                (in_round_vector[i]),
       .holds_round             (holds_vector[i]),
+      .owes_quantum            (owes_vector[i]),
       .window_conn             (window_buffer_data[33:24]),
       .release_conn            (release_buffer_conn),
       .lookup_conn             (b_conn),
@@ -688,7 +690,7 @@ module txs_hotset #(
     if (!core_rst_n) begin
       advance <= 1'b0;
     end else begin
-      advance <= ~|holds_vector & |ready_vector;
+      advance <= ~|holds_vector & ~advance & |owes_vector;
     end
   end
 

@@ -11,6 +11,7 @@ module txs_hotset_entry #(
   output logic        ready,                   // registered eligibility
   output logic        in_round,
   output logic        holds_round,
+  output logic        owes_quantum,            // adds its quantum at the next advance
 
   // connection match
   input  logic [9:0]  window_conn,
@@ -150,6 +151,7 @@ module txs_hotset_entry #(
   logic [21:0] deficit_added;
   logic        owes;
   logic        add_quantum;
+  logic        added_positive;
   logic [4:0]  count_raised;
   logic [3:0]  count_next;
   logic        pop_hit;
@@ -227,6 +229,7 @@ module txs_hotset_entry #(
   assign owes          = valid & (response_valid_q | (r2t_valid_q & r2t_room)) & ~deficit_positive;
   assign add_quantum   = (owed_q | (advance & owes)) & ~grant;
   assign deficit_added = deficit_q + {4'b0, quantum_q};
+  assign added_positive = ~deficit_added[21] & (deficit_added != '0);
 
   // R2T COUNT
 
@@ -283,7 +286,7 @@ module txs_hotset_entry #(
   // Credit and deficit come from the registers, or from the bank at refill; grants, releases and quanta
   // show one cycle later, which only delays a pick. The pick's own charge is exact.
   assign list_credit_positive  = refill ? refill_credit_positive : credit_positive;
-  assign list_deficit_positive = refill ? refill_deficit_positive : deficit_positive;
+  assign list_deficit_positive = refill ? refill_deficit_positive : (add_quantum ? added_positive : deficit_positive);
   assign list_r2t_room         = refill ? (refill_r2t_count < refill_r2t_limit) : r2t_room;
 
   assign stay_ready    = list_credit_positive & ((response_valid_next & ~response_fetch_next) | (r2t_valid_next & ~r2t_fetch_next & list_r2t_room));
@@ -294,7 +297,8 @@ module txs_hotset_entry #(
                          & ((response_valid_next & ~response_fetch_next & choice)
                           | (r2t_valid_next & ~r2t_fetch_next & ~choice & (count_q < limit_q)));
   assign picked_in_round = picked_ready & deficit_charged_positive;
-  assign picked_holds    = (response_valid_next | (r2t_valid_next & (count_raised[3:0] < limit_q))) & credit_charged_positive & deficit_charged_positive;
+  assign picked_holds    = (response_valid_next | (r2t_valid_next & (count_raised[3:0] < limit_q))) & credit_charged_positive
+                         & (deficit_charged_positive | owed_q | (advance & owes));
 
   // An entry whose W1 grant applies next cycle sits out that pick, so a grant never meets a charge.
   assign eligible_next = (valid | refill) & ~evict_mark & ~limit_write & ~window_next;
@@ -318,6 +322,7 @@ module txs_hotset_entry #(
   assign ready       = ready_q;
   assign in_round    = in_round_q;
   assign holds_round = holds_q;
+  assign owes_quantum = owes;
 
   // STATE
 
