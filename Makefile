@@ -7,7 +7,7 @@ PYTHON := python3
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
+.PHONY: test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -177,7 +177,10 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
-ci:
+test-model:
+	$(PYTHON) -m pytest -q model/test_txs_model.py
+
+ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
