@@ -22,6 +22,10 @@ report_wns > $folder/global_route_before_repair.txt
 report_tns >> $folder/global_route_before_repair.txt
 
 # REPAIR ON GLOBAL ROUTES
+# Repairs aim at a slew of 150 ps, well under the libraries' limits. The scan enable's last
+# branches behind the SRAM walls otherwise reach 270 ps, which costs 100 ps of setup time at
+# the port registers.
+set_max_transition 150 [current_design]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
@@ -54,7 +58,8 @@ if {$setup_slack < -0.02 * $period || $hold_slack < -10.0} {
 detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each row gets fillers of every Vt, since a gap takes the implant of the cells beside it.
+filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 

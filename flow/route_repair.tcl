@@ -29,7 +29,7 @@ if {$before_setup < 0 || $before_hold < 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
     global_connect
     check_placement -verbose
     set repaired 1
