@@ -5,36 +5,11 @@ Each row is one run of the flow on the whole design, at SS in the functional mod
 says otherwise. Slacks before the clock tree are with ideal clocks and estimated wires. A record
 of each run that decided something is in this folder.
 
-.. list-table::
-   :header-rows: 1
+.. csv-table::
+   :header: run, commit, stage reached, WNS (ps), TNS (ps), hold WNS (ps), overflow, DRC, cells, cell area (um2)
 
-   * - run
-     - commit
-     - stage reached
-     - WNS (ps)
-     - TNS (ps)
-     - hold WNS (ps)
-     - overflow
-     - DRC
-     - cells
-     - cell area (um2)
-   * - 001 first synthesis, 128 entries
-     - 7469937
-     - placement
-     - -521
-     - -307,879
-     - 
-     - 
-     - 
-     - 228,227 synthesized
-     - 29,714 synthesized
-   * - 002 HOT_ENTRIES 32
-     - bba1fa9
-     - placement
-     - +28.5
-     - 0
-     - +1.4 (before hold repair)
-     - 
-     - 
-     - 78,674 synthesized
-     - 10,755 synthesized
+   "001 first synthesis, 128 entries", 7469937, placement, -521, "-307,879", , , , "228,227 synthesized", "29,714 synthesized"
+   "002 HOT_ENTRIES 32", bba1fa9, placement, +28.5, 0, +1.4 (before hold repair), , , "78,674 synthesized", "10,755 synthesized"
+   "003 clock tree, SRAMs joined to the nearest leaf (trial script)", 466b342, clock tree, -75.9, "-129,717", -98.6, , , , 
+   "003 clock tree, SRAMs on taps of their own (trial script)", 466b342, global route, -129.3 (global route), , +1.0 (global route), 0, , , 
+   "004 first route, SRAMs on the tree", 65d3bea, detailed route (fill failed), -180.0 (global route), "-47,932", -3.7, 0, 0, "112,757 after the tree", "14,911 after the tree"
