@@ -114,9 +114,12 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/write_gds.py
 # LAYOUT PICTURE
 picture: runs/layout.png
 
+# The picture is drawn large enough for the cells to show, then scaled down to stay small.
 runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$(FLOW_DIR)/layout_full.png \
 	    openroad -gui -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	test -s $(FLOW_DIR)/layout_full.png || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/layout_full.png -resize 1000x -colors 64 -strip $@
 
 # SIGN-OFF
 # The whole run takes 20 to 40 minutes and about 36 GB: one at a time, and nothing else heavy

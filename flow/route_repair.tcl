@@ -18,14 +18,15 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold
 
 # REPAIR
 # Only when something misses: the fillers make way for the new and resized cells, and the
-# nets that the repair touched are routed again from their new global routes.
+# nets that the repair touched are routed again from their new global routes. Cells change
+# only within their footprint and no logic is rebuilt, so the wiring of the rest holds: a
+# free repair here resized 55,000 cells and left setup 90 ps worse after the new route.
 set repaired 0
 if {$before_setup < 0 || $before_hold < 0} {
     remove_fillers
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 2
-    repair_timing -hold -hold_margin 2
+    repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_pin_swap
+    repair_timing -hold -hold_margin 2 -match_cell_footprint
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top

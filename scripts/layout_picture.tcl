@@ -1,4 +1,4 @@
-# Draws the routed design to a small PNG. Run by openroad -gui with QT_QPA_PLATFORM=offscreen,
+# Draws the routed design to a PNG. Run by openroad -gui with QT_QPA_PLATFORM=offscreen,
 # PICTURE_DEF and PICTURE_OUT set.
 
 set platform $::env(PLATFORM_DIR)
@@ -14,8 +14,11 @@ read_def $::env(PICTURE_DEF)
 # The supply mesh covers the whole core on M8 and M9 and would hide the cells and macros.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Misc/Instances/Pin Names" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
 
-save_image -width 900 $::env(PICTURE_OUT)
+# A fresh session has no window size yet, so the image is given the die as its area. Below
+# about 2,000 pixels across, the standard cells are too small to be drawn at all.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+save_image -area $area -width 2000 $::env(PICTURE_OUT)

@@ -62,7 +62,9 @@ def main():
         print(f"FAIL {len(empty)} cells without layout, such as {sorted(empty)[:5]}")
         return 1
 
-    layout.write(args.gds_file)
+    save_options = db.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    layout.write(args.gds_file, save_options)
     print(f"wrote {args.gds_file}: {top[0].child_instances()} instances, {layout.cells()} cells")
     return 0
 
