@@ -13,3 +13,4 @@ of each run that decided something is in this folder.
    "003 clock tree, SRAMs joined to the nearest leaf (trial script)", 466b342, clock tree, -75.9, "-129,717", -98.6, , , , 
    "003 clock tree, SRAMs on taps of their own (trial script)", 466b342, global route, -129.3 (global route), , +1.0 (global route), 0, , , 
    "004 first route, SRAMs on the tree", 65d3bea, detailed route (fill failed), -180.0 (global route), "-47,932", -3.7, 0, 0, "112,757 after the tree", "14,911 after the tree"
+   "005 routed, default timing factors of the layout steps", be2dadd, routed repair (GDS stopped), -5.4 (route stage as sign-off reads it; -114.7 after routed repair), -9.4, -12.8 (FF), 0, 0, , 
