@@ -92,10 +92,11 @@ $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.md5
 # The last setup and hold misses are repaired on the routed database, with extracted wires,
 # and only the nets that the repair touched are routed again.
 $(FLOW_DIR)/final/inputs.md5: $(FLOW_DIR)/route/route.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/route/route.odb $(FLOW_COMMON) flow/route_repair.tcl
+	@scripts/stamp $@ $(FLOW_DIR)/route/route.odb $(FLOW_COMMON) flow/route_repair.tcl flow/final_report.tcl
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final/inputs.md5
 	$(call run_layout,flow/route_repair.tcl,$(FLOW_DIR)/final,FLOW_INPUT_DB=$(FLOW_DIR)/route/route.odb $(LAYOUT_CORNERS))
+	$(call run_layout,flow/final_report.tcl,$(FLOW_DIR)/final,FLOW_INPUT_DB=$(FLOW_DIR)/final/final.odb $(LAYOUT_CORNERS))
 	cp $(FLOW_DIR)/final/final.odb $(FLOW_DIR)/final.odb
 	cp $(FLOW_DIR)/final/final.def $(FLOW_DIR)/final.def
 
@@ -119,7 +120,7 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_OUT=$(FLOW_DIR)/layout_full.png \
 	    openroad -gui -exit scripts/layout_picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	test -s $(FLOW_DIR)/layout_full.png || { tail -5 $(FLOW_DIR)/picture.log; exit 1; }
-	convert $(FLOW_DIR)/layout_full.png -resize 1000x -colors 64 -strip $@
+	convert $(FLOW_DIR)/layout_full.png -resize 1000x -colors 32 -strip $@
 
 # SIGN-OFF
 # The whole run takes 20 to 40 minutes and about 36 GB: one at a time, and nothing else heavy

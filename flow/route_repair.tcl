@@ -17,23 +17,26 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold_paths_before.txt
 
 # REPAIR
-# Only when something misses: the fillers make way for the new and resized cells, and the
-# nets that the repair touched are routed again from their new global routes. Cells change
-# only within their footprint and no logic is rebuilt, so the wiring of the rest holds: a
-# free repair here resized 55,000 cells and left setup 90 ps worse after the new route.
-set repaired 0
-if {$before_setup < 0 || $before_hold < 0} {
+# Only what misses is repaired: a setup repair on a block that meets setup gives slack back
+# for area and resized 53,000 cells. The fillers make way for the new and resized cells, and
+# the nets that the repair touched are routed again from their new global routes. Cells
+# change only within their footprint and no logic is rebuilt, so the wiring of the rest holds.
+set repaired [expr {$before_setup < 0 || $before_hold < 0}]
+if {$repaired} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_pin_swap
-    repair_timing -hold -hold_margin 2 -match_cell_footprint
+    if {$before_setup < 0} {
+        repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_pin_swap
+    }
+    if {$before_hold < 0} {
+        repair_timing -hold -hold_margin 2 -match_cell_footprint
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
     filler_placement {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
     global_connect
     check_placement -verbose
-    set repaired 1
 }
 
 # RESULTS
@@ -42,25 +45,12 @@ save_stage $folder final
 write_verilog $folder/final.v
 
 # REPORTS
-if {$repaired} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt
-set summary [open $folder/summary.txt w]
-foreach corner $flow_corners {
-    with_output_to_variable setup {report_checks -path_delay max -corner $corner -format end -group_path_count 1}
-    with_output_to_variable hold {report_checks -path_delay min -corner $corner -format end -group_path_count 1}
-    puts $summary "== $corner"
-    puts $summary [string trim $setup]
-    puts $summary [string trim $hold]
-}
+# Timing in this session after the incremental route read 25 ps better on hold than a fresh
+# reading of the written result, so the final figures come from flow/final_report.tcl.
+set summary [open $folder/repair.txt w]
 puts $summary "before_worst_slack_ps $before_setup"
 puts $summary "before_tns_ps $before_tns"
 puts $summary "before_worst_hold_slack_ps $before_hold"
-puts $summary "worst_slack_ps [sta::time_sta_ui [sta::worst_slack_cmd max]]"
-puts $summary "tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]"
-puts $summary "worst_hold_slack_ps [sta::time_sta_ui [sta::worst_slack_cmd min]]"
+puts $summary "repaired $repaired"
 close $summary
 report_design_area

@@ -11,9 +11,11 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh covers the whole core on M8 and M9 and would hide the cells and macros.
+# The supply mesh on M8 and M9 and the signal wires cover the whole core and would hide the
+# cells and macros. The clock nets stay, so the tree shows over the cells.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Nets/Signal" visible false
 
 # A fresh session has no window size yet, so the image is given the die as its area. Below
 # about 2,000 pixels across, the standard cells are too small to be drawn at all.
