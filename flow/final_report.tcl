@@ -5,8 +5,7 @@ read_design_constraints
 set_propagated_clock [all_clocks]
 
 set folder $::env(FLOW_STAGE_DIR)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $folder
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt

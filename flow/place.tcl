@@ -35,6 +35,10 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
 
 # REPAIR
+# Every port that switches gets a buffer of its own between it and the logic. Both direction
+# flags are given, so that no port with a constrained outside is left out.
+buffer_ports -inputs -outputs
+
 # The scan enable fans out to every scan flop and gets its buffer tree here. Setup is repaired
 # on legal places: repaired on the global placement, it was lost again in legalization.
 estimate_parasitics -placement

@@ -69,8 +69,7 @@ save_stage $folder route
 write_verilog $folder/route.v
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $folder
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.txt

@@ -8,8 +8,7 @@ set folder $::env(FLOW_STAGE_DIR)
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
 
 # TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted_parasitics $folder
 set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -59,6 +59,16 @@ proc read_design_constraints {} {
     }
 }
 
+# EXTRACTED WIRES
+# The extraction reaches the timer through a SPEF file, as in sign-off. Handed over directly,
+# the same extraction read hold up to 25 ps worse at FF than sign-off did.
+proc read_extracted_parasitics {folder} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $folder/extracted.spef
+    read_spef $folder/extracted.spef
+}
+
 # STAGE RESULTS
 proc save_stage {folder name} {
     file mkdir $folder

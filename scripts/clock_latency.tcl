@@ -33,8 +33,13 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set parasitics $::env(CHECK_PARASITICS)
 if {$parasitics eq "extracted"} {
+    # The extraction goes to the timer through a SPEF file, as in sign-off: handed over
+    # directly, the same extraction read hold up to 25 ps worse at FF.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(CHECK_OUT).spef
+    read_spef $::env(CHECK_OUT).spef
+    file delete $::env(CHECK_OUT).spef
 } elseif {$parasitics eq "placement"} {
     estimate_parasitics -placement
 } else {
