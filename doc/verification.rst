@@ -1,0 +1,351 @@
+Mirepoix-TXS verification
+=========================
+
+Mirepoix-TXS is checked at its ports by one self-checking testbench,
+``mirepoix_txs_tb`` (``tb/mirepoix_txs_tb.sv`` with the package
+``tb/txs_tb_pkg.sv``). It is written from Mirepoix-TXS interface and the
+Mirepoix-TXS specification, without reference to the RTL. The block stands once,
+as ``dut``, with its default ``HOT_ENTRIES``. The testbench drives the five input
+ports, the header port and APB, keeps its own reference state of every
+connection, and checks every header and every APB answer against it. It reaches
+nothing inside the block, uses no DPI and writes no files.
+
+How the testbench works
+-----------------------
+
+Every testbench input changes on the falling edge of its clock, and every output
+is sampled there. A transfer is therefore decided half a cycle before the rising
+edge that makes it, and the testbench works the same on RTL and on a netlist
+without delays. Cycles are counted as in Mirepoix-TXS interface, section
+Transfers: a transfer in cycle g is the one on the edge that ends cycle g, and a
+header is first seen in the first cycle in which ``hdr_valid`` is high for it.
+
+The reference state holds, for each connection:
+
+- the response list (completions and descriptors in transfer order, descriptor
+  first on one edge) and the R2T list, as expected headers,
+- the SQHD of every completion and the edge it arrived on,
+- credit (grants applied and costs charged, with saturation) and the grants not
+  yet old enough to count,
+- R2Ts sent, accepted releases, quantum and R2T limit,
+- the owner of every outstanding transfer tag, and the number of dropped releases.
+
+Stimulus comes from small generators in the testbench: feeders that keep chosen
+connections backlogged on each input port, a window keeper that grants credit
+before it runs out, timed releases for every R2T seen, and explicit offers at
+chosen edges. Random numbers come from the testbench's own generator, so a seed
+gives the same traffic in every simulator.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - rule
+   * - header bits
+     - every ``hdr_data`` bit as Mirepoix-TXS interface, section Header word,
+       gives it for the kind. The SQ head and TTAG fields are checked apart.
+   * - order
+     - CapsuleResp and C2HData of one connection in transfer order, a descriptor
+       ahead of a completion of the same edge. R2Ts in write-command order.
+   * - exactly once
+     - a header that matches nothing pending fails. At the end of every run the
+       testbench opens credit, releases every tag and waits until all accepted
+       work has left.
+   * - SQ head
+     - the SQHD of this completion or of a later one of the same connection
+       transferred at least seven cycles before the header is first seen, never
+       older than the one in the connection's previous CapsuleResp.
+   * - credit
+     - at each header of a connection first seen in cycle t, the grants
+       transferred up to cycle t-8 less the costs of its earlier headers, with
+       saturation, are above 0.
+   * - R2T room
+     - at each R2T, the R2Ts sent before it less the accepted releases
+       transferred up to cycle t-8 are below the limit. After a limit is
+       lowered, the old limit counts until nothing is in flight.
+   * - transfer tags
+     - TTAG bits [15:11] are 0, bit 10 is the current generation, and the index
+       is not held by another outstanding R2T.
+   * - releases
+     - each release is accepted or dropped by the three rules of Mirepoix-TXS
+       interface, section R2T tags and releases. STALE_RELEASES must equal the
+       dropped count at the end of every run.
+   * - pool shares
+     - completions transferred less CapsuleResps never above 520, descriptors
+       less C2HData headers never above 264, write commands less accepted
+       releases never above 256.
+   * - header port
+     - ``hdr_valid`` and ``hdr_data`` hold until ``hdr_ready``. No control
+       output is unknown after the first reset.
+   * - core reset
+     - readies and ``hdr_valid`` low from the second rising edge in reset.
+       Every ready first rises between 258 and 270 cycles after ``rst_n``
+       rises, and ``hdr_valid`` stays low until then.
+   * - APB reset
+     - ``apb_ready`` low from the second ``pclk`` edge after ``presetn`` falls
+       until it rises.
+   * - APB
+     - local registers answer with no wait state (two after ``presetn``), core
+       registers within 32 ``pclk`` cycles. ``apb_slverr`` exactly on a zero
+       quantum or limit and on a core register while the core is not ready,
+       with read data 0. Read values, unused bits included, as the register map
+       gives them.
+   * - contexts
+     - at the end of every run, CTX_CREDIT, CTX_STATE, CTX_QUANTUM and
+       CTX_R2T_LIMIT of chosen connections equal the reference state.
+   * - latency
+     - at most 12 cycles from a timed completion's transfer to the first cycle
+       of ``hdr_valid`` for its CapsuleResp.
+   * - watchdog
+     - every run ends by 60,000 cycles, and every wait for work to leave has its
+       own limit.
+
+Runs
+----
+
+Verilator builds the testbench with ``--binary --timing``. Each run is named by
+its plusargs, and the sign-off command adds ``+period_ns=0.952`` last. APB runs
+at 8 ns (``+pclk_ns`` changes it). ``+trace`` prints every transfer and header.
+A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - plusargs
+     - what it does
+     - what it checks beyond the common checks
+   * - ``+test=workload``
+     - 16 connections with completions, descriptors and write commands, R2Ts
+       released 16 to 64 cycles after they leave. The lists are filled with
+       ``hdr_ready`` low, then a 4,000-cycle window runs with ``hdr_ready``
+       high. The block then drains and stays idle for 2,000 cycles.
+     - ``header_rate_pct`` must read 100, and appends must keep pace with the
+       headers in the window. No activity in the idle window, and STATUS shows
+       the regions asleep after it.
+   * - ``+test=latency``
+     - 20 single completions, 14 on connections never used and 6 on
+       connections used before, each after 33 to 72 idle cycles with credit
+       open.
+     - every latency at most 12, and STATUS[2] low after 72 idle cycles.
+   * - ``+test=streams``
+     - a C2HData-only and a CapsuleResp-only stream on 8 connections, each with
+       its lists filled first.
+     - one header every cycle for 1,500 cycles.
+   * - ``+test=order``
+     - two entries for one connection, the second offered 0 to 13 cycles after
+       the first, in five pairings (descriptor then completion, completion then
+       descriptor, two descriptors, two completions, two write commands), on
+       fresh connections and on one connection reused at once.
+     - order across every offset around the pop of a list of one.
+   * - ``+test=drr``
+     - writes of 0 to quanta and limits. Six connections at quantum 40,960 and
+       six at 4,096, all backlogged with 4,096-byte C2HData. Six connections at
+       quantum 1,000 with PDUs of 1,524 and 2,524 bytes. Single PDUs above the
+       quantum. A 512 KiB C2HData with 256 KiB of credit. A 1 MiB C2HData
+       followed by completions.
+     - ``apb_slverr`` and no effect on the zero writes. Heavy to light headers
+       between 9.0 and 11.2 over 3,000 cycles. Every connection with large PDUs
+       gets at least 40% of an even byte share. The deficit after one PDU above
+       the quantum is its cost less 0 or one quantum. Completion latency at
+       most 12 after the 1 MiB C2HData.
+   * - ``+test=r2t``
+     - limit 4 with 8 write commands, one release, stale releases (wrong
+       connection, older generation, never sent, repeated), limit 2 with two
+       write commands, limit 15, over 1,024 write commands through 16 other
+       connections while 20 R2Ts stay out, 300 write commands with no release,
+       and a core reset with about 150 R2Ts outstanding.
+     - exact R2T counts after each step, STALE_RELEASES after each group,
+       distinct tags whatever order the pool allocates in, exactly 256 write
+       commands held, every old tag dropped after the reset, and the count
+       starting again at 0.
+   * - ``+test=refill``
+     - grants offered 2 cycles before to 7 cycles after the first completion of
+       a cold connection, releases around the refill of a cold connection with
+       an R2T out, grants and releases 0 to 9 cycles after a connection's last
+       header, 200 connections each with six PDUs, and one cold connection
+       while 128 connections stay busy.
+     - the exact credit and R2T count of each aimed connection at the end, and
+       service of the cold connection within 3,000 cycles.
+   * - ``+test=backpressure``
+     - 12 busy connections with ``hdr_ready`` toggling, 30% random, low for
+       1,200 cycles and 70% random.
+     - the pool shares fill while the output is held, and the held headers then
+       leave one a cycle.
+   * - ``+test=wake``
+     - a transfer on all five ports, and on each port alone, in the first cycle
+       after 33 to 100 idle cycles, and an APB context write and read first
+       after sleep.
+     - every one of those transfers is taken on its first edge, and the grant
+       and release count.
+   * - ``+test=apb``
+     - reset values, unmapped addresses, read-only writes, field widths, cold
+       and hot contexts, credit saturation, a limit raised and lowered under
+       traffic, context accesses during a CapsuleResp stream, and the
+       STALE_RELEASES clear.
+     - every register value, and the R2Ts released by a limit change.
+   * - ``+test=resets``
+     - ``rst_n`` alone in mid-traffic with a core access waiting and transfers
+       offered from its release, a DEFAULT write in core reset, ``presetn`` alone
+       in mid-traffic with a core access waiting and an access in the first
+       ``pclk`` cycle after it, a second core reset, and a C2HData larger than
+       the credit.
+     - the cut access ends with ``apb_slverr``, the sweep uses the core copy of
+       the DEFAULT values, traffic goes on through ``presetn``, and the large
+       C2HData leaves while the next one waits for credit.
+   * - ``+test=random +seed=7``
+     - 24 random connections in four phases of random depths, lengths, grants,
+       release delays and ``hdr_ready`` rates, with random APB accesses and
+       wrong-connection releases.
+     - all common checks, and CTX_CREDIT never above the grants less costs.
+
+The workload run prints ``FIGURE header_rate_pct`` and ``FIGURE append_rate_pct``
+for its window, the window's start and end as ``load_start_ns`` and
+``load_end_ns``, and the idle window as ``idle_start_ns`` and ``idle_end_ns``.
+Only the latency run prints ``FIGURE cpl_latency_cycles``, the largest latency it
+saw. The streams run prints ``c2h_stream_rate_pct`` and ``cpl_stream_rate_pct``,
+the drr run ``drr_weight_ratio``, and the refill run ``cold_service_cycles``.
+Every run prints ``FIGURE cycles``.
+
+The weight ratio's bounds come from the tolerance in Mirepoix-TXS
+specification, section Order: 5% of each group's bytes, around the 10.1 that the
+reference model gives for the same backlogged input.
+
+Building and running
+--------------------
+
+We build with the file list of the design description and the macro models:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module mirepoix_txs_tb -Mdir build/tb \
+       <RTL files of the design description> tb/models/*.v \
+       tb/txs_tb_pkg.sv tb/mirepoix_txs_tb.sv
+   build/tb/Vmirepoix_txs_tb +test=workload +period_ns=0.952
+
+The clock gate wrapper instantiates the kit's ICG cell, which needs a cell model
+for a standalone build. The sign-off command supplies its own, and runs every
+entry with ``signoff run signoff/mirepoix_txs.toml --only design,bench``. The
+build takes about five minutes, nearly all of it compiling C++, and the twelve
+runs then take about three seconds together.
+
+The four-state simulator runs the same files with the top
+``mirepoix_txs_tb`` and the same plusargs. It compiles in under a second, and we
+use it for quick turns and to see that no control output is unknown.
+
+Verilator 5.046 loses a ``push_back`` made through a variable index into an
+unpacked array of queues, so every per-connection queue in the testbench is an
+object of the small FIFO class in the package.
+
+Results
+-------
+
+Last runs, on the RTL with ``HOT_ENTRIES`` of 32, with the build and run
+commands above. Times are Verilator's, one run at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 10 10
+
+   * - run
+     - result
+     - figures
+     - cycles
+     - seconds
+RESULTS_ROWS
+
+Both simulators give the same figures and cycle counts on every run.
+
+Seen to fail
+------------
+
+A check is only trusted once it has failed on a bad input. We planted faults
+one at a time in a scratch behavioural stand-in of the block, written from
+Mirepoix-TXS interface for the purpose and not kept, and ran the run meant to
+catch each. We also planted two wrong expectations in a scratch copy of the
+testbench and ran them on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - planted fault
+     - run
+     - first failure reported
+   * - every seventh cycle's window grant dropped
+     - refill
+     - work still pending after a grant at refill
+   * - CapsuleResp SQ head always 0
+     - workload
+     - SQ head is not the SQHD of its completion or a later one
+   * - release accepted whatever its generation
+     - r2t
+     - R2T sent with 4 outstanding and limit 4
+   * - sweep of 240 cycles
+     - apb
+     - ready rose 242 cycles after ``rst_n`` rose
+   * - ``hdr_data`` follows the newest header while waiting
+     - backpressure
+     - ``hdr_data`` changed while waiting for ``hdr_ready``
+   * - two more pipeline stages
+     - latency
+     - completion took 13 cycles to ``hdr_valid``
+   * - pick allowed at credit 0
+     - resets
+     - header sent with credit 0
+   * - R2T allowed at count equal to the limit
+     - r2t
+     - R2T sent with 4 outstanding and limit 4
+   * - write-command index freed at the pick
+     - r2t
+     - TTAG index sent while outstanding for another connection
+   * - ``apb_ready`` high in APB reset
+     - resets
+     - ``apb_ready`` high while ``presetn`` is asserted
+   * - deficit ignored (plain round robin)
+     - drr
+     - 1,500 heavy and 1,500 light headers, not about 10:1
+   * - one response in 97 sent twice
+     - random
+     - header differs from the expected one
+   * - completion ahead of a descriptor of the same edge
+     - workload
+     - response order
+   * - testbench copy expecting LAST_PDU as ``8'h08``, on the RTL
+     - streams
+     - C2HData header differs
+   * - testbench copy with a latency limit of 10, on the RTL
+     - latency
+     - completion took 11 cycles
+
+The fault "index freed at the pick" first passed, because the stand-in
+allocates indices in turn and reused none within the run. The r2t run now pushes
+over 1,024 write commands through other connections while R2Ts stay out, and
+catches it.
+
+What is not checked
+-------------------
+
+- Deficit values are checked only where the rules fix them: the weight ratio,
+  a single PDU above the quantum, and a blocked hot connection after a round
+  advance. The per-connection byte comparison with the reference model under the
+  same input, which Mirepoix-TXS specification, section Order, describes, is not
+  made in the testbench, because the input depends on the block's own output.
+- The credit and R2T-room checks are necessary conditions, since grants and
+  releases that came after the pick count too.
+- No release is sent for a tag not yet seen on ``hdr``, so the outcome of a
+  release that meets its own pick is not tested.
+- Under traffic, context reads are checked only against bounds (CTX_CREDIT) or
+  unused bits. Exact context values are compared with nothing in flight.
+- Latency is measured only with the block idle and ``hdr_ready`` high.
+- The random run uses one seed.
+- Scan shift, the idle power figure and gate-level runs are outside this
+  testbench. The sign-off command repeats these runs on netlists.
+- The overlap of both resets is exercised only at power-on, so the accepted
+  weakness of a generation restarting at 0 is not tested.
+- A connection that claims an entry while still queued for one (review case
+  S-1) is reached only by chance in the refill run's 200 busy connections.
