@@ -14,3 +14,4 @@ of each run that decided something is in this folder.
    "003 clock tree, SRAMs on taps of their own (trial script)", 466b342, global route, -129.3 (global route), , +1.0 (global route), 0, , , 
    "004 first route, SRAMs on the tree", 65d3bea, detailed route (fill failed), -180.0 (global route), "-47,932", -3.7, 0, 0, "112,757 after the tree", "14,911 after the tree"
    "005 routed, default timing factors of the layout steps", be2dadd, routed repair (GDS stopped), -5.4 (route stage as sign-off reads it; -114.7 after routed repair), -9.4, -12.8 (FF), 0, 0, , 
+   "006 routed, sign-off's timing factors; whole sign-off", 6dd0997, GDS and sign-off (SIGNOFF FAIL), +16.0 (sign-off), 0, +5.1 (sign-off FF), 0, "0 router, 158 deck (M6.W.2)", "101,437 placed", "13,858"
