@@ -10,6 +10,7 @@
     "rtl/txs_sram_256x32.sv",
     "rtl/txs_bank_port.sv",
     "rtl/txs_skid.sv",
+    "rtl/txs_hotset_list.sv",
     "rtl/txs_hotset_entry.sv",
     "rtl/txs_pick.sv",
     "rtl/txs_hotset.sv",

@@ -133,24 +133,9 @@ module mirepoix_txs #(
   logic                   free_kind;
   logic                   r2t_sent_valid;
   logic [9:0]             r2t_sent_index;
-  logic [HOT_ENTRIES-1:0] tail_row;
-  logic                   tail_write;
-  logic                   tail_list;
-  logic [9:0]             tail_index;
-  logic                   tail_load_response;
-  logic [9:0]             tail_response_load;
-  logic                   tail_load_r2t;
-  logic [9:0]             tail_r2t_load;
-  logic                   tail_clear;
-  logic                   tail_response_valid;
-  logic [9:0]             tail_response;
-  logic                   tail_r2t_valid;
-  logic [9:0]             tail_r2t;
   logic                   read_valid;
-  logic [HOT_ENTRIES-1:0] read_select;
   logic                   read_list;
   logic [9:0]             read_head;
-  logic                   tail_popped;
   logic                   ingress_busy;
   logic                   cold_window_valid;
   logic [9:0]             cold_window_conn;
@@ -160,14 +145,7 @@ module mirepoix_txs #(
   logic [9:0]             cold_release_conn;
   logic                   cold_release_ready;
   logic                   claim_valid;
-  logic [7:0]             claim_entry;
   logic [9:0]             claim_conn;
-  logic                   claim_append;
-  logic                   claim_list;
-  logic [9:0]             claim_index;
-  logic                   claim_kind;
-  logic [20:0]            claim_cost;
-  logic                   claim_ready;
   logic                   claim_stalled;
   logic                   entry_free_any;
   logic                   lookup_valid;
@@ -176,9 +154,17 @@ module mirepoix_txs #(
   logic                   lookup_done;
   logic                   lookup_hit;
   logic [7:0]             lookup_entry;
-  logic                   context_ready;
+  logic                   lookup_busy;
+  logic                   lookup_claimed;
   logic                   refill_valid;
-  logic [7:0]             refill_entry;
+  logic [9:0]             refill_conn;
+  logic                   refill_r2t_room;
+  logic                   refill_response_valid;
+  logic                   refill_response_single;
+  logic                   refill_r2t_valid;
+  logic                   refill_r2t_single;
+  logic                   refill_done;
+  logic                   refill_taken;
   logic [23:0]            refill_credit;
   logic                   refill_credit_positive;
   logic [21:0]            refill_deficit;
@@ -187,19 +173,12 @@ module mirepoix_txs #(
   logic [15:0]            refill_sq_head;
   logic [3:0]             refill_r2t_count;
   logic [3:0]             refill_r2t_limit;
-  logic                   refill_response_load;
   logic [9:0]             refill_response_head;
   logic                   refill_response_kind;
   logic [20:0]            refill_response_cost;
-  logic                   refill_response_tail_load;
   logic [9:0]             refill_response_tail;
-  logic                   refill_r2t_load;
   logic [9:0]             refill_r2t_head;
-  logic                   refill_r2t_tail_load;
   logic [9:0]             refill_r2t_tail;
-  logic                   refill_link_valid;
-  logic [9:0]             refill_link_index;
-  logic [31:0]            refill_link_data;
   logic                   config_valid;
   logic [7:0]             config_entry;
   logic                   config_quantum;
@@ -207,7 +186,6 @@ module mirepoix_txs #(
   logic                   readout_valid;
   logic [7:0]             readout_entry;
   logic                   readout_release;
-  logic                   evict_mark;
   logic                   evict_close;
   logic [7:0]             evict_entry;
   logic                   evict_quiet;
@@ -239,7 +217,6 @@ module mirepoix_txs #(
   logic                   pop_valid;
   logic [7:0]             pop_entry;
   logic                   pop_list;
-  logic                   pop_empty;
   logic [9:0]             pop_head;
   logic                   pop_kind;
   logic [20:0]            pop_cost;
@@ -367,9 +344,7 @@ module mirepoix_txs #(
 
   // CORE UNITS
 
-  txs_ingress #(
-    .HOT_ENTRIES (HOT_ENTRIES)
-  ) u_ingress (
+  txs_ingress u_ingress (
     .clk                 (clk),
     .clk_ing             (clk_ing),
     .core_rst_n          (core_rst_n),
@@ -422,24 +397,6 @@ module mirepoix_txs #(
     .free_kind           (free_kind),
     .r2t_sent_valid      (r2t_sent_valid),
     .r2t_sent_index      (r2t_sent_index),
-    .tail_row            (tail_row),
-    .tail_write          (tail_write),
-    .tail_list           (tail_list),
-    .tail_index          (tail_index),
-    .tail_load_response  (tail_load_response),
-    .tail_response_load  (tail_response_load),
-    .tail_load_r2t       (tail_load_r2t),
-    .tail_r2t_load       (tail_r2t_load),
-    .tail_clear          (tail_clear),
-    .tail_response_valid (tail_response_valid),
-    .tail_response       (tail_response),
-    .tail_r2t_valid      (tail_r2t_valid),
-    .tail_r2t            (tail_r2t),
-    .read_valid          (read_valid),
-    .read_select         (read_select),
-    .read_list           (read_list),
-    .read_head           (read_head),
-    .tail_popped         (tail_popped),
     .ingress_busy        (ingress_busy)
   );
 
@@ -472,14 +429,7 @@ module mirepoix_txs #(
     .cold_release_conn         (cold_release_conn),
     .cold_release_ready        (cold_release_ready),
     .claim_valid               (claim_valid),
-    .claim_entry               (claim_entry),
     .claim_conn                (claim_conn),
-    .claim_append              (claim_append),
-    .claim_list                (claim_list),
-    .claim_index               (claim_index),
-    .claim_kind                (claim_kind),
-    .claim_cost                (claim_cost),
-    .claim_ready               (claim_ready),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
     .lookup_valid              (lookup_valid),
@@ -487,10 +437,11 @@ module mirepoix_txs #(
     .lookup_claim              (lookup_claim),
     .lookup_done               (lookup_done),
     .lookup_hit                (lookup_hit),
+    .lookup_busy               (lookup_busy),
+    .lookup_claimed            (lookup_claimed),
     .lookup_entry              (lookup_entry),
-    .context_ready             (context_ready),
     .refill_valid              (refill_valid),
-    .refill_entry              (refill_entry),
+    .refill_conn               (refill_conn),
     .refill_credit             (refill_credit),
     .refill_credit_positive    (refill_credit_positive),
     .refill_deficit            (refill_deficit),
@@ -499,19 +450,19 @@ module mirepoix_txs #(
     .refill_sq_head            (refill_sq_head),
     .refill_r2t_count          (refill_r2t_count),
     .refill_r2t_limit          (refill_r2t_limit),
-    .refill_response_load      (refill_response_load),
+    .refill_r2t_room           (refill_r2t_room),
+    .refill_response_valid     (refill_response_valid),
     .refill_response_head      (refill_response_head),
+    .refill_response_tail      (refill_response_tail),
+    .refill_response_single    (refill_response_single),
     .refill_response_kind      (refill_response_kind),
     .refill_response_cost      (refill_response_cost),
-    .refill_response_tail_load (refill_response_tail_load),
-    .refill_response_tail      (refill_response_tail),
-    .refill_r2t_load           (refill_r2t_load),
+    .refill_r2t_valid          (refill_r2t_valid),
     .refill_r2t_head           (refill_r2t_head),
-    .refill_r2t_tail_load      (refill_r2t_tail_load),
     .refill_r2t_tail           (refill_r2t_tail),
-    .refill_link_valid         (refill_link_valid),
-    .refill_link_index         (refill_link_index),
-    .refill_link_data          (refill_link_data),
+    .refill_r2t_single         (refill_r2t_single),
+    .refill_done               (refill_done),
+    .refill_taken              (refill_taken),
     .config_valid              (config_valid),
     .config_entry              (config_entry),
     .config_quantum            (config_quantum),
@@ -519,7 +470,6 @@ module mirepoix_txs #(
     .readout_valid             (readout_valid),
     .readout_entry             (readout_entry),
     .readout_release           (readout_release),
-    .evict_mark                (evict_mark),
     .evict_close               (evict_close),
     .evict_entry               (evict_entry),
     .evict_quiet               (evict_quiet),
@@ -548,7 +498,6 @@ module mirepoix_txs #(
     .pick_fire                 (pick_fire),
     .read_valid                (read_valid),
     .read_entry                (read_entry),
-    .read_select               (read_select),
     .read_list                 (read_list),
     .read_conn                 (read_conn),
     .read_head                 (read_head),
@@ -557,23 +506,9 @@ module mirepoix_txs #(
     .pop_valid                 (pop_valid),
     .pop_entry                 (pop_entry),
     .pop_list                  (pop_list),
-    .pop_empty                 (pop_empty),
     .pop_head                  (pop_head),
     .pop_kind                  (pop_kind),
     .pop_cost                  (pop_cost),
-    .tail_row                  (tail_row),
-    .tail_write                (tail_write),
-    .tail_list                 (tail_list),
-    .tail_index                (tail_index),
-    .tail_load_response        (tail_load_response),
-    .tail_response_load        (tail_response_load),
-    .tail_load_r2t             (tail_load_r2t),
-    .tail_r2t_load             (tail_r2t_load),
-    .tail_clear                (tail_clear),
-    .tail_response_valid       (tail_response_valid),
-    .tail_response             (tail_response),
-    .tail_r2t_valid            (tail_r2t_valid),
-    .tail_r2t                  (tail_r2t),
     .link_write_valid          (link_write_valid),
     .link_write_index          (link_write_index),
     .link_write_data           (link_write_data),
@@ -612,14 +547,7 @@ module mirepoix_txs #(
     .cold_release_conn         (cold_release_conn),
     .cold_release_ready        (cold_release_ready),
     .claim_valid               (claim_valid),
-    .claim_entry               (claim_entry),
     .claim_conn                (claim_conn),
-    .claim_append              (claim_append),
-    .claim_list                (claim_list),
-    .claim_index               (claim_index),
-    .claim_kind                (claim_kind),
-    .claim_cost                (claim_cost),
-    .claim_ready               (claim_ready),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
     .lookup_valid              (lookup_valid),
@@ -627,10 +555,11 @@ module mirepoix_txs #(
     .lookup_claim              (lookup_claim),
     .lookup_done               (lookup_done),
     .lookup_hit                (lookup_hit),
+    .lookup_busy               (lookup_busy),
+    .lookup_claimed            (lookup_claimed),
     .lookup_entry              (lookup_entry),
-    .context_ready             (context_ready),
     .refill_valid              (refill_valid),
-    .refill_entry              (refill_entry),
+    .refill_conn               (refill_conn),
     .refill_credit             (refill_credit),
     .refill_credit_positive    (refill_credit_positive),
     .refill_deficit            (refill_deficit),
@@ -639,19 +568,19 @@ module mirepoix_txs #(
     .refill_sq_head            (refill_sq_head),
     .refill_r2t_count          (refill_r2t_count),
     .refill_r2t_limit          (refill_r2t_limit),
-    .refill_response_load      (refill_response_load),
+    .refill_r2t_room           (refill_r2t_room),
+    .refill_response_valid     (refill_response_valid),
     .refill_response_head      (refill_response_head),
+    .refill_response_tail      (refill_response_tail),
+    .refill_response_single    (refill_response_single),
     .refill_response_kind      (refill_response_kind),
     .refill_response_cost      (refill_response_cost),
-    .refill_response_tail_load (refill_response_tail_load),
-    .refill_response_tail      (refill_response_tail),
-    .refill_r2t_load           (refill_r2t_load),
+    .refill_r2t_valid          (refill_r2t_valid),
     .refill_r2t_head           (refill_r2t_head),
-    .refill_r2t_tail_load      (refill_r2t_tail_load),
     .refill_r2t_tail           (refill_r2t_tail),
-    .refill_link_valid         (refill_link_valid),
-    .refill_link_index         (refill_link_index),
-    .refill_link_data          (refill_link_data),
+    .refill_r2t_single         (refill_r2t_single),
+    .refill_done               (refill_done),
+    .refill_taken              (refill_taken),
     .config_valid              (config_valid),
     .config_entry              (config_entry),
     .config_quantum            (config_quantum),
@@ -659,7 +588,6 @@ module mirepoix_txs #(
     .readout_valid             (readout_valid),
     .readout_entry             (readout_entry),
     .readout_release           (readout_release),
-    .evict_mark                (evict_mark),
     .evict_close               (evict_close),
     .evict_entry               (evict_entry),
     .evict_quiet               (evict_quiet),
@@ -698,11 +626,9 @@ module mirepoix_txs #(
     .read_head           (read_head),
     .read_kind           (read_kind),
     .read_sq_head        (read_sq_head),
-    .tail_popped         (tail_popped),
     .pop_valid           (pop_valid),
     .pop_entry           (pop_entry),
     .pop_list            (pop_list),
-    .pop_empty           (pop_empty),
     .pop_head            (pop_head),
     .pop_kind            (pop_kind),
     .pop_cost            (pop_cost),

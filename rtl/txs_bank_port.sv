@@ -1,6 +1,7 @@
-// Port of one single-port macro: reads first, writes through a two-entry queue, and forwarding of queued writes.
+// Port of one single-port macro: reads first, writes through a short queue, and forwarding of queued writes.
 module txs_bank_port #(
-  parameter int WIDTH = 128
+  parameter int WIDTH = 128,
+  parameter int DEPTH = 2                       // a power of two
 ) (
   input  logic             clk,
   input  logic             core_rst_n,
@@ -9,7 +10,7 @@ module txs_bank_port #(
   input  logic             read_valid,
   input  logic [7:0]       read_address,
 
-  // write, the requester holds at most two not yet done
+  // write, the requester holds at most DEPTH not yet done
   input  logic             write_valid,
   input  logic [7:0]       write_address,
   input  logic [WIDTH-1:0] write_data,
@@ -28,60 +29,59 @@ module txs_bank_port #(
   output logic             queue_busy
 );
 
-  logic             head_valid;
-  logic [7:0]       head_address;
-  logic [WIDTH-1:0] head_data;
-  logic             tail_valid;
-  logic [7:0]       tail_address;
-  logic [WIDTH-1:0] tail_data;
-  logic             drain;
-  logic [7:0]       read_address_q;
-  logic             incoming_hit;
-  logic             tail_hit;
-  logic             head_hit;
+  localparam int POINTER = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+
+  // The queue is a ring, so a write to the macro moves only the pointers and never the data.
+  logic [DEPTH-1:0]   slot_valid;
+  logic [7:0]         slot_address [DEPTH];
+  logic [WIDTH-1:0]   slot_data [DEPTH];
+  logic [POINTER-1:0] oldest;
+  logic [POINTER-1:0] next_free;
+  logic               drain;
+  logic [7:0]         read_address_q;
 
   // MACRO ACCESS
 
-  assign drain           = head_valid & ~read_valid;
-  assign sram_enable     = read_valid | head_valid;
+  assign drain           = slot_valid[oldest] & ~read_valid;
+  assign sram_enable     = read_valid | slot_valid[oldest];
   assign sram_write      = drain;
-  assign sram_address    = read_valid ? read_address : head_address;
-  assign sram_write_data = head_data;
+  assign sram_address    = read_valid ? read_address : slot_address[oldest];
+  assign sram_write_data = slot_data[oldest];
 
   // WRITE QUEUE
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      head_valid   <= 1'b0;
-      head_address <= '0;
-      head_data    <= '0;
-      tail_valid   <= 1'b0;
-      tail_address <= '0;
-      tail_data    <= '0;
-      write_done   <= 1'b0;
+      slot_valid <= '0;
+      oldest     <= '0;
+      next_free  <= '0;
+      write_done <= 1'b0;
     end else begin
       write_done <= drain;
-      if (drain | ~head_valid) begin
-        if (tail_valid) begin
-          head_valid   <= 1'b1;
-          head_address <= tail_address;
-          head_data    <= tail_data;
-          tail_valid   <= write_valid;
-          if (write_valid) begin
-            tail_address <= write_address;
-            tail_data    <= write_data;
-          end
-        end else begin
-          head_valid <= write_valid;
-          if (write_valid) begin
-            head_address <= write_address;
-            head_data    <= write_data;
-          end
+      if (drain) begin
+        oldest <= oldest + 1'b1;
+      end
+      if (write_valid) begin
+        next_free <= next_free + 1'b1;
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        if (write_valid & (next_free == POINTER'(i))) begin
+          slot_valid[i] <= 1'b1;
+        end else if (drain & (oldest == POINTER'(i))) begin
+          slot_valid[i] <= 1'b0;
         end
-      end else if (write_valid) begin
-        tail_valid   <= 1'b1;
-        tail_address <= write_address;
-        tail_data    <= write_data;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        slot_address[i] <= '0;
+        slot_data[i]    <= '0;
+      end else if (write_valid & (next_free == POINTER'(i))) begin
+        slot_address[i] <= write_address;
+        slot_data[i]    <= write_data;
       end
     end
   end
@@ -96,22 +96,23 @@ module txs_bank_port #(
     end
   end
 
-  // A write offered in the cycle after the read is newer than anything queued, and the tail is newer than the head.
-  assign incoming_hit = write_valid & (write_address == read_address_q);
-  assign tail_hit     = tail_valid & (tail_address == read_address_q);
-  assign head_hit     = head_valid & (head_address == read_address_q);
-  assign forward_hit  = incoming_hit | tail_hit | head_hit;
-
+  // A write offered in the cycle after the read is newer than anything queued; in the ring, age grows from
+  // the oldest slot.
   always_comb begin
-    if (incoming_hit) begin
+    forward_hit  = 1'b0;
+    forward_data = '0;
+    for (int age = 0; age < DEPTH; age++) begin
+      if (slot_valid[POINTER'(oldest + POINTER'(age))] & (slot_address[POINTER'(oldest + POINTER'(age))] == read_address_q)) begin
+        forward_hit  = 1'b1;
+        forward_data = slot_data[POINTER'(oldest + POINTER'(age))];
+      end
+    end
+    if (write_valid & (write_address == read_address_q)) begin
+      forward_hit  = 1'b1;
       forward_data = write_data;
-    end else if (tail_hit) begin
-      forward_data = tail_data;
-    end else begin
-      forward_data = head_data;
     end
   end
 
-  assign queue_busy = head_valid | tail_valid;
+  assign queue_busy = |slot_valid;
 
 endmodule

@@ -10,7 +10,9 @@ module txs_context (
   input  logic         cfg_write,
   input  logic [5:0]   cfg_address,
   input  logic [9:0]   cfg_conn,
-  input  logic [31:0]  cfg_wdata,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  cfg_wdata,              // no register is wider than 18 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic         cfg_done,
   output logic [31:0]  cfg_rdata,
   output logic         cfg_error,
@@ -24,7 +26,7 @@ module txs_context (
   input  logic         walk_busy,
   input  logic         stale_release,
 
-  // appends, for the early bank read
+  // appends entering the hot set, for the early bank read
   input  logic         append_valid,
   input  logic         append_ready,
   input  logic [9:0]   append_conn,
@@ -40,14 +42,7 @@ module txs_context (
 
   // claims
   input  logic         claim_valid,
-  input  logic [7:0]   claim_entry,
   input  logic [9:0]   claim_conn,
-  input  logic         claim_append,
-  input  logic         claim_list,
-  input  logic [9:0]   claim_index,
-  input  logic         claim_kind,
-  input  logic [20:0]  claim_cost,
-  output logic         claim_ready,
   input  logic         claim_stalled,
   input  logic         entry_free_any,
 
@@ -57,12 +52,13 @@ module txs_context (
   output logic         lookup_claim,
   input  logic         lookup_done,
   input  logic         lookup_hit,
+  input  logic         lookup_busy,
+  input  logic         lookup_claimed,
   input  logic [7:0]   lookup_entry,
 
-  // W3 operations
-  input  logic         context_ready,
+  // refill of the claimed entry
   output logic         refill_valid,
-  output logic [7:0]   refill_entry,
+  output logic [9:0]   refill_conn,
   output logic [23:0]  refill_credit,
   output logic         refill_credit_positive,
   output logic [21:0]  refill_deficit,
@@ -71,19 +67,21 @@ module txs_context (
   output logic [15:0]  refill_sq_head,
   output logic [3:0]   refill_r2t_count,
   output logic [3:0]   refill_r2t_limit,
-  output logic         refill_response_load,
+  output logic         refill_r2t_room,
+  output logic         refill_response_valid,
   output logic [9:0]   refill_response_head,
+  output logic [9:0]   refill_response_tail,
+  output logic         refill_response_single,
   output logic         refill_response_kind,
   output logic [20:0]  refill_response_cost,
-  output logic         refill_response_tail_load,
-  output logic [9:0]   refill_response_tail,
-  output logic         refill_r2t_load,
+  output logic         refill_r2t_valid,
   output logic [9:0]   refill_r2t_head,
-  output logic         refill_r2t_tail_load,
   output logic [9:0]   refill_r2t_tail,
-  output logic         refill_link_valid,
-  output logic [9:0]   refill_link_index,
-  output logic [31:0]  refill_link_data,
+  output logic         refill_r2t_single,
+  input  logic         refill_done,
+  input  logic         refill_taken,
+
+  // other W3 operations
   output logic         config_valid,
   output logic [7:0]   config_entry,
   output logic         config_quantum,
@@ -93,7 +91,6 @@ module txs_context (
   output logic         readout_release,
 
   // eviction
-  output logic         evict_mark,
   output logic         evict_close,
   output logic [7:0]   evict_entry,
   input  logic         evict_quiet,
@@ -134,44 +131,50 @@ module txs_context (
 
   localparam logic [17:0] POWER_ON_QUANTUM = 18'd4096;
   localparam logic [3:0]  POWER_ON_LIMIT   = 4'd4;
-  localparam logic [20:0] R2T_COST         = 21'd24;
 
   typedef enum logic [4:0] {
-    IDLE,
     SWEEP,
-    SPECULATE,            // bank read for an append before its lookup result
-    SPECULATE_DATA,
-    READ,
-    DATA,
-    ACT,
-    LOOKUP,
-    LOOKUP_RESULT,
+    IDLE,
     EVICT_SETTLE,
     EVICT_QUIET,
-    EVICT_DRAIN,
-    READOUT,
-    READOUT_WAIT,
-    RESPOND
+    EVICT_BLOCK,
+    EVICT_READOUT,
+    EVICT_READOUT_WAIT,
+    EVICT_WRITE,
+    EVICT_WRITE_WAIT,
+    EVICT_LINK,
+    EVICT_LINK_WAIT,
+    REQUEST_LOOKUP,
+    REQUEST_RESULT,
+    REQUEST_BLOCK,
+    REQUEST_READOUT,
+    REQUEST_READOUT_WAIT,
+    REQUEST_BANK,
+    REQUEST_BANK_WAIT,
+    RESPOND,
+    DEQUEUE_READ,
+    DEQUEUE_READ_WAIT,
+    DEQUEUE_LOOKUP,
+    DEQUEUE_RESULT,
+    DEQUEUE_SKIP,
+    DEQUEUE_SKIP_WAIT,
+    DEQUEUE_REFILL
   } state_t;
 
-  typedef enum logic [2:0] {
-    OP_REFILL,
-    OP_WINDOW,
-    OP_RELEASE,
-    OP_CONFIG,
-    OP_EVICT,
-    OP_DEQUEUE,
-    OP_DEQUEUE_SKIP,
-    OP_WAIT_LINK
+  typedef enum logic [3:0] {
+    OP_WINDOW,            // credit += grant
+    OP_RELEASE,           // R2T count -= 1
+    OP_REFILL,            // read for a claimed entry
+    OP_READ,              // configuration read
+    OP_QUANTUM,
+    OP_LIMIT,
+    OP_EVICT,             // write-back of an evicted entry
+    OP_LINK,              // next field of the old waiting tail
+    OP_DEQUEUE,           // read of the waiting head
+    OP_SKIP               // waiting head leaves without a refill
   } op_t;
 
-  state_t      state;
-  op_t         op;
-  logic [9:0]  op_conn;
-  logic [1:0]  op_bank;
-  logic [7:0]  op_entry;
-  logic        op_hot;
-  logic [2:0]  settle;
+  state_t state;
 
   // RESET, GENERATION AND DEFAULTS
 
@@ -223,75 +226,79 @@ module txs_context (
 
   logic [3:0]   crd_enable;
   logic [3:0]   crd_write;
-  logic [7:0]   crd_address;
+  logic [7:0]   crd_address [4];
   logic [63:0]  crd_write_data;
   logic [63:0]  crd_read_data [4];
   logic [3:0]   ctx_enable;
   logic [3:0]   ctx_write;
-  logic [7:0]   ctx_address;
+  logic [7:0]   ctx_address [4];
   logic [127:0] ctx_write_data;
   logic [127:0] ctx_read_data [4];
-  logic         bank_read;
-  logic         crd_store;
-  logic         ctx_store;
   logic [7:0]   sweep_address;
-  logic [63:0]  crd_default;
-  logic [127:0] ctx_default;
+  logic         sweeping;
 
-  assign crd_default = {default_quantum, 22'd0, 24'd0};
-  assign ctx_default = {104'd0, default_limit, 4'd0, 16'd0};
+  // pipeline stage registers, declared here for the bank control
+  logic         issue_read;
+  logic [9:0]   issue_conn;
+  logic         w_valid;
+  logic         w_crd_write;
+  logic         w_ctx_write;
+  logic [9:0]   w_conn;
+  logic [63:0]  crd_next;                       // written words, from the last stage
+  logic [127:0] ctx_next;
 
+  assign sweeping = (state == SWEEP);
+
+  // A write of the last stage takes its bank first; a read of the same bank waits a cycle.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_control
-    assign crd_enable[bank] = (state == SWEEP) | ((bank_read | crd_store) & (op_bank == 2'(bank)));
-    assign crd_write[bank]  = (state == SWEEP) | (crd_store & (op_bank == 2'(bank)));
-    assign ctx_enable[bank] = (state == SWEEP) | ((bank_read | ctx_store) & (op_bank == 2'(bank)));
-    assign ctx_write[bank]  = (state == SWEEP) | (ctx_store & (op_bank == 2'(bank)));
+    logic write_here;
+    logic read_here;
+    assign write_here = w_valid & (w_conn[1:0] == 2'(bank));
+    assign read_here  = issue_read & (issue_conn[1:0] == 2'(bank));
+
+    assign crd_enable[bank]  = sweeping | (write_here & w_crd_write) | read_here;
+    assign crd_write[bank]   = sweeping | (write_here & w_crd_write);
+    assign crd_address[bank] = sweeping ? sweep_address : ((write_here & w_crd_write) ? w_conn[9:2] : issue_conn[9:2]);
+    assign ctx_enable[bank]  = sweeping | (write_here & w_ctx_write) | read_here;
+    assign ctx_write[bank]   = sweeping | (write_here & w_ctx_write);
+    assign ctx_address[bank] = sweeping ? sweep_address : ((write_here & w_ctx_write) ? w_conn[9:2] : issue_conn[9:2]);
   end
 
-  assign crd_address = (state == SWEEP) ? sweep_address : op_conn[9:2];
-  assign ctx_address = crd_address;
+  assign crd_write_data = sweeping ? {default_quantum, 22'd0, 24'd0} : crd_next;
+  assign ctx_write_data = sweeping ? {104'd0, default_limit, 4'd0, 16'd0} : ctx_next;
 
   txs_sram_256x64 u_crd0 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (crd_enable[0]), .write (crd_write[0]),
-    .address (crd_address), .write_data (crd_write_data), .read_data (crd_read_data[0])
+    .address (crd_address[0]), .write_data (crd_write_data), .read_data (crd_read_data[0])
   );
   txs_sram_256x64 u_crd1 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (crd_enable[1]), .write (crd_write[1]),
-    .address (crd_address), .write_data (crd_write_data), .read_data (crd_read_data[1])
+    .address (crd_address[1]), .write_data (crd_write_data), .read_data (crd_read_data[1])
   );
   txs_sram_256x64 u_crd2 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (crd_enable[2]), .write (crd_write[2]),
-    .address (crd_address), .write_data (crd_write_data), .read_data (crd_read_data[2])
+    .address (crd_address[2]), .write_data (crd_write_data), .read_data (crd_read_data[2])
   );
   txs_sram_256x64 u_crd3 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (crd_enable[3]), .write (crd_write[3]),
-    .address (crd_address), .write_data (crd_write_data), .read_data (crd_read_data[3])
+    .address (crd_address[3]), .write_data (crd_write_data), .read_data (crd_read_data[3])
   );
   txs_sram_256x128 u_ctx0 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (ctx_enable[0]), .write (ctx_write[0]),
-    .address (ctx_address), .write_data (ctx_write_data), .read_data (ctx_read_data[0])
+    .address (ctx_address[0]), .write_data (ctx_write_data), .read_data (ctx_read_data[0])
   );
   txs_sram_256x128 u_ctx1 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (ctx_enable[1]), .write (ctx_write[1]),
-    .address (ctx_address), .write_data (ctx_write_data), .read_data (ctx_read_data[1])
+    .address (ctx_address[1]), .write_data (ctx_write_data), .read_data (ctx_read_data[1])
   );
   txs_sram_256x128 u_ctx2 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (ctx_enable[2]), .write (ctx_write[2]),
-    .address (ctx_address), .write_data (ctx_write_data), .read_data (ctx_read_data[2])
+    .address (ctx_address[2]), .write_data (ctx_write_data), .read_data (ctx_read_data[2])
   );
   txs_sram_256x128 u_ctx3 (
     .clk (clk_ctx), .scan_en (scan_en), .enable (ctx_enable[3]), .write (ctx_write[3]),
-    .address (ctx_address), .write_data (ctx_write_data), .read_data (ctx_read_data[3])
+    .address (ctx_address[3]), .write_data (ctx_write_data), .read_data (ctx_read_data[3])
   );
-
-  // Bank word fields
-  logic [63:0]  crd_word;                 // registered read data
-  logic [127:0] ctx_word;
-  logic [63:0]  crd_fresh;                // read data in the cycle after the read
-  logic [127:0] ctx_fresh;
-
-  assign crd_fresh = crd_read_data[op_bank];
-  assign ctx_fresh = ctx_read_data[op_bank];
 
   // COLD UPDATE QUEUES
 
@@ -314,7 +321,8 @@ module txs_context (
   assign window_count_next  = window_queue_count + 3'(cold_window_valid) - 3'(window_queue_pop);
   assign release_count_next = release_queue_count + 3'(cold_release_valid) - 3'(release_queue_pop);
 
-  // A push arrives the cycle after ready was seen, so ready keeps two places free.
+  // A push arrives the cycle after ready was seen, so ready keeps two places free. Ready leaves out the
+  // pop of the same cycle, which keeps the issue choice off its path.
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
       window_queue_valid  <= '0;
@@ -349,7 +357,7 @@ module txs_context (
         end
       end
       window_queue_count <= window_count_next;
-      cold_window_ready  <= core_ready & (window_count_next <= 3'd2);
+      cold_window_ready  <= core_ready & ((window_queue_count + 3'(cold_window_valid)) <= 3'd2);
 
       if (cold_release_valid) begin
         release_queue_conn[release_queue_write] <= cold_release_conn;
@@ -366,105 +374,20 @@ module txs_context (
         end
       end
       release_queue_count <= release_count_next;
-      cold_release_ready  <= core_ready & (release_count_next <= 3'd2);
+      cold_release_ready  <= core_ready & ((release_queue_count + 3'(cold_release_valid)) <= 3'd2);
     end
   end
 
-  // CLAIM QUEUE
-
-  typedef struct packed {
-    logic [7:0]  entry;
-    logic [9:0]  conn;
-    logic        append;
-    logic        list;
-    logic [9:0]  index;
-    logic        kind;
-    logic [20:0] cost;
-  } claim_t;
-
-  claim_t     claim_queue [4];
-  claim_t     claim_incoming;
-  claim_t     claim_head;
-  logic [1:0] claim_queue_read;
-  logic [1:0] claim_queue_write;
-  logic [2:0] claim_queue_count;
-  logic [2:0] claim_count_next;
-  logic       claim_push;
-  logic       claim_pop;
-  logic       claim_pending;
-  logic       claim_conflict;
-  logic       speculation_confirmed;
-
-  assign claim_incoming = '{entry: claim_entry, conn: claim_conn, append: claim_append, list: claim_list,
-                            index: claim_index, kind: claim_kind, cost: claim_cost};
-  assign claim_head     = claim_queue[claim_queue_read];
-  assign claim_pending  = (claim_queue_count != '0);
-  assign claim_push     = claim_valid & ~speculation_confirmed;
-  assign claim_count_next = claim_queue_count + 3'(claim_push) - 3'(claim_pop);
-
-  always_ff @(posedge clk_ctx) begin
-    if (!core_rst_n) begin
-      claim_queue_read  <= '0;
-      claim_queue_write <= '0;
-      claim_queue_count <= '0;
-      claim_ready       <= 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        claim_queue[i] <= '0;
-      end
-    end else begin
-      if (claim_push) begin
-        claim_queue[claim_queue_write] <= claim_incoming;
-        claim_queue_write              <= claim_queue_write + 1'b1;
-      end
-      if (claim_pop) begin
-        claim_queue_read <= claim_queue_read + 1'b1;
-      end
-      claim_queue_count <= claim_count_next;
-      claim_ready       <= core_ready & (claim_count_next <= 3'd1);
-    end
-  end
-
-  // A refill must see every cold update queued for its connection before the claim, so it waits behind them.
-  logic speculation_conflict;
-
-  always_comb begin
-    claim_conflict       = (cold_window_valid & (cold_window_conn == claim_head.conn))
-                         | (cold_release_valid & (cold_release_conn == claim_head.conn));
-    speculation_conflict = (cold_window_valid & (cold_window_conn == op_conn))
-                         | (cold_release_valid & (cold_release_conn == op_conn));
+  // A cold update of a connection, queued or arriving now.
+  function automatic logic cold_update_for(input logic [9:0] conn);
+    logic found;
+    found = (cold_window_valid & (cold_window_conn == conn)) | (cold_release_valid & (cold_release_conn == conn));
     for (int i = 0; i < 4; i++) begin
-      claim_conflict       = claim_conflict | (window_queue_valid[i] & (window_queue_conn[i] == claim_head.conn))
-                                            | (release_queue_valid[i] & (release_queue_conn[i] == claim_head.conn));
-      speculation_conflict = speculation_conflict | (window_queue_valid[i] & (window_queue_conn[i] == op_conn))
-                                                  | (release_queue_valid[i] & (release_queue_conn[i] == op_conn));
+      found = found | (window_queue_valid[i] & (window_queue_conn[i] == conn))
+                    | (release_queue_valid[i] & (release_queue_conn[i] == conn));
     end
-  end
-
-  // WAITING CONNECTIONS
-
-  logic       waiting_valid;
-  logic [9:0] waiting_head;
-  logic [9:0] waiting_tail;
-  logic       dequeue_pending;           // a dequeued connection's refill is still in the claim queue
-
-  // SEQUENCE STATE
-
-  logic        claim_head_append;
-  logic        claim_head_list;
-  logic [9:0]  claim_head_index;
-  logic        claim_head_kind;
-  logic [20:0] claim_head_cost;
-  logic        response_ready;
-  logic [31:0] response_data;
-  logic        response_error;
-  logic        bank_response_valid;
-  logic        bank_r2t_valid;
-  logic        refill_offer;
-  logic        refill_writes_ctx;
-  logic        merge_response;
-  logic        merge_r2t;
-  logic        evict_has_work;
-  logic [9:0]  evicted_conn;
+    return found;
+  endfunction
 
   // CONFIGURATION REQUEST
 
@@ -474,8 +397,11 @@ module txs_context (
   logic [9:0]  request_conn;
   logic [17:0] request_wdata;
   logic        request_context;
-  logic        request_read_hot;
+  logic        request_hot_read;
   logic        request_zero;
+  logic        response_ready;
+  logic [31:0] response_data;
+  logic        response_error;
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
@@ -498,7 +424,7 @@ module txs_context (
   assign request_context  = (request_address == ADDRESS_CTX_QUANTUM) | (request_address == ADDRESS_CTX_LIMIT)
                           | (request_address == ADDRESS_CTX_CREDIT) | (request_address == ADDRESS_CTX_DEFICIT)
                           | (request_address == ADDRESS_CTX_STATE);
-  assign request_read_hot = ~request_write & ((request_address == ADDRESS_CTX_CREDIT) | (request_address == ADDRESS_CTX_DEFICIT)
+  assign request_hot_read = ~request_write & ((request_address == ADDRESS_CTX_CREDIT) | (request_address == ADDRESS_CTX_DEFICIT)
                           | (request_address == ADDRESS_CTX_STATE));
   assign request_zero     = (request_address == ADDRESS_CTX_QUANTUM) ? (request_wdata[17:0] == '0) : (request_wdata[3:0] == '0);
 
@@ -519,85 +445,436 @@ module txs_context (
     end
   end
 
-  // OPERATION CHOICE
+  // CLAIM AND REFILL TRACKING
 
-  logic evict_needed;
-  logic evict_victim_valid;
-  logic [7:0] evict_victim;
-  logic cold_turn;                        // cold updates and the other work take turns
-  logic choose_refill;
-  logic choose_window;
-  logic choose_release;
-  logic choose_evict;
-  logic choose_request;
-  logic choose_dequeue;
-  logic choose_speculate;
-  logic others_waiting;
-  logic claims_quiet;
+  logic       claim_pending;                     // a claimed entry waits for its refill
+  logic [9:0] claim_conn_q;
+  logic       claim_from_waiting;                // the claim was made for the waiting head
+  logic       claim_conflict;
+  logic       refill_busy;                       // a refill read is in flight or offered
+  logic       refill_cancel;
+  logic       d_refill;
+  logic       w_refill;
 
-  // Lookups by the context need no claim in flight, so a looked-up entry is never still filling.
-  assign claims_quiet = ~claim_pending & ~claim_valid;
-
-  always_comb begin
-    evict_victim_valid = 1'b0;
-    evict_victim       = victim_empty_entry;
-    evict_needed       = 1'b0;
-    if (victim_empty_valid & (claim_stalled | ~entry_free_any)) begin
-      evict_victim_valid = 1'b1;
-      evict_needed       = 1'b1;
-    end else if (victim_blocked_valid & (claim_stalled | (waiting_valid & ~entry_free_any & ~dequeue_pending))) begin
-      evict_victim_valid = 1'b1;
-      evict_needed       = 1'b1;
-      evict_victim       = victim_blocked_entry;
-    end else if (victim_round_valid & claim_stalled) begin
-      evict_victim_valid = 1'b1;
-      evict_needed       = 1'b1;
-      evict_victim       = victim_round_entry;
+  // A refill must see every cold update of its connection that was queued before the claim, so it waits
+  // behind them and reads what they wrote through the last stage. The match is registered; an update
+  // that arrives in the cycle of the refill read cancels the refill instead.
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      claim_conflict <= 1'b0;
+    end else begin
+      claim_conflict <= cold_update_for(claim_valid ? claim_conn : claim_conn_q);
     end
   end
 
-  assign others_waiting   = (evict_needed & evict_victim_valid) | (request_pending & claims_quiet)
-                          | (waiting_valid & entry_free_any & ~dequeue_pending & claims_quiet);
-  assign choose_refill    = claim_pending & ~claim_conflict;
-  assign choose_window    = ~choose_refill & (window_queue_count != '0) & (cold_turn | ~others_waiting);
-  assign choose_release   = ~choose_refill & ~choose_window & (release_queue_count != '0) & (cold_turn | ~others_waiting);
-  assign choose_evict     = ~choose_refill & ~choose_window & ~choose_release & evict_needed & evict_victim_valid;
-  assign choose_request   = ~choose_refill & ~choose_window & ~choose_release & ~choose_evict & request_pending & claims_quiet;
-  assign choose_dequeue   = ~choose_refill & ~choose_window & ~choose_release & ~choose_evict & ~choose_request
-                          & waiting_valid & entry_free_any & ~dequeue_pending & claims_quiet;
-  assign choose_speculate = ~choose_refill & ~claim_pending & ~claim_valid & (window_queue_count == '0) & (release_queue_count == '0)
-                          & ~others_waiting & ~request_pending & append_valid & append_ready;
+  // WAITING CONNECTIONS
 
-  assign claim_pop         = (state == IDLE) & core_ready & choose_refill;
-  assign window_queue_pop  = (state == IDLE) & core_ready & choose_window;
-  assign release_queue_pop = (state == IDLE) & core_ready & choose_release;
+  logic       waiting_valid;
+  logic [9:0] waiting_head;
+  logic [9:0] waiting_tail;
 
-  // The early read is used only if its append claimed an entry and no cold update for the connection came first.
-  assign speculation_confirmed = (state == SPECULATE_DATA) & claim_valid & claim_append & (claim_conn == op_conn)
-                               & ~speculation_conflict;
+  // ISSUE STAGE
 
-  // MAIN SEQUENCE
+  logic        fsm_issue;
+  op_t         fsm_op;
+  logic [9:0]  fsm_conn;
+  logic [23:0] fsm_value;
+  logic        refill_issue_ready;
+  logic        speculate_ready;
+  logic        cold_turn;                        // window and release queues take turns
+  logic        window_ready_op;
+  logic        release_ready_op;
+  logic        evict_block;
+  logic        request_block;
+  logic        issue_valid;
+  op_t         issue_op;
+  logic [23:0] issue_value;
+  logic        issue_stall;
+  logic        issue_go;
 
-  assign bank_read = (state == SPECULATE) | (state == READ);
+  // A connection being evicted is written back before any cold update or refill reads its bank.
+  assign evict_block   = (state == EVICT_SETTLE) | (state == EVICT_QUIET) | (state == EVICT_BLOCK)
+                       | (state == EVICT_READOUT) | (state == EVICT_READOUT_WAIT) | (state == EVICT_WRITE);
+  assign request_block = (state == REQUEST_LOOKUP) | (state == REQUEST_RESULT) | (state == REQUEST_BANK);
+
+  assign refill_issue_ready = claim_pending & ~refill_busy & ~claim_conflict & ~evict_block & ~request_block;
+  assign window_ready_op    = (window_queue_count != '0) & ~evict_block;
+  assign release_ready_op   = (release_queue_count != '0) & ~evict_block;
+
+  // The early read of an append's connection starts before its lookup and is offered to the hot set two
+  // cycles later; the hot set takes it only if the append has claimed an entry by then.
+  assign speculate_ready = (state == IDLE) & ~request_pending & ~claim_pending & ~refill_busy
+                         & (window_queue_count == '0) & (release_queue_count == '0)
+                         & ~cold_window_valid & ~cold_release_valid & append_valid & append_ready;
+
+  always_comb begin
+    issue_valid       = 1'b0;
+    issue_op          = OP_READ;
+    issue_conn        = '0;
+    issue_value       = '0;
+    window_queue_pop  = 1'b0;
+    release_queue_pop = 1'b0;
+    if (fsm_issue) begin
+      issue_valid = 1'b1;
+      issue_op    = fsm_op;
+      issue_conn  = fsm_conn;
+      issue_value = fsm_value;
+    end else if (refill_issue_ready) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_REFILL;
+      issue_conn  = claim_conn_q;
+    end else if (window_ready_op & (cold_turn | ~release_ready_op)) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_WINDOW;
+      issue_conn  = window_queue_conn[window_queue_read];
+      issue_value = window_queue_grant[window_queue_read];
+    end else if (release_ready_op) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_RELEASE;
+      issue_conn  = release_queue_conn[release_queue_read];
+    end else if (speculate_ready) begin
+      issue_valid = 1'b1;
+      issue_op    = OP_REFILL;
+      issue_conn  = append_conn;
+    end
+    issue_stall = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0]);
+    issue_go    = issue_valid & ~issue_stall & core_ready;
+    if (issue_go & ~fsm_issue & ~refill_issue_ready) begin
+      window_queue_pop  = (issue_op == OP_WINDOW);
+      release_queue_pop = (issue_op == OP_RELEASE);
+    end
+  end
+
+  assign issue_read = issue_go;
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      cold_turn <= 1'b0;
+    end else if (window_queue_pop | release_queue_pop) begin
+      cold_turn <= release_queue_pop;
+    end
+  end
+
+  // DATA STAGE
+
+  logic         d_valid;
+  op_t          d_op;
+  logic         d_fsm;
+  logic [9:0]   d_conn;
+  logic [23:0]  d_value;
+  logic         d_from_waiting;
+  logic [3:0]   d_bank;                         // one-hot, selects the read data
+  logic         d_writes_crd;
+  logic         d_writes_ctx;
+  logic         d_forward_crd;                  // the op ahead writes this connection's word
+  logic         d_forward_ctx;
+  logic         issue_writes_crd;
+  logic         issue_writes_ctx;
+  logic         issue_from_waiting;
+  logic [63:0]  crd_word;
+  logic [127:0] ctx_word;
+
+  assign issue_from_waiting = ~fsm_issue & refill_issue_ready & claim_from_waiting;
+  assign issue_writes_crd   = (issue_op == OP_WINDOW) | (issue_op == OP_QUANTUM) | (issue_op == OP_EVICT);
+  assign issue_writes_ctx   = (issue_op == OP_RELEASE) | (issue_op == OP_LIMIT) | (issue_op == OP_EVICT) | (issue_op == OP_LINK)
+                            | (issue_op == OP_DEQUEUE) | (issue_op == OP_SKIP) | ((issue_op == OP_REFILL) & issue_from_waiting);
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      d_valid        <= 1'b0;
+      d_op           <= OP_READ;
+      d_fsm          <= 1'b0;
+      d_conn         <= '0;
+      d_value        <= '0;
+      d_from_waiting <= 1'b0;
+      d_bank         <= '0;
+      d_writes_crd   <= 1'b0;
+      d_writes_ctx   <= 1'b0;
+      d_forward_crd  <= 1'b0;
+      d_forward_ctx  <= 1'b0;
+    end else begin
+      d_valid        <= issue_go;
+      d_op           <= issue_op;
+      d_fsm          <= fsm_issue;
+      d_conn         <= issue_conn;
+      d_value        <= issue_value;
+      d_from_waiting <= issue_from_waiting;
+      d_bank         <= 4'b0001 << issue_conn[1:0];
+      d_writes_crd   <= issue_writes_crd;
+      d_writes_ctx   <= issue_writes_ctx;
+      d_forward_crd  <= d_valid & d_writes_crd & (d_conn == issue_conn);
+      d_forward_ctx  <= d_valid & d_writes_ctx & (d_conn == issue_conn);
+    end
+  end
+
+  assign d_refill = d_valid & (d_op == OP_REFILL);
+
+  // The write of the op one cycle ahead is newer than the bank word read. Its match and the bank are
+  // decided at issue, so only registered selects reach the read data.
+
+  always_comb begin
+    crd_word = '0;
+    ctx_word = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (d_bank[bank]) begin
+        crd_word = crd_word | crd_read_data[bank];
+        ctx_word = ctx_word | ctx_read_data[bank];
+      end
+    end
+    if (d_forward_crd) begin
+      crd_word = crd_next;
+    end
+    if (d_forward_ctx) begin
+      ctx_word = ctx_next;
+    end
+  end
+
+  // A cold update of the refilled connection that arrives after its read makes the read stale. The refill
+  // is then not offered, and the claim is refilled again behind the update.
+  assign refill_cancel = d_refill & (cold_update_for(d_conn)
+                       | (issue_go & fsm_issue & (fsm_conn == d_conn)));
+
+  // WRITE STAGE
+
+  // The words read are registered next to the banks, and each operation changes them on the way back.
+  op_t          w_op;
+  logic         w_fsm;
+  logic [23:0]  w_value;
+  logic [63:0]  w_crd_word;
+  logic [127:0] w_ctx_word;
+  logic         w_from_waiting;
+  logic [31:0]  w_response;
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      w_valid        <= 1'b0;
+      w_op           <= OP_READ;
+      w_fsm          <= 1'b0;
+      w_conn         <= '0;
+      w_value        <= '0;
+      w_crd_write    <= 1'b0;
+      w_ctx_write    <= 1'b0;
+      w_crd_word     <= '0;
+      w_ctx_word     <= '0;
+      w_from_waiting <= 1'b0;
+    end else begin
+      w_valid        <= d_valid;
+      w_op           <= d_op;
+      w_fsm          <= d_valid & d_fsm;
+      w_conn         <= d_conn;
+      w_value        <= d_value;
+      w_crd_write    <= d_valid & d_writes_crd;
+      w_ctx_write    <= d_valid & d_writes_ctx;
+      w_crd_word     <= crd_word;
+      w_ctx_word     <= ctx_word;
+      w_from_waiting <= d_refill & d_from_waiting;
+    end
+  end
+
+  // BANK WORD UPDATES
+
+  logic [25:0]  window_sum;
+  logic [23:0]  window_credit;
+  logic [3:0]   released_count;
+  logic         evict_work;
+  logic         w_join;
+  logic [21:0]  evict_deficit;
+  logic         w_lists_empty;
+  logic [9:0]   w_next_waiting;
+
+  assign window_sum     = {{2{w_crd_word[23]}}, w_crd_word[23:0]} + {2'b0, w_value};
+  assign window_credit  = (~window_sum[25] & (window_sum[24:23] != 2'b00)) ? 24'h7FFFFF : window_sum[23:0];
+  assign released_count = (w_ctx_word[19:16] != '0) ? (w_ctx_word[19:16] - 1'b1) : 4'd0;
+  assign w_lists_empty  = ~w_ctx_word[24] & ~w_ctx_word[67];
+  assign w_next_waiting = w_ctx_word[98:89];
+
+  // A connection evicted with work joins the waiting list in this write, unless it is still on the list.
+  assign evict_work    = readout_response_valid | readout_r2t_valid;
+  assign w_join        = evict_work & ~w_ctx_word[88];
+
+  // An entry freed with empty lists loses a positive deficit; a debt is kept.
+  assign evict_deficit = (~evict_work & ~readout_deficit[21]) ? 22'd0 : readout_deficit;
+
+  always_comb begin
+    crd_next = w_crd_word;
+    ctx_next = w_ctx_word;
+    case (w_op)
+      OP_WINDOW: begin
+        crd_next = {w_crd_word[63:24], window_credit};
+      end
+      OP_RELEASE: begin
+        ctx_next = {w_ctx_word[127:20], released_count, w_ctx_word[15:0]};
+      end
+      OP_QUANTUM: begin
+        crd_next = {w_value[17:0], w_crd_word[45:0]};
+      end
+      OP_LIMIT: begin
+        ctx_next = {w_ctx_word[127:24], w_value[3:0], w_ctx_word[19:0]};
+      end
+      OP_REFILL,
+      OP_SKIP: begin
+        ctx_next = {w_ctx_word[127:89], 1'b0, w_ctx_word[87:0]};
+      end
+      OP_EVICT: begin
+        crd_next = {w_crd_word[63:46], evict_deficit, readout_credit};
+        ctx_next = {29'd0, w_ctx_word[98:89], w_ctx_word[88] | evict_work,
+                    readout_r2t_tail, readout_r2t_head, readout_r2t_valid,
+                    readout_response_cost, readout_response_kind, readout_response_tail, readout_response_head,
+                    readout_response_valid, w_ctx_word[23:20], readout_r2t_count, readout_sq_head};
+      end
+      OP_LINK: begin
+        ctx_next = {w_ctx_word[127:99], w_value[9:0], w_ctx_word[88:0]};
+      end
+      OP_DEQUEUE: begin
+        ctx_next = {w_ctx_word[127:89], w_ctx_word[88] & ~w_lists_empty, w_ctx_word[87:0]};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // REFILL OFFER
+
+  // The offer is the registered bank words; the flags that the entry needs at once are computed ahead.
+  assign refill_conn          = w_conn;
+  assign refill_credit        = w_crd_word[23:0];
+  assign refill_deficit       = w_crd_word[45:24];
+  assign refill_quantum       = w_crd_word[63:46];
+  assign refill_sq_head       = w_ctx_word[15:0];
+  assign refill_r2t_count     = w_ctx_word[19:16];
+  assign refill_r2t_limit     = w_ctx_word[23:20];
+  assign refill_response_valid = w_ctx_word[24];
+  assign refill_response_head = w_ctx_word[34:25];
+  assign refill_response_tail = w_ctx_word[44:35];
+  assign refill_response_kind = w_ctx_word[45];
+  assign refill_response_cost = w_ctx_word[66:46];
+  assign refill_r2t_valid     = w_ctx_word[67];
+  assign refill_r2t_head      = w_ctx_word[77:68];
+  assign refill_r2t_tail      = w_ctx_word[87:78];
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      refill_valid            <= 1'b0;
+      refill_credit_positive  <= 1'b0;
+      refill_deficit_positive <= 1'b0;
+      refill_r2t_room         <= 1'b0;
+      refill_response_single  <= 1'b0;
+      refill_r2t_single       <= 1'b0;
+    end else begin
+      refill_valid            <= d_refill & ~refill_cancel;
+      refill_credit_positive  <= ~crd_word[23] & (crd_word[23:0] != '0);
+      refill_deficit_positive <= ~crd_word[45] & (crd_word[45:24] != '0);
+      refill_r2t_room         <= (ctx_word[19:16] < ctx_word[23:20]);
+      refill_response_single  <= (ctx_word[34:25] == ctx_word[44:35]);
+      refill_r2t_single       <= (ctx_word[77:68] == ctx_word[87:78]);
+    end
+  end
+
+  // A refill is in flight from its read until the hot set answers its offer, or until it is cancelled.
+  assign w_refill = w_valid & (w_op == OP_REFILL);
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      refill_busy        <= 1'b0;
+      claim_pending      <= 1'b0;
+      claim_conn_q       <= '0;
+      claim_from_waiting <= 1'b0;
+    end else begin
+      if (issue_go & (issue_op == OP_REFILL)) begin
+        refill_busy <= 1'b1;
+      end else if (refill_done | (w_refill & ~refill_valid)) begin
+        refill_busy <= 1'b0;
+      end
+      // The waiting head leaves with the first refill of its claim, even one that is read again later.
+      if (claim_valid) begin
+        claim_pending      <= 1'b1;
+        claim_conn_q       <= claim_conn;
+        claim_from_waiting <= (state == DEQUEUE_RESULT);
+      end else begin
+        if (refill_taken) begin
+          claim_pending <= 1'b0;
+        end
+        if (w_from_waiting) begin
+          claim_from_waiting <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CONFIGURATION RESPONSE FROM THE BANKS
+
+  logic [31:0] bank_response;
+
+  always_comb begin
+    case (request_address)
+      ADDRESS_CTX_QUANTUM: bank_response = {14'd0, crd_word[63:46]};
+      ADDRESS_CTX_LIMIT:   bank_response = {28'd0, ctx_word[23:20]};
+      ADDRESS_CTX_CREDIT:  bank_response = {{8{crd_word[23]}}, crd_word[23:0]};
+      ADDRESS_CTX_DEFICIT: bank_response = {{10{crd_word[45]}}, crd_word[45:24]};
+      ADDRESS_CTX_STATE:   bank_response = {ctx_word[15:0], 9'd0, 1'b0, ctx_word[67], ctx_word[24], ctx_word[19:16]};
+      default:             bank_response = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      w_response <= '0;
+    end else if (d_valid & (d_op == OP_READ)) begin
+      w_response <= bank_response;
+    end else if (readout_done) begin
+      case (request_address)
+        ADDRESS_CTX_CREDIT:  w_response <= {{8{readout_credit[23]}}, readout_credit};
+        ADDRESS_CTX_DEFICIT: w_response <= {{10{readout_deficit[21]}}, readout_deficit};
+        default:             w_response <= {readout_sq_head, 9'd0, 1'b1, readout_r2t_valid, readout_response_valid, readout_r2t_count};
+      endcase
+    end
+  end
+
+  // OPERATION CHOICE
+
+  logic       evict_needed;
+  logic [7:0] evict_victim;
+  logic       dequeue_ready;
+
+  // An entry is evicted for a cold append that waits; the waiting list takes entries only as they free,
+  // because a waiting connection may itself be blocked.
+  always_comb begin
+    evict_needed = 1'b0;
+    evict_victim = victim_empty_entry;
+    if (victim_empty_valid & (claim_stalled | ~entry_free_any)) begin
+      evict_needed = 1'b1;
+    end else if (victim_blocked_valid & claim_stalled) begin
+      evict_needed = 1'b1;
+      evict_victim = victim_blocked_entry;
+    end else if (victim_round_valid & claim_stalled) begin
+      evict_needed = 1'b1;
+      evict_victim = victim_round_entry;
+    end
+  end
+
+  assign dequeue_ready = waiting_valid & entry_free_any & ~claim_pending & ~refill_busy;
+
+  // SEQUENCES
+
+  logic [2:0] settle;
+  logic [9:0] link_conn;                         // connection that joined behind the old tail
+  logic [9:0] link_tail;
+
+  assign response_ready = (state == RESPOND) | (request_pending & ~core_ready);
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
       state           <= SWEEP;
-      op              <= OP_REFILL;
-      op_conn         <= '0;
-      op_bank         <= '0;
-      op_entry        <= '0;
-      op_hot          <= 1'b0;
-      settle          <= '0;
       sweep_address   <= '0;
       core_ready      <= 1'b0;
-      cold_turn       <= 1'b0;
-      crd_word        <= '0;
-      ctx_word        <= '0;
+      settle          <= '0;
+      fsm_issue       <= 1'b0;
+      fsm_op          <= OP_READ;
+      fsm_conn        <= '0;
+      fsm_value       <= '0;
       lookup_valid    <= 1'b0;
       lookup_conn     <= '0;
       lookup_claim    <= 1'b0;
-      evict_mark      <= 1'b0;
       evict_close     <= 1'b0;
       evict_entry     <= '0;
       pick_block      <= 1'b0;
@@ -611,11 +888,23 @@ module txs_context (
       waiting_valid   <= 1'b0;
       waiting_head    <= '0;
       waiting_tail    <= '0;
-      dequeue_pending <= 1'b0;
+      link_conn       <= '0;
+      link_tail       <= '0;
     end else begin
-      lookup_valid <= 1'b0;
-      evict_mark   <= 1'b0;
-      evict_close  <= 1'b0;
+      lookup_valid  <= 1'b0;
+      evict_close   <= 1'b0;
+      pick_block    <= 1'b0;
+      readout_valid <= 1'b0;
+      config_valid  <= 1'b0;
+      if (issue_go & fsm_issue) begin
+        fsm_issue <= 1'b0;
+      end
+
+      // The waiting head leaves when its refill, its skip or its empty read is written.
+      if (w_valid & ((w_from_waiting) | (w_op == OP_SKIP) | ((w_op == OP_DEQUEUE) & w_lists_empty))) begin
+        waiting_head  <= w_next_waiting;
+        waiting_valid <= (waiting_head != waiting_tail);
+      end
 
       case (state)
 
@@ -628,104 +917,32 @@ module txs_context (
         end
 
         IDLE: begin
-          if (choose_refill) begin
-            op       <= OP_REFILL;
-            op_conn  <= claim_head.conn;
-            op_bank  <= claim_head.conn[1:0];
-            op_entry <= claim_head.entry;
-            state    <= READ;
-          end else if (choose_window) begin
-            op        <= OP_WINDOW;
-            op_conn   <= window_queue_conn[window_queue_read];
-            op_bank   <= window_queue_conn[window_queue_read][1:0];
-            state     <= READ;
-            cold_turn <= 1'b0;
-          end else if (choose_release) begin
-            op        <= OP_RELEASE;
-            op_conn   <= release_queue_conn[release_queue_read];
-            op_bank   <= release_queue_conn[release_queue_read][1:0];
-            state     <= READ;
-            cold_turn <= 1'b0;
-          end else if (choose_evict) begin
-            op          <= OP_EVICT;
-            op_entry    <= evict_victim;
+          if (evict_needed) begin
             evict_entry <= evict_victim;
-            evict_mark  <= 1'b1;
-            settle      <= 3'd2;
+            evict_close <= 1'b1;
+            settle      <= 3'd3;
             state       <= EVICT_SETTLE;
-            cold_turn   <= 1'b1;
-          end else if (choose_request) begin
-            cold_turn <= 1'b1;
-            if (request_context & core_ready) begin
-              op           <= OP_CONFIG;
-              op_conn      <= request_conn;
-              op_bank      <= request_conn[1:0];
+          end else if (request_pending & core_ready & ~refill_busy) begin
+            if (request_context) begin
               lookup_valid <= 1'b1;
               lookup_conn  <= request_conn;
               lookup_claim <= 1'b0;
-              state        <= LOOKUP;
+              state        <= REQUEST_LOOKUP;
             end else begin
               state <= RESPOND;
             end
-          end else if (choose_dequeue) begin
-            op        <= OP_DEQUEUE;
-            op_conn   <= waiting_head;
-            op_bank   <= waiting_head[1:0];
-            state     <= READ;
-            cold_turn <= 1'b1;
-          end else if (choose_speculate) begin
-            op      <= OP_REFILL;
-            op_conn <= append_conn;
-            op_bank <= append_conn[1:0];
-            state   <= SPECULATE;
+          end else if (dequeue_ready) begin
+            fsm_issue <= 1'b1;
+            fsm_op    <= OP_DEQUEUE;
+            fsm_conn  <= waiting_head;
+            state     <= DEQUEUE_READ;
           end
         end
 
-        SPECULATE: begin
-          state <= SPECULATE_DATA;
-        end
+        // EVICTION
 
-        SPECULATE_DATA: begin
-          crd_word <= crd_fresh;
-          ctx_word <= ctx_fresh;
-          op_entry <= claim_entry;
-          state    <= speculation_confirmed ? ACT : IDLE;
-        end
-
-        READ: begin
-          state <= DATA;
-        end
-
-        DATA: begin
-          crd_word <= crd_fresh;
-          ctx_word <= ctx_fresh;
-          state    <= ACT;
-        end
-
-        LOOKUP: begin
-          state <= LOOKUP_RESULT;
-        end
-
-        LOOKUP_RESULT: begin
-          op_hot   <= lookup_done & lookup_hit;
-          op_entry <= lookup_entry;
-          if (op == OP_DEQUEUE) begin
-            if (lookup_done & lookup_hit) begin
-              op    <= OP_DEQUEUE_SKIP;
-              state <= ACT;
-            end else begin
-              // A claim joins the claim queue, and its refill takes the connection off the waiting list.
-              dequeue_pending <= claim_valid;
-              state           <= IDLE;
-            end
-          end else if (lookup_done & lookup_hit & request_read_hot) begin
-            pick_block <= 1'b1;
-            state      <= READOUT;
-          end else begin
-            state <= READ;
-          end
-        end
-
+        // The entry closes one cycle after the request, and updates matched before that are applied
+        // within two more cycles, which the registered quiet flag then shows.
         EVICT_SETTLE: begin
           settle <= settle - 1'b1;
           if (settle == 3'd1) begin
@@ -735,283 +952,203 @@ module txs_context (
 
         EVICT_QUIET: begin
           if (evict_quiet) begin
-            evict_close <= 1'b1;
-            settle      <= 3'd3;
-            state       <= EVICT_DRAIN;
-          end
-        end
-
-        EVICT_DRAIN: begin
-          settle <= settle - 1'b1;
-          if ((settle == 3'd1) & evict_quiet) begin
             pick_block <= 1'b1;
-            state      <= READOUT;
-          end else if (settle == 3'd1) begin
-            settle <= 3'd1;
+            state      <= EVICT_BLOCK;
           end
         end
 
-        // pick_block is high from the cycle before the readout until the read port takes it.
-        READOUT: begin
+        // pick_block holds the pick in the cycle before the readout, so the read port is free for it.
+        EVICT_BLOCK: begin
           readout_valid   <= 1'b1;
-          readout_entry   <= op_entry;
-          readout_release <= (op == OP_EVICT);
-          if (readout_valid & context_ready) begin
-            readout_valid <= 1'b0;
-            pick_block    <= 1'b0;
-            state         <= READOUT_WAIT;
-          end
+          readout_entry   <= evict_entry;
+          readout_release <= 1'b1;
+          state           <= EVICT_READOUT;
         end
 
-        READOUT_WAIT: begin
+        EVICT_READOUT: begin
+          state <= EVICT_READOUT_WAIT;
+        end
+
+        EVICT_READOUT_WAIT: begin
           if (readout_done) begin
-            if (op == OP_EVICT) begin
-              op_conn <= readout_conn;
-              op_bank <= readout_conn[1:0];
-              state   <= READ;
+            fsm_issue <= 1'b1;
+            fsm_op    <= OP_EVICT;
+            fsm_conn  <= readout_conn;
+            state     <= EVICT_WRITE;
+          end
+        end
+
+        EVICT_WRITE: begin
+          if (issue_go & fsm_issue) begin
+            state <= EVICT_WRITE_WAIT;
+          end
+        end
+
+        EVICT_WRITE_WAIT: begin
+          if (w_fsm) begin
+            if (w_join) begin
+              waiting_tail  <= w_conn;
+              waiting_valid <= 1'b1;
+              if (~waiting_valid) begin
+                waiting_head <= w_conn;
+                state        <= IDLE;
+              end else begin
+                link_conn <= w_conn;
+                link_tail <= waiting_tail;
+                state     <= EVICT_LINK;
+              end
             end else begin
-              state <= RESPOND;
+              state <= IDLE;
             end
           end
         end
 
-        ACT: begin
-          case (op)
-            OP_REFILL: begin
-              if (refill_valid & context_ready) begin
-                state <= IDLE;
-                if (refill_writes_ctx) begin
-                  dequeue_pending <= 1'b0;
-                  waiting_head    <= ctx_word[98:89];
-                  waiting_valid   <= (waiting_head != waiting_tail);
-                end
-              end
-            end
-            OP_WINDOW, OP_RELEASE, OP_WAIT_LINK: begin
+        EVICT_LINK: begin
+          fsm_issue <= 1'b1;
+          fsm_op    <= OP_LINK;
+          fsm_conn  <= link_tail;
+          fsm_value <= {14'd0, link_conn};
+          state     <= EVICT_LINK_WAIT;
+        end
+
+        EVICT_LINK_WAIT: begin
+          if (w_fsm) begin
+            state <= IDLE;
+          end
+        end
+
+        // CONFIGURATION ACCESS
+
+        REQUEST_LOOKUP: begin
+          state <= REQUEST_RESULT;
+        end
+
+        // A context access to a filling or evicting entry waits until it is valid or freed.
+        REQUEST_RESULT: begin
+          if (lookup_done) begin
+            if (lookup_hit & lookup_busy) begin
               state <= IDLE;
-            end
-            OP_DEQUEUE: begin
-              // A waiting connection whose lists have emptied needs no entry.
-              if (ctx_word[24] | ctx_word[67]) begin
-                lookup_valid <= 1'b1;
-                lookup_conn  <= op_conn;
-                lookup_claim <= 1'b1;
-                state        <= LOOKUP;
+            end else if (lookup_hit & request_hot_read) begin
+              pick_block    <= 1'b1;
+              readout_entry <= lookup_entry;
+              state         <= REQUEST_READOUT;
+            end else if (request_write & request_zero) begin
+              state <= RESPOND;
+            end else begin
+              fsm_issue <= 1'b1;
+              fsm_conn  <= request_conn;
+              fsm_value <= {6'd0, request_wdata};
+              if (~request_write) begin
+                fsm_op <= OP_READ;
+              end else if (request_address == ADDRESS_CTX_QUANTUM) begin
+                fsm_op <= OP_QUANTUM;
               end else begin
-                waiting_head  <= ctx_word[98:89];
-                waiting_valid <= (waiting_head != waiting_tail);
-                state         <= IDLE;
+                fsm_op <= OP_LIMIT;
               end
-            end
-            OP_DEQUEUE_SKIP: begin
-              waiting_head  <= ctx_word[98:89];
-              waiting_valid <= (waiting_head != waiting_tail);
-              state         <= IDLE;
-            end
-            OP_CONFIG: begin
-              if (~request_write | request_zero | ~op_hot) begin
-                state <= RESPOND;
-              end else if (config_valid & context_ready) begin
-                config_valid <= 1'b0;
-                state        <= RESPOND;
-              end else begin
+              if (lookup_hit & request_write) begin
                 config_valid   <= 1'b1;
-                config_entry   <= op_entry;
+                config_entry   <= lookup_entry;
                 config_quantum <= (request_address == ADDRESS_CTX_QUANTUM);
-                config_value   <= request_wdata[17:0];
+                config_value   <= request_wdata;
               end
+              state <= REQUEST_BANK;
             end
-            OP_EVICT: begin
-              // A connection leaving with work joins the waiting list unless it is still on it.
-              if (evict_has_work & ~ctx_word[88]) begin
-                waiting_tail  <= op_conn;
-                waiting_valid <= 1'b1;
-                if (~waiting_valid) begin
-                  waiting_head <= op_conn;
-                  state        <= IDLE;
-                end else begin
-                  op      <= OP_WAIT_LINK;
-                  op_conn <= waiting_tail;
-                  op_bank <= waiting_tail[1:0];
-                  state   <= READ;
-                end
-              end else begin
-                state <= IDLE;
-              end
-            end
-            default: begin
-              state <= IDLE;
-            end
-          endcase
+          end
+        end
+
+        REQUEST_READOUT: begin
+          readout_valid   <= 1'b1;
+          readout_release <= 1'b0;
+          state           <= REQUEST_READOUT_WAIT;
+        end
+
+        REQUEST_READOUT_WAIT: begin
+          if (readout_done) begin
+            state <= RESPOND;
+          end
+        end
+
+        REQUEST_BANK: begin
+          if (issue_go & fsm_issue) begin
+            state <= REQUEST_BANK_WAIT;
+          end
+        end
+
+        REQUEST_BANK_WAIT: begin
+          if (w_fsm) begin
+            state <= RESPOND;
+          end
         end
 
         RESPOND: begin
           state <= IDLE;
         end
 
+        // WAITING HEAD
+
+        DEQUEUE_READ: begin
+          if (issue_go & fsm_issue) begin
+            state <= DEQUEUE_READ_WAIT;
+          end
+        end
+
+        // A waiting connection whose lists have emptied needs no entry.
+        DEQUEUE_READ_WAIT: begin
+          if (w_fsm) begin
+            if (w_lists_empty) begin
+              state <= IDLE;
+            end else begin
+              lookup_valid <= 1'b1;
+              lookup_conn  <= waiting_head;
+              lookup_claim <= 1'b1;
+              state        <= DEQUEUE_LOOKUP;
+            end
+          end
+        end
+
+        DEQUEUE_LOOKUP: begin
+          state <= DEQUEUE_RESULT;
+        end
+
+        // A head that an append has claimed since it joined leaves without a refill; one that is still
+        // filling is looked up again later.
+        DEQUEUE_RESULT: begin
+          if (lookup_done) begin
+            if (lookup_claimed) begin
+              state <= DEQUEUE_REFILL;
+            end else if (lookup_hit & ~lookup_busy) begin
+              fsm_issue <= 1'b1;
+              fsm_op    <= OP_SKIP;
+              fsm_conn  <= waiting_head;
+              state     <= DEQUEUE_SKIP;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        DEQUEUE_SKIP: begin
+          if (issue_go & fsm_issue) begin
+            state <= DEQUEUE_SKIP_WAIT;
+          end
+        end
+
+        DEQUEUE_SKIP_WAIT: begin
+          if (w_fsm) begin
+            state <= IDLE;
+          end
+        end
+
+        DEQUEUE_REFILL: begin
+          if (~claim_pending) begin
+            state <= IDLE;
+          end
+        end
+
         default: begin
           state <= IDLE;
         end
 
-      endcase
-    end
-  end
-
-  // The link of the old tail needs the evicted connection after op_conn has moved to that tail.
-
-  always_ff @(posedge clk_ctx) begin
-    if (!core_rst_n) begin
-      evicted_conn <= '0;
-    end else if ((state == ACT) & (op == OP_EVICT)) begin
-      evicted_conn <= op_conn;
-    end
-  end
-
-  // REFILL MERGE
-
-  // The claimed append was written as head and tail; a bank list goes ahead of it with one link write.
-  assign bank_response_valid = ctx_word[24];
-  assign bank_r2t_valid      = ctx_word[67];
-  assign merge_response      = claim_head_append & ~claim_head_list & bank_response_valid;
-  assign merge_r2t           = claim_head_append & claim_head_list & bank_r2t_valid;
-  assign refill_offer        = (state == ACT) & (op == OP_REFILL);
-  assign refill_writes_ctx   = dequeue_pending & ~claim_head_append;
-
-  // The claim being refilled, from the queue or from the confirmed early read.
-  always_ff @(posedge clk_ctx) begin
-    if (!core_rst_n) begin
-      claim_head_append <= 1'b0;
-      claim_head_list   <= 1'b0;
-      claim_head_index  <= '0;
-      claim_head_kind   <= 1'b0;
-      claim_head_cost   <= '0;
-    end else if (speculation_confirmed) begin
-      claim_head_append <= claim_append;
-      claim_head_list   <= claim_list;
-      claim_head_index  <= claim_index;
-      claim_head_kind   <= claim_kind;
-      claim_head_cost   <= claim_cost;
-    end else if (claim_pop) begin
-      claim_head_append <= claim_head.append;
-      claim_head_list   <= claim_head.list;
-      claim_head_index  <= claim_head.index;
-      claim_head_kind   <= claim_head.kind;
-      claim_head_cost   <= claim_head.cost;
-    end
-  end
-
-  assign refill_valid              = refill_offer;
-  assign refill_entry              = op_entry;
-  assign refill_credit             = crd_word[23:0];
-  assign refill_credit_positive    = ~crd_word[23] & (crd_word[23:0] != '0);
-  assign refill_deficit            = crd_word[45:24];
-  assign refill_deficit_positive   = ~crd_word[45] & (crd_word[45:24] != '0);
-  assign refill_quantum            = crd_word[63:46];
-  assign refill_sq_head            = ctx_word[15:0];
-  assign refill_r2t_count          = ctx_word[19:16];
-  assign refill_r2t_limit          = ctx_word[23:20];
-  assign refill_response_load      = bank_response_valid;
-  assign refill_response_head      = ctx_word[34:25];
-  assign refill_response_kind      = ctx_word[45];
-  assign refill_response_cost      = ctx_word[66:46];
-  assign refill_response_tail_load = bank_response_valid & ~(claim_head_append & ~claim_head_list);
-  assign refill_response_tail      = ctx_word[44:35];
-  assign refill_r2t_load           = bank_r2t_valid;
-  assign refill_r2t_head           = ctx_word[77:68];
-  assign refill_r2t_tail_load      = bank_r2t_valid & ~(claim_head_append & claim_head_list);
-  assign refill_r2t_tail           = ctx_word[87:78];
-  assign refill_link_valid         = merge_response | merge_r2t;
-  assign refill_link_index         = merge_r2t ? ctx_word[87:78] : ctx_word[44:35];
-  assign refill_link_data          = {(claim_head_list ? R2T_COST : claim_head_cost), claim_head_kind & ~claim_head_list, claim_head_index};
-
-  // BANK WRITES
-
-  logic [25:0]  window_sum;
-  logic [23:0]  window_credit;
-  logic [23:0]  window_queue_grant_held;
-  logic [3:0]   released_count;
-  logic [21:0]  evict_deficit;
-  logic [127:0] evict_ctx;
-
-  assign window_sum = {{2{crd_word[23]}}, crd_word[23:0]} + {2'b0, window_queue_grant_held};
-
-  always_ff @(posedge clk_ctx) begin
-    if (!core_rst_n) begin
-      window_queue_grant_held <= '0;
-    end else if (window_queue_pop) begin
-      window_queue_grant_held <= window_queue_grant[window_queue_read];
-    end
-  end
-
-  always_comb begin
-    if (~window_sum[25] & (window_sum[24:23] != 2'b00)) begin
-      window_credit = 24'h7FFFFF;
-    end else begin
-      window_credit = window_sum[23:0];
-    end
-  end
-
-  assign released_count = (ctx_word[19:16] != '0) ? (ctx_word[19:16] - 1'b1) : 4'd0;
-  assign evict_has_work = readout_response_valid | readout_r2t_valid;
-
-  // An entry freed with empty lists loses a positive deficit; a debt is kept.
-  assign evict_deficit = (~evict_has_work & ~readout_deficit[21]) ? 22'd0 : readout_deficit;
-
-  assign evict_ctx = {29'd0,
-                      ctx_word[98:89], ctx_word[88] | evict_has_work,
-                      readout_r2t_tail, readout_r2t_head, readout_r2t_valid,
-                      readout_response_cost, readout_response_kind, readout_response_tail, readout_response_head, readout_response_valid,
-                      ctx_word[23:20], readout_r2t_count, readout_sq_head};
-
-  always_comb begin
-    crd_store      = 1'b0;
-    ctx_store      = 1'b0;
-    crd_write_data = crd_default;
-    ctx_write_data = ctx_default;
-    if (state == ACT) begin
-      case (op)
-        OP_WINDOW: begin
-          crd_store      = 1'b1;
-          crd_write_data = {crd_word[63:24], window_credit};
-        end
-        OP_RELEASE: begin
-          ctx_store      = 1'b1;
-          ctx_write_data = {ctx_word[127:20], released_count, ctx_word[15:0]};
-        end
-        OP_CONFIG: begin
-          if (request_write & ~request_zero & (request_address == ADDRESS_CTX_QUANTUM)) begin
-            crd_store      = 1'b1;
-            crd_write_data = {request_wdata[17:0], crd_word[45:0]};
-          end
-          if (request_write & ~request_zero & (request_address == ADDRESS_CTX_LIMIT)) begin
-            ctx_store      = 1'b1;
-            ctx_write_data = {ctx_word[127:24], request_wdata[3:0], ctx_word[19:0]};
-          end
-        end
-        OP_REFILL: begin
-          ctx_store      = refill_writes_ctx & context_ready;
-          ctx_write_data = {ctx_word[127:89], 1'b0, ctx_word[87:0]};
-        end
-        OP_DEQUEUE: begin
-          ctx_store      = ~(ctx_word[24] | ctx_word[67]);
-          ctx_write_data = {ctx_word[127:89], 1'b0, ctx_word[87:0]};
-        end
-        OP_DEQUEUE_SKIP: begin
-          ctx_store      = 1'b1;
-          ctx_write_data = {ctx_word[127:89], 1'b0, ctx_word[87:0]};
-        end
-        OP_EVICT: begin
-          crd_store      = 1'b1;
-          crd_write_data = {crd_word[63:46], evict_deficit, readout_credit};
-          ctx_store      = 1'b1;
-          ctx_write_data = evict_ctx;
-        end
-        OP_WAIT_LINK: begin
-          ctx_store      = 1'b1;
-          ctx_write_data = {ctx_word[127:99], evicted_conn, ctx_word[88:0]};
-        end
-        default: begin
-        end
       endcase
     end
   end
@@ -1025,18 +1162,12 @@ module txs_context (
       ADDRESS_DEFAULT_QUANTUM: response_data = {14'd0, default_quantum};
       ADDRESS_DEFAULT_LIMIT:   response_data = {28'd0, default_limit};
       ADDRESS_STALE_RELEASES:  response_data = {16'd0, stale_count};
-      ADDRESS_CTX_QUANTUM:     response_data = {14'd0, crd_word[63:46]};
-      ADDRESS_CTX_LIMIT:       response_data = {28'd0, ctx_word[23:20]};
-      ADDRESS_CTX_CREDIT:      response_data = op_hot ? {{8{readout_credit[23]}}, readout_credit} : {{8{crd_word[23]}}, crd_word[23:0]};
-      ADDRESS_CTX_DEFICIT:     response_data = op_hot ? {{10{readout_deficit[21]}}, readout_deficit} : {{10{crd_word[45]}}, crd_word[45:24]};
-      ADDRESS_CTX_STATE: begin
-        if (op_hot) begin
-          response_data = {readout_sq_head, 9'd0, 1'b1, readout_r2t_valid, readout_response_valid, readout_r2t_count};
-        end else begin
-          response_data = {ctx_word[15:0], 9'd0, 1'b0, ctx_word[67], ctx_word[24], ctx_word[19:16]};
-        end
-      end
-      default: response_data = '0;
+      ADDRESS_CTX_QUANTUM,
+      ADDRESS_CTX_LIMIT,
+      ADDRESS_CTX_CREDIT,
+      ADDRESS_CTX_DEFICIT,
+      ADDRESS_CTX_STATE:       response_data = w_response;
+      default:                 response_data = '0;
     endcase
     if (request_write) begin
       response_data = '0;
@@ -1054,9 +1185,6 @@ module txs_context (
     end
   end
 
-  // Accesses during the sweep end at once with an error.
-  assign response_ready = (state == RESPOND) | (request_pending & ~core_ready);
-
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
       cfg_done  <= 1'b0;
@@ -1073,8 +1201,8 @@ module txs_context (
 
   logic context_busy;
 
-  assign context_busy = (state != IDLE) | claim_pending | (window_queue_count != '0) | (release_queue_count != '0)
-                      | waiting_valid | request_pending;
+  assign context_busy = (state != IDLE) | claim_pending | refill_busy | d_valid | w_valid | (window_queue_count != '0)
+                      | (release_queue_count != '0) | waiting_valid | request_pending;
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin

@@ -2,171 +2,152 @@
 module txs_hotset #(
   parameter int HOT_ENTRIES = 128
 ) (
-  input  logic                   clk_hot,
-  input  logic                   core_rst_n,
+  input  logic        clk_hot,
+  input  logic        core_rst_n,
 
-  // appends from the ingress (W3 lookup)
-  input  logic                   append_valid,
-  input  logic [9:0]             append_conn,
-  input  logic                   append_list,          // 0 response list, 1 R2T list
-  input  logic [9:0]             append_index,
-  input  logic                   append_kind,          // 0 CapsuleResp, 1 C2HData
-  input  logic [20:0]            append_cost,
-  input  logic                   append_sq_valid,
-  input  logic [15:0]            append_sq_head,
-  output logic                   append_ready,
+  // appends from the ingress
+  input  logic        append_valid,
+  input  logic [9:0]  append_conn,
+  input  logic        append_list,             // 0 response list, 1 R2T list
+  input  logic [9:0]  append_index,
+  input  logic        append_kind,             // 0 CapsuleResp, 1 C2HData
+  input  logic [20:0] append_cost,
+  input  logic        append_sq_valid,
+  input  logic [15:0] append_sq_head,
+  output logic        append_ready,
 
   // window grants (W1) and accepted releases (W2)
-  input  logic                   window_valid,
-  input  logic [9:0]             window_conn,
-  input  logic [23:0]            window_grant,
-  output logic                   window_ready,
-  input  logic                   release_valid,
-  input  logic [9:0]             release_conn,
-  output logic                   release_ready,
+  input  logic        window_valid,
+  input  logic [9:0]  window_conn,
+  input  logic [23:0] window_grant,
+  output logic        window_ready,
+  input  logic        release_valid,
+  input  logic [9:0]  release_conn,
+  output logic        release_ready,
 
   // updates to cold connections
-  output logic                   cold_window_valid,
-  output logic [9:0]             cold_window_conn,
-  output logic [23:0]            cold_window_grant,
-  input  logic                   cold_window_ready,
-  output logic                   cold_release_valid,
-  output logic [9:0]             cold_release_conn,
-  input  logic                   cold_release_ready,
+  output logic        cold_window_valid,
+  output logic [9:0]  cold_window_conn,
+  output logic [23:0] cold_window_grant,
+  input  logic        cold_window_ready,
+  output logic        cold_release_valid,
+  output logic [9:0]  cold_release_conn,
+  input  logic        cold_release_ready,
 
   // claims of free entries
-  output logic                   claim_valid,
-  output logic [7:0]             claim_entry,
-  output logic [9:0]             claim_conn,
-  output logic                   claim_append,         // the claim took an append with it
-  output logic                   claim_list,
-  output logic [9:0]             claim_index,
-  output logic                   claim_kind,
-  output logic [20:0]            claim_cost,
-  input  logic                   claim_ready,
-  output logic                   claim_stalled,        // a miss waits for a free entry
-  output logic                   entry_free_any,
+  output logic        claim_valid,
+  output logic [9:0]  claim_conn,
+  output logic        claim_stalled,           // an append waits for a free entry
+  output logic        entry_free_any,
 
   // lookups by the context
-  input  logic                   lookup_valid,
-  input  logic [9:0]             lookup_conn,
-  input  logic                   lookup_claim,         // claim an entry on a miss
-  output logic                   lookup_done,
-  output logic                   lookup_hit,
-  output logic [7:0]             lookup_entry,
+  input  logic        lookup_valid,
+  input  logic [9:0]  lookup_conn,
+  input  logic        lookup_claim,            // claim an entry on a miss
+  output logic        lookup_done,
+  output logic        lookup_hit,
+  output logic        lookup_busy,             // the entry found is filling
+  output logic        lookup_claimed,
+  output logic [7:0]  lookup_entry,
 
-  // W3 operations of the context
-  output logic                   context_ready,        // a W3 operation offered now is taken
-  input  logic                   refill_valid,
-  input  logic [7:0]             refill_entry,
-  input  logic [23:0]            refill_credit,
-  input  logic                   refill_credit_positive,
-  input  logic [21:0]            refill_deficit,
-  input  logic                   refill_deficit_positive,
-  input  logic [17:0]            refill_quantum,
-  input  logic [15:0]            refill_sq_head,
-  input  logic [3:0]             refill_r2t_count,
-  input  logic [3:0]             refill_r2t_limit,
-  input  logic                   refill_response_load,
-  input  logic [9:0]             refill_response_head,
-  input  logic                   refill_response_kind,
-  input  logic [20:0]            refill_response_cost,
-  input  logic                   refill_response_tail_load,
-  input  logic [9:0]             refill_response_tail,
-  input  logic                   refill_r2t_load,
-  input  logic [9:0]             refill_r2t_head,
-  input  logic                   refill_r2t_tail_load,
-  input  logic [9:0]             refill_r2t_tail,
-  input  logic                   refill_link_valid,    // bank list ahead of the claimed append
-  input  logic [9:0]             refill_link_index,
-  input  logic [31:0]            refill_link_data,
-  input  logic                   config_valid,
-  input  logic [7:0]             config_entry,
-  input  logic                   config_quantum,       // 1 quantum, 0 R2T limit
-  input  logic [17:0]            config_value,
-  input  logic                   readout_valid,        // read port and tail row, needs pick_block the cycle before
-  input  logic [7:0]             readout_entry,
-  input  logic                   readout_release,      // free the entry with the readout
+  // W3 refill of the claimed entry
+  input  logic        refill_valid,
+  input  logic [9:0]  refill_conn,
+  input  logic [23:0] refill_credit,
+  input  logic        refill_credit_positive,
+  input  logic [21:0] refill_deficit,
+  input  logic        refill_deficit_positive,
+  input  logic [17:0] refill_quantum,
+  input  logic [15:0] refill_sq_head,
+  input  logic [3:0]  refill_r2t_count,
+  input  logic [3:0]  refill_r2t_limit,
+  input  logic        refill_r2t_room,
+  input  logic        refill_response_valid,
+  input  logic [9:0]  refill_response_head,
+  input  logic [9:0]  refill_response_tail,
+  input  logic        refill_response_single,
+  input  logic        refill_response_kind,
+  input  logic [20:0] refill_response_cost,
+  input  logic        refill_r2t_valid,
+  input  logic [9:0]  refill_r2t_head,
+  input  logic [9:0]  refill_r2t_tail,
+  input  logic        refill_r2t_single,
+  output logic        refill_done,             // a refill was offered last cycle
+  output logic        refill_taken,            // and it was written
+
+  // other W3 operations of the context, taken in the cycle they are offered
+  input  logic        config_valid,
+  input  logic [7:0]  config_entry,
+  input  logic        config_quantum,          // 1 quantum, 0 R2T limit
+  input  logic [17:0] config_value,
+  input  logic        readout_valid,           // read port, needs pick_block the cycle before
+  input  logic [7:0]  readout_entry,
+  input  logic        readout_release,         // free the entry with the readout
 
   // eviction
-  input  logic                   evict_mark,
-  input  logic                   evict_close,
-  input  logic [7:0]             evict_entry,
-  output logic                   evict_quiet,          // victim has nothing in flight
-  output logic                   victim_empty_valid,
-  output logic [7:0]             victim_empty_entry,
-  output logic                   victim_blocked_valid,
-  output logic [7:0]             victim_blocked_entry,
-  output logic                   victim_round_valid,
-  output logic [7:0]             victim_round_entry,
+  input  logic        evict_close,
+  input  logic [7:0]  evict_entry,
+  output logic        evict_quiet,             // victim has nothing in flight
+  output logic        victim_empty_valid,
+  output logic [7:0]  victim_empty_entry,
+  output logic        victim_blocked_valid,
+  output logic [7:0]  victim_blocked_entry,
+  output logic        victim_round_valid,
+  output logic [7:0]  victim_round_entry,
 
   // readout to the context
-  output logic                   readout_done,
-  output logic [9:0]             readout_conn,
-  output logic [23:0]            readout_credit,
-  output logic [21:0]            readout_deficit,
-  output logic [3:0]             readout_r2t_count,
-  output logic [15:0]            readout_sq_head,
-  output logic                   readout_response_valid,
-  output logic [9:0]             readout_response_head,
-  output logic                   readout_response_kind,
-  output logic [20:0]            readout_response_cost,
-  output logic [9:0]             readout_response_tail,
-  output logic                   readout_r2t_valid,
-  output logic [9:0]             readout_r2t_head,
-  output logic [9:0]             readout_r2t_tail,
+  output logic        readout_done,
+  output logic [9:0]  readout_conn,
+  output logic [23:0] readout_credit,
+  output logic [21:0] readout_deficit,
+  output logic [3:0]  readout_r2t_count,
+  output logic [15:0] readout_sq_head,
+  output logic        readout_response_valid,
+  output logic [9:0]  readout_response_head,
+  output logic        readout_response_kind,
+  output logic [20:0] readout_response_cost,
+  output logic [9:0]  readout_response_tail,
+  output logic        readout_r2t_valid,
+  output logic [9:0]  readout_r2t_head,
+  output logic [9:0]  readout_r2t_tail,
 
   // pick
-  input  logic                   pick_allow,
-  input  logic                   pick_block,
-  output logic                   pick_fire,
+  input  logic        pick_allow,
+  input  logic        pick_block,
+  output logic        pick_fire,
 
   // read port to the list walk
-  output logic                   read_valid,
-  output logic [7:0]             read_entry,
-  output logic [HOT_ENTRIES-1:0] read_select,
-  output logic                   read_list,
-  output logic [9:0]             read_conn,
-  output logic [9:0]             read_head,
-  output logic                   read_kind,
-  output logic [15:0]            read_sq_head,
+  output logic        read_valid,
+  output logic [7:0]  read_entry,
+  output logic        read_list,
+  output logic [9:0]  read_conn,
+  output logic [9:0]  read_head,
+  output logic        read_kind,
+  output logic [15:0] read_sq_head,
 
   // W0 from the list walk
-  input  logic                   pop_valid,
-  input  logic [7:0]             pop_entry,
-  input  logic                   pop_list,
-  input  logic                   pop_empty,
-  input  logic [9:0]             pop_head,
-  input  logic                   pop_kind,
-  input  logic [20:0]            pop_cost,
-
-  // tail table in the ingress
-  output logic [HOT_ENTRIES-1:0] tail_row,
-  output logic                   tail_write,
-  output logic                   tail_list,
-  output logic [9:0]             tail_index,
-  output logic                   tail_load_response,
-  output logic [9:0]             tail_response_load,
-  output logic                   tail_load_r2t,
-  output logic [9:0]             tail_r2t_load,
-  output logic                   tail_clear,
-  input  logic                   tail_response_valid,
-  input  logic [9:0]             tail_response,
-  input  logic                   tail_r2t_valid,
-  input  logic [9:0]             tail_r2t,
+  input  logic        pop_valid,
+  input  logic [7:0]  pop_entry,
+  input  logic        pop_list,
+  input  logic [9:0]  pop_head,
+  input  logic        pop_kind,
+  input  logic [20:0] pop_cost,
 
   // link writes
-  output logic                   link_write_valid,
-  output logic [9:0]             link_write_index,
-  output logic [31:0]            link_write_data,
-  input  logic [3:0]             link_write_done,      // one queued link write reached its macro
+  output logic        link_write_valid,
+  output logic [9:0]  link_write_index,
+  output logic [31:0] link_write_data,
+  input  logic [3:0]  link_write_done,         // one queued link write reached its macro
 
-  output logic                   hotset_busy
+  output logic        hotset_busy
 );
 
   localparam int N = HOT_ENTRIES;
 
   localparam int APPEND_WIDTH = 10 + 1 + 10 + 1 + 21 + 1 + 16;
+
+  localparam logic [2:0]  LINK_QUEUE = 3'd4;      // link writes a bank holds before its macro
+  localparam logic [20:0] R2T_COST   = 21'd24;
 
   // ENTRY VECTORS
 
@@ -185,8 +166,7 @@ module txs_hotset #(
   logic [N-1:0] blocked_vector;
   logic [N-1:0] round_vector;
   logic [N-1:0] claim_vector;
-  logic [N-1:0] head_write_vector;
-  logic [N-1:0] sq_write_vector;
+  logic [N-1:0] append_vector;
   logic [N-1:0] refill_vector;
   logic [N-1:0] quantum_vector;
   logic [N-1:0] limit_vector;
@@ -201,11 +181,15 @@ module txs_hotset #(
   logic [9:0]   entry_conn [N];
   logic         entry_picked_list [N];
   logic         entry_response_valid [N];
+  logic         entry_response_work [N];
   logic [9:0]   entry_response_head [N];
+  logic [9:0]   entry_response_tail [N];
   logic         entry_response_kind [N];
   logic [20:0]  entry_response_cost [N];
   logic         entry_r2t_valid [N];
+  logic         entry_r2t_work [N];
   logic [9:0]   entry_r2t_head [N];
+  logic [9:0]   entry_r2t_tail [N];
   logic [15:0]  entry_sq_head [N];
   logic [23:0]  entry_credit [N];
   logic [21:0]  entry_deficit [N];
@@ -260,6 +244,7 @@ module txs_hotset #(
   logic                    append_buffer_valid;
   logic [APPEND_WIDTH-1:0] append_buffer_data;
   logic                    append_take;
+  logic [9:0]              buffer_conn;
   logic [9:0]              b_conn;
   logic                    b_list;
   logic [9:0]              b_index;
@@ -268,10 +253,15 @@ module txs_hotset #(
   logic                    b_sq_valid;
   logic [15:0]             b_sq_head;
   logic                    b_hit;
+  logic                    b_busy;
   logic [N-1:0]            b_first_free;
-  logic                    b_free_any;
+  logic                    b_fill_free;             // no claim waits for its refill after this cycle
+  logic                    b_can_claim;
   logic                    b_claim;
   logic                    c_accept;
+  logic                    fill_valid;              // one claimed entry waits for its refill
+  logic [N-1:0]            fill_row;
+  logic [9:0]              fill_conn;
 
   txs_skid #(
     .WIDTH (APPEND_WIDTH)
@@ -287,23 +277,61 @@ module txs_hotset #(
     .out_data   (append_buffer_data)
   );
 
+  assign buffer_conn = append_buffer_data[APPEND_WIDTH-1 -: 10];
   assign {b_list, b_index, b_kind, b_cost, b_sq_valid, b_sq_head} = append_buffer_data[APPEND_WIDTH-11:0];
 
-  // A lookup of the context is a one-cycle pulse and goes ahead of the appends.
-  assign b_conn       = lookup_valid ? lookup_conn : append_buffer_data[APPEND_WIDTH-1 -: 10];
+  // A lookup of the context is registered and then takes stage B for two cycles, one to compare and one
+  // to claim, so a connection never goes from a compare to a claim in one cycle on this path.
+  logic         lookup_first;
+  logic         lookup_second;
+  logic [9:0]   lookup_conn_q;
+  logic         lookup_claim_q;
+  logic         lookup_hit_q;
+  logic         lookup_busy_q;
+  logic [7:0]   lookup_entry_q;
+  logic         b_lookup;
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      lookup_first   <= 1'b0;
+      lookup_second  <= 1'b0;
+      lookup_conn_q  <= '0;
+      lookup_claim_q <= 1'b0;
+      lookup_hit_q   <= 1'b0;
+      lookup_busy_q  <= 1'b0;
+      lookup_entry_q <= '0;
+    end else begin
+      lookup_first  <= lookup_valid;
+      lookup_second <= lookup_first;
+      if (lookup_valid) begin
+        lookup_conn_q  <= lookup_conn;
+        lookup_claim_q <= lookup_claim;
+      end
+      if (lookup_first) begin
+        lookup_hit_q   <= b_hit;
+        lookup_busy_q  <= b_busy;
+        lookup_entry_q <= encode(lookup_hit_vector);
+      end
+    end
+  end
+
+  assign b_lookup     = lookup_first | lookup_second;
+  assign b_conn       = b_lookup ? lookup_conn_q : buffer_conn;
   assign b_hit        = |lookup_hit_vector;
+  assign b_busy       = |(lookup_hit_vector & filling_vector);
   assign b_first_free = first_set(free_vector);
-  assign b_free_any   = |free_vector;
+  assign b_fill_free  = ~fill_valid | refill_accept;
+  assign b_can_claim  = |free_vector & b_fill_free;
 
   always_comb begin
     append_take = 1'b0;
     b_claim     = 1'b0;
-    if (lookup_valid) begin
-      b_claim = lookup_claim & ~b_hit & b_free_any & claim_ready;
-    end else if (append_buffer_valid & c_accept) begin
+    if (lookup_second) begin
+      b_claim = lookup_claim_q & ~lookup_hit_q & b_can_claim;
+    end else if (~lookup_first & append_buffer_valid & c_accept) begin
       if (b_hit) begin
         append_take = 1'b1;
-      end else if (b_free_any & claim_ready) begin
+      end else if (b_can_claim) begin
         append_take = 1'b1;
         b_claim     = 1'b1;
       end
@@ -315,39 +343,30 @@ module txs_hotset #(
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       claim_valid    <= 1'b0;
-      claim_entry    <= '0;
       claim_conn     <= '0;
-      claim_append   <= 1'b0;
-      claim_list     <= 1'b0;
-      claim_index    <= '0;
-      claim_kind     <= 1'b0;
-      claim_cost     <= '0;
       claim_stalled  <= 1'b0;
       entry_free_any <= 1'b0;
       lookup_done    <= 1'b0;
       lookup_hit     <= 1'b0;
+      lookup_busy    <= 1'b0;
+      lookup_claimed <= 1'b0;
       lookup_entry   <= '0;
     end else begin
       claim_valid    <= b_claim;
-      claim_entry    <= encode(b_first_free);
       claim_conn     <= b_conn;
-      claim_append   <= ~lookup_valid;
-      claim_list     <= b_list;
-      claim_index    <= b_index;
-      claim_kind     <= b_kind;
-      claim_cost     <= b_cost;
-      claim_stalled  <= ~lookup_valid & append_buffer_valid & ~b_hit & ~b_free_any;
-      entry_free_any <= |(free_vector & ~claim_vector);
-      lookup_done    <= lookup_valid;
-      lookup_hit     <= b_hit;
-      lookup_entry   <= b_hit ? encode(lookup_hit_vector) : encode(b_first_free);
+      claim_stalled  <= ~b_lookup & append_buffer_valid & ~b_hit & ~|free_vector;
+      entry_free_any <= b_claim ? |(free_vector & ~b_first_free) : |free_vector;
+      lookup_done    <= lookup_second;
+      lookup_hit     <= lookup_hit_q;
+      lookup_busy    <= lookup_busy_q;
+      lookup_claimed <= lookup_second & b_claim;
+      lookup_entry   <= lookup_entry_q;
     end
   end
 
-  // STAGE C: W3 OPERATIONS
+  // STAGE C: W3 APPENDS
 
   logic         c_valid;
-  logic         c_claim;                 // first append of a claimed entry
   logic [N-1:0] c_row;
   logic         c_list;
   logic [9:0]   c_index;
@@ -355,51 +374,56 @@ module txs_hotset #(
   logic [20:0]  c_cost;
   logic         c_sq_valid;
   logic [15:0]  c_sq_head;
-  logic         c_target_filling;
+  logic         c_filling;
+  logic         c_work;
+  logic [9:0]   c_tail;
   logic         context_op;
-  logic         context_go;
-  logic [7:0]   context_entry;
-  logic         append_go;
-  logic         claim_go;
-  logic         tail_found;
-  logic [9:0]   tail_found_index;
-  logic [1:0]   link_credit [4];
-  logic         link_credit_ok;
-  logic         refill_credit_ok;
-  logic         link_issue;
-  logic [9:0]   link_issue_index;
-  logic [31:0]  link_issue_data;
-
-  assign c_target_filling = |(c_row & filling_vector);
-
-  // An append waits only for the link bank of the tail it writes behind.
-  assign link_credit_ok   = ~tail_found | (link_credit[tail_found_index[9:8]] != 2'd0);
-  assign refill_credit_ok = ~(refill_valid & refill_link_valid) | (link_credit[refill_link_index[9:8]] != 2'd0);
-
-  // The claim's own append goes first, so a refill never meets a claimed head not yet written.
-  assign claim_go      = c_valid & c_claim;
-  assign context_op    = refill_valid | config_valid | readout_valid;
-  assign context_ready = ~claim_go & refill_credit_ok;
-  assign context_go    = context_op & context_ready;
-  assign append_go     = c_valid & ~c_claim & ~context_op & ~c_target_filling & link_credit_ok;
-  assign c_accept      = ~c_valid | claim_go | append_go;
+  logic         c_go;
+  logic         c_merge;
+  logic [2:0]   link_credit [4];
+  logic [3:0]   link_room;                        // a bank can take an append's link write
+  logic [3:0]   link_spare;                       // a bank can take a refill's link write
+  logic         refill_match;
+  logic         refill_link;
+  logic [9:0]   refill_link_tail;
+  logic         refill_accept;
 
   always_comb begin
-    if (refill_valid) begin
-      context_entry = refill_entry;
-    end else if (config_valid) begin
-      context_entry = config_entry;
-    end else begin
-      context_entry = readout_entry;
+    c_work = 1'b0;
+    c_tail = '0;
+    for (int i = 0; i < N; i++) begin
+      if (c_row[i]) begin
+        c_work = c_work | (c_list ? entry_r2t_work[i] : entry_response_work[i]);
+        c_tail = c_tail | (c_list ? entry_r2t_tail[i] : entry_response_tail[i]);
+      end
     end
   end
 
-  assign context_row = decode(context_entry);
+  // The credits count link writes from the output register, so the free places of a bank are its credits
+  // less a write leaving now. While an entry fills, appends keep one place a bank for its refill.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_link_room
+    logic [2:0] free_places;
+    assign free_places      = link_credit[bank] - 3'(link_write_valid & (link_write_index[9:8] == 2'(bank)));
+    assign link_spare[bank] = (free_places != 3'd0);
+    assign link_room[bank]  = fill_valid ? (free_places >= 3'd2) : link_spare[bank];
+  end
+
+  // An append to the entry being filled waits in this stage, and the refill then writes it behind the
+  // bank's list in the same cycle. An append goes only when every link bank has room, so that its tail's
+  // bank never decides it.
+  assign c_filling     = |(c_row & filling_vector);
+  assign context_op    = refill_accept | config_valid | readout_valid;
+  assign c_go          = c_valid & ~c_filling & ~context_op & (&link_room);
+  assign refill_match  = refill_valid & fill_valid & (refill_conn == fill_conn);
+  assign refill_link   = c_valid & c_filling & (c_list ? refill_r2t_valid : refill_response_valid);
+  assign refill_link_tail = c_list ? refill_r2t_tail : refill_response_tail;
+  assign refill_accept = refill_match & (~refill_link | link_spare[refill_link_tail[9:8]]);
+  assign c_merge       = c_valid & c_filling & refill_accept;
+  assign c_accept      = ~c_valid | c_go | c_merge;
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       c_valid    <= 1'b0;
-      c_claim    <= 1'b0;
       c_row      <= '0;
       c_list     <= 1'b0;
       c_index    <= '0;
@@ -409,8 +433,7 @@ module txs_hotset #(
       c_sq_head  <= '0;
     end else if (c_accept) begin
       c_valid    <= append_take;
-      c_claim    <= b_claim;
-      c_row      <= b_claim ? b_first_free : lookup_hit_vector;
+      c_row      <= b_hit ? lookup_hit_vector : b_first_free;
       c_list     <= b_list;
       c_index    <= b_index;
       c_kind     <= b_kind;
@@ -420,40 +443,57 @@ module txs_hotset #(
     end
   end
 
-  // Tail table row
-  assign tail_row           = context_go ? context_row : c_row;
-  assign tail_write         = claim_go | append_go;
-  assign tail_list          = c_list;
-  assign tail_index         = c_index;
-  assign tail_load_response = context_go & refill_valid & refill_response_tail_load;
-  assign tail_response_load = refill_response_tail;
-  assign tail_load_r2t      = context_go & refill_valid & refill_r2t_tail_load;
-  assign tail_r2t_load      = refill_r2t_tail;
-  assign tail_clear         = context_go & ~refill_valid & ~config_valid & readout_release;
-
-  assign tail_found       = c_list ? tail_r2t_valid : tail_response_valid;
-  assign tail_found_index = c_list ? tail_r2t : tail_response;
-
-  // An append behind a present tail writes the tail's link, otherwise it becomes the head.
-  assign head_write_vector = (claim_go | (append_go & ~tail_found)) ? c_row : '0;
-  assign sq_write_vector   = ((claim_go | append_go) & c_sq_valid) ? c_row : '0;
-  assign refill_vector     = (context_go & refill_valid) ? context_row : '0;
-  assign quantum_vector    = (context_go & ~refill_valid & config_valid & config_quantum) ? context_row : '0;
-  assign limit_vector      = (context_go & ~refill_valid & config_valid & ~config_quantum) ? context_row : '0;
-  assign release_entry_vector = tail_clear ? context_row : '0;
-
-  always_comb begin
-    link_issue       = 1'b0;
-    link_issue_index = tail_found_index;
-    link_issue_data  = {c_cost, c_kind, c_index};
-    if (context_go & refill_valid & refill_link_valid) begin
-      link_issue       = 1'b1;
-      link_issue_index = refill_link_index;
-      link_issue_data  = refill_link_data;
-    end else if (append_go & tail_found) begin
-      link_issue = 1'b1;
+  // The fill registers follow stage B whenever a claim could be made, so the claim itself sets only
+  // the valid flag.
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      fill_valid <= 1'b0;
+      fill_row   <= '0;
+      fill_conn  <= '0;
+    end else begin
+      fill_valid <= b_claim | (fill_valid & ~refill_accept);
+      if (b_fill_free) begin
+        fill_row  <= b_first_free;
+        fill_conn <= b_conn;
+      end
     end
   end
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      refill_done  <= 1'b0;
+      refill_taken <= 1'b0;
+    end else begin
+      refill_done  <= refill_valid;
+      refill_taken <= refill_accept;
+    end
+  end
+
+  // W3 row selects
+  always_comb begin
+    if (config_valid) begin
+      context_row = decode(config_entry);
+    end else begin
+      context_row = decode(readout_entry);
+    end
+  end
+
+  assign append_vector        = (c_go | c_merge) ? c_row : '0;
+  assign refill_vector        = refill_accept ? fill_row : '0;
+  assign quantum_vector       = (config_valid & config_quantum) ? context_row : '0;
+  assign limit_vector         = (config_valid & ~config_quantum) ? context_row : '0;
+  assign release_entry_vector = (readout_valid & readout_release) ? context_row : '0;
+
+  // LINK WRITES
+
+  logic        link_issue;
+  logic [9:0]  link_issue_index;
+  logic [31:0] link_issue_data;
+
+  // The link word holds the next entry's cost, kind and index; an R2T costs 24 and has no kind.
+  assign link_issue       = (c_go & c_work) | (c_merge & refill_link);
+  assign link_issue_index = c_merge ? refill_link_tail : c_tail;
+  assign link_issue_data  = {(c_list ? R2T_COST : c_cost), c_kind & ~c_list, c_index};
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
@@ -467,30 +507,61 @@ module txs_hotset #(
     end
   end
 
-  // Each link bank takes at most two writes that have not reached its macro.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_link_credit
     logic taken;
-    assign taken = link_issue & (link_issue_index[9:8] == 2'(bank));
+    assign taken = link_write_valid & (link_write_index[9:8] == 2'(bank));
     always_ff @(posedge clk_hot) begin
       if (!core_rst_n) begin
-        link_credit[bank] <= 2'd2;
+        link_credit[bank] <= LINK_QUEUE;
       end else begin
-        link_credit[bank] <= link_credit[bank] - 2'(taken) + 2'(link_write_done[bank]);
+        link_credit[bank] <= link_credit[bank] - 3'(taken) + 3'(link_write_done[bank]);
       end
     end
   end
+
+  // APPENDS IN FLIGHT
+
+  logic       incoming_append;
+  logic       entered_valid;                      // an append entered the hot set last cycle
+  logic [9:0] entered_conn;
+
+  // A grant or release for a connection whose append entered the hot set in this cycle or the last one
+  // waits a cycle, until that append's lookup has claimed its entry. The early bank read of such an append
+  // is then never older than a cold update of its connection.
+  assign incoming_append = append_valid & append_ready;
+
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      entered_valid <= 1'b0;
+      entered_conn  <= '0;
+    end else begin
+      entered_valid <= incoming_append;
+      entered_conn  <= append_conn;
+    end
+  end
+
+  function automatic logic append_pending(input logic [9:0] conn);
+    return (incoming_append & (append_conn == conn)) | (entered_valid & (entered_conn == conn));
+  endfunction
 
   // W1: WINDOW GRANTS
 
   logic         window_buffer_valid;
   logic [33:0]  window_buffer_data;
+  logic [9:0]   window_buffer_conn;
+  logic [23:0]  window_buffer_grant;
   logic         window_take;
   logic         window_hit;
+  logic         window_filling;
+  logic         window_hold;
   logic         window_apply_valid;
   logic [N-1:0] window_apply_row;
   logic [23:0]  window_apply_grant;
-  logic         window_hold;
-  logic         window_stage_free;
+  logic         grant_saved_valid;                 // grants to the entry being filled
+  logic [N-1:0] grant_saved_row;
+  logic [23:0]  grant_saved;
+  logic [24:0]  grant_saved_sum;
+  logic         grant_flush;
 
   txs_skid #(
     .WIDTH (34)
@@ -506,35 +577,52 @@ module txs_hotset #(
     .out_data   (window_buffer_data)
   );
 
-  assign window_hit = |window_hit_vector;
+  assign window_buffer_conn  = window_buffer_data[33:24];
+  assign window_buffer_grant = window_buffer_data[23:0];
+  assign window_hit          = |window_hit_vector;
+  assign window_filling      = fill_valid & (window_buffer_conn == fill_conn);
 
-  // A grant or release for a filling entry waits in its apply stage until the refill has made the entry
-  // valid, so the refill loads the bank values as they are and the update follows them. The entry itself
-  // ignores an apply while it fills.
-  assign window_hold       = window_apply_valid & |(window_apply_row & filling_vector);
-  assign window_stage_free = ~window_apply_valid | ~window_hold;
-  assign window_take       = window_buffer_valid & (window_hit ? window_stage_free : cold_window_ready);
-  assign window_next_vector  = ((window_buffer_valid & window_hit & window_stage_free) ? window_hit_vector : '0)
-                             | (window_hold ? window_apply_row : '0);
-  assign window_apply_vector = window_apply_valid ? window_apply_row : '0;
+  // Grants that reach the entry while it fills are summed here and applied in the cycle after its refill,
+  // so the refill loads the bank's credit as it is and adds the sum next.
+  assign grant_flush         = grant_saved_valid & ~|(grant_saved_row & filling_vector);
+  assign window_hold         = append_pending(window_buffer_conn) | grant_flush;
+  assign window_take         = window_buffer_valid & ~window_hold & (window_hit | cold_window_ready);
+  assign window_next_vector  = ((window_take & window_hit & ~window_filling) ? window_hit_vector : '0)
+                             | (grant_flush ? grant_saved_row : '0);
+  assign window_apply_vector = window_apply_row;
+  assign grant_saved_sum     = {1'b0, grant_saved} + {1'b0, window_buffer_grant};
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       window_apply_valid <= 1'b0;
       window_apply_row   <= '0;
       window_apply_grant <= '0;
+      grant_saved_valid  <= 1'b0;
+      grant_saved_row    <= '0;
+      grant_saved        <= '0;
       cold_window_valid  <= 1'b0;
       cold_window_conn   <= '0;
       cold_window_grant  <= '0;
     end else begin
-      if (window_stage_free) begin
-        window_apply_valid <= window_buffer_valid & window_hit;
-        window_apply_row   <= window_hit_vector;
-        window_apply_grant <= window_buffer_data[23:0];
+      if (grant_flush) begin
+        window_apply_valid <= 1'b1;
+        window_apply_row   <= grant_saved_row;
+        window_apply_grant <= grant_saved;
+        grant_saved_valid  <= 1'b0;
+        grant_saved        <= '0;
+      end else begin
+        window_apply_valid <= window_take & window_hit & ~window_filling;
+        window_apply_row   <= (window_take & ~window_filling) ? window_hit_vector : '0;
+        window_apply_grant <= window_buffer_grant;
+        if (window_take & window_filling) begin
+          grant_saved_valid <= 1'b1;
+          grant_saved_row   <= fill_row;
+          grant_saved       <= grant_saved_sum[24] ? 24'hFFFFFF : grant_saved_sum[23:0];
+        end
       end
       cold_window_valid <= window_take & ~window_hit;
-      cold_window_conn  <= window_buffer_data[33:24];
-      cold_window_grant <= window_buffer_data[23:0];
+      cold_window_conn  <= window_buffer_conn;
+      cold_window_grant <= window_buffer_grant;
     end
   end
 
@@ -544,10 +632,13 @@ module txs_hotset #(
   logic [9:0]   release_buffer_conn;
   logic         release_take;
   logic         release_hit;
+  logic         release_filling;
+  logic         release_hold;
   logic         release_apply_valid;
   logic [N-1:0] release_apply_row;
-  logic         release_hold;
-  logic         release_stage_free;
+  logic [3:0]   release_saved;                     // releases to the entry being filled
+  logic [N-1:0] release_saved_row;
+  logic         release_flush;
 
   txs_skid #(
     .WIDTH (10)
@@ -564,21 +655,34 @@ module txs_hotset #(
   );
 
   assign release_hit          = |release_hit_vector;
-  assign release_hold         = release_apply_valid & |(release_apply_row & filling_vector);
-  assign release_stage_free   = ~release_apply_valid | ~release_hold;
-  assign release_take         = release_buffer_valid & (release_hit ? release_stage_free : cold_release_ready);
-  assign release_apply_vector = release_apply_valid ? release_apply_row : '0;
+  assign release_filling      = fill_valid & (release_buffer_conn == fill_conn);
+  assign release_flush        = (release_saved != '0) & ~|(release_saved_row & filling_vector);
+  assign release_hold         = append_pending(release_buffer_conn) | release_flush;
+  assign release_take         = release_buffer_valid & ~release_hold & (release_hit | cold_release_ready);
+  assign release_apply_vector = release_apply_row;
 
+  // Saved releases are applied one a cycle after the refill. A connection has at most 15 R2Ts out, so the
+  // count cannot wrap.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       release_apply_valid <= 1'b0;
       release_apply_row   <= '0;
+      release_saved       <= '0;
+      release_saved_row   <= '0;
       cold_release_valid  <= 1'b0;
       cold_release_conn   <= '0;
     end else begin
-      if (release_stage_free) begin
-        release_apply_valid <= release_buffer_valid & release_hit;
-        release_apply_row   <= release_hit_vector;
+      if (release_flush) begin
+        release_apply_valid <= 1'b1;
+        release_apply_row   <= release_saved_row;
+        release_saved       <= release_saved - 4'd1;
+      end else begin
+        release_apply_valid <= release_take & release_hit & ~release_filling;
+        release_apply_row   <= (release_take & ~release_filling) ? release_hit_vector : '0;
+        if (release_take & release_filling) begin
+          release_saved     <= release_saved + 4'd1;
+          release_saved_row <= fill_row;
+        end
       end
       cold_release_valid <= release_take & ~release_hit;
       cold_release_conn  <= release_buffer_conn;
@@ -601,7 +705,7 @@ module txs_hotset #(
       .in_round                (in_round_vector[i]),
       .holds_round             (holds_vector[i]),
       .owes_quantum            (owes_vector[i]),
-      .window_conn             (window_buffer_data[33:24]),
+      .window_conn             (window_buffer_conn),
       .release_conn            (release_buffer_conn),
       .lookup_conn             (b_conn),
       .window_hit              (window_hit_vector[i]),
@@ -612,13 +716,13 @@ module txs_hotset #(
       .window_grant            (window_apply_grant),
       .release_apply           (release_apply_vector[i]),
       .claim                   (claim_vector[i]),
+      .append                  (append_vector[i]),
       .append_list             (c_list),
       .append_index            (c_index),
       .append_kind             (c_kind),
       .append_cost             (c_cost),
+      .append_sq_valid         (c_sq_valid),
       .append_sq_head          (c_sq_head),
-      .head_write              (head_write_vector[i]),
-      .sq_write                (sq_write_vector[i]),
       .refill                  (refill_vector[i]),
       .refill_credit           (refill_credit),
       .refill_credit_positive  (refill_credit_positive),
@@ -628,23 +732,26 @@ module txs_hotset #(
       .refill_sq_head          (refill_sq_head),
       .refill_r2t_count        (refill_r2t_count),
       .refill_r2t_limit        (refill_r2t_limit),
-      .refill_response_load    (refill_response_load),
+      .refill_r2t_room         (refill_r2t_room),
+      .refill_response_valid   (refill_response_valid),
       .refill_response_head    (refill_response_head),
+      .refill_response_tail    (refill_response_tail),
+      .refill_response_single  (refill_response_single),
       .refill_response_kind    (refill_response_kind),
       .refill_response_cost    (refill_response_cost),
-      .refill_r2t_load         (refill_r2t_load),
+      .refill_r2t_valid        (refill_r2t_valid),
       .refill_r2t_head         (refill_r2t_head),
+      .refill_r2t_tail         (refill_r2t_tail),
+      .refill_r2t_single       (refill_r2t_single),
       .quantum_write           (quantum_vector[i]),
       .limit_write             (limit_vector[i]),
       .config_value            (config_value),
       .pop_valid               (pop_valid),
       .pop_entry               (pop_entry),
       .pop_list                (pop_list),
-      .pop_empty               (pop_empty),
       .pop_head                (pop_head),
       .pop_kind                (pop_kind),
       .pop_cost                (pop_cost),
-      .evict_mark              (evict_mark & evict_vector[i]),
       .evict_close             (evict_close & evict_vector[i]),
       .release_entry           (release_entry_vector[i]),
       .entry_free              (free_vector[i]),
@@ -656,11 +763,15 @@ module txs_hotset #(
       .conn                    (entry_conn[i]),
       .picked_list             (entry_picked_list[i]),
       .response_valid          (entry_response_valid[i]),
+      .response_work           (entry_response_work[i]),
       .response_head           (entry_response_head[i]),
+      .response_tail           (entry_response_tail[i]),
       .response_kind           (entry_response_kind[i]),
       .response_cost           (entry_response_cost[i]),
       .r2t_valid               (entry_r2t_valid[i]),
+      .r2t_work                (entry_r2t_work[i]),
       .r2t_head                (entry_r2t_head[i]),
+      .r2t_tail                (entry_r2t_tail[i]),
       .sq_head                 (entry_sq_head[i]),
       .credit                  (entry_credit[i]),
       .deficit                 (entry_deficit[i]),
@@ -685,7 +796,8 @@ module txs_hotset #(
 
   assign pick_fire = pick_granted_valid;
 
-  // Round advance when no entry holds the round and some entry could still go.
+  // The round advances when no entry holds it and one owes a quantum. The hold flags show an advance
+  // one cycle after it, so the cycle after an advance never advances again.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       advance <= 1'b0;
@@ -700,29 +812,31 @@ module txs_hotset #(
   logic [9:0]  port_conn;
   logic        port_response_valid;
   logic [9:0]  port_response_head;
+  logic [9:0]  port_response_tail;
   logic        port_response_kind;
   logic [20:0] port_response_cost;
   logic        port_r2t_valid;
   logic [9:0]  port_r2t_head;
+  logic [9:0]  port_r2t_tail;
   logic [15:0] port_sq_head;
   logic [23:0] port_credit;
   logic [21:0] port_deficit;
   logic [3:0]  port_r2t_count;
-  logic        readout_go;
 
   // The context takes the read port only in a cycle after pick_block held the pick.
-  assign readout_go       = context_go & ~refill_valid & ~config_valid;
-  assign read_port_select = pick_granted_valid ? pick_granted : (readout_go ? context_row : '0);
+  assign read_port_select = pick_granted_valid ? pick_granted : (readout_valid ? context_row : '0);
 
   always_comb begin
     port_picked_list    = 1'b0;
     port_conn           = '0;
     port_response_valid = 1'b0;
     port_response_head  = '0;
+    port_response_tail  = '0;
     port_response_kind  = 1'b0;
     port_response_cost  = '0;
     port_r2t_valid      = 1'b0;
     port_r2t_head       = '0;
+    port_r2t_tail       = '0;
     port_sq_head        = '0;
     port_credit         = '0;
     port_deficit        = '0;
@@ -733,10 +847,12 @@ module txs_hotset #(
         port_conn           = port_conn | entry_conn[i];
         port_response_valid = port_response_valid | entry_response_valid[i];
         port_response_head  = port_response_head | entry_response_head[i];
+        port_response_tail  = port_response_tail | entry_response_tail[i];
         port_response_kind  = port_response_kind | entry_response_kind[i];
         port_response_cost  = port_response_cost | entry_response_cost[i];
         port_r2t_valid      = port_r2t_valid | entry_r2t_valid[i];
         port_r2t_head       = port_r2t_head | entry_r2t_head[i];
+        port_r2t_tail       = port_r2t_tail | entry_r2t_tail[i];
         port_sq_head        = port_sq_head | entry_sq_head[i];
         port_credit         = port_credit | entry_credit[i];
         port_deficit        = port_deficit | entry_deficit[i];
@@ -749,7 +865,6 @@ module txs_hotset #(
     if (!core_rst_n) begin
       read_valid   <= 1'b0;
       read_entry   <= '0;
-      read_select  <= '0;
       read_list    <= 1'b0;
       read_conn    <= '0;
       read_head    <= '0;
@@ -757,7 +872,6 @@ module txs_hotset #(
       read_sq_head <= '0;
     end else begin
       read_valid   <= pick_granted_valid;
-      read_select  <= pick_granted;
       read_entry   <= encode(pick_granted);
       read_list    <= port_picked_list;
       read_conn    <= port_conn;
@@ -784,8 +898,8 @@ module txs_hotset #(
       readout_r2t_head       <= '0;
       readout_r2t_tail       <= '0;
     end else begin
-      readout_done <= readout_go;
-      if (readout_go) begin
+      readout_done <= readout_valid;
+      if (readout_valid) begin
         readout_conn           <= port_conn;
         readout_credit         <= port_credit;
         readout_deficit        <= port_deficit;
@@ -795,10 +909,10 @@ module txs_hotset #(
         readout_response_head  <= port_response_head;
         readout_response_kind  <= port_response_kind;
         readout_response_cost  <= port_response_cost;
-        readout_response_tail  <= tail_response;
+        readout_response_tail  <= port_response_tail;
         readout_r2t_valid      <= port_r2t_valid;
         readout_r2t_head       <= port_r2t_head;
-        readout_r2t_tail       <= tail_r2t;
+        readout_r2t_tail       <= port_r2t_tail;
       end
     end
   end
@@ -835,8 +949,9 @@ module txs_hotset #(
                             & ~(c_valid & |(c_row & evict_vector))
                             & ~(window_apply_valid & |(window_apply_row & evict_vector))
                             & ~(release_apply_valid & |(release_apply_row & evict_vector));
-      hotset_busy          <= ~&(free_vector | empty_vector) | append_buffer_valid | c_valid | window_buffer_valid | window_apply_valid
-                            | release_buffer_valid | release_apply_valid | pick_granted_valid | link_write_valid;
+      hotset_busy          <= ~&(free_vector | empty_vector) | append_buffer_valid | c_valid | window_buffer_valid
+                            | window_apply_valid | grant_saved_valid | release_buffer_valid | release_apply_valid
+                            | (release_saved != '0) | fill_valid | pick_granted_valid | link_write_valid;
     end
   end
 

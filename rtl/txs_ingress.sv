@@ -1,7 +1,5 @@
 // Core input ports, payload pool allocation, release checks and the tail table.
-module txs_ingress #(
-  parameter int HOT_ENTRIES = 128
-) (
+module txs_ingress (
   input  logic                   clk,                  // free-running, port registers
   input  logic                   clk_ing,
   input  logic                   core_rst_n,
@@ -18,10 +16,14 @@ module txs_ingress #(
   input  logic [95:0]            wcmd_data,
   input  logic                   rel_valid,
   output logic                   rel_ready,
-  input  logic [23:0]            rel_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [23:0]            rel_data,             // [23:21] reserved
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   win_valid,
   output logic                   win_ready,
-  input  logic [47:0]            win_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]            win_data,             // [47:34] reserved
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   port_valid_any,
 
   input  logic                   core_ready,
@@ -68,32 +70,8 @@ module txs_ingress #(
   input  logic                   r2t_sent_valid,
   input  logic [9:0]             r2t_sent_index,
 
-  // tail table, one row a hot entry
-  input  logic [HOT_ENTRIES-1:0] tail_row,
-  input  logic                   tail_write,
-  input  logic                   tail_list,
-  input  logic [9:0]             tail_index,
-  input  logic                   tail_load_response,
-  input  logic [9:0]             tail_response_load,
-  input  logic                   tail_load_r2t,
-  input  logic [9:0]             tail_r2t_load,
-  input  logic                   tail_clear,
-  output logic                   tail_response_valid,
-  output logic [9:0]             tail_response,
-  output logic                   tail_r2t_valid,
-  output logic [9:0]             tail_r2t,
-
-  // pop check against the tail
-  input  logic                   read_valid,
-  input  logic [HOT_ENTRIES-1:0] read_select,
-  input  logic                   read_list,
-  input  logic [9:0]             read_head,
-  output logic                   tail_popped,          // the popped entry was the tail
-
   output logic                   ingress_busy
 );
-
-  localparam int N = HOT_ENTRIES;
 
   localparam logic [20:0] PLAIN_COST = 21'd24;
 
@@ -120,22 +98,25 @@ module txs_ingress #(
   logic [9:0]   cpl_count_next;
   logic [8:0]   c2h_count_next;
   logic [8:0]   wcmd_count_next;
+  logic [9:0]   cpl_bound;                // held after this cycle if ready is taken
+  logic [8:0]   c2h_bound;
+  logic [8:0]   wcmd_bound;
   logic         wcmd_freed;
 
   txs_skid #(.WIDTH (144)) u_cpl_port (
-    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (cpl_count_next < 10'd512)),
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (cpl_bound < 10'd512)),
     .in_valid (cpl_valid), .in_ready (cpl_ready), .in_data (cpl_data),
     .out_valid (cpl_held), .out_ready (cpl_take), .out_data (cpl_word)
   );
 
   txs_skid #(.WIDTH (128)) u_c2h_port (
-    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (c2h_count_next < 9'd256)),
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (c2h_bound < 9'd256)),
     .in_valid (c2h_valid), .in_ready (c2h_ready), .in_data (c2h_data),
     .out_valid (c2h_held), .out_ready (c2h_take), .out_data (c2h_word)
   );
 
   txs_skid #(.WIDTH (96)) u_wcmd_port (
-    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (wcmd_count_next < 9'd256)),
+    .clk (clk), .core_rst_n (core_rst_n), .accept (core_ready & (wcmd_bound < 9'd256)),
     .in_valid (wcmd_valid), .in_ready (wcmd_ready), .in_data (wcmd_data),
     .out_valid (wcmd_held), .out_ready (wcmd_take), .out_data (wcmd_word)
   );
@@ -161,10 +142,32 @@ module txs_ingress #(
 
   // KIND COUNTS
 
-  // A place is counted from the port transfer, so the pool always has an index for every held entry.
-  assign cpl_count_next  = cpl_count + 10'(cpl_valid & cpl_ready) - 10'(free_valid & !free_kind);
-  assign c2h_count_next  = c2h_count + 9'(c2h_valid & c2h_ready) - 9'(free_valid & free_kind);
-  assign wcmd_count_next = wcmd_count + 9'(wcmd_valid & wcmd_ready) - 9'(wcmd_freed);
+  logic       cpl_counted;
+  logic       c2h_counted;
+  logic       wcmd_counted;
+
+  // A place is counted from the port transfer, so the pool always has an index for every held entry. The
+  // transfer is counted a cycle late, so the port valid reaches only a flop, and ready assumes that a
+  // transfer is taken whenever ready is high. At the share less one, ready may then fall for a cycle.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cpl_counted  <= 1'b0;
+      c2h_counted  <= 1'b0;
+      wcmd_counted <= 1'b0;
+    end else begin
+      cpl_counted  <= cpl_valid & cpl_ready;
+      c2h_counted  <= c2h_valid & c2h_ready;
+      wcmd_counted <= wcmd_valid & wcmd_ready;
+    end
+  end
+
+  assign cpl_count_next  = cpl_count + 10'(cpl_counted) - 10'(free_valid & !free_kind);
+  assign c2h_count_next  = c2h_count + 9'(c2h_counted) - 9'(free_valid & free_kind);
+  assign wcmd_count_next = wcmd_count + 9'(wcmd_counted) - 9'(wcmd_freed);
+
+  assign cpl_bound  = cpl_count_next + 10'(cpl_ready);
+  assign c2h_bound  = c2h_count_next + 9'(c2h_ready);
+  assign wcmd_bound = wcmd_count_next + 9'(wcmd_ready);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -182,7 +185,8 @@ module txs_ingress #(
 
   logic [255:0] free_map [4];
   logic [3:0]   candidate_valid;
-  logic [7:0]   candidate_index [4];
+  logic [15:0]  candidate_group [4];        // one-hot
+  logic [15:0]  candidate_bit [4];          // one-hot within the group
   logic [1:0]   payload_credit [4];
   logic [1:0]   bank_pointer;
   logic [1:0]   last_bank;
@@ -194,14 +198,20 @@ module txs_ingress #(
   logic         allocate;
   logic         release_free;
   logic [9:0]   release_free_index;
+  logic [3:0]   clear_bank;
 
+  // The OR of the bits below each position, in log depth.
   function automatic logic [15:0] first_of_sixteen(input logic [15:0] value);
-    logic [15:0] below;
-    below[0] = 1'b0;
-    for (int i = 1; i < 16; i++) begin
-      below[i] = below[i-1] | value[i-1];
+    logic [15:0] inclusive;
+    inclusive = value;
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          inclusive[i] = inclusive[i] | inclusive[((i >> (level + 1)) << (level + 1)) + (1 << level) - 1];
+        end
+      end
     end
-    return value & ~below;
+    return value & ~{inclusive[14:0], 1'b0};
   endfunction
 
   function automatic logic [3:0] encode_sixteen(input logic [15:0] one_hot);
@@ -215,8 +225,9 @@ module txs_ingress #(
     return index;
   endfunction
 
-  // The first free index of each bank is found from the registered map in two levels of sixteen. A bank
-  // is not used in two cycles running, because its candidate is then one cycle old.
+  // The first free index of each bank is found from the registered map in two levels of sixteen and kept
+  // one-hot, so an allocation clears its map bit without a decoder. A bank is not used in two cycles
+  // running, because its candidate is then one cycle old.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
     logic [15:0] group_any;
     logic [15:0] group_first;
@@ -240,19 +251,26 @@ module txs_ingress #(
 
     assign bit_first = first_of_sixteen(group_word);
 
+    logic writing;
+    assign writing = payload_write_valid & (payload_write_index[9:8] == 2'(bank));
+
+    // Credits count the payload writes from the output register, so a write leaving now takes a place.
     always_ff @(posedge clk_ing) begin
       if (!core_rst_n) begin
         candidate_valid[bank] <= 1'b0;
-        candidate_index[bank] <= '0;
+        candidate_group[bank] <= '0;
+        candidate_bit[bank]   <= '0;
         payload_credit[bank]  <= 2'd2;
       end else begin
         candidate_valid[bank] <= |group_any;
-        candidate_index[bank] <= {encode_sixteen(group_first), encode_sixteen(bit_first)};
-        payload_credit[bank]  <= payload_credit[bank] - 2'(allocate & (bank_chosen == 2'(bank))) + 2'(payload_write_done[bank]);
+        candidate_group[bank] <= group_first;
+        candidate_bit[bank]   <= bit_first;
+        payload_credit[bank]  <= payload_credit[bank] - 2'(writing) + 2'(payload_write_done[bank]);
       end
     end
 
-    assign bank_usable[bank] = candidate_valid[bank] & (payload_credit[bank] != 2'd0) & ~(last_bank_valid & (last_bank == 2'(bank)));
+    assign bank_usable[bank] = candidate_valid[bank] & ((payload_credit[bank] - 2'(writing)) != 2'd0)
+                             & ~(last_bank_valid & (last_bank == 2'(bank)));
   end
 
   always_comb begin
@@ -266,7 +284,11 @@ module txs_ingress #(
     end
   end
 
-  assign allocated = {bank_chosen, candidate_index[bank_chosen]};
+  assign allocated = {bank_chosen, encode_sixteen(candidate_group[bank_chosen]), encode_sixteen(candidate_bit[bank_chosen])};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_clear
+    assign clear_bank[bank] = allocate & (bank_chosen == 2'(bank));
+  end
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
@@ -288,7 +310,7 @@ module txs_ingress #(
         free_map[bank] <= '1;
       end else begin
         for (int i = 0; i < 256; i++) begin
-          if (allocate & (allocated == {2'(bank), 8'(i)})) begin
+          if (clear_bank[bank] & candidate_group[bank][i / 16] & candidate_bit[bank][i % 16]) begin
             free_map[bank][i] <= 1'b0;
           end else if ((free_valid & (free_index == {2'(bank), 8'(i)})) | (release_free & (release_free_index == {2'(bank), 8'(i)}))) begin
             free_map[bank][i] <= 1'b1;
@@ -355,32 +377,55 @@ module txs_ingress #(
 
   assign c2h_cost = PLAIN_COST + c2h_word[78:58];
 
-  assign append_valid = source_valid & bank_found;
-  assign allocate     = append_valid & append_ready;
-  assign cpl_take     = allocate & (source == 2'd0);
-  assign c2h_take     = allocate & (source == 2'd1);
-  assign wcmd_take    = allocate & (source == 2'd2);
+  // The append leaves from a register, which takes the next one when it is empty or being taken.
+  assign allocate  = source_valid & bank_found & (~append_valid | append_ready);
+  assign cpl_take  = allocate & (source == 2'd0);
+  assign c2h_take  = allocate & (source == 2'd1);
+  assign wcmd_take = allocate & (source == 2'd2);
 
-  always_comb begin
-    append_conn     = cpl_word[137:128];
-    append_list     = 1'b0;
-    append_kind     = 1'b0;
-    append_cost     = PLAIN_COST;
-    append_sq_valid = 1'b1;
-    append_sq_head  = cpl_word[79:64];
-    if (source == 2'd1) begin
-      append_conn     = c2h_word[9:0];
-      append_kind     = 1'b1;
-      append_cost     = c2h_cost;
-      append_sq_valid = 1'b0;
-    end else if (source == 2'd2) begin
-      append_conn     = wcmd_word[9:0];
-      append_list     = 1'b1;
-      append_sq_valid = 1'b0;
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      append_valid    <= 1'b0;
+      append_conn     <= '0;
+      append_list     <= 1'b0;
+      append_index    <= '0;
+      append_kind     <= 1'b0;
+      append_cost     <= '0;
+      append_sq_valid <= 1'b0;
+      append_sq_head  <= '0;
+    end else begin
+      if (~append_valid | append_ready) begin
+        append_valid <= allocate;
+      end
+      if (allocate) begin
+        append_index   <= allocated;
+        append_sq_head <= cpl_word[79:64];
+        case (source)
+          2'd0: begin
+            append_conn     <= cpl_word[137:128];
+            append_list     <= 1'b0;
+            append_kind     <= 1'b0;
+            append_cost     <= PLAIN_COST;
+            append_sq_valid <= 1'b1;
+          end
+          2'd1: begin
+            append_conn     <= c2h_word[9:0];
+            append_list     <= 1'b0;
+            append_kind     <= 1'b1;
+            append_cost     <= c2h_cost;
+            append_sq_valid <= 1'b0;
+          end
+          default: begin
+            append_conn     <= wcmd_word[9:0];
+            append_list     <= 1'b1;
+            append_kind     <= 1'b0;
+            append_cost     <= PLAIN_COST;
+            append_sq_valid <= 1'b0;
+          end
+        endcase
+      end
     end
   end
-
-  assign append_index = allocated;
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
@@ -422,7 +467,7 @@ module txs_ingress #(
   logic          output_free;
 
   assign rel_index     = rel_word[19:10];
-  assign rel_tag_ok    = (rel_word[20] == generation) & outstanding[rel_index];
+  assign rel_tag_ok    = (rel_word[20] == generation) & outstanding[rel_index] & ~(release_free & (release_free_index == rel_index));
   assign rel_in_flight = (flight_valid[0] & (flight_index[0] == rel_index)) | (flight_valid[1] & (flight_index[1] == rel_index));
 
   // A release whose index is still being checked waits, so one tag is never accepted twice.
@@ -501,9 +546,18 @@ module txs_ingress #(
     end
   end
 
-  assign release_free       = retire_accept;
-  assign release_free_index = flight_index[0];
-  assign wcmd_freed         = retire_accept;
+  // An accepted release frees its index a cycle later, and a release of that index meanwhile is stale.
+  always_ff @(posedge clk_ing) begin
+    if (!core_rst_n) begin
+      release_free       <= 1'b0;
+      release_free_index <= '0;
+    end else begin
+      release_free       <= retire_accept;
+      release_free_index <= flight_index[0];
+    end
+  end
+
+  assign wcmd_freed = release_free;
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
@@ -529,78 +583,8 @@ module txs_ingress #(
       for (int i = 0; i < 1024; i++) begin
         if (r2t_sent_valid & (r2t_sent_index == 10'(i))) begin
           outstanding[i] <= 1'b1;
-        end else if (retire_accept & (flight_index[0] == 10'(i))) begin
+        end else if (release_free & (release_free_index == 10'(i))) begin
           outstanding[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // TAIL TABLE
-
-  logic [N-1:0] row_response_valid;
-  logic [9:0]   row_response [N];
-  logic [N-1:0] row_r2t_valid;
-  logic [9:0]   row_r2t [N];
-  logic         selected_valid;
-  logic [9:0]   selected_tail;
-  logic         pop_check;
-  logic         popped;
-
-  always_comb begin
-    tail_response_valid = 1'b0;
-    tail_response       = '0;
-    tail_r2t_valid      = 1'b0;
-    tail_r2t            = '0;
-    selected_valid      = 1'b0;
-    selected_tail       = '0;
-    for (int i = 0; i < N; i++) begin
-      if (tail_row[i]) begin
-        tail_response_valid = tail_response_valid | row_response_valid[i];
-        tail_response       = tail_response | row_response[i];
-        tail_r2t_valid      = tail_r2t_valid | row_r2t_valid[i];
-        tail_r2t            = tail_r2t | row_r2t[i];
-      end
-      if (read_select[i]) begin
-        selected_valid = selected_valid | (read_list ? row_r2t_valid[i] : row_response_valid[i]);
-        selected_tail  = selected_tail | (read_list ? row_r2t[i] : row_response[i]);
-      end
-    end
-  end
-
-  // An append to the same list in the pop's cycle links behind the popped entry, so the list is not left empty.
-  assign pop_check = read_valid & selected_valid & (selected_tail == read_head)
-                   & ~(tail_write & (tail_list == read_list) & |(tail_row & read_select));
-  assign popped    = pop_check;
-
-  for (genvar i = 0; i < N; i++) begin : gen_tail_row
-    always_ff @(posedge clk_ing) begin
-      if (!core_rst_n) begin
-        row_response_valid[i] <= 1'b0;
-        row_response[i]       <= '0;
-        row_r2t_valid[i]      <= 1'b0;
-        row_r2t[i]            <= '0;
-      end else if (tail_row[i] & tail_clear) begin
-        row_response_valid[i] <= 1'b0;
-        row_r2t_valid[i]      <= 1'b0;
-      end else begin
-        if (tail_row[i] & tail_write & ~tail_list) begin
-          row_response_valid[i] <= 1'b1;
-          row_response[i]       <= tail_index;
-        end else if (tail_row[i] & tail_load_response) begin
-          row_response_valid[i] <= 1'b1;
-          row_response[i]       <= tail_response_load;
-        end else if (read_select[i] & popped & ~read_list) begin
-          row_response_valid[i] <= 1'b0;
-        end
-        if (tail_row[i] & tail_write & tail_list) begin
-          row_r2t_valid[i] <= 1'b1;
-          row_r2t[i]       <= tail_index;
-        end else if (tail_row[i] & tail_load_r2t) begin
-          row_r2t_valid[i] <= 1'b1;
-          row_r2t[i]       <= tail_r2t_load;
-        end else if (read_select[i] & popped & read_list) begin
-          row_r2t_valid[i] <= 1'b0;
         end
       end
     end
@@ -608,11 +592,9 @@ module txs_ingress #(
 
   always_ff @(posedge clk_ing) begin
     if (!core_rst_n) begin
-      tail_popped  <= 1'b0;
       ingress_busy <= 1'b0;
     end else begin
-      tail_popped  <= popped;
-      ingress_busy <= (|flight_valid) | release_valid | payload_write_valid | release_read_valid
+      ingress_busy <= append_valid | (|flight_valid) | release_valid | payload_write_valid | release_read_valid
                     | (payload_credit[0] != 2'd2) | (payload_credit[1] != 2'd2) | (payload_credit[2] != 2'd2) | (payload_credit[3] != 2'd2);
     end
   end

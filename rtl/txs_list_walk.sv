@@ -13,13 +13,11 @@ module txs_list_walk (
   input  logic [9:0]   read_head,
   input  logic         read_kind,
   input  logic [15:0]  read_sq_head,
-  input  logic         tail_popped,
 
   // W0 to the hot set
   output logic         pop_valid,
   output logic [7:0]   pop_entry,
   output logic         pop_list,
-  output logic         pop_empty,
   output logic [9:0]   pop_head,
   output logic         pop_kind,
   output logic [20:0]  pop_cost,
@@ -142,7 +140,8 @@ module txs_list_walk (
     );
 
     txs_bank_port #(
-      .WIDTH (32)
+      .WIDTH (32),
+      .DEPTH (4)
     ) u_link_port (
       .clk             (clk_ing),
       .core_rst_n      (core_rst_n),
@@ -256,7 +255,6 @@ module txs_list_walk (
       pop_valid         <= 1'b0;
       pop_entry         <= '0;
       pop_list          <= 1'b0;
-      pop_empty         <= 1'b0;
       pop_head          <= '0;
       pop_kind          <= 1'b0;
       pop_cost          <= '0;
@@ -281,7 +279,6 @@ module txs_list_walk (
       pop_valid <= fetch_valid;
       pop_entry <= fetch_entry;
       pop_list  <= fetch_list;
-      pop_empty <= tail_popped;
       if (fetch_valid) begin
         pop_head <= link_fresh[9:0];
         pop_kind <= link_fresh[10] & ~fetch_list;

@@ -14,13 +14,13 @@ module txs_pick #(
 
   localparam int N = HOT_ENTRIES;
 
-  logic [N-1:0] mask;                                 // entries above the last grant
+  logic [N-1:0] mask;                                 // entries above an earlier grant
+  logic [N-1:0] above_granted;
   logic [N-1:0] request [4];
   logic [N-1:0] below [4];                           // OR of the requests below each position
   logic [3:0]   any;
   logic [N-1:0] first [4];
   logic [N-1:0] selected;
-  logic [N-1:0] selected_before;
   logic         selected_any;
 
   // Inclusive OR prefix in log depth, upper half of each block taking the last bit of the lower half.
@@ -37,6 +37,8 @@ module txs_pick #(
     return result;
   endfunction
 
+  assign above_granted = prefix_or({granted[N-2:0], 1'b0});
+
   // FOUR PRIORITY TIERS
 
   assign request[0] = in_round & mask;
@@ -47,7 +49,7 @@ module txs_pick #(
   for (genvar tier = 0; tier < 4; tier++) begin : gen_tier
     logic [N-1:0] inclusive;
     assign inclusive     = prefix_or(request[tier]);
-    assign below[tier]  = {inclusive[N-2:0], 1'b0};
+    assign below[tier]   = {inclusive[N-2:0], 1'b0};
     assign any[tier]     = inclusive[N-1];
     assign first[tier]   = request[tier] & ~below[tier];
   end
@@ -56,17 +58,13 @@ module txs_pick #(
 
   always_comb begin
     if (any[0]) begin
-      selected        = first[0];
-      selected_before = below[0];
+      selected = first[0];
     end else if (any[1]) begin
-      selected        = first[1];
-      selected_before = below[1];
+      selected = first[1];
     end else if (any[2]) begin
-      selected        = first[2];
-      selected_before = below[2];
+      selected = first[2];
     end else begin
-      selected        = first[3];
-      selected_before = below[3];
+      selected = first[3];
     end
   end
 
@@ -75,7 +73,8 @@ module txs_pick #(
 
   // POINTER
 
-  // The next search starts above the granted entry: the positions with a request below them in the chosen tier.
+  // The search starts above the entry granted two cycles before, taken from the registered grant to keep
+  // the pointer off the pick loop. The entry granted last is fetching and cannot be granted again.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       mask          <= '0;
@@ -84,8 +83,8 @@ module txs_pick #(
     end else begin
       granted_valid <= allow & selected_any;
       granted       <= grant;
-      if (allow & selected_any) begin
-        mask <= selected_before;
+      if (granted_valid) begin
+        mask <= above_granted;
       end
     end
   end

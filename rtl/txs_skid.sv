@@ -36,17 +36,11 @@ module txs_skid #(
       spare_data  <= '0;
       ready_q     <= 1'b0;
     end else begin
+      // The data registers load without regard to in_valid, so a late valid reaches only the valid flags.
       if (main_free) begin
-        if (spare_valid) begin
-          main_valid <= 1'b1;
-          main_data  <= spare_data;
-        end else begin
-          main_valid <= transfer;
-          if (transfer) begin
-            main_data <= in_data;
-          end
-        end
-      end else if (transfer) begin
+        main_valid <= spare_valid | transfer;
+        main_data  <= spare_valid ? spare_data : in_data;
+      end else if (~spare_valid) begin
         spare_data <= in_data;
       end
       spare_valid <= spare_valid_next;
