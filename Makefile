@@ -185,7 +185,7 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
 ci: test-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
 	$(MAKE) equiv
