@@ -244,8 +244,9 @@ object of the small FIFO class in the package.
 Results
 -------
 
-Last runs, on the RTL with ``HOT_ENTRIES`` of 32, with the build and run
-commands above. Times are Verilator's, one run at a time.
+Last runs, on the RTL of commit 7b449f6 (``HOT_ENTRIES`` of 32), with the build
+and run commands above. Times are Verilator's, one run at a time. The twelve
+runs take 118,000 cycles and 3.6 seconds together.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +257,77 @@ commands above. Times are Verilator's, one run at a time.
      - figures
      - cycles
      - seconds
-RESULTS_ROWS
+   * - ``+test=workload``
+     - fail
+     - header_rate_pct 99.95, append_rate_pct 90.08
+     - 9,221
+     - 0.30
+   * - ``+test=latency``
+     - pass
+     - cpl_latency_cycles 11
+     - 2,616
+     - 0.07
+   * - ``+test=streams``
+     - pass
+     - c2h_stream_rate_pct 100, cpl_stream_rate_pct 100
+     - 6,179
+     - 0.24
+   * - ``+test=order``
+     - pass
+     -
+     - 6,271
+     - 0.19
+   * - ``+test=drr``
+     - fail
+     - drr_weight_ratio 9.87, deficits -524 and 476
+     - 11,120
+     - 0.33
+   * - ``+test=r2t``
+     - pass
+     -
+     - 11,448
+     - 0.36
+   * - ``+test=refill``
+     - pass
+     - cold_service_cycles 90
+     - 38,792
+     - 0.95
+   * - ``+test=backpressure``
+     - pass
+     -
+     - 6,524
+     - 0.34
+   * - ``+test=wake``
+     - pass
+     -
+     - 3,776
+     - 0.09
+   * - ``+test=apb``
+     - pass
+     -
+     - 6,204
+     - 0.18
+   * - ``+test=resets``
+     - pass
+     -
+     - 5,196
+     - 0.16
+   * - ``+test=random +seed=7``
+     - pass
+     -
+     - 10,650
+     - 0.43
 
-Both simulators give the same figures and cycle counts on every run.
+Both simulators give the same figures and cycle counts on every run. The two
+failures are listed in ``tb/pending``:
+
+- workload: with completions, descriptors and write commands offered on all
+  three ports every cycle, the block takes 3,603 of them in the 4,000-cycle
+  window while it sends 3,998 headers, although no pool share is full. The
+  lists drain, so one header a cycle is not sustained.
+- drr: after one C2HData of 1,500 or 2,500 bytes on a connection with quantum
+  1,000 and nothing else queued, its deficit reads 476 or -524, so its quantum
+  was added twice. The reference model gives -524 and -1,524.
 
 Seen to fail
 ------------
@@ -276,7 +345,7 @@ testbench and ran them on the RTL.
    * - planted fault
      - run
      - first failure reported
-   * - every seventh cycle's window grant dropped
+   * - window grants dropped in one cycle of seven
      - refill
      - work still pending after a grant at refill
    * - CapsuleResp SQ head always 0

@@ -603,7 +603,7 @@ module mirepoix_txs_tb;
     endcase
   endfunction
 
-  // STIMULUS HELPERS
+  // STIMULUS FUNCTIONS
 
   function automatic void offer(int port, logic [143:0] word, longint not_before, bit timed);
     offers[port].push('{word: word, not_before: not_before, timed: timed});
