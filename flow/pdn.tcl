@@ -28,10 +28,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Cuts above M6 at the default pitch break the V6 spacing rule and the V8 rules, so these
 # stacks take a wider cut pitch. Stacks from M6 to M9 made pdngen drop most M6 straps of VDD,
-# so the upper mesh is joined from M5 instead. The M6 and M7 pads of those stacks are kept to
-# the minimum width: under a 1.6 um M8 strap they grew as tall as the strap, and the deck
-# allows M6 at most 640 nm across its direction (M6.W.2).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -min_width_layers {M6 M7}
+# so the upper mesh is joined from M5 instead. The M6 pads of those stacks are kept to the
+# minimum width: under a 1.6 um M8 strap they grew as tall as the strap, and the deck allows
+# M6 at most 640 nm across its direction (M6.W.2). M7 keeps its pads, since at the minimum
+# width they no longer enclosed the V7 cuts on two opposite sides (V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -min_width_layers {M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
