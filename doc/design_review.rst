@@ -4,26 +4,40 @@ Mirepoix-TXS design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and again after the scheduling and ownership rules
 changed. Each row below is a fault shown with a concrete case, with the fix that
-the Mirepoix-TXS specification now carries, or the reason there is none, and the
-run that covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to
-R2-5 from the second. Rows S-1 to S-8 were found while the specification and the
-reference model were written.
+the Mirepoix-TXS specification now carries, or the reason there is none, and
+what covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to R2-5
+from the second. Rows S-1 to S-8 were found while the specification and the
+reference model were written, rows M-1 to M-5 by the Murphi models, and HS-1 by
+the first synthesis.
 
 "test=NAME" is a testbench run, "model test" a test of the reference model's
 self-test, and the Murphi models are ``model/ownership.m`` and
-``model/pipeline.m``. So far only the reference model's self-test has been run
-(20 tests, all passing). The testbench runs, the Murphi models and the flow runs
-named here have not been run yet, and their results go into the run records.
+``model/pipeline.m``. This is what has run:
+
+- the reference model's self-test, 20 tests, all passing,
+- all twelve testbench runs, passing at commit 0436bc1, with
+  ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and ``drr_weight_ratio``
+  10.15 (Mirepoix-TXS verification),
+- both Murphi models, with no error, liveness proved and all eleven planted
+  faults caught (Protocol models, section Results),
+- the flow to a routed block with 0 router violations, and one whole sign-off
+  run that passed slack, clocks, routing, LVS and equivalence (run 006),
+- the mutants in CI at commit bdb935e, 24 of 30 caught against the 85% needed,
+  which stays open.
+
+No ECO run for the kit update has been made. A row is "closed" when a run that
+covers it has passed, and "open" otherwise.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 38 8 28 20
+   :widths: 6 34 8 26 18 8
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - status
    * - DR-1
      - A completion arrives in the first cycle after sleep. Its valid register
        runs free but its data register was gated, so the block sends the last
@@ -32,7 +46,8 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - every port register, valid and data, on the free-running clock (about
        1,000 flops, counted in the idle budget)
-     - test=wake, test=latency (starts from sleep)
+     - test=wake, test=latency, both passing
+     - closed
    * - DR-2
      - Quantum 4,096, an 8,192-byte C2HData. After the pick the deficit is -24,
        and with the quantum added only at a pick the connection never becomes
@@ -41,34 +56,41 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - every round advance adds the quantum to each entry with work and a
        deficit at or below 0. Writes of 0 to a quantum are refused.
-     - test=drr, test=apb, model test ``test_dr_2_pdus_larger_than_one_and_two_quanta``
+     - test=drr, test=apb, both passing, model test
+       ``test_dr_2_pdus_larger_than_one_and_two_quanta``
+     - closed
    * - DR-3
      - A grant for cold connection 5 arrives in the cycle of its completion. It
        misses the entry, which is valid only from cycle 4, and goes to the bank
        after the refill read it. The eviction later writes the old credit back,
        and the grant is lost for good. An update during eviction is lost alike.
      - serious
-     - an entry is claimed at once in a filling state that W1 to W3 match, and
-       the refill adds the bank values in. An evicting entry stays matchable
-       until its write-back leaves the queue.
-     - Murphi ownership and pipeline models, test=refill
+     - an entry is claimed at once in a filling state that W1 to W3 match.
+       Grants and releases matched while it fills are applied after the refill,
+       and updates to an evicting entry reach its write-back.
+     - Murphi ownership model (rules O1 to O3, faults 2 to 5), test=refill
+       passing
+     - closed
    * - DR-4
      - A response list holds one entry E. E is popped in cycle 5 while F is
        appended. The walk finds the list empty, W0 clears the head while the
-       tail is F, so F is never sent and its buffer leaks. A walk that reads the
-       link ahead of its queued write resends an old entry.
+       tail is F, so F is never sent and its buffer leaks. A walk that reads
+       the link ahead of its queued write resends an old entry.
      - serious
      - popping flag per list, the append writes the new head itself and W0's
        head write is dropped. Reads take queued writes.
-     - Murphi pipeline model, test=order, model test
-       ``test_dr_4_pop_and_append_on_a_list_of_one``
+     - Murphi pipeline model (rules P1 and P2, faults 1 to 3), test=order
+       passing, model test ``test_dr_4_pop_and_append_on_a_list_of_one``
+     - closed
    * - DR-5
      - With 16 hot connections at one header a cycle, about one append a cycle
        needs the tail, which lived in the entry behind the one read port that
        the pick uses every cycle. The rate is at most half.
      - serious
-     - tails in an ingress tail table, one row an entry
-     - test=workload (``header_rate_pct`` = 100)
+     - the head and tail of each list kept in the entry's own list module and
+       read by the append stage, not through the read port
+     - test=workload passing, ``header_rate_pct`` 100
+     - closed
    * - DR-6
      - Two 4 KiB C2HData and a CapsuleResp per read need a write and a read of
        the one C2H macro for each C2HData, so the rate is at most three
@@ -76,7 +98,8 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - one pool of 1,024 entries over the four payload macros with per-kind
        counts, writes into a bank no read uses that cycle
-     - test=streams
+     - test=streams passing, both stream rates 100
+     - closed
    * - DR-7
      - Connection 9 has three R2Ts outstanding when ``rst_n`` pulses alone. The
        sweep sets its count to 0 and the three releases then arrive, so the
@@ -85,40 +108,48 @@ named here have not been run yet, and their results go into the run records.
      - tag with a generation bit flipped at each core reset, release checked
        against the outstanding bit and the stored connection, count never below
        0
-     - test=resets, test=r2t, model test
+     - test=resets, test=r2t, both passing, model test
        ``test_dr_7_stale_releases_after_core_reset``
+     - closed
    * - DR-8
      - The plan's fixed core of 270 x 180 um needed 0.18 um2 a cell. At a
-       realistic size the core is about 264 x 176 um, two 84-um macros leave
-       8 um, and the fixed bands overran the width, with the hot set at about
-       68% local density.
+       realistic size the core is about 264 x 176 um, two 84-um macros leave 8
+       um, and the fixed bands overran the width, with the hot set at about 68%
+       local density.
      - serious
-     - outline and band widths from the first synthesis at one density, walls
-       crossed on M5 to M7, fit checked before placement
-     - floorplan check, placement run with its density map
+     - outline and band widths from the synthesis at one density, walls crossed
+       on M5 to M7, fit checked before placement. At 32 entries the gap is
+       about 5.9 um and carries wires only.
+     - floorplan check passing at commit bdb935e, 0 router violations in runs
+       006 and 007
+     - closed
    * - DR-9
      - With 10,000 to 13,000 XOR-type functions, half on the four banned cells,
        the kit update would need 5,000 to 6,500 replacements, each moving
        neighbours, beyond the 8,000 changed or moved before any capacitance
        repair.
      - serious
-     - the usual don't-use list of weak cells in the frozen synthesis, banned
-       cells counted at every synthesis, free area and slack left. The count
-       limit is corrected by S-2.
-     - synthesis record (count), ECO run with its budget script
+     - ``FAx1`` barred in synthesis beside the usual don't-use list, so the
+       frozen netlist holds none of the banned cells. This replaces the count
+       limit of S-2.
+     - synthesis report at commit bdb935e (0 of the four cells). No ECO run
+       yet.
+     - open
    * - DR-10
      - An entry's fields (at least 160 flops) and logic (at least 300 cells)
        give at least 460 cells, about 96,000 at 128 entries, not 80,000, and
        chain lengths and outline were derived from the lower figure.
      - moderate
      - ``HOT_ENTRIES``, outline and chain lengths follow the first synthesis
-     - synthesis record with cells by unit
+     - superseded by HS-1
+     - closed
    * - DR-11
      - A list can be picked only every five cycles, so four busy connections
        give at most four headers in five cycles.
      - moderate
      - the claim is five or more connections, and the workload keeps 16 busy
-     - test=workload
+     - test=workload passing
+     - closed
    * - R2-1
      - ``HOT_ENTRIES`` 128, connections 0 to 127 each with two or more
        completions, refilled before they drain. Connection 128 never gets an
@@ -126,8 +157,10 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - an entry out of the round is evicted while others wait, and waiting
        connections are refilled from a FIFO in order
-     - test=refill, Murphi ownership model, model test
+     - test=refill passing (``cold_service_cycles`` 86 in the CI run of commit
+       bdb935e), Murphi ownership model, model test
        ``test_r2_1_connection_outside_hot_set_gets_an_entry``
+     - closed
    * - R2-2
      - 256 KiB of credit and a 512 KiB C2HData with nothing in flight, so no
        grant comes. With credit of at least the cost required, the connection
@@ -135,7 +168,9 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - a header may go with credit above 0, and the charge may take credit
        below 0
-     - test=streams, test=drr, model test ``test_r2_2_c2h_larger_than_window``
+     - test=streams, test=drr, both passing, model test
+       ``test_r2_2_c2h_larger_than_window``
+     - closed
    * - R2-3
      - The write command's index was freed at the pick. A new write command of
        the same connection takes it while the first R2T is outstanding, and two
@@ -144,7 +179,8 @@ named here have not been run yet, and their results go into the run records.
      - the index is freed only by its accepted release or a core reset, with an
        outstanding bit per index and the release checked against the stored
        connection
-     - test=r2t, model test ``test_r2_3_transfer_tags_stay_unique``
+     - test=r2t passing, model test ``test_r2_3_transfer_tags_stay_unique``
+     - closed
    * - R2-4
      - Quantum 40,960 for A and 4,096 for B, both with 4,096-byte C2HData. The
        round ended whenever A only fetched its next head, so B's quantum was
@@ -154,16 +190,20 @@ named here have not been run yet, and their results go into the run records.
        and the fallback fills the gaps. In the model, with ten connections and
        A at twice the others' quantum, A takes 10 of the first 60 picks instead
        of 6.
-     - test=drr, model test ``test_r2_4_round_stays_open_while_a_member_fetches``
+     - test=drr passing, ``drr_weight_ratio`` 10.15 against the model's 10.1,
+       model test ``test_r2_4_round_stays_open_while_a_member_fetches``
+     - closed
    * - R2-5
-     - A 1 MiB C2HData leaves a deficit of -983,064, so a later completion waits
-       16 advances, beyond 12 cycles. Sixteen connections with 8,192-byte PDUs
-       and a quantum of 4,096 reach only 89% of the rate.
+     - A 1 MiB C2HData leaves a deficit of -983,064, so a later completion
+       waits 16 advances, beyond 12 cycles. Sixteen connections with 8,192-byte
+       PDUs and a quantum of 4,096 reach only 89% of the rate.
      - serious
      - the fallback grants an entry ready except for deficit in any cycle where
        no entry of the round can go, charging its deficit. The model gives 11
        cycles and 100% with it, 27 cycles and 88.9% without.
-     - test=latency, test=workload, test=drr, model tests ``test_r2_5_*``
+     - test=latency, test=workload, test=drr, all passing, model tests
+       ``test_r2_5_*``
+     - closed
    * - S-1
      - Connection C claims an entry through an append while still queued in the
        waiting FIFO, with nothing queued behind it. Y is evicted and joins
@@ -173,36 +213,41 @@ named here have not been run yet, and their results go into the run records.
      - serious
      - a connection is in the FIFO at most once and is skipped at the head if
        hot. The waiting fields are never written back from a hot entry's copy.
-     - not yet covered. It needs a refill case with a connection that claims an
-       entry while queued, and the ownership model does not hold the FIFO.
+     - Murphi ownership model (rule O6, fault 6). test=refill reaches the case
+       only by chance.
+     - closed
    * - S-2
-     - The frozen netlist's only banned cell is FAx1, because the don't-use list
-       already holds the other three. Each FAx1 becomes three or four cells and
-       moves about two neighbours, about five of the budget, so the planned
-       2,000 would use about 10,000 of the 8,000 before any capacitance repair.
+     - The frozen netlist's only banned cell is FAx1, because the don't-use
+       list already holds the other three. Each FAx1 becomes three or four
+       cells and moves about two neighbours, about five of the budget, so the
+       planned 2,000 would use about 10,000 of the 8,000 before any capacitance
+       repair.
      - serious
-     - at most 1,000 FAx1, leaving about 2,000 for the capacitance repair
-     - synthesis record (count), ECO run with its budget script
+     - ``FAx1`` barred in synthesis, so no replacement is needed and the whole
+       budget is left for the capacitance repair
+     - synthesis report at commit bdb935e, 0 ``FAx1``
+     - closed
    * - S-3
      - Refilled connections arrive with a deficit at or below 0, so they are
-       victims of the third kind from their first valid cycle. With five or more
-       entries in the round and ready every cycle, the fallback never runs, and
-       a refilled entry can be evicted again before its first pick, until the
-       round ends.
+       victims of the third kind from their first valid cycle. With five or
+       more entries in the round and ready every cycle, the fallback never
+       runs, and a refilled entry can be evicted again before its first pick,
+       until the round ends.
      - moderate
      - none yet. A bit marking an entry picked since its claim, exempting
        unpicked entries from the third kind, would stop it. Rounds always end,
        so the wait is bounded.
-     - not covered. The model's workloads tried so far did not show it,
-       because their fallback picks served the refilled entries.
+     - not covered. No run aims at it.
+     - open
    * - S-4
-     - Two statements of the builder timing disagreed: ``bld_valid`` four cycles
-       after ``pick_fire``, and ``pick_fire`` in cycle 6 with ``bld_valid`` in
-       cycle 9. A builder that counted picks in flight on the first would hold
-       one pick too many or too few.
+     - Two statements of the builder timing disagreed: ``bld_valid`` four
+       cycles after ``pick_fire``, and ``pick_fire`` in cycle 6 with
+       ``bld_valid`` in cycle 9. A builder that counted picks in flight on the
+       first would hold one pick too many or too few.
      - minor
      - ``bld_valid`` three cycles after ``pick_fire``, as in the latency table
-     - test=latency, test=backpressure
+     - test=latency, test=backpressure, both passing
+     - closed
    * - S-5
      - A completion and the last C2H descriptor of its read arrive for one
        connection on the same edge. Appended completion first, the CapsuleResp
@@ -210,7 +255,8 @@ named here have not been run yet, and their results go into the run records.
      - moderate
      - a descriptor and a completion of one edge enter the response list
        descriptor first
-     - test=order, model test ``test_same_edge_descriptor_goes_first``
+     - test=order passing, model test ``test_same_edge_descriptor_goes_first``
+     - closed
    * - S-6
      - DEFAULT_QUANTUM is written while the core is in reset. The forward is
        dropped, and the APB register reads the new value while the core keeps
@@ -218,19 +264,77 @@ named here have not been run yet, and their results go into the run records.
      - moderate
      - the APB side sends both DEFAULT values again after each core reset, and
        STATUS[0] waits for them
-     - test=resets, test=apb
+     - test=resets, test=apb, both passing
+     - closed
    * - S-7
      - Output ports: the launch clock's insertion (300 ps, 315 ps derated)
        leaves about 177 ps of the west budget for clock-to-output and the wire.
        An output register 100 um inside the block misses it.
      - moderate
      - every output register at its pin on a short clock branch
-     - placement run, sign-off port budgets
+     - sign-off slack passing, 42 of 42 items (run 006), electrical passing
+       with port buffers (run 007)
+     - closed
    * - S-8
      - A CapsuleResp-only stream writes the SQ head through W3 every cycle, so
        an APB access to a hot context that also needs W3 could wait without
        bound.
      - moderate
-     - W3 gives an APB access a turn within the 32 ``pclk`` cycles the interface
-       allows
-     - test=apb (hot context during a CapsuleResp stream)
+     - W3 gives an APB access a turn within the 32 ``pclk`` cycles the
+       interface allows
+     - test=apb passing (hot context during a CapsuleResp stream)
+     - closed
+   * - M-1
+     - A window grant or quantum write for cold connection C starts its memory
+       read-modify-write, and C is claimed before the write reaches the bank
+       queue. The refill reads the old bank value, and the update is written to
+       a bank that is already stale.
+     - serious
+     - the refill read waits while a cold update of its connection is in flight
+       and takes the queued write by forwarding (O1)
+     - Murphi ownership model, fault 4, test=refill passing
+     - closed
+   * - M-2
+     - An entry is evicted while a grant matched to it is still in its apply
+       stage. The write-back leaves the queue and the entry is freed, and the
+       grant then lands on a freed entry.
+     - serious
+     - the write-back waits for matched updates, and an update is placed by the
+       entry's state in its apply cycle (O2, O3)
+     - Murphi ownership model, fault 5, test=refill passing
+     - closed
+   * - M-3
+     - An APB write of CTX_QUANTUM reaches a filling entry, and the refill then
+       overwrites it with the bank value.
+     - serious
+     - an APB context access waits while the entry fills or is evicted (O4)
+     - Murphi ownership model, fault 3, test=apb passing
+     - closed
+   * - M-4
+     - A connection joins the waiting FIFO at victim choice, while an append
+       still lands in its write-back. The FIFO head is then found hot and
+       dropped while its work is still being written back, and the connection
+       waits with work.
+     - serious
+     - the connection joins the FIFO in its write-back, and a hot head is
+       skipped with its waiting bit cleared at its owner (O5, O6)
+     - Murphi ownership model, fault 6, test=refill passing
+     - closed
+   * - M-5
+     - A popped CapsuleResp's index returns to the pool at the payload read and
+       is at once allocated to the same list as its tail. The popping-flag
+       compares then match the new entry, and the list loses it.
+     - serious
+     - a popped index returns at the head write, four cycles after the pick
+       (P3)
+     - Murphi pipeline model, fault 4, test=order passing
+     - closed
+   * - HS-1
+     - At the planned 128 entries the block synthesized to 228,227 cells, about
+       1,430 an entry against the plan's 420 to 470, and at 64 entries to
+       125,281, beyond the roughly 110,000 that sign-off fits on this machine.
+     - serious
+     - ``HOT_ENTRIES`` 32, which synthesized to 78,335 to 80,407 cells in runs
+       001, 002 and 006
+     - run 001, whole sign-off of run 006
+     - closed

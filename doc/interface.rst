@@ -549,13 +549,22 @@ Latency and rate
 
 A completion for a cold connection with credit above 0 and no other work, with
 the block idle (asleep or not) and ``hdr_ready`` high, gives ``hdr_valid`` for
-its CapsuleResp at most 12 cycles after its transfer. The design gives 11.
+its CapsuleResp at most 12 cycles after its transfer. The latency run measured
+11 at commit 0436bc1.
 
 With five or more hot connections that each have a header that may go, and
 ``hdr_ready`` high, the block sends one header every cycle. Deficit does not
 lower the rate, because the fallback fills every cycle in which no connection of
 the round can go. With four such connections it sends at most four headers in
 five cycles when each has work on one list only, because of the list fetch.
+
+Three events take a pick slot from the rate above:
+
+- each eviction of a hot-set entry holds the pick for one cycle,
+- each APB read of CTX_CREDIT, CTX_DEFICIT or CTX_STATE for a hot connection
+  holds the pick for one cycle,
+- a connection sits out the pick in the cycle before its window grant is
+  applied, and in the cycle after a write of its R2T limit.
 
 Payload pool and readies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -614,15 +623,17 @@ Where requests meet
    * - meeting
      - outcome
    * - pick, window grant, release and append to one connection in one cycle
-     - all take effect. Credit takes ``credit - cost + grant`` as one sum, then
-       saturates. The R2T count takes the pick and the release together.
+     - all take effect. The grant is applied in a cycle in which the connection
+       is not picked, so credit takes the charge and the grant one after the
+       other, each with saturation. The R2T count takes the pick and the release
+       together.
    * - pop and append on one list, including a list of one entry
      - both take effect. The appended entry leaves after the popped one and is
        never lost.
    * - completion and descriptor of one connection on the same edge
      - descriptor first in the response list
    * - window grant or release while the connection's entry is filling
-     - takes effect, added to the values read from memory
+     - takes effect, applied after the values are read from memory
    * - window grant or release while the connection's entry is evicting
      - takes effect, carried into the written-back context
    * - window grant or release for a cold connection
@@ -633,12 +644,16 @@ Where requests meet
      - dropped and counted in STALE_RELEASES, no other effect
    * - APB read of a hot connection's context
      - values from one cycle between the start of the access and its end, all
-       fields of one register from the same cycle
+       fields of one register from the same cycle. CTX_CREDIT, CTX_DEFICIT and
+       CTX_STATE are read from the entry and cost one pick slot. CTX_QUANTUM and
+       CTX_R2T_LIMIT are read from memory, which every write also reaches.
    * - APB write of quantum or R2T limit to a hot connection
-     - written into the entry in one cycle. A pick or round advance in that cycle
-       uses the old value, later ones the new.
-   * - APB context write while the connection's entry is filling or evicting
-     - takes effect, and the written value wins over the one in memory
+     - written into the entry and into memory in one cycle. A pick or round
+       advance in that cycle uses the old value, later ones the new. A limit
+       write holds the connection out of the next pick.
+   * - APB context access while the connection's entry is filling or evicting
+     - waits, with ``apb_ready`` low, until the entry is valid or freed, and then
+       takes effect. A written value wins over the one in memory.
    * - APB write of quantum or R2T limit while traffic runs
      - each pick and round advance uses either the old or the new value while
        the access is in progress, the new one after ``apb_ready``
@@ -749,8 +764,8 @@ STALE_RELEASES, which any write clears.
 - STATUS[0] is set when the core is out of reset, its sweep is done and its copy
   of both DEFAULT values matches the APB copy. STATUS bits reach ``pclk``
   through synchronizers and lag the core by up to three ``pclk`` cycles.
-- CTX writes to a hot connection go to its entry, and to a cold one go to
-  memory, with the same outcome. A new quantum is first used at the next round
+- CTX writes to a hot connection go to its entry and to memory, and to a cold
+  one go to memory, with the same outcome. A new quantum is first used at the next round
   advance that adds one, and a new limit at the next pick.
 
 Resets
@@ -828,3 +843,25 @@ The memories are disabled while ``scan_en`` is high. The functional ports are no
 defined in shift mode, and both resets must be applied before functional use.
 In functional mode ``scan_out`` carries no meaning. Chain lengths follow from the
 first synthesis and are recorded in the run records.
+
+Known differences
+-----------------
+
+The RTL departs from this note in these cases, which the testbench runs do not
+reach:
+
+- The latency bound of 12 cycles holds only while the core's context pipeline is
+  idle. A window grant for the cold connection transferred just before its
+  completion is written to memory first, and the refill waits behind it. That
+  case gave 18 cycles on the core before its rework at commit 304a964, and has
+  not been measured since.
+- A cold ``cpl``, ``c2h`` or ``wcmd`` transfer that finds no free hot-set entry
+  does not queue behind the connections already waiting. It waits at the single
+  append stage until an eviction frees an entry, so the appends of the other two
+  of these ports wait behind it as well. A cold append that finds a free entry
+  takes it even while other connections wait.
+- A DEFAULT write that reaches the core while it sweeps after a core reset can
+  leave some connections with the old value and some with the new.
+- A release check or a queued memory write can wait for as long as one memory
+  bank is read in every cycle, so ``rel_ready`` can stay low for longer than a
+  few cycles.

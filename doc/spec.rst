@@ -10,8 +10,9 @@ header (CapsuleResp, C2HData or R2T) with its routing to the TCP transmit engine
 Connections are chosen by deficit round robin, within each connection's
 send-window credit and, for an R2T, below its outstanding-R2T limit.
 
-The block is one flat level in ASAP7 with about 80,000 placed standard cells and
-16 SRAM macros, closed at 1.05 GHz at SS (0.63 V, 100 C) with hold also closed at
+The block is one flat level in ASAP7 with 16 SRAM macros and, at its default of
+32 hot-set entries, about 80,000 synthesized standard cells (section Size of the
+hot set). It closes at 1.05 GHz at SS (0.63 V, 100 C), with hold also closed at
 FF. What is seen at the ports and registers is given in Mirepoix-TXS interface,
 and this note does not repeat it.
 
@@ -35,7 +36,8 @@ and this note does not repeat it.
    * - resets
      - ``rst_n`` (core) and ``presetn`` (APB), both active low
    * - sizing parameter
-     - ``HOT_ENTRIES``, default 128, accepted range 64 to 160
+     - ``HOT_ENTRIES`` of the top, default 32, below the planned range of 64 to
+       160 for the reason given in section Size of the hot set
 
 Work and lists
 --------------
@@ -170,7 +172,10 @@ with at least six connections backlogged and credit open, with the reference
 model under the same input. The tolerance is one largest cost plus one quantum,
 or 5% of the connection's bytes, whichever is larger. We set it by reasoning
 about the model's timing, which differs from the RTL's by a cycle or two at a
-refill or a memory conflict, and it has not yet been compared with an RTL run.
+refill or a memory conflict. The per-connection comparison has not been made on
+an RTL run. The drr run checks the ratio of headers sent by connections of
+quantum 40,960 and 4,096 instead, which read 10.15 at commit 0436bc1 against the
+model's 10.1.
 
 Transfer tags and releases
 --------------------------
@@ -208,10 +213,11 @@ Hot set, ownership and eviction
 The hot set is a write-back cache of the context of up to ``HOT_ENTRIES``
 connections with work. An entry holds the pick fields (connection, credit,
 deficit, R2T count, list flags, head kind and cost, toggle) and the side fields
-(list heads, SQ head, quantum, R2T limit). The list tails of a hot connection live
-in the ingress tail table, one row an entry, so that an append never needs the
-one read port. While a connection is hot its banks are stale, and every update
-goes to its entry or its tail row.
+(SQ head, quantum, R2T limit). The head and tail of each of its two lists are
+kept in a list module of the entry's own (``txs_hotset_list``), and the append
+stage reads the tail from there, so an append never needs the one read port.
+While a connection is hot its banks are stale for credit, deficit, count and
+lists, and every update of those goes to its entry.
 
 Four write ports reach every entry:
 
@@ -222,51 +228,60 @@ Four write ports reach every entry:
 - W3, work: an append and the SQ head of a hot connection, refill insertion,
   eviction, and APB access to a hot context, one operation a cycle.
 
-All four can hit one entry in one cycle. Credit takes the charge and the grant
-in one adder. Each port finds its entry by comparing the connection against every
-claimed entry.
+All four can hit one entry in one cycle, except that a grant and a charge never
+meet: an entry whose grant applies in the next cycle sits out that pick, so one
+adder serves both. The append, window and release ports each find their entry
+by comparing the connection against every claimed entry. W0 and the context
+name the entry directly.
 
 Claim and refill
 ~~~~~~~~~~~~~~~~
 
 An entry is free, filling, valid or evicting. On a miss, an append claims a free
-entry at once in the filling state, and from then on W1, W2 and W3 match it and
-their updates accumulate in it. The refill adds the bank values in and never
-overwrites them: credit, deficit and R2T count are added, and the bank's lists
-come first with the lists built while filling joined behind them by one link
-write. The SQ head, quantum and R2T limit take the value written while filling,
-if any, and the bank value otherwise.
+entry at once in the filling state, and from then on W1, W2 and W3 match it.
+Nothing matched while the entry fills is lost or overwritten by the refill:
+
+- grants and releases are held beside the hot set, summed, and applied in the
+  cycles after the refill,
+- an append waits in the append stage and the refill writes it behind the
+  bank's list in the same cycle, with one link write,
+- an APB context access waits until the entry is valid.
+
+The refill itself waits behind any cold update of its connection that was
+queued before the claim, and reads what that update wrote.
 
 Eviction
 ~~~~~~~~
 
-An entry whose lists are both empty, with no fetch in flight, is written back
-and freed, so that the block can go idle. When a connection needs an entry and
-none is free, one is evicted. The victim is, in this order:
+An entry is evicted only when an entry is needed. An entry whose lists are both
+empty stays hot until then, and counts as idle, so the block can still sleep.
+The victim is, in this order:
 
-#. an entry with both lists empty,
+#. an entry with both lists empty, when a cold append waits or no entry is free,
 #. an entry that is blocked (credit at or below 0, or only R2T work at its
-   limit),
-#. an entry whose deficit is at or below 0, which is out of the round.
+   limit), when a cold append waits,
+#. an entry whose deficit is at or below 0, which is out of the round, when a
+   cold append waits.
 
-An evicting entry stays matchable until its write-back has left the bank write
-queue. An update that arrives after the read port took the entry's fields goes
-into the write-back.
+Within each kind the lowest-numbered entry is taken. No update to an evicting
+entry is lost. One matched before the entry closes lands in the entry and is
+read out with it, and one after the close goes to the banks as a cold update,
+which is ordered behind the write-back.
 
 Waiting connections
 ~~~~~~~~~~~~~~~~~~~
 
-A connection that has work and no entry waits in a FIFO kept as a linked list
-through the context banks (the waiting bit and next field of the context word).
-Free entries go to the FIFO head, in order. An evicted connection with work joins
-the tail behind those already waiting. A cold append joins the tail too when no
-entry is free or the FIFO is not empty, and waits in its port register, with
-that port's ready low, until its connection has an entry. One claim and one
+A connection evicted with work waits in a FIFO kept as a linked list through the
+context banks (the waiting bit and next field of the context word). It joins the
+tail in its own write-back. Waiting connections take entries only as entries
+free, in order, and never cause an eviction, because a waiting connection may
+itself be blocked. A cold append that finds no free entry waits in the append
+stage until an eviction frees one, and does not join the FIFO. One claim and one
 eviction are in progress at a time.
 
 Without the eviction of entries out of the round, a cold connection could wait
-forever: with ``HOT_ENTRIES`` of 128 and connections 0 to 127 each holding two or
-more completions that are refilled before they drain, connection 128 never gets an
+forever: with every entry held by connections that each keep two or more
+completions refilled before they drain, one more connection never gets an
 entry. The reference model shows it with four entries (test
 ``test_r2_1_connection_outside_hot_set_gets_an_entry``).
 
@@ -277,29 +292,18 @@ The linked FIFO needs three rules:
 - A connection that claimed an entry through an append while still in the FIFO
   keeps its place and is skipped when it reaches the head.
 - The waiting bit and next field are never written back from a hot entry's copy.
-  Another connection can join behind a hot connection that is still in the FIFO,
-  and an eviction that wrote the stale next field back would cut the FIFO there.
-  The eviction write-back therefore merges these fields from the bank, or the
-  entry's copy is updated whenever the FIFO changes them.
-
-One weakness of the victim rule is listed and not fixed. A connection refilled
-from the FIFO arrives with a deficit at or below 0, because cold connections
-never add their quantum, so it is a victim of the third kind from its first
-valid cycle. While other entries hold the round and are ready every cycle, the
-fallback never runs, and a fresh entry can be evicted again before its first
-pick. The refill and eviction then cycle through the waiting connections without
-sending for them, until the round ends. A bit that marks an entry picked since
-its claim, and exempts unpicked entries from the third kind, would stop that. It
-is not part of the design yet.
+  The eviction write-back keeps them from the bank, together with the quantum
+  and R2T limit.
 
 Pop and append on one list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A list of one entry can be popped while an entry is appended to it. The pick
-sets a popping flag on that list. An append that finds the flag set and the tail
-equal to the popped entry writes the new entry as the list's next head itself,
-and W0's later head write for that list is dropped. A read of an address with a
-write still queued takes the queued data, so the walk never reads a stale link.
+sets a popping flag on that list, and an append that finds the flag set and the
+tail equal to the popped entry writes the new entry as the list's next head
+itself. W0's later head write for that list is then dropped. A read of an
+address with a write still queued takes the queued data, so the walk never reads
+a stale link. The cycles are given in section Core microarchitecture.
 
 Payload pool
 ------------
@@ -410,14 +414,14 @@ by ``conn[9:2]``.
      - next index
    * -
      - [10]
-     - next kind
+     - next kind (0 CapsuleResp, 1 C2HData, 0 on the R2T list)
    * -
      - [31:11]
      - next cost
    * - u_pay
      - [127:0]
-     - the port word: a CQE with the six flags over [69:64], a C2H descriptor,
-       or a write command
+     - the port word: a CQE with the six flags over [69:64], a C2H descriptor
+       as received, or a write command as ``{32'b0, wcmd_data}``
 
 The CQE's SQHD field is replaced when the header is built, so the flags can sit
 over it. Every macro has an arbiter in its owner. Header-path reads go first,
@@ -432,8 +436,11 @@ kit's Verilog models of these macros OR the written data into the word, so they
 cannot clear a bit. The testbench and sign-off use the project's own behavioural
 model of each macro, which drives read data to X while chip enable is low.
 
-Pipeline and latency
---------------------
+Core microarchitecture
+----------------------
+
+Cold completion
+~~~~~~~~~~~~~~~
 
 A completion for a cold connection, with credit open, no contention and the
 block idle, goes through these steps. A step happens in the cycle shown and is
@@ -448,41 +455,181 @@ registered at its end.
    * - 0
      - transfer at the port
    * - 1
-     - gated regions wake. Payload entry allocated and its write queued. Hot-set
-       lookup misses and claims an entry. Bank read requested.
+     - gated regions wake. Port register, arbitration and pool allocation into
+       the hot set's append buffer, payload write registered. The idle context
+       latches the connection for an early bank read.
    * - 2
-     - credit and context banks read
+     - stage B: the connection is compared with every claimed entry, and on a
+       miss the first free entry is claimed (filling). Early read of ``u_crd``
+       and ``u_ctx`` issued.
    * - 3
-     - refill data registered next to the hot set
+     - stage C: the append is written as head and tail. The context confirms the
+       early read.
    * - 4
-     - entry written (W3) with the new list state, eligibility set
+     - W3 refill: entry valid, eligibility from the bank data
    * - 5
      - pick
    * - 6
      - read port gives the head index and SQ head, ``pick_fire`` high
    * - 7
-     - payload bank read
+     - payload and link reads
    * - 8
-     - payload registered
+     - macro data, with forwarding from the write queues
    * - 9
-     - payload carried east, ``bld_valid`` high at the builder
+     - ``bld_valid`` high at the builder. W0 writes the popped list's new head.
    * - 10
-     - header built into the output register
+     - the same list can be picked again. The builder registers the header.
    * - 11
      - ``hdr_valid`` high
 
-The limit is 12 cycles, which leaves one cycle of margin. Any extra stage needs
-a saving elsewhere. Two conditions keep the table:
+The limit is 12 cycles. The latency run measured 11 at commit 0436bc1. Two
+conditions keep the table:
 
 - The regions must take the edge that ends cycle 1, so the wake enable is formed
-  from the registered port valids without a further register. A registered wake
-  would use the spare cycle.
+  from the registered port valids without a further register.
 - The fallback picks a fresh entry whose deficit is at or below 0 in cycle 5.
-  Without it, a connection with debt would wait for round advances.
 
-For a hot connection an append is written in cycle 1 and the pick can follow in
-cycle 2, so its header can appear in cycle 8. The interface states the bounds a
-testbench uses.
+The early read depends on an idle context. When the context is busy with a cold
+update of the same connection, the refill waits behind it (Known weaknesses).
+For a hot connection the append is written in stage C, in cycle 3, so the pick
+can follow in cycle 4.
+
+Pick loop
+~~~~~~~~~
+
+The loop runs from the registered ready and in-round vectors through a
+four-tier arbiter (in the round above the pointer, in the round, ready above the
+pointer, ready) to the next eligibility of every entry. The eligibility after a
+pick compares credit and deficit with the cost (credit above the cost, deficit
+above the cost), so no adder sits in the loop. A window grant and a pick share
+the credit adder and never meet, because an entry whose grant applies in the next
+cycle sits out that pick. The round advance is registered, and an entry picked
+in the advance cycle gets its quantum one cycle later. The cycle after an
+advance never advances again.
+
+Claims and refill
+~~~~~~~~~~~~~~~~~
+
+Every claim, by an append miss or by the waiting FIFO's head, queues a refill in
+the context. A refill waits behind any cold update already queued for its
+connection. A cold update that arrives in the cycle of the refill read cancels
+the refill, which is then read again behind the update. Grants and releases that
+match a filling entry are saved beside the hot set and applied in the cycles
+after the refill. If the bank's list is not empty, the claimed append goes
+behind it with one link write. A grant or release for a connection whose append
+entered the hot set in this cycle or the last one waits a cycle, until that
+append has claimed its entry.
+
+Eviction steps
+~~~~~~~~~~~~~~
+
+The context does one operation at a time. An eviction goes through these steps:
+
+#. The victim is chosen as in section Eviction, and the entry closes one cycle
+   after the request. It is no longer matched, and later updates go to the banks
+   as cold updates.
+#. Updates matched before the close are applied within two more cycles, and the
+   context waits until no fetch, append, grant or release of the entry is in
+   flight.
+#. The pick is held for one cycle, and the entry is read out through the read
+   port in that slot.
+#. Both banks are written by read-modify-write, keeping the quantum, R2T limit
+   and waiting fields from the bank. A positive deficit is cleared when both
+   lists are empty.
+#. A connection that still has work, and is not in the FIFO, joins its tail in
+   the same write, and a second write links it behind the old tail. A FIFO head
+   found hot is skipped when it comes up.
+
+Popping flag
+~~~~~~~~~~~~
+
+With the pick in cycle t:
+
+- The pick sets the list's popping flag, and notes whether the popped entry is
+  the tail.
+- An append in cycle t itself links behind the old tail. The link read of cycle
+  t+2 takes its queued link write by forwarding.
+- An append from t+1 to t+4 that finds the popped entry still the tail writes
+  itself as the list's head, writes no link word, and marks the head as taken.
+- W0 in t+4 clears the flag. Its head write is dropped when the head was taken
+  or an append takes it in the same cycle. Otherwise W0 empties the list when
+  the popped entry was the tail, and writes the next index as head in all other
+  cases.
+- A popped CapsuleResp or C2HData index returns to the pool at the head write,
+  not at the payload read.
+
+These are rules P1 to P4 of Protocol models, section Rules decided from the
+models.
+
+Where updates meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - meeting
+     - outcome
+   * - window grant and a pick of one entry
+     - never in one cycle, the entry sits out the pick
+   * - release and an R2T pick of one entry
+     - combined in the count, which never goes below 0
+   * - W3 and W0 on one list
+     - W3 wins
+   * - grant or release while the entry fills
+     - saved, applied after the refill
+   * - grant or release matched before the claim
+     - a cold update, and the refill waits behind it
+   * - grant or release while the entry is evicted
+     - before the close into the entry, after it a cold update applied to the
+       written-back word
+   * - APB read of CTX_CREDIT, CTX_DEFICIT or CTX_STATE, hot connection
+     - found through stage B, read through the read port, which holds the pick
+       for one cycle
+   * - APB read of CTX_QUANTUM or CTX_R2T_LIMIT
+     - read from the bank, hot or cold
+   * - APB write of a quantum or limit, hot connection
+     - written to the entry and the bank. A limit write holds the entry out of
+       the next pick.
+   * - APB access while the entry fills or is evicted
+     - waits until the entry is valid or freed
+   * - release with a wrong generation, an index not outstanding, or a wrong
+       connection in the payload
+     - consumed, dropped and counted
+   * - release whose tag is already in the check pipeline
+     - waits until the first one is decided
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These are known in the built core and are not fixed:
+
+- An entry costs far more than planned (section Size of the hot set).
+- The cold latency of 11 holds only with the context idle. A window grant
+  transferred just before the completion gave 18 cycles, measured on the core
+  before its rework at commit 304a964 and not measured since.
+- Deficit round robin is approximate, because the fallback fills the gaps, so
+  unequal quanta set the byte shares only roughly.
+- An entry cannot be picked in the cycle its grant applies.
+- Every eviction and every hot APB read of credit, deficit or state costs a pick
+  slot.
+- Window and release stages stall while their target fills, and appends stall
+  behind an append to a filling entry.
+- The context reads both banks for every append while it is idle.
+- A release check or a queued bank write can starve if one bank is read every
+  cycle.
+- The victim encoder is fixed-priority, so low-numbered entries are evicted
+  first.
+- A bank is not allocated from in two cycles running, so the append rate halves
+  when only one bank has free entries.
+- A DEFAULT write that reaches the core during the sweep can leave some
+  connections with the old default and some with the new.
+- A connection refilled from the FIFO arrives with a deficit at or below 0, so
+  a stalled claim can evict it again before its first pick. A bit that marks an
+  entry picked since its claim, and exempts it from the third victim kind, would
+  stop that.
+- Overlapping core and APB resets restart the generation at 0 (section Transfer
+  tags and releases).
 
 Output stage and back-pressure
 ------------------------------
@@ -576,11 +723,12 @@ is:
 
 We budget the 15% as at most 8% for leakage, 4% for the free-running flops and
 3% for the trunk. The flop share scales with the 1,000 flops that keep their
-clock against the block's whole flop count, which follows from the first
-synthesis. Leakage is the share most at risk, because SLVT may take up to 25% of
+clock against the block's whole flop count, 14,743 in the synthesis of commit
+bdb935e. Leakage is the share most at risk, because SLVT may take up to 25% of
 the instances, so SLVT is placed only where a path needs it. The measured figures
-come from the power run on the workload run's activity, recorded in the run
-records.
+come from the power run on the workload run's activity. No power run has
+completed yet: the whole sign-off of run 006 could not run the bench and the
+checks that depend on it.
 
 Scan
 ----
@@ -590,29 +738,75 @@ There are 17 chains. Chains 0 to 15 run on ``clk`` from ``scan_in[15:0]`` to
 flops, stitched by location. Chain 16 runs on ``pclk``. One clock a chain means no
 lockup latches. Reset synchronizer flops stay off the chains, and no chain ends
 on a synchronizer's first stage. The RTL top declares the scan ports with the
-outputs tied low until stitching. Chain lengths follow from the first synthesis,
-as recorded in the run records.
+outputs tied low until stitching. In the placement of commit bdb935e the clk
+chains held 911 or 912 flops each and the pclk chain 145.
+
+Size of the hot set
+-------------------
+
+``HOT_ENTRIES`` is 32 by default, set from the trial syntheses. The planned 128
+entries gave far more cells than the plan allowed, and 64 still more than
+sign-off fits on this machine, which is about 110,000 synthesized cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HOT_ENTRIES``
+     - synthesized cells
+     - run
+   * - 128
+     - 228,227
+     - run 001, commit 7469937
+   * - 64
+     - 125,281
+     - run 001, trial at commit 996fda7
+   * - 32
+     - 78,335 and 78,674
+     - run 001 trial at 996fda7, run 002 at commit bba1fa9
+
+The requirements allow the parameter below its range when 64 entries exceed
+what sign-off fits, and 32 comes nearest the planned 80,000 cells. The workload
+keeps 16 connections busy, which 32 entries hold. The whole sign-off of run 006
+(commit 6dd0997) counted 80,407 synthesized cells, and the synthesis of the
+reworked core at commit bdb935e gave 86,554.
+
+At 128 entries an entry cost about 1,430 cells, against the plan's 420 to 470.
+Most of it is the entry's own state and its write ports:
+
+- about 160 flops, each with an inverter, because the kit's scan flop has only
+  an inverted output,
+- the adders for credit and deficit, with the precomputed charge,
+- the compare of the connection at the append, window and release ports,
+- the write muxes that select among the write ports and the refill.
+
+The read port and its readout muxes add about 260 cells an entry. At commit
+bdb935e the hot set held 50,561 of the 86,554 cells and 6,699 of the 14,743
+flops.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle fixed at RTL freeze. Its area is the cell area
-from the first synthesis, scan flops included, plus the 15,449 um2 of macros,
-over the starting utilization of 62%:
+The outline is a 3:2 rectangle fixed at RTL freeze. Its area is the synthesized
+cell area, scan flops included, plus the 15,449 um2 of macros, over the starting
+utilization of 62%:
 
 - macros: 8 x (16.72 x 84.0) + 4 x (16.72 x 42.0) + 4 x (8.36 x 42.0) =
   11,236 + 2,809 + 1,404 = 15,449 um2,
 - core area A = (cells + 15,449) / 0.62, width = sqrt(1.5 A), height = width / 1.5.
 
-Utilization counts cells and macros over the core, as sign-off's figure does. The
-outline and the band widths follow from the first synthesis as recorded in the
-run records.
+Utilization counts cells and macros over the core, as sign-off's figure does. At
+32 entries the CI placement of commit bdb935e, from 11,576 um2 of synthesized
+cells, derived a core of 260.8 x 173.9 um, and the floorplan check read a
+utilization of 61.96% there (63.92% after placement). The band widths are
+derived from the same synthesis.
 
 The 84-um macros stand in pairs, one flush with the south edge and one with the
-north, so each pair is a wall with a gap of the height less 168 um. For the gap
-to be at least 8 um the height must be at least 176 um, so the core area at
-least 1.5 x 176^2 = 46,464 um2, and the cell area at least 46,464 x 0.62 - 15,449,
-about 13,360 um2. Below that the walls must be rearranged. The fakeram views
+north, so each pair is a wall with a gap of the height less 168 um. We planned
+for a gap of at least 8 um, which needs a height of 176 um. At 32 entries the
+height is 173.9 um and the gap about 5.9 um, narrower than the two halos, so the
+gap holds no rows and only wires pass it. The floorplan check passed on this
+outline at commit bdb935e, and the router left no violations in runs 006 and
+007. The fakeram views
 block M1 to M4 only, so signals cross the walls on M5 to M7 (M6 runs horizontal)
 and through the gap. No macro is rotated, and each faces its pins toward the
 logic it serves.
@@ -624,7 +818,7 @@ logic it serves.
    * - band, west to east
      - contents
    * - ingress
-     - port registers, pool allocation, tail table, append logic
+     - port registers, pool allocation, release check, append arbitration
    * - payload wall
      - ``u_pay0`` (south) and ``u_pay1`` (north) in R0, facing ingress.
        ``u_pay2`` (south) and ``u_pay3`` (north) in MY, facing east.
@@ -686,19 +880,15 @@ extraction rules. It is applied by script at build time, as an ECO on the frozen
 signed-off routed database, under the same limits. At most 10% of standard-cell
 instances may be changed or moved, about 8,000 at 80,000 placed.
 
-The frozen synthesis keeps the kit platform's usual don't-use list of the weak
-xp and x1p cells. That list already holds HAxp5, XOR2xp5 and XNOR2xp5, so the
-only banned cell left in the frozen netlist is FAx1. The kit has no other full
-adder, so each FAx1 becomes three or four cells (two XOR2 and a MAJ, with an
-inverter where the output polarity needs one). Counting the removed cell, the
-added ones and about two neighbours that legalization moves, one replacement
-costs about five of the budget.
-
-We keep about 2,000 of the 8,000 for the repair of the capacitance increase
-(resizing and buffering on the long routes), which leaves about 6,000 for
-replacements, or about 1,200 FAx1. The limit is therefore 1,000 FAx1 instances,
-counted at every synthesis and recorded in the run records. Placement keeps free
-area beside the adders, and the long routes keep setup slack for 10% more wire
+Synthesis bars ``FAx1`` as well as the kit platform's usual don't-use list of the
+weak xp and x1p cells, which already holds HAxp5, XOR2xp5 and XNOR2xp5. The
+frozen netlist therefore holds none of the four banned cells, and the whole
+budget of about 8,000 is left for the repair of the capacitance increase
+(resizing and buffering on the long routes). The synthesis report of the CI run
+at commit bdb935e counts 0 of each. Barring ``FAx1`` has a cost: at 64 entries
+it raised the cells from 130,186 to 135,422 and the estimated worst slack from
+-360 to -525 ps (run 001, commit 20cd61d), because the adders are then built
+from slower gates. The long routes keep setup slack for 10% more wire
 capacitance.
 
 Unit boundaries
@@ -714,8 +904,7 @@ Unit boundaries
    * - ``txs_ingress``
      - core
      - input port registers (cpl, c2h, wcmd, rel, win), arbitration, pool
-       allocation and free vectors, payload write queues and bank arbiters, tail
-       table, append
+       allocation and free vectors, release check, appends to the hot set
    * - ``txs_context``
      - core
      - refill and eviction, waiting FIFO, updates to cold connections, APB
@@ -723,6 +912,15 @@ Unit boundaries
    * - ``txs_hotset``, ``txs_hotset_entry``, ``txs_pick``
      - core
      - ``HOT_ENTRIES`` entries, one read port, four write ports, the pick
+   * - ``txs_hotset_list``
+     - core
+     - head, tail and popping flags of one list of one entry
+   * - ``txs_bank_port``
+     - core
+     - one macro's port: reads first, a write queue, forwarding of queued writes
+   * - ``txs_skid``
+     - core
+     - two-register buffer with a registered ready
    * - ``txs_list_walk``
      - core
      - pops the picked list, fetches the next head and its cost
@@ -880,12 +1078,15 @@ connection, ``quantum`` or ``r2t_limit``, value), ``core_resets`` (cycles) and
 ``python3 model/txs_model.py TRACE`` checks it and exits 1 on a violation and 2 on
 a release with no fixed outcome.
 
-The self-checking testbench is written from Mirepoix-TXS interface by an engineer
-other than the RTL's author. Its runs are workload, latency, streams, order, drr,
-r2t, refill, backpressure, wake, apb, resets and random. The workload run prints
-``FIGURE header_rate_pct`` and the latency run ``FIGURE cpl_latency_cycles``.
+The self-checking testbench is written from Mirepoix-TXS interface, apart from
+the RTL. Its runs are workload, latency, streams, order, drr, r2t, refill,
+backpressure, wake, apb, resets and random, and all twelve passed at commit
+0436bc1, with ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and
+``drr_weight_ratio`` 10.15. Its checks and cases are in Mirepoix-TXS
+verification.
 
 Because the hot set caches context while grants, releases and appends keep
-arriving, the ownership between banks and hot set, and the pipeline that
-refills, evicts, appends and pops, are model-checked in Murphi
-(``model/ownership.m`` and ``model/pipeline.m``) before that RTL is written.
+arriving, the ownership between banks and hot set, and the pipeline that pops
+and appends, are model-checked in Murphi (``model/ownership.m`` and
+``model/pipeline.m``). Both pass, and each of their eleven planted faults is
+caught (Protocol models, section Results).
