@@ -188,6 +188,7 @@ ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
+	$(MAKE) route
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 

@@ -56,6 +56,9 @@ if {$setup_slack < -0.02 * $period || $hold_slack < -10.0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top
+if {[file size $folder/route_drc.rpt] > 0} {
+    error "detailed routing left violations, listed in $folder/route_drc.rpt"
+}
 
 # FILL
 # Each row gets fillers of every Vt, since a gap takes the implant of the cells beside it.
