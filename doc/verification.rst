@@ -244,9 +244,10 @@ object of the small FIFO class in the package.
 Results
 -------
 
-Last runs, on the RTL of commit 7b449f6 (``HOT_ENTRIES`` of 32), with the build
+Last runs, on the RTL of commit 304a964 (``HOT_ENTRIES`` of 32), with the build
 and run commands above. Times are Verilator's, one run at a time. The twelve
-runs take 118,000 cycles and 3.6 seconds together.
+runs take 108,000 cycles and 4.0 seconds together, and the sign-off command's
+bench check passes all sixteen of its items on the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -258,76 +259,83 @@ runs take 118,000 cycles and 3.6 seconds together.
      - cycles
      - seconds
    * - ``+test=workload``
-     - fail
-     - header_rate_pct 99.95, append_rate_pct 90.08
-     - 9,221
-     - 0.30
+     - pass
+     - header_rate_pct 100, append_rate_pct 99.30
+     - 9,246
+     - 0.54
    * - ``+test=latency``
      - pass
      - cpl_latency_cycles 11
-     - 2,616
-     - 0.07
+     - 2,624
+     - 0.09
    * - ``+test=streams``
      - pass
      - c2h_stream_rate_pct 100, cpl_stream_rate_pct 100
-     - 6,179
-     - 0.24
+     - 6,330
+     - 0.27
    * - ``+test=order``
      - pass
      -
-     - 6,271
-     - 0.19
+     - 6,145
+     - 0.14
    * - ``+test=drr``
-     - fail
-     - drr_weight_ratio 9.87, deficits -524 and 476
+     - pass
+     - drr_weight_ratio 10.15
      - 11,120
-     - 0.33
+     - 0.42
    * - ``+test=r2t``
      - pass
      -
-     - 11,448
-     - 0.36
+     - 10,666
+     - 0.23
    * - ``+test=refill``
      - pass
-     - cold_service_cycles 90
-     - 38,792
-     - 0.95
+     - cold_service_cycles 86
+     - 29,364
+     - 0.92
    * - ``+test=backpressure``
      - pass
      -
-     - 6,524
-     - 0.34
+     - 6,591
+     - 0.26
    * - ``+test=wake``
      - pass
      -
-     - 3,776
-     - 0.09
+     - 3,801
+     - 0.10
    * - ``+test=apb``
      - pass
      -
-     - 6,204
-     - 0.18
+     - 6,330
+     - 0.12
    * - ``+test=resets``
      - pass
      -
-     - 5,196
+     - 5,171
      - 0.16
    * - ``+test=random +seed=7``
      - pass
      -
-     - 10,650
-     - 0.43
+     - 10,616
+     - 0.72
 
-Both simulators give the same figures and cycle counts on every run. The two
-failures are listed in ``tb/pending``:
+Both simulators give the same figures and cycle counts on every run.
+
+The RTL before it (commit 7b449f6) failed two runs, and both faults were fixed
+in 304a964:
 
 - workload: with completions, descriptors and write commands offered on all
-  three ports every cycle, the block takes 3,603 of them in the 4,000-cycle
-  window while it sends 3,998 headers, although no pool share is full. The
-  lists drain, so one header a cycle is not sustained.
-- drr: after one C2HData of 1,500 or 2,500 bytes on a connection with quantum
-  1,000 and nothing else queued, its deficit reads 476 or -524, so its quantum
-  was added twice. The reference model gives -524 and -1,524.
+  three ports every cycle, the block took 3,603 of them in the 4,000-cycle
+  window while it sent 3,998 headers, although no pool share was full, so the
+  lists drained (``header_rate_pct`` 99.95, ``append_rate_pct`` 90.08).
+- drr: after one C2HData of 1,500 or 2,500 bytes alone on a connection with
+  quantum 1,000, the deficit read 476 or -524, its quantum added twice. The
+  reference model gives -524 and -1,524.
+
+Earlier RTL also gave a weight ratio of 6.75 for quanta of 40,960 and 4,096,
+where the reference model gives 10.1 for the same backlogged input, and a
+deficit of 0 for a hot connection blocked by credit, where the round advance
+gives it its quantum.
 
 Seen to fail
 ------------
