@@ -7,7 +7,7 @@ PYTHON := python3
 
 include tools/tools.mk
 
-.PHONY: test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -181,6 +181,13 @@ model:
 	$(MAKE) -C model
 
 # CONTINUOUS INTEGRATION
+# ROUTED SLACK
+# The check must also reject a summary with negative slack.
+check-route: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_route_slack.py $(FLOW_DIR)/final/summary.txt
+	if $(PYTHON) scripts/check_route_slack.py tests/cases/route_summary_negative.txt > /dev/null; then \
+	    echo "the route slack check passed tests/cases/route_summary_negative.txt"; exit 1; fi
+
 test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
@@ -189,6 +196,7 @@ ci: test-model
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
 	$(MAKE) route
+	$(MAKE) check-route
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 
