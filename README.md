@@ -46,9 +46,11 @@ Closed:
 - The whole RTL at full size, and a self-checking testbench of twelve runs, all passing.
 - Constraints for both modes, synthesis, floorplan, power grid, placement with 17 scan chains,
   clock tree, routing, routed repair and GDS.
-- CI: the reference model's tests, the testbench and mutants, the flow through placement, the
-  early sign-off of the placed design, equivalence of the placed netlist with the RTL, and the
-  floorplan and scan rules check.
+- CI: the reference model's tests, the testbench and mutants, the flow through detailed routing
+  (stopping on any router violation or negative routed slack that `signoff/pending` doesn't list),
+  the early sign-off of the placed design, equivalence of the placed netlist with the RTL, and the
+  floorplan and scan rules check. At commit 08bb8d9 the routed design read +37.4 ps of setup slack
+  at SS and +3.5 ps of hold slack at FF in the flow's final report.
 
 Open:
 - SIGNOFF PASS has not been reached. Run 007 failed DRC on seven via enclosures in the upper
@@ -69,9 +71,9 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed DEF, equivalence, floorplan check |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants`, the flow through routing, `signoff run --early` on the placed DEF, routed slack check, equivalence, floorplan check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes |
-| `make check-floorplan`, `check-skew`, `check-vt`, `check-banned` | the project's own checks of targets that sign-off does not measure |
+| `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned` | the project's own checks of targets that sign-off does not measure |
 | `make signoff` | the whole sign-off on the routed design (about 36 minutes, 36 GB) |
 | `make model` | the Murphi models (outside CI) |
 
