@@ -63,5 +63,18 @@ ones did, and came with the minimum-width M6 pads of the same stacks; the via ar
 builds on a narrow M6 pad leave the V7 cuts short of M7 on two sides. This is not mended yet:
 the choice is between the M6.W.2 markers of run 006 and these.
 
+Slack passed (setup +34.4 ps, hold +1.0 ps), but the electrical checks failed again:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed, 968 s
+           fail slew/func/SS: 3 pins over; worst rebuffer1364/A 0.3369 ns (at most 0.32), ...
+           fail port_buffers: 27 ports meet logic with no buffer or pad between: c2h_data[100], ...
+
+The placement stage buffered every port, but on this netlist later repairs took 27 of the
+buffers out again, and one repair buffer's input is 17 ps over the slew limit at SS. Both
+are open: the port buffers need to be kept from removal (``set_dont_touch`` once placed), and
+the slow input wants a slew margin in the last repair.
+
 The skew check misses at every corner by 3 to 19 ps, with ``u_ingress`` registers the earliest
 and the payload ports of ``u_walk`` the latest, as in run 007.
