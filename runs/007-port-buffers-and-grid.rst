@@ -56,8 +56,11 @@ Results
      - fail, 58 ports without a buffer
      - pass, 13 of 13
    * - sign-off slack
-     - pass, 42 of 42
-     - pass, 42 of 42
+     - pass, 42 of 42 (setup +16.0, hold +5.1)
+     - pass, 42 of 42 (setup +13.6, hold +5.2)
+   * - sign-off clocks
+     - pass; slew 53.3 ps at TT, skew 43.4 ps
+     - fail; slew 106.2 ps at TT, skew 41.3 ps
    * - sign-off DRC, judged markers
      - 158, M6.W.2
      - 7, V7.M7.EN.1
@@ -75,6 +78,20 @@ enclose the V7 cuts on two opposite sides:
            at (180.66, 156.85) in mirepoix_txs, (175.26, 156.85) in mirepoix_txs, ... and 4 more
 
 Commit a6cffd5 keeps only the M6 pads at the minimum width (run 008).
+
+The clock checks, which passed in run 006 with 53.3 ps, now fail on slew at TT:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 2595 s
+           fail slew/func/TT: 106.16 ps (at most 60), u_ingress.u_cpl_port.spare_data[115]$_SDFFE_PP0P_/CLK;
+           494 of 14162 pins over
+   figures: ... setup_slack_ns=0.01359 hold_slack_ns=0.005218
+
+The 712 port buffers stand in the 15 um ingress and builder bands at the west and east edges,
+where the port registers are, and the tree builder eases its slew aim where rows lack room.
+The port registers of ``u_ingress`` now get their clock with up to 106 ps of slew. The bands
+need room for both, or the port buffers a place of their own nearer the pins.
 
 Skew
 ----

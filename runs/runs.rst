@@ -15,5 +15,5 @@ of each run that decided something is in this folder.
    "004 first route, SRAMs on the tree", 65d3bea, detailed route (fill failed), -180.0 (global route), "-47,932", -3.7, 0, 0, "112,757 after the tree", "14,911 after the tree"
    "005 routed, default timing factors of the layout steps", be2dadd, routed repair (GDS stopped), -5.4 (route stage as sign-off reads it; -114.7 after routed repair), -9.4, -12.8 (FF), 0, 0, , 
    "006 routed, sign-off's timing factors; whole sign-off", 6dd0997, GDS and sign-off (SIGNOFF FAIL), +16.0 (sign-off), 0, +5.1 (sign-off FF), 0, "0 router, 158 deck (M6.W.2)", "101,437 placed", "13,858"
-   "007 port buffers, grid vias, SPEF readings; sign-off layout groups", b9da4d5, GDS and sign-off layout groups, +11.5 (flow; sign-off slack passed), 0, +5.5 (flow), 0, "0 router, 7 deck (V7.M7.EN.1)", "105,035 logic", 
+   "007 port buffers, grid vias, SPEF readings; sign-off layout groups", b9da4d5, GDS and sign-off layout groups, +13.6 (sign-off), 0, +5.2 (sign-off), 0, "0 router, 7 deck (V7.M7.EN.1)", "105,035 logic", "14,329"
    "008 reworked core, M7 pads at full width; sign-off DRC, electrical, slack", a6cffd5, GDS and sign-off layout groups, +34.4 (sign-off), 0, +1.0 (sign-off), 0, "0 router, 19 deck (V7.M7.EN.1)", "109,985 logic", 
