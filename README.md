@@ -16,24 +16,26 @@ banks around the hot set in the middle, the builder on the east.
 
 ## Targets and results
 
-Figures come from the run and commit named beside them. Layout figures are from the whole flow at
-commit b9da4d5 (run 007), whose RTL is older than the current one: the core was reworked in
-304a964, and the layout has not been run to sign-off on that RTL yet.
+Each figure names the run and commit that gave it. Run 008 (commit a6cffd5) is the latest layout,
+on the reworked core of 304a964, and ran sign-off's `drc`, `electrical` and `slack` groups only.
+Run 006 (commit 6dd0997, the core before its rework) is the only whole sign-off run so far.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | header rate, 16 busy connections | 100% | 100% (`bench_header_rate_pct`) | testbench, commit 0436bc1 |
 | completion latency, cold connection | at most 12 cycles | 11 (`bench_cpl_latency_cycles`) | testbench, commit 0436bc1 |
-| setup at SS, `func`, 952 ps | slack >= 0 | sign-off slack check passes (42 of 42 items) | run 007 |
-| hold at FF | slack >= 0 | +5.5 ps (flow's final reading) | run 007 |
-| core clock skew, all corners, 5% derate | at most 60 ps | 79.8 / 66.7 / 63.4 ps at SS / TT / FF (own check); 43.4 ps by sign-off's reading in run 006 | run 007, open |
-| clock slew at registers, TT | at most 60 ps | 53.3 ps | run 006 |
-| SLVT share of instances | at most 25% | 13.9% | run 007 |
-| banned cells (FA, HA, XOR2xp5, XNOR2xp5) in the frozen netlist | none needed, at most 10% changed by the ECO | 0 (synthesis bars FAx1) | run 007 |
+| setup at SS, `func`, 952 ps | slack >= 0 | +34.4 ps (sign-off) | run 008 |
+| hold at FF | slack >= 0 | +1.0 ps (sign-off) | run 008 |
+| core clock skew, all corners, 5% derate | at most 60 ps | 79.0 / 67.3 / 63.2 ps at SS / TT / FF (own check, open); 43.4 ps by sign-off's reading | run 008; run 006 |
+| clock slew at registers, TT | at most 60 ps | 53.3 ps (run 006); 106.2 ps once every port got a buffer (run 007, open) | runs 006, 007 |
+| port skew | within 30 ps of the mean arrival | 27.8 ps | run 006 |
+| SLVT share of instances | at most 25% | 9.7% | run 008 |
+| banned cells (FA, HA, XOR2xp5, XNOR2xp5) in the frozen netlist | ECO changes at most 10% | 0 (synthesis bars FAx1) | run 008 |
 | starting utilization | 62% | 61.96% at the floorplan, core 260.8 x 173.9 um | CI placement, commit bdb935e |
-| placed cells | about 80,000 | 80,407 synthesized; 105,035 logic cells after the tree and repair | run 007 |
-| router violations | 0 | 0 | run 007 |
-| DRC | no class beyond a stock block's | 7 markers of V7.M7.EN.1 | run 007, open (mended in a6cffd5, not yet re-run) |
+| placed cells | about 80,000 | 86,554 synthesized, 109,985 logic cells after the tree and repair | run 008 |
+| router violations | 0 | 0 | run 008 |
+| DRC | no class beyond a stock block's | 19 markers of V7.M7.EN.1 in the upper grid's via stacks (open) | run 008 |
+| electrical | clean | 27 ports lost their buffer in later repair, 3 pins at 337 ps of slew (open) | run 008 |
 | LVS | clean | passes | run 006 |
 | idle power | at most 15% of full load | not measured yet | open |
 | static IR drop | at most 3% a rail | not run yet | open |
@@ -53,11 +55,13 @@ Closed:
   at SS and +3.5 ps of hold slack at FF in the flow's final report.
 
 Open:
-- SIGNOFF PASS has not been reached. Run 007 failed DRC on seven via enclosures in the upper
-  grid, and the checks that need the testbench (gate simulation, coverage, mutants, power, IR
-  drop) could not run in the last whole sign-off.
+- SIGNOFF PASS has not been reached. The upper grid's via stacks still break V7.M7.EN.1, later
+  repair removes some port buffers, and the checks that need the testbench (gate simulation,
+  coverage, power, IR drop) have not run on a routed layout yet, since the testbench was not in
+  the commit of the whole sign-off run.
 - Mutants: 24 of 30 caught (80%, at least 85% needed); listed in `signoff/pending`.
-- Core skew in the project's own check is over 60 ps at every corner.
+- Core skew in the project's own check is over 60 ps at every corner, and clock slew rose past
+  60 ps once the port buffers crowded the edge bands.
 - Coverage is not in CI yet, and the scan shift simulation, the four-state reset check and the
   idle power script are not written.
 - RTL freeze is not declared, and the kit-update ECO has not started.
