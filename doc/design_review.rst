@@ -1,9 +1,9 @@
 Mirepoix-TXS design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again after the scheduling and ownership rules
-changed. Each row below is a fault shown with a concrete case, with the fix that
+The plan was reviewed twice, each time by reviewers who had only the
+requirements and the plan, and the second review changed the scheduling and
+ownership rules. Each row below is a fault shown with a concrete case, with the fix that
 the Mirepoix-TXS specification now carries, or the reason there is none, and
 what covers it. Rows DR-1 to DR-11 come from the first review and R2-1 to R2-5
 from the second. Rows S-1 to S-8 were found while the specification and the
