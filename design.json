@@ -9,7 +9,6 @@
     "rtl/txs_sram_256x64.sv",
     "rtl/txs_sram_256x32.sv",
     "rtl/txs_bank_port.sv",
-    "rtl/txs_add.sv",
     "rtl/txs_skid.sv",
     "rtl/txs_hotset_list.sv",
     "rtl/txs_hotset_entry.sv",

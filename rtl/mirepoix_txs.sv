@@ -132,6 +132,7 @@ module mirepoix_txs #(
   logic [9:0]             free_index;
   logic                   free_kind;
   logic                   r2t_sent_valid;
+  logic [9:0]             r2t_sent_index;
   logic                   read_valid;
   logic                   read_list;
   logic [9:0]             read_head;
@@ -155,15 +156,19 @@ module mirepoix_txs #(
   logic [7:0]             lookup_entry;
   logic                   lookup_busy;
   logic                   lookup_claimed;
-  logic                   refill_read_valid;
-  logic [9:0]             refill_read_conn;
   logic                   refill_valid;
+  logic [9:0]             refill_conn;
+  logic                   refill_r2t_room;
   logic                   refill_response_valid;
+  logic                   refill_response_single;
   logic                   refill_r2t_valid;
+  logic                   refill_r2t_single;
   logic                   refill_done;
   logic                   refill_taken;
   logic [23:0]            refill_credit;
+  logic                   refill_credit_positive;
   logic [21:0]            refill_deficit;
+  logic                   refill_deficit_positive;
   logic [17:0]            refill_quantum;
   logic [15:0]            refill_sq_head;
   logic [3:0]             refill_r2t_count;
@@ -391,6 +396,7 @@ module mirepoix_txs #(
     .free_index          (free_index),
     .free_kind           (free_kind),
     .r2t_sent_valid      (r2t_sent_valid),
+    .r2t_sent_index      (r2t_sent_index),
     .ingress_busy        (ingress_busy)
   );
 
@@ -434,23 +440,27 @@ module mirepoix_txs #(
     .lookup_busy               (lookup_busy),
     .lookup_claimed            (lookup_claimed),
     .lookup_entry              (lookup_entry),
-    .refill_read_valid         (refill_read_valid),
-    .refill_read_conn          (refill_read_conn),
     .refill_valid              (refill_valid),
+    .refill_conn               (refill_conn),
     .refill_credit             (refill_credit),
+    .refill_credit_positive    (refill_credit_positive),
     .refill_deficit            (refill_deficit),
+    .refill_deficit_positive   (refill_deficit_positive),
     .refill_quantum            (refill_quantum),
     .refill_sq_head            (refill_sq_head),
     .refill_r2t_count          (refill_r2t_count),
     .refill_r2t_limit          (refill_r2t_limit),
+    .refill_r2t_room           (refill_r2t_room),
     .refill_response_valid     (refill_response_valid),
     .refill_response_head      (refill_response_head),
     .refill_response_tail      (refill_response_tail),
+    .refill_response_single    (refill_response_single),
     .refill_response_kind      (refill_response_kind),
     .refill_response_cost      (refill_response_cost),
     .refill_r2t_valid          (refill_r2t_valid),
     .refill_r2t_head           (refill_r2t_head),
     .refill_r2t_tail           (refill_r2t_tail),
+    .refill_r2t_single         (refill_r2t_single),
     .refill_done               (refill_done),
     .refill_taken              (refill_taken),
     .config_valid              (config_valid),
@@ -548,23 +558,27 @@ module mirepoix_txs #(
     .lookup_busy               (lookup_busy),
     .lookup_claimed            (lookup_claimed),
     .lookup_entry              (lookup_entry),
-    .refill_read_valid         (refill_read_valid),
-    .refill_read_conn          (refill_read_conn),
     .refill_valid              (refill_valid),
+    .refill_conn               (refill_conn),
     .refill_credit             (refill_credit),
+    .refill_credit_positive    (refill_credit_positive),
     .refill_deficit            (refill_deficit),
+    .refill_deficit_positive   (refill_deficit_positive),
     .refill_quantum            (refill_quantum),
     .refill_sq_head            (refill_sq_head),
     .refill_r2t_count          (refill_r2t_count),
     .refill_r2t_limit          (refill_r2t_limit),
+    .refill_r2t_room           (refill_r2t_room),
     .refill_response_valid     (refill_response_valid),
     .refill_response_head      (refill_response_head),
     .refill_response_tail      (refill_response_tail),
+    .refill_response_single    (refill_response_single),
     .refill_response_kind      (refill_response_kind),
     .refill_response_cost      (refill_response_cost),
     .refill_r2t_valid          (refill_r2t_valid),
     .refill_r2t_head           (refill_r2t_head),
     .refill_r2t_tail           (refill_r2t_tail),
+    .refill_r2t_single         (refill_r2t_single),
     .refill_done               (refill_done),
     .refill_taken              (refill_taken),
     .config_valid              (config_valid),
@@ -629,6 +643,7 @@ module mirepoix_txs #(
     .free_index          (free_index),
     .free_kind           (free_kind),
     .r2t_sent_valid      (r2t_sent_valid),
+    .r2t_sent_index      (r2t_sent_index),
     .payload_write_valid (payload_write_valid),
     .payload_write_index (payload_write_index),
     .payload_write_data  (payload_write_data),

@@ -16,7 +16,7 @@ module txs_bank_port #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_done,          // one queued write reached the macro
 
-  // in the cycle after a read: the newest queued write to its address
+  // in the cycle after a read: the newest write to its address not yet in the macro
   output logic             forward_hit,
   output logic [WIDTH-1:0] forward_data,
 
@@ -33,7 +33,6 @@ module txs_bank_port #(
 
   // The queue is a ring, so a write to the macro moves only the pointers and never the data.
   logic [DEPTH-1:0]   slot_valid;
-  logic [DEPTH-1:0]   slot_newest;              // no later write to its address is queued
   logic [7:0]         slot_address [DEPTH];
   logic [WIDTH-1:0]   slot_data [DEPTH];
   logic [POINTER-1:0] oldest;
@@ -53,9 +52,8 @@ module txs_bank_port #(
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      slot_valid  <= '0;
-      slot_newest <= '0;
-      oldest      <= '0;
+      slot_valid <= '0;
+      oldest     <= '0;
       next_free  <= '0;
       write_done <= 1'b0;
     end else begin
@@ -68,15 +66,9 @@ module txs_bank_port #(
       end
       for (int i = 0; i < DEPTH; i++) begin
         if (write_valid & (next_free == POINTER'(i))) begin
-          slot_valid[i]  <= 1'b1;
-          slot_newest[i] <= 1'b1;
-        end else begin
-          if (drain & (oldest == POINTER'(i))) begin
-            slot_valid[i] <= 1'b0;
-          end
-          if (write_valid & (write_address == slot_address[i])) begin
-            slot_newest[i] <= 1'b0;
-          end
+          slot_valid[i] <= 1'b1;
+        end else if (drain & (oldest == POINTER'(i))) begin
+          slot_valid[i] <= 1'b0;
         end
       end
     end
@@ -104,21 +96,20 @@ module txs_bank_port #(
     end
   end
 
-  // Of the queued writes to one address only the newest is marked, so at most one slot matches. A write
-  // offered in the cycle after the read is not forwarded: every write that a read can need is offered at
-  // least a cycle before that read.
-  logic [DEPTH-1:0] slot_match;
-
+  // A write offered in the cycle after the read is newer than anything queued; in the ring, age grows from
+  // the oldest slot.
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      slot_match[i] = slot_valid[i] & slot_newest[i] & (slot_address[i] == read_address_q);
-    end
-    forward_hit  = |slot_match;
+    forward_hit  = 1'b0;
     forward_data = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (slot_match[i]) begin
-        forward_data = forward_data | slot_data[i];
+    for (int age = 0; age < DEPTH; age++) begin
+      if (slot_valid[POINTER'(oldest + POINTER'(age))] & (slot_address[POINTER'(oldest + POINTER'(age))] == read_address_q)) begin
+        forward_hit  = 1'b1;
+        forward_data = slot_data[POINTER'(oldest + POINTER'(age))];
       end
+    end
+    if (write_valid & (write_address == read_address_q)) begin
+      forward_hit  = 1'b1;
+      forward_data = write_data;
     end
   end
 

@@ -57,23 +57,27 @@ module txs_context (
   input  logic [7:0]   lookup_entry,
 
   // refill of the claimed entry
-  output logic         refill_read_valid,
-  output logic [9:0]   refill_read_conn,
   output logic         refill_valid,
+  output logic [9:0]   refill_conn,
   output logic [23:0]  refill_credit,
+  output logic         refill_credit_positive,
   output logic [21:0]  refill_deficit,
+  output logic         refill_deficit_positive,
   output logic [17:0]  refill_quantum,
   output logic [15:0]  refill_sq_head,
   output logic [3:0]   refill_r2t_count,
   output logic [3:0]   refill_r2t_limit,
+  output logic         refill_r2t_room,
   output logic         refill_response_valid,
   output logic [9:0]   refill_response_head,
   output logic [9:0]   refill_response_tail,
+  output logic         refill_response_single,
   output logic         refill_response_kind,
   output logic [20:0]  refill_response_cost,
   output logic         refill_r2t_valid,
   output logic [9:0]   refill_r2t_head,
   output logic [9:0]   refill_r2t_tail,
+  output logic         refill_r2t_single,
   input  logic         refill_done,
   input  logic         refill_taken,
 
@@ -448,7 +452,9 @@ module txs_context (
   logic       claim_from_waiting;                // the claim was made for the waiting head
   logic       claim_conflict;
   logic       refill_busy;                       // a refill read is in flight or offered
+  logic       refill_cancel;
   logic       d_refill;
+  logic       w_refill;
 
   // A refill must see every cold update of its connection that was queued before the claim, so it waits
   // behind them and reads what they wrote through the last stage. The match is registered; an update
@@ -480,8 +486,10 @@ module txs_context (
   logic        release_ready_op;
   logic        evict_block;
   logic        request_block;
+  logic        issue_valid;
   op_t         issue_op;
   logic [23:0] issue_value;
+  logic        issue_stall;
   logic        issue_go;
 
   // A connection being evicted is written back before any cold update or refill reads its bank.
@@ -499,60 +507,41 @@ module txs_context (
                          & (window_queue_count == '0) & (release_queue_count == '0)
                          & ~cold_window_valid & ~cold_release_valid & append_valid & append_ready;
 
-  // Each candidate waits only for its own bank, so that a queue is popped by flops and compares alone.
-  logic [3:0] bank_writing;                     // the last stage writes this bank now
-  logic       fsm_free;
-  logic       refill_free;
-  logic       window_free;
-  logic       release_free;
-  logic       speculate_free;
-  logic       issue_fsm;
-  logic       issue_refill;
-  logic       issue_window;
-  logic       issue_release;
-  logic       issue_speculate;
-
-  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_writing
-    assign bank_writing[bank] = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == 2'(bank));
-  end
-
-  assign fsm_free       = fsm_issue & ~bank_writing[fsm_conn[1:0]];
-  assign refill_free    = refill_issue_ready & ~bank_writing[claim_conn_q[1:0]];
-  assign window_free    = window_ready_op & ~bank_writing[window_queue_conn[window_queue_read][1:0]];
-  assign release_free   = release_ready_op & ~bank_writing[release_queue_conn[release_queue_read][1:0]];
-  assign speculate_free = speculate_ready & ~bank_writing[append_conn[1:0]];
-
-  assign issue_fsm       = core_ready & fsm_free;
-  assign issue_refill    = core_ready & ~fsm_free & refill_free;
-  assign issue_window    = core_ready & ~fsm_free & ~refill_free & window_free & (cold_turn | ~release_free);
-  assign issue_release   = core_ready & ~fsm_free & ~refill_free & ~issue_window & release_free;
-  assign issue_speculate = core_ready & ~fsm_free & ~refill_free & ~window_free & ~release_free & speculate_free;
-
-  assign window_queue_pop  = issue_window;
-  assign release_queue_pop = issue_release;
-  assign issue_go          = issue_fsm | issue_refill | issue_window | issue_release | issue_speculate;
-
   always_comb begin
-    issue_op    = OP_READ;
-    issue_conn  = '0;
-    issue_value = '0;
-    if (issue_fsm) begin
+    issue_valid       = 1'b0;
+    issue_op          = OP_READ;
+    issue_conn        = '0;
+    issue_value       = '0;
+    window_queue_pop  = 1'b0;
+    release_queue_pop = 1'b0;
+    if (fsm_issue) begin
+      issue_valid = 1'b1;
       issue_op    = fsm_op;
       issue_conn  = fsm_conn;
       issue_value = fsm_value;
-    end else if (issue_refill) begin
+    end else if (refill_issue_ready) begin
+      issue_valid = 1'b1;
       issue_op    = OP_REFILL;
       issue_conn  = claim_conn_q;
-    end else if (issue_window) begin
+    end else if (window_ready_op & (cold_turn | ~release_ready_op)) begin
+      issue_valid = 1'b1;
       issue_op    = OP_WINDOW;
       issue_conn  = window_queue_conn[window_queue_read];
       issue_value = window_queue_grant[window_queue_read];
-    end else if (issue_release) begin
+    end else if (release_ready_op) begin
+      issue_valid = 1'b1;
       issue_op    = OP_RELEASE;
       issue_conn  = release_queue_conn[release_queue_read];
-    end else begin
+    end else if (speculate_ready) begin
+      issue_valid = 1'b1;
       issue_op    = OP_REFILL;
       issue_conn  = append_conn;
+    end
+    issue_stall = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0]);
+    issue_go    = issue_valid & ~issue_stall & core_ready;
+    if (issue_go & ~fsm_issue & ~refill_issue_ready) begin
+      window_queue_pop  = (issue_op == OP_WINDOW);
+      release_queue_pop = (issue_op == OP_RELEASE);
     end
   end
 
@@ -585,7 +574,7 @@ module txs_context (
   logic [63:0]  crd_word;
   logic [127:0] ctx_word;
 
-  assign issue_from_waiting = issue_refill & claim_from_waiting;
+  assign issue_from_waiting = ~fsm_issue & refill_issue_ready & claim_from_waiting;
   assign issue_writes_crd   = (issue_op == OP_WINDOW) | (issue_op == OP_QUANTUM) | (issue_op == OP_EVICT);
   assign issue_writes_ctx   = (issue_op == OP_RELEASE) | (issue_op == OP_LIMIT) | (issue_op == OP_EVICT) | (issue_op == OP_LINK)
                             | (issue_op == OP_DEQUEUE) | (issue_op == OP_SKIP) | ((issue_op == OP_REFILL) & issue_from_waiting);
@@ -598,7 +587,6 @@ module txs_context (
       d_conn         <= '0;
       d_value        <= '0;
       d_from_waiting <= 1'b0;
-      d_refill       <= 1'b0;
       d_bank         <= '0;
       d_writes_crd   <= 1'b0;
       d_writes_ctx   <= 1'b0;
@@ -607,11 +595,10 @@ module txs_context (
     end else begin
       d_valid        <= issue_go;
       d_op           <= issue_op;
-      d_fsm          <= issue_fsm;
+      d_fsm          <= fsm_issue;
       d_conn         <= issue_conn;
       d_value        <= issue_value;
       d_from_waiting <= issue_from_waiting;
-      d_refill       <= issue_refill | issue_speculate;
       d_bank         <= 4'b0001 << issue_conn[1:0];
       d_writes_crd   <= issue_writes_crd;
       d_writes_ctx   <= issue_writes_ctx;
@@ -620,8 +607,7 @@ module txs_context (
     end
   end
 
-  assign refill_read_valid = d_refill;
-  assign refill_read_conn  = d_conn;
+  assign d_refill = d_valid & (d_op == OP_REFILL);
 
   // The write of the op one cycle ahead is newer than the bank word read. Its match and the bank are
   // decided at issue, so only registered selects reach the read data.
@@ -642,6 +628,11 @@ module txs_context (
       ctx_word = ctx_next;
     end
   end
+
+  // A cold update of the refilled connection that arrives after its read makes the read stale. The refill
+  // is then not offered, and the claim is refilled again behind the update.
+  assign refill_cancel = d_refill & (cold_update_for(d_conn)
+                       | (issue_go & fsm_issue & (fsm_conn == d_conn)));
 
   // WRITE STAGE
 
@@ -691,15 +682,7 @@ module txs_context (
   logic         w_lists_empty;
   logic [9:0]   w_next_waiting;
 
-  txs_add #(
-    .WIDTH (26)
-  ) u_window_add (
-    .a         ({{2{w_crd_word[23]}}, w_crd_word[23:0]}),
-    .b         ({2'b0, w_value}),
-    .carry_in  (1'b0),
-    .sum       (window_sum)
-  );
-
+  assign window_sum     = {{2{w_crd_word[23]}}, w_crd_word[23:0]} + {2'b0, w_value};
   assign window_credit  = (~window_sum[25] & (window_sum[24:23] != 2'b00)) ? 24'h7FFFFF : window_sum[23:0];
   assign released_count = (w_ctx_word[19:16] != '0) ? (w_ctx_word[19:16] - 1'b1) : 4'd0;
   assign w_lists_empty  = ~w_ctx_word[24] & ~w_ctx_word[67];
@@ -752,7 +735,8 @@ module txs_context (
 
   // REFILL OFFER
 
-  // The offer is the registered bank words.
+  // The offer is the registered bank words; the flags that the entry needs at once are computed ahead.
+  assign refill_conn          = w_conn;
   assign refill_credit        = w_crd_word[23:0];
   assign refill_deficit       = w_crd_word[45:24];
   assign refill_quantum       = w_crd_word[63:46];
@@ -770,15 +754,24 @@ module txs_context (
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
-      refill_valid <= 1'b0;
+      refill_valid            <= 1'b0;
+      refill_credit_positive  <= 1'b0;
+      refill_deficit_positive <= 1'b0;
+      refill_r2t_room         <= 1'b0;
+      refill_response_single  <= 1'b0;
+      refill_r2t_single       <= 1'b0;
     end else begin
-      refill_valid <= d_refill;
+      refill_valid            <= d_refill & ~refill_cancel;
+      refill_credit_positive  <= ~crd_word[23] & (crd_word[23:0] != '0);
+      refill_deficit_positive <= ~crd_word[45] & (crd_word[45:24] != '0);
+      refill_r2t_room         <= (ctx_word[19:16] < ctx_word[23:20]);
+      refill_response_single  <= (ctx_word[34:25] == ctx_word[44:35]);
+      refill_r2t_single       <= (ctx_word[77:68] == ctx_word[87:78]);
     end
   end
 
-
-  // A refill is in flight from its read until the hot set answers its offer. The hot set refuses one whose
-  // read came too late for a cold update of its connection, and the claim is then refilled again.
+  // A refill is in flight from its read until the hot set answers its offer, or until it is cancelled.
+  assign w_refill = w_valid & (w_op == OP_REFILL);
 
   always_ff @(posedge clk_ctx) begin
     if (!core_rst_n) begin
@@ -787,9 +780,9 @@ module txs_context (
       claim_conn_q       <= '0;
       claim_from_waiting <= 1'b0;
     end else begin
-      if (issue_refill | issue_speculate) begin
+      if (issue_go & (issue_op == OP_REFILL)) begin
         refill_busy <= 1'b1;
-      end else if (refill_done) begin
+      end else if (refill_done | (w_refill & ~refill_valid)) begin
         refill_busy <= 1'b0;
       end
       // The waiting head leaves with the first refill of its claim, even one that is read again later.
@@ -903,7 +896,7 @@ module txs_context (
       pick_block    <= 1'b0;
       readout_valid <= 1'b0;
       config_valid  <= 1'b0;
-      if (issue_fsm) begin
+      if (issue_go & fsm_issue) begin
         fsm_issue <= 1'b0;
       end
 
@@ -986,7 +979,7 @@ module txs_context (
         end
 
         EVICT_WRITE: begin
-          if (issue_fsm) begin
+          if (issue_go & fsm_issue) begin
             state <= EVICT_WRITE_WAIT;
           end
         end
@@ -1076,7 +1069,7 @@ module txs_context (
         end
 
         REQUEST_BANK: begin
-          if (issue_fsm) begin
+          if (issue_go & fsm_issue) begin
             state <= REQUEST_BANK_WAIT;
           end
         end
@@ -1094,7 +1087,7 @@ module txs_context (
         // WAITING HEAD
 
         DEQUEUE_READ: begin
-          if (issue_fsm) begin
+          if (issue_go & fsm_issue) begin
             state <= DEQUEUE_READ_WAIT;
           end
         end
@@ -1135,7 +1128,7 @@ module txs_context (
         end
 
         DEQUEUE_SKIP: begin
-          if (issue_fsm) begin
+          if (issue_go & fsm_issue) begin
             state <= DEQUEUE_SKIP_WAIT;
           end
         end

@@ -50,24 +50,28 @@ module txs_hotset #(
   output logic        lookup_claimed,
   output logic [7:0]  lookup_entry,
 
-  // W3 refill of the claimed entry: the read, then its offer in the next cycle
-  input  logic        refill_read_valid,
-  input  logic [9:0]  refill_read_conn,
+  // W3 refill of the claimed entry
   input  logic        refill_valid,
+  input  logic [9:0]  refill_conn,
   input  logic [23:0] refill_credit,
+  input  logic        refill_credit_positive,
   input  logic [21:0] refill_deficit,
+  input  logic        refill_deficit_positive,
   input  logic [17:0] refill_quantum,
   input  logic [15:0] refill_sq_head,
   input  logic [3:0]  refill_r2t_count,
   input  logic [3:0]  refill_r2t_limit,
+  input  logic        refill_r2t_room,
   input  logic        refill_response_valid,
   input  logic [9:0]  refill_response_head,
   input  logic [9:0]  refill_response_tail,
+  input  logic        refill_response_single,
   input  logic        refill_response_kind,
   input  logic [20:0] refill_response_cost,
   input  logic        refill_r2t_valid,
   input  logic [9:0]  refill_r2t_head,
   input  logic [9:0]  refill_r2t_tail,
+  input  logic        refill_r2t_single,
   output logic        refill_done,             // a refill was offered last cycle
   output logic        refill_taken,            // and it was written
 
@@ -168,6 +172,8 @@ module txs_hotset #(
   logic [N-1:0] limit_vector;
   logic [N-1:0] release_entry_vector;
   logic [N-1:0] evict_vector;
+  logic [N-1:0] window_next_vector;
+  logic [N-1:0] window_apply_vector;
   logic [N-1:0] release_apply_vector;
   logic [N-1:0] context_row;
   logic [N-1:0] read_port_select;
@@ -192,21 +198,6 @@ module txs_hotset #(
   logic         advance;
   logic         pick_granted_valid;
   logic [N-1:0] pick_granted;
-
-  // charge of a picked entry
-  logic         charge_read_valid;
-  logic [N-1:0] charge_read_row;
-  logic [23:0]  charge_read_credit;
-  logic [21:0]  charge_read_deficit;
-  logic [20:0]  charge_read_cost;
-  logic [N-1:0] charge_row;                       // writes the charged values
-  logic [23:0]  charged_credit;
-  logic [21:0]  charged_deficit;
-  logic [N-1:0] charge_pending;
-  logic [N-1:0] granted_row;                      // writes the credit after a grant
-  logic [23:0]  granted_credit;
-  logic [21:0]  charge_difference;
-  logic [23:0]  charge_credit_difference;
 
   // HELPERS
 
@@ -329,7 +320,7 @@ module txs_hotset #(
   assign b_hit        = |lookup_hit_vector;
   assign b_busy       = |(lookup_hit_vector & filling_vector);
   assign b_first_free = first_set(free_vector);
-  assign b_fill_free  = ~fill_valid | refill_go;
+  assign b_fill_free  = ~fill_valid | refill_accept;
   assign b_can_claim  = |free_vector & b_fill_free;
 
   always_comb begin
@@ -383,7 +374,7 @@ module txs_hotset #(
   logic [20:0]  c_cost;
   logic         c_sq_valid;
   logic [15:0]  c_sq_head;
-  logic         c_filling;                        // the target entry waits for its refill
+  logic         c_filling;
   logic         c_work;
   logic [9:0]   c_tail;
   logic         context_op;
@@ -391,10 +382,11 @@ module txs_hotset #(
   logic         c_merge;
   logic [2:0]   link_credit [4];
   logic [3:0]   link_room;                        // a bank can take an append's link write
+  logic [3:0]   link_spare;                       // a bank can take a refill's link write
+  logic         refill_match;
   logic         refill_link;
   logic [9:0]   refill_link_tail;
-  logic         refill_go;                        // the refill offered now is written
-  logic [N-1:0] refill_row;
+  logic         refill_accept;
 
   always_comb begin
     c_work = 1'b0;
@@ -409,25 +401,24 @@ module txs_hotset #(
 
   // The credits count link writes from the output register, so the free places of a bank are its credits
   // less a write leaving now. While an entry fills, appends keep one place a bank for its refill.
-  logic [3:0] link_two;
-
   for (genvar bank = 0; bank < 4; bank++) begin : gen_link_room
     logic [2:0] free_places;
     assign free_places      = link_credit[bank] - 3'(link_write_valid & (link_write_index[9:8] == 2'(bank)));
-    assign link_two[bank]   = (free_places >= 3'd2);
-    assign link_room[bank]  = fill_valid ? link_two[bank] : (free_places != 3'd0);
+    assign link_spare[bank] = (free_places != 3'd0);
+    assign link_room[bank]  = fill_valid ? (free_places >= 3'd2) : link_spare[bank];
   end
-
-  assign refill_two_places = &link_two;
 
   // An append to the entry being filled waits in this stage, and the refill then writes it behind the
   // bank's list in the same cycle. An append goes only when every link bank has room, so that its tail's
   // bank never decides it.
-  assign context_op    = refill_go | config_valid | readout_valid;
+  assign c_filling     = |(c_row & filling_vector);
+  assign context_op    = refill_accept | config_valid | readout_valid;
   assign c_go          = c_valid & ~c_filling & ~context_op & (&link_room);
+  assign refill_match  = refill_valid & fill_valid & (refill_conn == fill_conn);
   assign refill_link   = c_valid & c_filling & (c_list ? refill_r2t_valid : refill_response_valid);
   assign refill_link_tail = c_list ? refill_r2t_tail : refill_response_tail;
-  assign c_merge       = c_valid & c_filling & refill_go;
+  assign refill_accept = refill_match & (~refill_link | link_spare[refill_link_tail[9:8]]);
+  assign c_merge       = c_valid & c_filling & refill_accept;
   assign c_accept      = ~c_valid | c_go | c_merge;
 
   always_ff @(posedge clk_hot) begin
@@ -440,10 +431,8 @@ module txs_hotset #(
       c_cost     <= '0;
       c_sq_valid <= 1'b0;
       c_sq_head  <= '0;
-      c_filling  <= 1'b0;
     end else if (c_accept) begin
       c_valid    <= append_take;
-      c_filling  <= b_claim | (b_busy & ~refill_go);
       c_row      <= b_hit ? lookup_hit_vector : b_first_free;
       c_list     <= b_list;
       c_index    <= b_index;
@@ -462,7 +451,7 @@ module txs_hotset #(
       fill_row   <= '0;
       fill_conn  <= '0;
     end else begin
-      fill_valid <= b_claim | (fill_valid & ~refill_go);
+      fill_valid <= b_claim | (fill_valid & ~refill_accept);
       if (b_fill_free) begin
         fill_row  <= b_first_free;
         fill_conn <= b_conn;
@@ -470,55 +459,13 @@ module txs_hotset #(
     end
   end
 
-  // REFILL DECISION
-
-  logic         fill_valid_next;
-  logic [9:0]   fill_conn_next;
-  logic [N-1:0] fill_row_next;
-  logic         cold_window_last;                 // cold updates sent in the cycle before
-  logic [9:0]   cold_window_last_conn;
-  logic         cold_release_last;
-  logic [9:0]   cold_release_last_conn;
-  logic         refill_stale;
-  logic         refill_two_places;
-  logic         refill_go_next;
-
-  // A refill is decided in the cycle of its read, one cycle ahead of its offer, so its writes into the
-  // entries start from a register. It goes when it reads the connection being filled. A cold update of
-  // that connection that the context takes in the cycle of the read or the one before came too late for
-  // the read, and the refill is then refused and read again. Every bank keeps two places, so the link
-  // write that the refill may add still finds one.
-  assign fill_valid_next = b_claim | (fill_valid & ~refill_go);
-  assign fill_conn_next  = b_fill_free ? b_conn : fill_conn;
-  assign fill_row_next   = b_fill_free ? b_first_free : fill_row;
-
-  assign refill_stale = (cold_window_valid & (cold_window_conn == refill_read_conn))
-                      | (cold_release_valid & (cold_release_conn == refill_read_conn))
-                      | (cold_window_last & (cold_window_last_conn == refill_read_conn))
-                      | (cold_release_last & (cold_release_last_conn == refill_read_conn));
-
-  assign refill_go_next = refill_read_valid & fill_valid_next & (fill_conn_next == refill_read_conn)
-                        & ~refill_stale & refill_two_places;
-
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
-      refill_go              <= 1'b0;
-      refill_row             <= '0;
-      refill_done            <= 1'b0;
-      refill_taken           <= 1'b0;
-      cold_window_last       <= 1'b0;
-      cold_window_last_conn  <= '0;
-      cold_release_last      <= 1'b0;
-      cold_release_last_conn <= '0;
+      refill_done  <= 1'b0;
+      refill_taken <= 1'b0;
     end else begin
-      refill_go              <= refill_go_next;
-      refill_row             <= refill_go_next ? fill_row_next : '0;
-      refill_done            <= refill_valid;
-      refill_taken           <= refill_go;
-      cold_window_last       <= cold_window_valid;
-      cold_window_last_conn  <= cold_window_conn;
-      cold_release_last      <= cold_release_valid;
-      cold_release_last_conn <= cold_release_conn;
+      refill_done  <= refill_valid;
+      refill_taken <= refill_accept;
     end
   end
 
@@ -532,7 +479,7 @@ module txs_hotset #(
   end
 
   assign append_vector        = (c_go | c_merge) ? c_row : '0;
-  assign refill_vector        = refill_row;
+  assign refill_vector        = refill_accept ? fill_row : '0;
   assign quantum_vector       = (config_valid & config_quantum) ? context_row : '0;
   assign limit_vector         = (config_valid & ~config_quantum) ? context_row : '0;
   assign release_entry_vector = (readout_valid & readout_release) ? context_row : '0;
@@ -610,15 +557,11 @@ module txs_hotset #(
   logic         window_apply_valid;
   logic [N-1:0] window_apply_row;
   logic [23:0]  window_apply_grant;
-  logic [N-1:0] window_apply_next;
   logic         grant_saved_valid;                 // grants to the entry being filled
   logic [N-1:0] grant_saved_row;
   logic [23:0]  grant_saved;
   logic [24:0]  grant_saved_sum;
   logic         grant_flush;
-  logic         window_blocked;
-  logic [23:0]  grant_read_credit;
-  logic [24:0]  grant_sum;
 
   txs_skid #(
     .WIDTH (34)
@@ -641,26 +584,13 @@ module txs_hotset #(
 
   // Grants that reach the entry while it fills are summed here and applied in the cycle after its refill,
   // so the refill loads the bank's credit as it is and adds the sum next.
-  // A grant is applied in two steps: its entry's credit is read and the grant added to it, and the sum is
-  // written in the next cycle. The entry sits out the pick while the grant waits to be read, and a grant
-  // waits while a charge or another grant of its entry is on its way, because those were read before it.
-  assign window_blocked      = |(window_apply_row & (charge_pending | granted_row));
-  assign grant_flush         = grant_saved_valid & ~|(grant_saved_row & filling_vector) & ~window_blocked;
-  assign window_hold         = append_pending(window_buffer_conn) | grant_flush | window_blocked;
-  assign window_take         = window_buffer_valid & ~window_hold & cold_window_ready;
+  assign grant_flush         = grant_saved_valid & ~|(grant_saved_row & filling_vector);
+  assign window_hold         = append_pending(window_buffer_conn) | grant_flush;
+  assign window_take         = window_buffer_valid & ~window_hold & (window_hit | cold_window_ready);
+  assign window_next_vector  = ((window_take & window_hit & ~window_filling) ? window_hit_vector : '0)
+                             | (grant_flush ? grant_saved_row : '0);
+  assign window_apply_vector = window_apply_row;
   assign grant_saved_sum     = {1'b0, grant_saved} + {1'b0, window_buffer_grant};
-
-  always_comb begin
-    if (window_blocked) begin
-      window_apply_next = window_apply_row;
-    end else if (grant_flush) begin
-      window_apply_next = grant_saved_row;
-    end else if (window_take & ~window_filling) begin
-      window_apply_next = window_hit_vector;
-    end else begin
-      window_apply_next = '0;
-    end
-  end
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
@@ -674,58 +604,25 @@ module txs_hotset #(
       cold_window_conn   <= '0;
       cold_window_grant  <= '0;
     end else begin
-      window_apply_valid <= |window_apply_next;
-      window_apply_row   <= window_apply_next;
-      if (~window_blocked) begin
-        if (grant_flush) begin
-          window_apply_grant <= grant_saved;
-          grant_saved_valid  <= 1'b0;
-          grant_saved        <= '0;
-        end else begin
-          window_apply_grant <= window_buffer_grant;
-          if (~grant_saved_valid) begin
-            grant_saved_row <= fill_row;
-          end
-          if (window_take & window_filling) begin
-            grant_saved_valid <= 1'b1;
-            grant_saved       <= grant_saved_sum[24] ? 24'hFFFFFF : grant_saved_sum[23:0];
-          end
+      if (grant_flush) begin
+        window_apply_valid <= 1'b1;
+        window_apply_row   <= grant_saved_row;
+        window_apply_grant <= grant_saved;
+        grant_saved_valid  <= 1'b0;
+        grant_saved        <= '0;
+      end else begin
+        window_apply_valid <= window_take & window_hit & ~window_filling;
+        window_apply_row   <= (window_take & ~window_filling) ? window_hit_vector : '0;
+        window_apply_grant <= window_buffer_grant;
+        if (window_take & window_filling) begin
+          grant_saved_valid <= 1'b1;
+          grant_saved_row   <= fill_row;
+          grant_saved       <= grant_saved_sum[24] ? 24'hFFFFFF : grant_saved_sum[23:0];
         end
       end
       cold_window_valid <= window_take & ~window_hit;
       cold_window_conn  <= window_buffer_conn;
       cold_window_grant <= window_buffer_grant;
-    end
-  end
-
-  // GRANT UNIT
-
-  always_comb begin
-    grant_read_credit = '0;
-    for (int i = 0; i < N; i++) begin
-      if (window_apply_row[i]) begin
-        grant_read_credit = grant_read_credit | entry_credit[i];
-      end
-    end
-  end
-
-  txs_add #(
-    .WIDTH (25)
-  ) u_grant_add (
-    .a        ({grant_read_credit[23], grant_read_credit}),
-    .b        ({1'b0, window_apply_grant}),
-    .carry_in (1'b0),
-    .sum      (grant_sum)
-  );
-
-  // Credit stops at +(2^23 - 1).
-  always_ff @(posedge clk_hot) begin
-    if (!core_rst_n) begin
-      granted_row    <= '0;
-      granted_credit <= '0;
-    end else begin
-      granted_row    <= window_blocked ? '0 : window_apply_row;
-      granted_credit <= (~grant_sum[24] & grant_sum[23]) ? 24'h7FFFFF : grant_sum[23:0];
     end
   end
 
@@ -761,7 +658,7 @@ module txs_hotset #(
   assign release_filling      = fill_valid & (release_buffer_conn == fill_conn);
   assign release_flush        = (release_saved != '0) & ~|(release_saved_row & filling_vector);
   assign release_hold         = append_pending(release_buffer_conn) | release_flush;
-  assign release_take         = release_buffer_valid & ~release_hold & cold_release_ready;
+  assign release_take         = release_buffer_valid & ~release_hold & (release_hit | cold_release_ready);
   assign release_apply_vector = release_apply_row;
 
   // Saved releases are applied one a cycle after the refill. A connection has at most 15 R2Ts out, so the
@@ -782,11 +679,9 @@ module txs_hotset #(
       end else begin
         release_apply_valid <= release_take & release_hit & ~release_filling;
         release_apply_row   <= (release_take & ~release_filling) ? release_hit_vector : '0;
-        if (release_saved == '0) begin
-          release_saved_row <= fill_row;
-        end
         if (release_take & release_filling) begin
-          release_saved <= release_saved + 4'd1;
+          release_saved     <= release_saved + 4'd1;
+          release_saved_row <= fill_row;
         end
       end
       cold_release_valid <= release_take & ~release_hit;
@@ -795,16 +690,6 @@ module txs_hotset #(
   end
 
   // ENTRIES
-
-  logic refill_credit_positive;
-  logic refill_deficit_positive;
-  logic refill_r2t_room;
-
-  // The refill offer holds the bank words as read; the flags that decide the entry's first pick are taken
-  // from them here, once for all entries.
-  assign refill_credit_positive  = ~refill_credit[23] & (refill_credit != '0);
-  assign refill_deficit_positive = ~refill_deficit[21] & (refill_deficit != '0);
-  assign refill_r2t_room         = (refill_r2t_count < refill_r2t_limit);
 
   assign evict_vector = decode(evict_entry);
 
@@ -826,13 +711,10 @@ module txs_hotset #(
       .window_hit              (window_hit_vector[i]),
       .release_hit             (release_hit_vector[i]),
       .lookup_hit              (lookup_hit_vector[i]),
-      .window_next             (window_apply_next[i]),
-      .grant_write             (granted_row[i]),
-      .granted_credit          (granted_credit),
+      .window_next             (window_next_vector[i]),
+      .window_apply            (window_apply_vector[i]),
+      .window_grant            (window_apply_grant),
       .release_apply           (release_apply_vector[i]),
-      .charge_write            (charge_row[i]),
-      .charged_credit          (charged_credit),
-      .charged_deficit         (charged_deficit),
       .claim                   (claim_vector[i]),
       .append                  (append_vector[i]),
       .append_list             (c_list),
@@ -854,11 +736,13 @@ module txs_hotset #(
       .refill_response_valid   (refill_response_valid),
       .refill_response_head    (refill_response_head),
       .refill_response_tail    (refill_response_tail),
+      .refill_response_single  (refill_response_single),
       .refill_response_kind    (refill_response_kind),
       .refill_response_cost    (refill_response_cost),
       .refill_r2t_valid        (refill_r2t_valid),
       .refill_r2t_head         (refill_r2t_head),
       .refill_r2t_tail         (refill_r2t_tail),
+      .refill_r2t_single       (refill_r2t_single),
       .quantum_write           (quantum_vector[i]),
       .limit_write             (limit_vector[i]),
       .config_value            (config_value),
@@ -913,16 +797,12 @@ module txs_hotset #(
   assign pick_fire = pick_granted_valid;
 
   // The round advances when no entry holds it and one owes a quantum. The hold flags show an advance
-  // two cycles after it, so the two cycles after an advance never advance again.
-  logic advance_last;
-
+  // one cycle after it, so the cycle after an advance never advances again.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
-      advance      <= 1'b0;
-      advance_last <= 1'b0;
+      advance <= 1'b0;
     end else begin
-      advance      <= ~|holds_vector & ~advance & ~advance_last & |owes_vector;
-      advance_last <= advance;
+      advance <= ~|holds_vector & ~advance & |owes_vector;
     end
   end
 
@@ -1037,54 +917,6 @@ module txs_hotset #(
     end
   end
 
-  // CHARGE
-
-  // The picked entry's credit and deficit come through the read port, are charged in the next cycle and
-  // are written back in the one after, so no entry holds a subtracter. A pick needs credit above 0, so
-  // the charged credit stays far above its floor. The deficit stops at -2^21, which it passes when the
-  // deficit plus 2^21 is below the cost.
-  always_ff @(posedge clk_hot) begin
-    if (!core_rst_n) begin
-      charge_read_valid   <= 1'b0;
-      charge_read_row     <= '0;
-      charge_read_credit  <= '0;
-      charge_read_deficit <= '0;
-      charge_read_cost    <= '0;
-      charge_row          <= '0;
-      charged_credit      <= '0;
-      charged_deficit     <= '0;
-    end else begin
-      charge_read_valid   <= pick_granted_valid;
-      charge_read_row     <= pick_granted;
-      charge_read_credit  <= port_credit;
-      charge_read_deficit <= port_deficit;
-      charge_read_cost    <= port_picked_list ? R2T_COST : port_response_cost;
-      charge_row          <= charge_read_valid ? charge_read_row : '0;
-      charged_credit      <= charge_credit_difference;
-      charged_deficit     <= ({~charge_read_deficit[21], charge_read_deficit[20:0]} < {1'b0, charge_read_cost})
-                             ? 22'h200000 : charge_difference;
-    end
-  end
-
-  txs_add #(
-    .WIDTH (24)
-  ) u_credit_charge (
-    .a         (charge_read_credit),
-    .b         (~{3'b0, charge_read_cost}),
-    .carry_in  (1'b1),
-    .sum       (charge_credit_difference)
-  );
-
-  txs_add #(
-    .WIDTH (22)
-  ) u_deficit_charge (
-    .a         (charge_read_deficit),
-    .b         (~{1'b0, charge_read_cost}),
-    .carry_in  (1'b1),
-    .sum       (charge_difference)
-  );
-  assign charge_pending    = pick_granted | charge_read_row | charge_row;
-
   // VICTIMS AND STATUS
 
   logic [N-1:0] empty_first;
@@ -1115,12 +947,11 @@ module txs_hotset #(
       victim_round_entry   <= encode(round_first);
       evict_quiet          <= ~|(evict_vector & fetching_vector)
                             & ~(c_valid & |(c_row & evict_vector))
-                            & ~|(window_apply_row & evict_vector) & ~|(granted_row & evict_vector)
+                            & ~(window_apply_valid & |(window_apply_row & evict_vector))
                             & ~(release_apply_valid & |(release_apply_row & evict_vector));
       hotset_busy          <= ~&(free_vector | empty_vector) | append_buffer_valid | c_valid | window_buffer_valid
                             | window_apply_valid | grant_saved_valid | release_buffer_valid | release_apply_valid
-                            | (release_saved != '0) | fill_valid | pick_granted_valid | charge_read_valid | (|charge_row)
-                            | link_write_valid;
+                            | (release_saved != '0) | fill_valid | pick_granted_valid | link_write_valid;
     end
   end
 

@@ -22,9 +22,9 @@ module txs_hotset_entry #(
   output logic        lookup_hit,
 
   // W1 and W2
-  input  logic        window_next,             // a W1 grant reads the credit next cycle
-  input  logic        grant_write,             // and writes it in the one after
-  input  logic [23:0] granted_credit,
+  input  logic        window_next,             // a W1 grant applies next cycle
+  input  logic        window_apply,
+  input  logic [23:0] window_grant,
   input  logic        release_apply,
 
   // claim and W3 append
@@ -51,21 +51,18 @@ module txs_hotset_entry #(
   input  logic        refill_response_valid,
   input  logic [9:0]  refill_response_head,
   input  logic [9:0]  refill_response_tail,
+  input  logic        refill_response_single,
   input  logic        refill_response_kind,
   input  logic [20:0] refill_response_cost,
   input  logic        refill_r2t_valid,
   input  logic [9:0]  refill_r2t_head,
   input  logic [9:0]  refill_r2t_tail,
+  input  logic        refill_r2t_single,
 
   // W3 configuration write
   input  logic        quantum_write,
   input  logic        limit_write,
   input  logic [17:0] config_value,
-
-  // write of the charged credit and deficit
-  input  logic        charge_write,
-  input  logic [23:0] charged_credit,
-  input  logic [21:0] charged_deficit,
 
   // W0 head write after a pop
   input  logic        pop_valid,
@@ -126,7 +123,6 @@ module txs_hotset_entry #(
   logic [15:0] sq_head_q;
   logic        picked_list_q;
   logic        choice_q;                          // list of the next pick of this entry, 1 the R2T list
-  logic        choice_cost_q;                     // copy of choice_q for the cost alone
   logic        owed_q;                            // quantum of an advance not yet added
   logic        ready_q;
   logic        in_round_q;
@@ -188,6 +184,7 @@ module txs_hotset_entry #(
     .refill_valid     (refill_response_valid),
     .refill_head      (refill_response_head),
     .refill_tail      (refill_response_tail),
+    .refill_single    (refill_response_single),
     .pop              (pop_hit & ~pop_list),
     .pop_head         (pop_head),
     .valid            (response_valid),
@@ -214,6 +211,7 @@ module txs_hotset_entry #(
     .refill_valid     (refill_r2t_valid),
     .refill_head      (refill_r2t_head),
     .refill_tail      (refill_r2t_tail),
+    .refill_single    (refill_r2t_single),
     .pop              (pop_hit & pop_list),
     .pop_head         (pop_head),
     .valid            (r2t_valid),
@@ -257,97 +255,84 @@ module txs_hotset_entry #(
 
   // The list choice is a register computed from the next state, so the cost starts from flops.
   assign choice = choice_q;
-  assign cost   = choice_cost_q ? R2T_COST : response_cost_q;
-
-  // CHARGE
-
-  logic [1:0]  charge_wait;                       // cycles until the charge is written
-  logic        charging;
-  logic        credit_charged_positive;
-  logic        deficit_charged_positive;
-  logic        credit_after_charge;               // sign of the charged values, held while charging
-  logic        deficit_after_charge;
-  logic        credit_live;                       // credit above 0, once any charge is written
-  logic        deficit_live;
-
-  // The hot set charges a picked entry in its own two-stage unit and writes the values three cycles
-  // after the pick. Until then the entry keeps the signs of the charged values, which its comparators
-  // give at the pick: a charge leaves a positive value exactly when the value exceeds the cost.
-  assign credit_charged_positive  = ~credit_q[23] & (credit_q[22:0] > {2'b0, cost});
-  assign deficit_charged_positive = ~deficit_q[21] & (deficit_q[20:0] > cost);
-  assign charging                 = (charge_wait != 2'd0);
-
-  always_ff @(posedge clk_hot) begin
-    if (!core_rst_n) begin
-      charge_wait          <= '0;
-      credit_after_charge  <= 1'b0;
-      deficit_after_charge <= 1'b0;
-    end else if (grant) begin
-      charge_wait          <= 2'd3;
-      credit_after_charge  <= credit_charged_positive;
-      deficit_after_charge <= deficit_charged_positive | add_quantum;
-    end else if (charging) begin
-      charge_wait <= charge_wait - 2'd1;
-    end
-  end
-
-  assign credit_live  = charging ? credit_after_charge : credit_positive;
-  assign deficit_live = charging ? deficit_after_charge : deficit_positive;
+  assign cost   = choice ? R2T_COST : response_cost_q;
 
   // CREDIT
 
-  // The hot set adds grants and charges in its own units, and each write comes alone.
+  logic [25:0] credit_operand;
+  logic [25:0] credit_sum;
+  logic [23:0] credit_next;
+  logic        credit_charged_positive;
+
+  // One adder takes the charge of a pick or a window grant. They never meet, because an entry whose grant
+  // applies in a cycle was held out of that cycle's pick.
+  assign credit_operand = window_apply ? {2'b0, window_grant} : -{5'b0, cost};
+  assign credit_sum     = {{2{credit_q[23]}}, credit_q} + credit_operand;
+
+  always_comb begin
+    if (~credit_sum[25] & (credit_sum[24:23] != 2'b00)) begin
+      credit_next = 24'h7FFFFF;
+    end else if (credit_sum[25] & (credit_sum[24:23] != 2'b11)) begin
+      credit_next = 24'h800000;
+    end else begin
+      credit_next = credit_sum[23:0];
+    end
+  end
+
+  // A charge leaves a positive value exactly when the value exceeds the cost.
+  assign credit_charged_positive = ~credit_q[23] & (credit_q[22:0] > {2'b0, cost});
+
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       credit_q <= '0;
     end else if (refill) begin
       credit_q <= refill_credit;
-    end else if (charge_write) begin
-      credit_q <= charged_credit;
-    end else if (grant_write) begin
-      credit_q <= granted_credit;
+    end else if (grant | window_apply) begin
+      credit_q <= credit_next;
     end
   end
 
   // DEFICIT
 
+  logic [22:0] deficit_difference;
+  logic [21:0] deficit_charged;
+  logic        deficit_charged_positive;
   logic [21:0] deficit_added;
+  logic        added_positive;
   logic        has_work;
   logic        owes;
   logic        add_quantum;
 
+  assign deficit_difference       = {deficit_q[21], deficit_q} - {2'b0, cost};
+  assign deficit_charged          = (deficit_difference[22] & ~deficit_difference[21]) ? 22'h200000 : deficit_difference[21:0];
+  assign deficit_charged_positive = ~deficit_q[21] & (deficit_q[20:0] > cost);
+
   // Work excludes a head whose pop leaves the list empty.
-  assign has_work      = response_work | (r2t_work & r2t_room);
-  assign owes          = valid & has_work & ~deficit_live;
-  assign add_quantum   = (owed_q | (advance & owes)) & ~charging;
-  txs_add #(
-    .WIDTH (22)
-  ) u_quantum_add (
-    .a         (deficit_q),
-    .b         ({4'b0, quantum_q}),
-    .carry_in  (1'b0),
-    .sum       (deficit_added)
-  );
+  assign has_work       = response_work | (r2t_work & r2t_room);
+  assign owes           = valid & has_work & ~deficit_positive;
+  assign add_quantum    = (owed_q | (advance & owes)) & ~grant;
+  assign deficit_added  = deficit_q + {4'b0, quantum_q};
+  assign added_positive = ~deficit_added[21] & (deficit_added != '0);
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       deficit_q <= '0;
     end else if (refill) begin
       deficit_q <= refill_deficit;
-    end else if (charge_write) begin
-      deficit_q <= charged_deficit;
+    end else if (grant) begin
+      deficit_q <= deficit_charged;
     end else if (add_quantum) begin
       deficit_q <= deficit_added;
     end
   end
 
-  // A quantum that falls due while a charge is pending is added once the charge is written. One added in
-  // the cycle of a pick is read by the charge.
+  // The charge and the quantum share no adder, so an entry picked as the round advances adds its
+  // quantum one cycle later.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       owed_q <= 1'b0;
     end else begin
-      owed_q <= charging & (owed_q | (advance & owes));
+      owed_q <= grant & (owed_q | (advance & owes));
     end
   end
 
@@ -442,14 +427,15 @@ module txs_hotset_entry #(
   logic ready_stay;
   logic in_round_stay;
   logic holds_stay;
+  logic ready_picked;
+  logic in_round_picked;
   logic holds_picked;
-  logic owned_next;
   logic eligible_next;
 
-  // Grants, releases and quanta are seen one cycle late, which only delays a pick. An entry that adds an
-  // owed quantum holds the round while it adds.
-  assign credit_stay  = refill ? refill_credit_positive : credit_live;
-  assign deficit_stay = refill ? refill_deficit_positive : deficit_live;
+  // Grants, releases and quanta are seen one cycle late, which only delays a pick. The pick's own charge
+  // is exact, and the arbiter's grant only selects between the two outcomes computed here.
+  assign credit_stay  = refill ? refill_credit_positive : credit_positive;
+  assign deficit_stay = refill ? refill_deficit_positive : (add_quantum ? added_positive : deficit_positive);
   assign room_stay    = refill ? refill_r2t_room : r2t_room;
 
   assign response_go_next = response_valid_next & ~response_fetch_held;
@@ -466,45 +452,45 @@ module txs_hotset_entry #(
   assign choice_stay   = (response_go_next & r2t_listed_next & room_unpicked) ? ~picked_list_q : ~response_go_next;
   assign choice_picked = choice ? ~response_go_next : 1'b1;
 
-  // The copy keeps the wide cost select off the other users of the choice.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
-      choice_q      <= 1'b0;
-      choice_cost_q <= 1'b0;
+      choice_q <= 1'b0;
     end else if (grant) begin
-      choice_q      <= choice_picked;
-      choice_cost_q <= choice_picked;
+      choice_q <= choice_picked;
     end else begin
-      choice_q      <= choice_stay;
-      choice_cost_q <= choice_stay;
+      choice_q <= choice_stay;
     end
   end
 
   assign ready_stay    = credit_stay & (response_go_next | (r2t_listed_next & room_stay));
   assign in_round_stay = ready_stay & deficit_stay;
-  assign holds_stay    = credit_stay & (deficit_stay | owed_q) & (response_work_next | (r2t_work_next & room_stay));
+  assign holds_stay    = credit_stay & deficit_stay & (response_work_next | (r2t_work_next & room_stay));
 
   // The picked list is fetching next cycle, so only the other one can make the entry ready.
   assign response_work_chosen = choice ? response_work_next : response_work_picked;
   assign r2t_work_chosen      = choice ? (r2t_work_picked & raised_room) : (r2t_work_next & r2t_room);
 
+  assign ready_picked    = credit_charged_positive & (choice ? response_go_next : (r2t_listed_next & r2t_room));
+  assign in_round_picked = ready_picked & deficit_charged_positive;
   assign holds_picked    = credit_charged_positive & (response_work_chosen | r2t_work_chosen)
-                         & (deficit_charged_positive | add_quantum);
+                         & (deficit_charged_positive | owed_q | (advance & owes));
 
-  // A picked entry sits out the pick until its charge is written, three cycles later, so the hot set
-  // never charges one entry twice from the same read. It keeps its place in the round meanwhile.
-  assign owned_next    = (valid | refill) & ~evict_close;
-  assign eligible_next = owned_next & ~limit_write & ~window_next & ~grant & ~charge_wait[1];
+  // An entry whose W1 grant applies next cycle sits out that pick, so a grant never meets a charge.
+  assign eligible_next = (valid | refill) & ~evict_close & ~limit_write & ~window_next;
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       ready_q    <= 1'b0;
       in_round_q <= 1'b0;
       holds_q    <= 1'b0;
+    end else if (grant) begin
+      ready_q    <= eligible_next & ready_picked;
+      in_round_q <= eligible_next & in_round_picked;
+      holds_q    <= eligible_next & holds_picked;
     end else begin
       ready_q    <= eligible_next & ready_stay;
       in_round_q <= eligible_next & in_round_stay;
-      holds_q    <= owned_next & (grant ? holds_picked : holds_stay);
+      holds_q    <= eligible_next & holds_stay;
     end
   end
 
@@ -544,8 +530,8 @@ module txs_hotset_entry #(
   assign entry_filling       = filling;
   assign fetching            = response_fetch | r2t_fetch;
   assign victim_empty        = valid & ~fetching & ~response_valid & ~r2t_valid;
-  assign victim_blocked      = valid & ~fetching & (response_valid | r2t_valid) & (~credit_live | (~response_valid & ~r2t_room));
-  assign victim_out_of_round = valid & ~fetching & ~deficit_live;
+  assign victim_blocked      = valid & ~fetching & (response_valid | r2t_valid) & (~credit_positive | (~response_valid & ~r2t_room));
+  assign victim_out_of_round = valid & ~fetching & ~deficit_positive;
 
   assign conn          = conn_q;
   assign picked_list   = picked_list_q;

@@ -12,6 +12,7 @@ module txs_hotset_list (
   input  logic       refill_valid,
   input  logic [9:0] refill_head,
   input  logic [9:0] refill_tail,
+  input  logic       refill_single,
 
   // W0
   input  logic       pop,
@@ -34,7 +35,7 @@ module txs_hotset_list (
   logic       valid_q;
   logic [9:0] head_q;
   logic [9:0] tail_q;
-  logic       single;                         // head equals tail
+  logic       single_q;                       // head equals tail
   logic       fetch_q;                        // picked, next head not yet written
   logic       last_q;                         // the entry being popped is the tail
   logic       taken_q;                        // an append has written the head during the fetch
@@ -44,20 +45,21 @@ module txs_hotset_list (
   logic       pop_drop;
   logic       pop_empty;
   logic       pop_next;
+  logic       merge;
 
   // An append that finds the popped entry still the tail writes itself as the new head and no link word,
   // and the head write of the pop is then dropped.
-  assign single       = (head_q == tail_q);
   assign take_head    = append & ~refill & fetch_q & last_q & ~taken_q;
   assign append_empty = append & ~refill & ~valid_q;
   assign pop_drop     = taken_q | take_head;
   assign pop_empty    = pop & ~pop_drop & last_q;
   assign pop_next     = pop & ~pop_drop & ~last_q;
+  assign merge        = refill & append;
 
   // An append behind a list with work writes the link word of its tail.
   assign work = valid_q & ~(fetch_q & last_q & ~taken_q);
 
-  assign head_from_append = append_empty | take_head | (refill & append & ~refill_valid);
+  assign head_from_append = append_empty | take_head | (merge & ~refill_valid);
   assign head_from_refill = refill & refill_valid;
   assign head_from_pop    = pop_next;
 
@@ -76,13 +78,14 @@ module txs_hotset_list (
 
   // Work next cycle, without and with a pick of this list now. A pick of the only entry leaves no work.
   assign work_next   = valid_next & ~(fetch_held & last_q & ~append & ~(taken_q | take_head));
-  assign work_picked = valid_next & ~(single & ~append);
+  assign work_picked = valid_next & ~(single_q & ~append);
 
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
       valid_q  <= 1'b0;
       head_q   <= '0;
       tail_q   <= '0;
+      single_q <= 1'b0;
       fetch_q  <= 1'b0;
       last_q   <= 1'b0;
       taken_q  <= 1'b0;
@@ -105,12 +108,22 @@ module txs_hotset_list (
         tail_q <= refill_tail;
       end
 
+      if (merge) begin
+        single_q <= ~refill_valid;
+      end else if (refill) begin
+        single_q <= refill_single;
+      end else if (append) begin
+        single_q <= append_empty | take_head;
+      end else if (pop_next) begin
+        single_q <= (pop_head == tail_q);
+      end
+
       // POP FLAGS
       if (pop) begin
         last_q  <= 1'b0;
         taken_q <= 1'b0;
       end else if (pick) begin
-        last_q <= single & ~append;
+        last_q <= single_q & ~append;
       end else begin
         last_q  <= last_q & ~append;
         taken_q <= taken_q | take_head;

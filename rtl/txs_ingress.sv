@@ -67,7 +67,8 @@ module txs_ingress (
   input  logic                   free_valid,
   input  logic [9:0]             free_index,
   input  logic                   free_kind,            // 0 CapsuleResp, 1 C2HData
-  input  logic                   r2t_sent_valid,       // of the index in free_index
+  input  logic                   r2t_sent_valid,
+  input  logic [9:0]             r2t_sent_index,
 
   output logic                   ingress_busy
 );
@@ -450,13 +451,8 @@ module txs_ingress (
 
   logic [1023:0] outstanding;
   logic [9:0]    rel_index;
-  logic          check_valid;              // a release with its outstanding bit read
-  logic [20:0]   check_word;
-  logic          check_outstanding;
-  logic [9:0]    check_index;
-  logic          check_tag_ok;
-  logic          check_in_flight;
-  logic          check_go;
+  logic          rel_tag_ok;
+  logic          rel_in_flight;
   logic          read_slot_free;
   logic          rel_issue;
   logic          rel_drop;
@@ -470,71 +466,14 @@ module txs_ingress (
   logic          retire_reject;
   logic          output_free;
 
-  // A release is registered first and its outstanding bit read from that register in the next cycle, with
-  // the changes of that cycle, where it is decided. The index is kept in copies, each selecting an eighth
-  // of the bits.
-  logic          enter_valid;
-  logic [20:0]   enter_word;
-  logic [9:0]    enter_index [8];
-  logic          enter_outstanding;
-  logic          enter_go;
-
-  assign rel_index = rel_word[19:10];
-  assign rel_take  = rel_held & (~enter_valid | enter_go);
-  assign enter_go  = enter_valid & (~check_valid | check_go);
-
-  always_ff @(posedge clk_ing) begin
-    if (!core_rst_n) begin
-      enter_valid <= 1'b0;
-      enter_word  <= '0;
-      for (int copy = 0; copy < 8; copy++) begin
-        enter_index[copy] <= '0;
-      end
-    end else begin
-      if (rel_take) begin
-        enter_valid <= 1'b1;
-        enter_word  <= rel_word;
-        for (int copy = 0; copy < 8; copy++) begin
-          enter_index[copy] <= rel_index;
-        end
-      end else if (enter_go) begin
-        enter_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_comb begin
-    enter_outstanding = 1'b0;
-    for (int copy = 0; copy < 8; copy++) begin
-      if (enter_index[copy][9:7] == 3'(copy)) begin
-        enter_outstanding = enter_outstanding | outstanding[{3'(copy), enter_index[copy][6:0]}];
-      end
-    end
-  end
-
-  always_ff @(posedge clk_ing) begin
-    if (!core_rst_n) begin
-      check_valid       <= 1'b0;
-      check_word        <= '0;
-      check_outstanding <= 1'b0;
-    end else if (enter_go) begin
-      check_valid       <= 1'b1;
-      check_word        <= enter_word;
-      check_outstanding <= (enter_outstanding & ~(release_free & (release_free_index == enter_word[19:10])))
-                         | (r2t_sent_valid & (free_index == enter_word[19:10]));
-    end else if (check_go) begin
-      check_valid <= 1'b0;
-    end
-  end
-
-  assign check_index     = check_word[19:10];
-  assign check_tag_ok    = (check_word[20] == generation) & check_outstanding & ~(release_free & (release_free_index == check_index));
-  assign check_in_flight = (flight_valid[0] & (flight_index[0] == check_index)) | (flight_valid[1] & (flight_index[1] == check_index));
+  assign rel_index     = rel_word[19:10];
+  assign rel_tag_ok    = (rel_word[20] == generation) & outstanding[rel_index] & ~(release_free & (release_free_index == rel_index));
+  assign rel_in_flight = (flight_valid[0] & (flight_index[0] == rel_index)) | (flight_valid[1] & (flight_index[1] == rel_index));
 
   // A release whose index is still being checked waits, so one tag is never accepted twice.
-  assign rel_drop  = check_valid & ~check_tag_ok & ~retire_reject;
-  assign rel_issue = check_valid & check_tag_ok & ~check_in_flight & read_slot_free & ~flight_valid[1];
-  assign check_go  = rel_drop | rel_issue;
+  assign rel_drop  = rel_held & ~rel_tag_ok & ~retire_reject;
+  assign rel_issue = rel_held & rel_tag_ok & ~rel_in_flight & read_slot_free & ~flight_valid[1];
+  assign rel_take  = rel_drop | rel_issue;
 
   // Entry 0 is the oldest; results come back in order.
   assign output_free   = ~release_valid | release_ready;
@@ -587,13 +526,13 @@ module txs_ingress (
         if (~valid_next[0]) begin
           valid_next[0]    = 1'b1;
           resolved_next[0] = 1'b0;
-          index_next[0]    = check_index;
-          conn_next[0]     = check_word[9:0];
+          index_next[0]    = rel_index;
+          conn_next[0]     = rel_word[9:0];
         end else begin
           valid_next[1]    = 1'b1;
           resolved_next[1] = 1'b0;
-          index_next[1]    = check_index;
-          conn_next[1]     = check_word[9:0];
+          index_next[1]    = rel_index;
+          conn_next[1]     = rel_word[9:0];
         end
       end
       flight_valid       <= valid_next;
@@ -602,7 +541,7 @@ module txs_ingress (
       flight_index       <= index_next;
       flight_conn        <= conn_next;
       release_read_valid <= rel_issue;
-      release_read_index <= check_index;
+      release_read_index <= rel_index;
       read_slot_free     <= (read_slot_free & ~rel_issue) | release_read_taken;
     end
   end
@@ -642,7 +581,7 @@ module txs_ingress (
       outstanding <= '0;
     end else begin
       for (int i = 0; i < 1024; i++) begin
-        if (r2t_sent_valid & (free_index == 10'(i))) begin
+        if (r2t_sent_valid & (r2t_sent_index == 10'(i))) begin
           outstanding[i] <= 1'b1;
         end else if (release_free & (release_free_index == 10'(i))) begin
           outstanding[i] <= 1'b0;
@@ -655,7 +594,7 @@ module txs_ingress (
     if (!core_rst_n) begin
       ingress_busy <= 1'b0;
     end else begin
-      ingress_busy <= append_valid | enter_valid | check_valid | (|flight_valid) | release_valid | payload_write_valid | release_read_valid
+      ingress_busy <= append_valid | (|flight_valid) | release_valid | payload_write_valid | release_read_valid
                     | (payload_credit[0] != 2'd2) | (payload_credit[1] != 2'd2) | (payload_credit[2] != 2'd2) | (payload_credit[3] != 2'd2);
     end
   end

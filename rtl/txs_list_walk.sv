@@ -35,7 +35,8 @@ module txs_list_walk (
   output logic         free_valid,
   output logic [9:0]   free_index,
   output logic         free_kind,
-  output logic         r2t_sent_valid,         // of the index in free_index
+  output logic         r2t_sent_valid,
+  output logic [9:0]   r2t_sent_index,
 
   // payload and link writes
   input  logic         payload_write_valid,
@@ -261,6 +262,7 @@ module txs_list_walk (
       free_index        <= '0;
       free_kind         <= 1'b0;
       r2t_sent_valid    <= 1'b0;
+      r2t_sent_index    <= '0;
       release_read_done <= 1'b0;
       release_read_conn <= '0;
     end else begin
@@ -287,6 +289,7 @@ module txs_list_walk (
       free_index     <= fetch_head;
       free_kind      <= fetch_kind;
       r2t_sent_valid <= fetch_valid & fetch_list;
+      r2t_sent_index <= fetch_head;
 
       release_read_done <= check_valid;
       if (check_valid) begin

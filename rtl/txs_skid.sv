@@ -13,61 +13,43 @@ module txs_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  // The two registers form a ring: a word stays where it was written and the output selects the older
-  // one, so neither in_valid nor out_ready reaches a data enable.
-  logic [1:0]       slot_valid;
-  logic [WIDTH-1:0] slot_data [2];
-  logic             oldest;
-  logic             next_free;
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             spare_valid;
+  logic [WIDTH-1:0] spare_data;
   logic             ready_q;
   logic             transfer;
-  logic             take;
-  logic [1:0]       valid_next;
+  logic             main_free;
+  logic             spare_valid_next;
 
-  assign transfer = in_valid & ready_q;
-  assign take     = slot_valid[oldest] & out_ready;
+  assign transfer  = in_valid & ready_q;
+  assign main_free = ~main_valid | out_ready;
 
-  always_comb begin
-    valid_next = slot_valid;
-    if (take) begin
-      valid_next[oldest] = 1'b0;
-    end
-    if (transfer) begin
-      valid_next[next_free] = 1'b1;
-    end
-  end
+  // The spare register fills only when the main one is held, and ready then falls.
+  assign spare_valid_next = main_free ? 1'b0 : (spare_valid | transfer);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      slot_valid <= '0;
-      oldest     <= 1'b0;
-      next_free  <= 1'b0;
-      ready_q    <= 1'b0;
+      main_valid  <= 1'b0;
+      main_data   <= '0;
+      spare_valid <= 1'b0;
+      spare_data  <= '0;
+      ready_q     <= 1'b0;
     end else begin
-      slot_valid <= valid_next;
-      if (take) begin
-        oldest <= ~oldest;
+      // The data registers load without regard to in_valid, so a late valid reaches only the valid flags.
+      if (main_free) begin
+        main_valid <= spare_valid | transfer;
+        main_data  <= spare_valid ? spare_data : in_data;
+      end else if (~spare_valid) begin
+        spare_data <= in_data;
       end
-      if (transfer) begin
-        next_free <= ~next_free;
-      end
-      ready_q <= accept & ~&valid_next;
-    end
-  end
-
-  // A free slot loads the input every cycle; only a transfer makes it valid.
-  for (genvar i = 0; i < 2; i++) begin : gen_slot
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        slot_data[i] <= '0;
-      end else if (~slot_valid[i]) begin
-        slot_data[i] <= in_data;
-      end
+      spare_valid <= spare_valid_next;
+      ready_q     <= accept & ~spare_valid_next;
     end
   end
 
   assign in_ready  = ready_q;
-  assign out_valid = slot_valid[oldest];
-  assign out_data  = slot_data[oldest];
+  assign out_valid = main_valid;
+  assign out_data  = main_data;
 
 endmodule
