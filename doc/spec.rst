@@ -114,19 +114,8 @@ picks.
 The pick loop closes in one cycle: the registered ready and in-round vectors,
 the two round-robin arbiters, and the next state of the granted entry. The
 granted entry's credit and deficit after the charge decide its eligibility for
-its next pick, and its eligibility is false while the popped list's next head
-is fetched. No pick uses stale credit or deficit.
-
-Since commit 9b301a4 the charge is computed in a unit shared by all entries and
-written back three cycles after the pick, and the granted entry sits out the
-three picks in between. Its next eligibility then comes from the signs of the
-charged values, which the entry's comparators give at the pick. This departs
-from the plan, under which a granted connection could be picked again in the
-next cycle through its other list. The popped list is fetched for five cycles
-anyway, so only a connection whose other list also has work waits longer, and
-the header rate with five or more busy connections is unchanged (the
-testbench's workload run reads 100 at that commit). The departure has not had
-a review of its own yet.
+the next cycle's pick, and its eligibility is false while the popped list's next
+head is fetched. No pick uses stale credit or deficit.
 
 Rounds
 ~~~~~~
@@ -240,10 +229,8 @@ Four write ports reach every entry:
   eviction, and APB access to a hot context, one operation a cycle.
 
 All four can hit one entry in one cycle, except that a grant and a charge never
-meet: an entry whose grant applies in the next cycle sits out that pick. Since
-commit 9b301a4 the grant reads its entry's credit through a shared adder and
-writes it in the next cycle, and the charge of a pick is written three cycles
-after it. The append, window and release ports each find their entry
+meet: an entry whose grant applies in the next cycle sits out that pick, so one
+adder serves both. The append, window and release ports each find their entry
 by comparing the connection against every claimed entry. W0 and the context
 name the entry directly.
 
@@ -514,11 +501,9 @@ The loop runs from the registered ready and in-round vectors through a
 four-tier arbiter (in the round above the pointer, in the round, ready above the
 pointer, ready) to the next eligibility of every entry. The eligibility after a
 pick compares credit and deficit with the cost (credit above the cost, deficit
-above the cost), so no adder sits in the loop. Since commit 9b301a4 the charge
-itself is made in a unit shared by the hot set and written back three cycles
-after the pick, while the entry sits out, and a window grant reads, adds and
-writes its entry's credit in the cycle after its match. The two never meet,
-because an entry whose grant applies in the next cycle sits out that pick. The round advance is registered, and an entry picked
+above the cost), so no adder sits in the loop. A window grant and a pick share
+the credit adder and never meet, because an entry whose grant applies in the next
+cycle sits out that pick. The round advance is registered, and an entry picked
 in the advance cycle gets its quantum one cycle later. The cycle after an
 advance never advances again.
 

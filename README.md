@@ -64,9 +64,6 @@ Open:
   60 ps once the port buffers crowded the edge bands.
 - Coverage is not in CI yet, and the scan shift simulation, the four-state reset check and the
   idle power script are not written.
-- Since commit 9b301a4 a granted entry sits out three picks while a shared unit charges it,
-  where the plan lets a connection be picked again in the next cycle through its other list.
-  The rate is unchanged in the testbench, but the change has not had a review of its own.
 - RTL freeze is not declared, and the kit-update ECO has not started.
 
 ## Building
