@@ -17,3 +17,4 @@ of each run that decided something is in this folder.
    "006 routed, sign-off's timing factors; whole sign-off", 6dd0997, GDS and sign-off (SIGNOFF FAIL), +16.0 (sign-off), 0, +5.1 (sign-off FF), 0, "0 router, 158 deck (M6.W.2)", "101,437 placed", "13,858"
    "007 port buffers, grid vias, SPEF readings; sign-off layout groups", b9da4d5, GDS and sign-off layout groups, +13.6 (sign-off), 0, +5.2 (sign-off), 0, "0 router, 7 deck (V7.M7.EN.1)", "105,035 logic", "14,329"
    "008 reworked core, M7 pads at full width; sign-off DRC, electrical, slack", a6cffd5, GDS and sign-off layout groups, +34.4 (sign-off), 0, +1.0 (sign-off), 0, "0 router, 19 deck (V7.M7.EN.1)", "109,985 logic", 
+   "009 shared charge unit (taken back)", 9b301a4, global route (overflow), +57.2 (placement), 0, +7.2 (clock tree FF), "overflow at the payload wall", , "77,268 synthesized", "10,714 synthesized"
