@@ -22,8 +22,10 @@ self-test, and the Murphi models are ``model/ownership.m`` and
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and one whole sign-off
   run that passed slack, clocks, routing, LVS and equivalence (run 006),
-- the mutants in CI at commit bdb935e, 24 of 30 caught against the 85% needed,
-  which stays open.
+- the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
+  control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
+  sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
+  commit 4819939 (Mirepoix-TXS verification, section Results).
 
 No ECO run for the kit update has been made. A row is "closed" when a run that
 covers it has passed, and "open" otherwise.

@@ -4,7 +4,8 @@ Mirepoix-TXS verification
 Mirepoix-TXS is checked at its ports by one self-checking testbench,
 ``mirepoix_txs_tb`` (``tb/mirepoix_txs_tb.sv`` with the package
 ``tb/txs_tb_pkg.sv``). It is written from Mirepoix-TXS interface and the
-Mirepoix-TXS specification, without reference to the RTL. The block stands once,
+Mirepoix-TXS specification, without reference to the RTL except in the cases of
+section Hot-set entries and victims. The block stands once,
 as ``dut``, with its default ``HOT_ENTRIES``. The testbench drives the five input
 ports, the header port and APB, keeps its own reference state of every
 connection, and checks every header and every APB answer against it. It reaches
@@ -147,30 +148,36 @@ A run passes when its last line is ``BENCH PASS``.
        six at 4,096, all backlogged with 4,096-byte C2HData. Six connections at
        quantum 1,000 with PDUs of 1,524 and 2,524 bytes. Single PDUs above the
        quantum. A 512 KiB C2HData with 256 KiB of credit. A 1 MiB C2HData
-       followed by completions.
+       followed by completions. Three 1 MiB C2HData at quantum 1.
      - ``apb_slverr`` and no effect on the zero writes. Heavy to light headers
        between 9.0 and 11.2 over 3,000 cycles. Every connection with large PDUs
        gets at least 40% of an even byte share. The deficit after one PDU above
        the quantum is its cost less 0 or one quantum. Completion latency at
-       most 12 after the 1 MiB C2HData.
+       most 12 after the 1 MiB C2HData. The deficit stops at -2,097,152, or one
+       quantum above it when a round advance meets the last pick.
    * - ``+test=r2t``
      - limit 4 with 8 write commands, one release, stale releases (wrong
        connection, older generation, never sent, repeated), limit 2 with two
        write commands, limit 15, over 1,024 write commands through 16 other
        connections while 20 R2Ts stay out, 300 write commands with no release,
-       and a core reset with about 150 R2Ts outstanding.
+       and a core reset with about 150 R2Ts outstanding. Then the entry sweep
+       below.
      - exact R2T counts after each step, STALE_RELEASES after each group,
        distinct tags whatever order the pool allocates in, exactly 256 write
        commands held, every old tag dropped after the reset, and the count
-       starting again at 0.
+       starting again at 0. In every hot-set entry: both lists one cycle
+       apart, CTX_CREDIT of -18, an R2T count of 0 at the end, and every
+       repeated release dropped.
    * - ``+test=refill``
      - grants offered 2 cycles before to 7 cycles after the first completion of
        a cold connection, releases around the refill of a cold connection with
        an R2T out, grants and releases 0 to 9 cycles after a connection's last
        header, 200 connections each with six PDUs, and one cold connection
-       while 128 connections stay busy.
+       while 128 connections stay busy. Then the victim order case below.
      - the exact credit and R2T count of each aimed connection at the end, and
-       service of the cold connection within 3,000 cycles.
+       service of the cold connection within 3,000 cycles. The blocked entry is
+       evicted first and the lowest entry out of the round second, seen in
+       CTX_STATE[6].
    * - ``+test=backpressure``
      - 12 busy connections with ``hdr_ready`` toggling, 30% random, low for
        1,200 cycles and 70% random.
@@ -179,15 +186,20 @@ A run passes when its last line is ``BENCH PASS``.
    * - ``+test=wake``
      - a transfer on all five ports, and on each port alone, in the first cycle
        after 33 to 100 idle cycles, and an APB context write and read first
-       after sleep.
+       after sleep. A completion with no credit, then a write command over the
+       R2T limit, each left waiting for 200 cycles.
      - every one of those transfers is taken on its first edge, and the grant
-       and release count.
+       and release count. STATUS[2] high while work waits, and low 72 cycles
+       after it has left.
    * - ``+test=apb``
      - reset values, unmapped addresses, read-only writes, field widths, cold
-       and hot contexts, credit saturation, a limit raised and lowered under
-       traffic, context accesses during a CapsuleResp stream, and the
-       STALE_RELEASES clear.
-     - every register value, and the R2Ts released by a limit change.
+       and hot contexts, credit saturation of a cold and of a hot connection,
+       grants that pass the range together while an entry fills, a limit raised
+       and lowered under traffic, context accesses during a CapsuleResp stream,
+       and the STALE_RELEASES clear.
+     - every register value, and the R2Ts released by a limit change. Saturated
+       credit reads +8,388,607, or 24 below it where the charge falls between
+       the grants.
    * - ``+test=resets``
      - ``rst_n`` alone in mid-traffic with a core access waiting and transfers
        offered from its release, a DEFAULT write in core reset, ``presetn`` alone
@@ -215,6 +227,39 @@ The weight ratio's bounds come from the tolerance in Mirepoix-TXS
 specification, section Order: 5% of each group's bytes, around the 10.1 that the
 reference model gives for the same backlogged input.
 
+Hot-set entries and victims
+---------------------------
+
+Each of the 32 hot-set entries has its own credit, count and list logic, so a
+check made on a few connections reaches only the entries that those happen to
+take. Two cases therefore start from a core reset, when every entry is free. No
+entry is evicted while one is free, so 32 fresh connections touched one after
+the other each sit in an entry of their own, and with the first free entry
+claimed (Mirepoix-TXS specification, section Cold completion) the n-th of them
+takes entry n-1. Both cases were aimed at mutants that the sign-off command
+found alive, with the RTL in view, and check only what the specification
+states.
+
+- Entry sweep, in the r2t run. DEFAULT_R2T_LIMIT is set to 15 before the reset.
+  Each connection in turn gets a completion and 12 write commands with no
+  credit, then a grant of 30 bytes. The first pick leaves 6 bytes, so the other
+  list is ready in the next cycle and the two headers are first seen one cycle
+  apart. The second charge leaves credit at -18, read as CTX_CREDIT. A grant of
+  100,000 bytes then lets the R2T list go every five cycles. Each R2T is
+  released 3 to 7 cycles after its header, stepping through the five cycles, so
+  that some release is applied in the cycle of an R2T pick. Every release is
+  sent again 20 cycles later and must be dropped, since no write command of the
+  connection can take the freed index meanwhile. CTX_STATE must then show an
+  R2T count of 0.
+- Victim order, in the refill run. With ``hdr_ready`` low, one connection fills
+  the output stage and holds the round, so nothing is picked and no round
+  advance tops up a deficit. Entry 0 keeps a debt of about 200,000 bytes at
+  quantum 1, entry 5 has no credit, and entries 2 to 31 are fresh with a
+  deficit of 0, each with work. A cold append must then evict entry 5, the
+  blocked one, and a second cold append entry 0, the lowest out of the round
+  (Mirepoix-TXS specification, section Eviction). CTX_STATE[6] shows which
+  connections went cold.
+
 Building and running
 --------------------
 
@@ -231,7 +276,7 @@ The clock gate wrapper instantiates the kit's ICG cell, which needs a cell model
 for a standalone build. The sign-off command supplies its own, and runs every
 entry with ``signoff run signoff/mirepoix_txs.toml --only design,bench``. The
 build takes about five minutes, nearly all of it compiling C++, and the twelve
-runs then take about three seconds together.
+runs then take about six seconds together.
 
 The four-state simulator runs the same files with the top
 ``mirepoix_txs_tb`` and the same plusargs. It compiles in under a second, and we
@@ -244,10 +289,10 @@ object of the small FIFO class in the package.
 Results
 -------
 
-Last runs, on the RTL of commit 304a964 (``HOT_ENTRIES`` of 32), with the build
-and run commands above. Times are Verilator's, one run at a time. The twelve
-runs take 108,000 cycles and 4.0 seconds together, and the sign-off command's
-bench check passes all sixteen of its items on the same RTL.
+Last runs, on the RTL of commit 4819939 (``HOT_ENTRIES`` of 32), from
+``signoff run signoff/mirepoix_txs.toml --only bench,mutants,coverage``, whose
+bench check passes all sixteen of its items. Times are the wall times in the sign-off
+command's run logs. The twelve runs take 125,871 cycles and 6.3 seconds together.
 
 .. list-table::
    :header-rows: 1
@@ -262,67 +307,98 @@ bench check passes all sixteen of its items on the same RTL.
      - pass
      - header_rate_pct 100, append_rate_pct 99.30
      - 9,246
-     - 0.54
+     - 0.48
    * - ``+test=latency``
      - pass
      - cpl_latency_cycles 11
      - 2,624
-     - 0.09
+     - 0.13
    * - ``+test=streams``
      - pass
      - c2h_stream_rate_pct 100, cpl_stream_rate_pct 100
      - 6,330
-     - 0.27
+     - 0.40
    * - ``+test=order``
      - pass
      -
      - 6,145
-     - 0.14
+     - 0.22
    * - ``+test=drr``
      - pass
      - drr_weight_ratio 10.15
-     - 11,120
-     - 0.42
+     - 11,591
+     - 0.56
    * - ``+test=r2t``
      - pass
      -
-     - 10,666
-     - 0.23
+     - 22,078
+     - 1.29
    * - ``+test=refill``
      - pass
      - cold_service_cycles 86
-     - 29,364
-     - 0.92
+     - 33,473
+     - 1.41
    * - ``+test=backpressure``
      - pass
      -
      - 6,591
-     - 0.26
+     - 0.41
    * - ``+test=wake``
      - pass
      -
-     - 3,801
-     - 0.10
+     - 4,961
+     - 0.19
    * - ``+test=apb``
      - pass
      -
-     - 6,330
-     - 0.12
+     - 7,045
+     - 0.16
    * - ``+test=resets``
      - pass
      -
      - 5,171
-     - 0.16
+     - 0.26
    * - ``+test=random +seed=7``
      - pass
      -
      - 10,616
-     - 0.72
+     - 0.76
 
 Both simulators give the same figures and cycle counts on every run.
 
-The RTL before it (commit 7b449f6) failed two runs, and both faults were fixed
-in 304a964:
+The same sign-off run measured coverage and mutants on these runs:
+
+- lines 98.32% (1,698 of 1,727) and branches 97.37% (704 of 723), with no
+  exclusion. What is left is mostly defensive: the core's own checks of a zero
+  quantum or limit, which the APB side refuses before forwarding, the builder's
+  branch for header kind 3, the context's default state, credit saturation at
+  -8,388,608, and the wait arms of steps that finished in their first cycle.
+  APB accesses cut by a core reset while waiting for the handshake, and an APB
+  context access that meets a filling entry, are not reached.
+- mutants: 28 of 30 caught, and 20 of 20 in control logic. The entry sweep
+  catches three (negative credit saturated at once, a release lost when it
+  meets an R2T pick, no credit seen after a charge) and the victim order case
+  one (bit 1 of the out-of-round victim stuck at 1).
+
+The two survivors change no port in any legal input sequence:
+
+- ``ENA`` of the hot set's root clock gate stuck at 1, which only adds clock
+  edges while the regions sleep. Sleep begins 32 cycles after the last input
+  valid, APB request and entry with work, so the hot set's inputs are still by
+  then, and a transfer wakes the regions in time for its first edge. STATUS[2]
+  comes from the idle controller's own enable, not from the gate, and the
+  interface shows sleep nowhere else. This is an argument, not a proof, and
+  the sign-off command's own proof did not finish.
+- ``append`` stuck at 0 in the R2T list's ``work_next`` of entry 9. The term
+  differs only for an append during a refill of a list whose pop is still in
+  flight, and a list is refilled only after its entry was freed, which waits
+  until no fetch is in flight.
+
+Every transfer and header, by cycle, of all twelve runs is the same with each of
+the two mutants as without, in the sign-off command's mutant build.
+
+The RTL of commit 7b449f6 failed two runs, and both faults were fixed in
+304a964:
 
 - workload: with completions, descriptors and write commands offered on all
   three ports every cycle, the block took 3,603 of them in the 4,000-cycle
@@ -399,6 +475,47 @@ testbench and ran them on the RTL.
      - latency
      - completion took 11 cycles
 
+The checks added for the hot-set entries, the victims, sleep and saturation were
+seen to fail on faults planted one at a time in a scratch copy of the RTL, run in
+the four-state simulator, and on the sign-off command's mutants of the same
+places, built with the testbench in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - planted fault
+     - run
+     - first failure reported
+   * - hot-set busy flag blind to entries with work
+     - wake
+     - STATUS reads 00000001 while a completion waits for credit
+   * - outstanding bit of index 771 never cleared
+     - r2t
+     - words still waiting at port 2 (the repeated release was accepted and
+       the index freed twice)
+   * - grants saved during a fill summed without saturation
+     - apb
+     - CTX_CREDIT reads 80 after a completion and grants that pass the range
+   * - no upper saturation in a hot entry
+     - apb
+     - CTX_CREDIT of a hot connection reads 007fffe6 after a grant past the range
+   * - no deficit floor
+     - drr
+     - deficit 1048507 after three 1 MiB C2HData at quantum 1
+   * - mutant: any negative credit saturated, entry 22
+     - r2t
+     - CTX_CREDIT of connection 982 reads ff800000, expected ffffffee
+   * - mutant: release ignored when it meets an R2T pick, entry 27
+     - r2t
+     - connection 987: CTX_STATE shows an R2T count of 3, expected 0
+   * - mutant: no credit after a charge, entry 26
+     - r2t
+     - connection 986: headers of both lists came 2 cycles apart
+   * - mutant: bit 1 of the out-of-round victim stuck at 1
+     - refill
+     - connection 860 still hot, and 862 cold
+
 The fault "index freed at the pick" first passed, because the stand-in
 allocates indices in turn and reused none within the run. The r2t run now pushes
 over 1,024 write commands through other connections while R2Ts stay out, and
@@ -426,3 +543,14 @@ What is not checked
   weakness of a generation restarting at 0 is not tested.
 - A connection that claims an entry while still queued for one (review case
   S-1) is reached only by chance in the refill run's 200 busy connections.
+- Victim order is checked for one blocked entry and for the out-of-round kind
+  with its lowest entry at 0. The order within the blocked kind, and the order
+  in which waiting connections take freed entries, are not checked.
+- The 32-cycle sleep delay is not measured, because STATUS[2] lags the core by
+  up to three ``pclk`` cycles. The runs check only that the regions are awake
+  while work waits and asleep 72 cycles after the last activity.
+- Where a charge and a grant that saturates meet around a refill, the order is
+  free, so the apb run accepts either result and takes the value read into its
+  reference state.
+- Credit saturation at -8,388,608 is not reached, because a pick needs credit
+  above 0 and a cost is at most 1,048,600.

@@ -256,6 +256,10 @@ module mirepoix_txs_tb;
   bit  auto_release;
   int  release_delay_low;
   int  release_delay_high;
+  bit  release_step;                     // release delays step through five cycles instead of random
+  bit  release_twice;                    // every timed release is sent again 20 cycles later
+  int  watch_conn;                       // connection whose headers are logged, or -1
+  longint watch_first [$];               // first-seen cycles of the watched connection's headers
   bit  core_reset_request;
   longint watchdog_cycles;
 
@@ -464,6 +468,8 @@ module mirepoix_txs_tb;
 
   function automatic void schedule_release(int conn, int index, longint due);
     timed_releases.push_back('{due: due, word: pack_release(conn, index, generation)});
+    if (release_twice)
+      timed_releases.push_back('{due: due + 20, word: pack_release(conn, index, generation)});
   endfunction
 
   function automatic void react(int conn, bit is_release, int index, longint edge_index);
@@ -579,7 +585,8 @@ module mirepoix_txs_tb;
     r2t_sent[conn]++;
     charge(conn, HEADER_COST, first_cycle);
     if (auto_release || auto_release_of[conn])
-      schedule_release(conn, index, edge_index + random_range(release_delay_low, release_delay_high));
+      schedule_release(conn, index, edge_index + (release_step ? release_delay_low + r2t_sent[conn] % 5
+                                                                : random_range(release_delay_low, release_delay_high)));
     void'(r2t_expect[conn].pop());
     pending_pdus--;
     react(conn, 1'b1, index, edge_index);
@@ -596,6 +603,8 @@ module mirepoix_txs_tb;
       $display("TRACE %0d header connection %0d kind %0d first seen %0d data %h", edge_index, conn, header[1:0], first_cycle, header);
     headers_total++;
     last_activity = edge_index;
+    if (conn == watch_conn)
+      watch_first.push_back(first_cycle);
     case (header[1:0])
       KIND_CAPSULE, KIND_C2H: check_response(conn, header, edge_index, first_cycle);
       KIND_R2T: check_r2t(conn, header, edge_index, first_cycle);
@@ -1090,15 +1099,12 @@ module mirepoix_txs_tb;
       write_register(REG_CTX_CONN, conn);
   endtask
 
-  // The context of a connection with nothing in flight must match the reference exactly.
-  task automatic check_context(int conn);
+  // CTX_STATE of a connection with nothing in flight, and its hot bit where one is expected (0 or 1).
+  task automatic check_state(int conn, int hot);
     logic [31:0] value;
     logic [15:0] head;
     int count;
     select_context(conn);
-    read_register(REG_CTX_CREDIT, value);
-    if ($signed(value) != credit_now(conn))
-      fail($sformatf("connection %0d: CTX_CREDIT reads %0d, grants less costs give %0d", conn, $signed(value), credit_now(conn)));
     read_register(REG_CTX_STATE, value);
     head = sq_history[conn].size() != 0 ? sq_history[conn].last().value : 16'h0;
     count = r2t_sent[conn] - r2t_release_total[conn];
@@ -1106,6 +1112,20 @@ module mirepoix_txs_tb;
         value[5] != (r2t_expect[conn].size() != 0) || value[15:7] != 9'd0 || value[31:16] != head)
       fail($sformatf("connection %0d: CTX_STATE reads %h, expected R2T count %0d, lists %b%b, SQ head %h",
                      conn, value, count, r2t_expect[conn].size() != 0, response_expect[conn].size() != 0, head));
+    if (hot == 1 && value[6] != 1'b1)
+      fail($sformatf("connection %0d: CTX_STATE reads %h, expected it hot", conn, value));
+    if (hot == 0 && value[6] != 1'b0)
+      fail($sformatf("connection %0d: CTX_STATE reads %h, expected it cold", conn, value));
+  endtask
+
+  // The context of a connection with nothing in flight must match the reference exactly.
+  task automatic check_context(int conn);
+    logic [31:0] value;
+    select_context(conn);
+    read_register(REG_CTX_CREDIT, value);
+    if ($signed(value) != credit_now(conn))
+      fail($sformatf("connection %0d: CTX_CREDIT reads %0d, grants less costs give %0d", conn, $signed(value), credit_now(conn)));
+    check_state(conn, -1);
     read_register(REG_CTX_QUANTUM, value);
     if (value != quantum[conn])
       fail($sformatf("connection %0d: CTX_QUANTUM reads %0d, expected %0d", conn, value, quantum[conn]));
@@ -1597,8 +1617,19 @@ module mirepoix_txs_tb;
     wait_drained(200, "completion after sleep");
     if (latency_count != 3)
       fail($sformatf("%0d completion latencies measured after the 1 MiB C2HData, expected 3", latency_count));
+
+    // Three 1 MiB C2HData at quantum 1 reach the deficit floor. A round advance in the cycle of the
+    // last pick adds the quantum one cycle later.
+    set_quantum(245, 1);
+    push_grant(245, 4000000, 0);
+    for (int i = 0; i < 3; i++)
+      send_c2h(245, MAX_DATA_LENGTH, 0);
+    wait_drained(400, "three 1 MiB C2HData");
+    read_deficit(245, deficit);
+    if (deficit != DEFICIT_FLOOR && deficit != DEFICIT_FLOOR + 1)
+      fail($sformatf("connection 245: deficit %0d after three 1 MiB C2HData at quantum 1", deficit));
     check_status("STATUS after the weighted rounds");
-    final_checks('{200, 206, 220, 225, 230, 231, 235, 240});
+    final_checks('{200, 206, 220, 225, 230, 231, 235, 240, 245});
   endtask
 
   // TEST: R2T
@@ -1720,6 +1751,65 @@ module mirepoix_txs_tb;
     if (r2t_sent[304] != DEFAULT_R2T_LIMIT_RESET)
       fail($sformatf("connection 304 sent %0d R2Ts after the core reset, expected its limit 4", r2t_sent[304]));
     final_checks('{300, 301, 302, 303, 304, 307});
+    entry_sweep(960);
+  endtask
+
+  // After a core reset 32 fresh connections each claim their own hot-set entry, since no entry is
+  // evicted while one is free. Each in turn then takes, alone:
+  // - a grant of 30 bytes with a completion and an R2T waiting, so both lists go one cycle apart and
+  //   the second charge leaves credit at -18,
+  // - eleven more R2Ts every five cycles, with releases 3 to 7 cycles after each header, so that some
+  //   release is applied in the cycle of an R2T pick. Each release is sent again 20 cycles later,
+  //   and that copy must be dropped, because no write command of the connection can take the freed
+  //   index meanwhile.
+  task automatic entry_sweep(int base);
+    int conn;
+    longint start;
+    write_register(REG_DEFAULT_R2T_LIMIT, 15);
+    core_reset_pulse(10);
+    wait_core_up();
+    wait_status_ready();
+    release_step = 1'b1;
+    release_twice = 1'b1;
+    release_delay_low = 3;
+    for (int k = 0; k < 32; k++) begin
+      conn = base + k;
+      auto_release_of[conn] = 1'b1;
+      send_completion(conn, 1'b0, 0);
+      for (int i = 0; i < 12; i++)
+        send_write(conn, 0);
+      wait_port(PORT_WCMD, 200);
+      wait_port(PORT_CPL, 200);
+      wait_cycles(20);
+
+      // both lists one cycle apart, then credit below zero
+      watch_conn = conn;
+      watch_first.delete();
+      push_grant(conn, 30, 0);
+      start = cycle;
+      while (watch_first.size() < 2 && cycle - start < 200)
+        @(posedge clk);
+      if (watch_first.size() < 2)
+        fail($sformatf("connection %0d: %0d headers after a grant of 30 bytes", conn, watch_first.size()));
+      else if (watch_first[1] - watch_first[0] != 1)
+        fail($sformatf("connection %0d: with both lists ready its headers came %0d cycles apart",
+                       conn, watch_first[1] - watch_first[0]));
+      watch_conn = -1;
+      select_context(conn);
+      expect_register(REG_CTX_CREDIT, 32'(credit_now(conn)), $sformatf("CTX_CREDIT of connection %0d below zero", conn));
+
+      // R2T picks meeting releases
+      push_grant(conn, 100000, 0);
+      wait_sent(conn, 400, "entry sweep");
+      while (timed_releases.size() != 0)
+        @(posedge clk);
+      wait_port(PORT_REL, 200);
+      wait_cycles(20);
+      check_state(conn, 1);
+    end
+    release_step = 1'b0;
+    release_twice = 1'b0;
+    final_checks('{base, base + 22, base + 31});
   endtask
 
   // TEST: REFILL
@@ -1831,6 +1921,74 @@ module mirepoix_txs_tb;
     checked.push_back(1000);
     checked.push_back(800);
     final_checks(checked);
+    victim_order(860);
+  endtask
+
+  // Victim kinds in a full hot set with the output stage holding the picks. After a core reset the
+  // connections base to base+31 claim entries 0 to 31 in turn. Connection base keeps a debt far below
+  // its quantum of 1, base+1 fills the output stage and holds the round, base+5 has no credit, and the
+  // others are fresh, with a deficit of 0. A first cold append must evict the blocked base+5, and a
+  // second the lowest entry out of the round, base.
+  task automatic victim_order(int base);
+    int first_cold;
+    int second_cold;
+    int conns [$];
+    first_cold = base + 40;
+    second_cold = base + 41;
+    core_reset_pulse(10);
+    wait_core_up();
+    wait_status_ready();
+
+    // debt in entry 0
+    set_quantum(base, 1);
+    push_grant(base, 300000, 0);
+    send_c2h(base, 200000, 0);
+    wait_drained(400, "debt before the victim choice");
+
+    // output stage filled by entry 1
+    hdr_mode = HDR_LOW;
+    push_grant(base + 1, 1000, 0);
+    for (int i = 0; i < 10; i++)
+      send_completion(base + 1, 1'b0, 0);
+    wait_cycles(120);
+
+    // work in every entry, credit in all but entry 5
+    for (int i = 0; i < 3; i++)
+      send_completion(base, 1'b0, 0);
+    for (int k = 2; k < 32; k++) begin
+      if (k != 5)
+        push_grant(base + k, 1000, 0);
+      send_completion(base + k, 1'b0, 0);
+      send_completion(base + k, 1'b0, 0);
+    end
+    wait_port(PORT_CPL, 400);
+    wait_port(PORT_WIN, 400);
+    wait_cycles(40);
+
+    // blocked entry first, then the lowest entry out of the round
+    push_grant(first_cold, 1000, 0);
+    push_grant(second_cold, 1000, 0);
+    wait_port(PORT_WIN, 100);
+    send_completion(first_cold, 1'b0, 0);
+    wait_port(PORT_CPL, 400);
+    wait_cycles(60);
+    send_completion(second_cold, 1'b0, 0);
+    wait_port(PORT_CPL, 400);
+    wait_cycles(60);
+    check_state(base + 5, 0);
+    check_state(base, 0);
+    check_state(base + 1, 1);
+    check_state(base + 2, 1);
+    check_state(base + 4, 1);
+    check_state(first_cold, 1);
+    check_state(second_cold, 1);
+
+    hdr_mode = HDR_HIGH;
+    for (int k = 0; k < 6; k++)
+      conns.push_back(base + k);
+    conns.push_back(first_cold);
+    conns.push_back(second_cold);
+    final_checks(conns);
   endtask
 
   // TEST: BACKPRESSURE
@@ -1927,7 +2085,31 @@ module mirepoix_txs_tb;
     expect_register(REG_CTX_QUANTUM, 999, "CTX_QUANTUM written first after sleep");
     wait_idle(SLEEP_CYCLES + 10);
     expect_register(REG_CTX_CREDIT, 1000000, "CTX_CREDIT read first after sleep");
-    final_checks('{700, 701, 702, 703, 704, 705});
+
+    // awake while work waits for credit, then for R2T room
+    send_completion(706, 1'b0, 0);
+    wait_cycles(200);
+    read_register(REG_STATUS, value);
+    if (value[2] !== 1'b1)
+      fail($sformatf("STATUS reads %h while a completion waits for credit", value));
+    push_grant(706, 1000, 0);
+    wait_sent(706, 200, "completion after a grant");
+    push_grant(707, 10000, 0);
+    for (int i = 0; i < 5; i++)
+      send_write(707, 0);
+    wait_cycles(200);
+    if (r2t_sent[707] != DEFAULT_R2T_LIMIT_RESET)
+      fail($sformatf("connection 707 sent %0d R2Ts for 5 write commands with limit 4", r2t_sent[707]));
+    read_register(REG_STATUS, value);
+    if (value[2] !== 1'b1)
+      fail($sformatf("STATUS reads %h while a write command waits for R2T room", value));
+    send_release(707, outstanding_tag(707, 0), generation, 0);
+    wait_sent(707, 200, "R2T after a release");
+    wait_idle(SLEEP_CYCLES + 40);
+    read_register(REG_STATUS, value);
+    if (value[2] !== 1'b0)
+      fail($sformatf("STATUS reads %h once the waiting work has left", value));
+    final_checks('{700, 701, 702, 703, 704, 705, 706, 707});
   endtask
 
   // TEST: APB
@@ -1993,6 +2175,29 @@ module mirepoix_txs_tb;
     expect_register(REG_CTX_CREDIT, CREDIT_MAX, "CTX_CREDIT after grants past the range");
     send_completion(518, 1'b0, 0);
     wait_drained(200, "completion with saturated credit");
+    push_grant(518, 16777215, 0);
+    wait_cycles(20);
+    expect_register(REG_CTX_CREDIT, CREDIT_MAX, "CTX_CREDIT of a hot connection after a grant past the range");
+
+    // Two grants that pass the range together while the entry of a cold completion fills. A small
+    // grant just ahead of the completion holds the refill behind its memory update, so the fill lasts
+    // long enough. The charge may come before or after the saved grants, so the credit ends at the
+    // top or 24 below it.
+    for (int k = 0; k < 6; k++) begin
+      start = cycle + 4;
+      send_completion(522 + k, 1'b0, start);
+      push_grant(522 + k, 5, start - 1);
+      push_grant(522 + k, 16777215, start + k);
+      push_grant(522 + k, 100, start + k + 1);
+      wait_drained(400, "grants past the range at refill");
+      select_context(522 + k);
+      read_register(REG_CTX_CREDIT, value);
+      if ($signed(value) != CREDIT_MAX && $signed(value) != CREDIT_MAX - HEADER_COST)
+        fail($sformatf("connection %0d: CTX_CREDIT reads %0d after a completion and grants that pass the range",
+                       522 + k, $signed(value)));
+      grant_recent[522 + k].clear();
+      credit[522 + k] = longint'($signed(value));
+    end
 
     // hot context, blocked by credit
     for (int i = 0; i < 3; i++)
@@ -2339,6 +2544,9 @@ module mirepoix_txs_tb;
     auto_release = 1'b0;
     release_delay_low = 8;
     release_delay_high = 32;
+    release_step = 1'b0;
+    release_twice = 1'b0;
+    watch_conn = -1;
     core_reset_age = 0;
     core_release_cycle = 0;
     sweep_watch = 1'b0;
