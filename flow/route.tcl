@@ -30,6 +30,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+
+# Setup repair also takes out buffers, port buffers among them, and those ports get a new one.
+mend_port_buffers
 detailed_placement
 global_route -end_incremental -guide_file $folder/route.guide -congestion_report_file $folder/congestion.rpt
 estimate_parasitics -global_routing

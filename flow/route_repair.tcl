@@ -30,6 +30,7 @@ if {$repaired} {
     if {$before_hold < 0} {
         repair_timing -hold -hold_margin 2 -match_cell_footprint
     }
+    mend_port_buffers
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $folder/route_drc.rpt -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top

@@ -69,6 +69,48 @@ proc read_extracted_parasitics {folder} {
     read_spef $folder/extracted.spef
 }
 
+# PORT BUFFERS
+# Setup repair takes out buffers where that gains time, port buffers too, and leaves a port
+# meeting logic directly. Each such port gets a buffer again: an input in front of the loads
+# that are not buffers, an output behind its driver. Tie cells drive the constant outputs and
+# are left as they are.
+proc mend_port_buffers {} {
+    set mended 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set logic_pins {}
+        set tied 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match TIE* [$master getName]]} {
+                set tied 1
+            } elseif {![string match BUF* [$master getName]] && ![$master isBlock]} {
+                lappend logic_pins [$iterm getInst]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {$tied || $logic_pins eq {}} {
+            continue
+        }
+        set port [get_ports [$bterm getName]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+            set loads [lmap pin $loads {
+                expr {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]] ? [continue] : $pin}
+            }]
+            insert_buffer -buffer_cell $::port_buffer_cell -load_pins $loads -buffer_name port_buffer
+        } else {
+            insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets -of_objects $port] -buffer_name port_buffer
+        }
+        incr mended
+    }
+    puts "mend_port_buffers: $mended ports buffered again"
+    return $mended
+}
+set port_buffer_cell BUFx4_ASAP7_75t_R
+
 # STAGE RESULTS
 proc save_stage {folder name} {
     file mkdir $folder
