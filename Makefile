@@ -124,9 +124,16 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 
 # SIGN-OFF
 # The whole run takes 20 to 40 minutes and about 36 GB: one at a time, and nothing else heavy
-# beside it.
+# beside it. The project's own checks of the targets that sign-off does not measure run after
+# it, all of them even where one fails, and the target fails if sign-off or any of them does.
+# SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv.
+OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew
+
 signoff: $(FLOW_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/full || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # FLOORPLAN AND SCAN RULES
 # The check also runs on a floorplan with planted faults, which it must reject with exactly
@@ -192,7 +199,7 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
 ci: test-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 	$(MAKE) place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
 	$(MAKE) route
