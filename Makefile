@@ -6,9 +6,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 PYTHON := python3
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
-    check-banned check-utilization equiv model ci clean FORCE
+    check-banned check-utilization check-scan check-reset equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,7 +128,7 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 # beside it. The project's own checks of the targets that sign-off does not measure run after
 # it, all of them even where one fails, and the target fails if sign-off or any of them does.
 # SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew
+OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset
 
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
@@ -178,6 +179,21 @@ check-vt check-banned check-utilization: check-%: $(FLOW_DIR)/final.def
 	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
 	grep "^FAIL" $(CHECK_DIR)/$*_faults.txt | diff - tests/cases/cell_faults_$*.expected
 
+# SCAN SHIFT
+# The chains of the routed netlist are traced and flushed in simulation. Two planted faults, a
+# bypassed flop and a flop whose scan enable is tied low, must be rejected with exactly the
+# expected findings.
+check-scan: $(FLOW_DIR)/final.def
+	$(call run_scan_shift,$(CHECK_DIR)/scan_shift,$(FLOW_DIR)/final/final.v)
+
+# RESET
+# The RTL, the synthesized netlist and the routed netlist start with every register unknown,
+# and no control output may be unknown in reset or after release. Two RTL copies with one
+# reset removed must fail.
+check-reset: $(FLOW_DIR)/final.def
+	$(call run_reset_x,$(CHECK_DIR)/reset_x,$(SYNTH_NETLIST),$(RTL))
+	$(call run_reset_x,$(CHECK_DIR)/reset_x_routed,$(FLOW_DIR)/final/final.v,$(RTL))
+
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with the scan chains held in functional mode.
 equiv: $(FLOW_DIR)/place/place.odb
@@ -204,6 +220,8 @@ ci: test-model
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
 	$(MAKE) route
 	$(MAKE) check-route
+	$(MAKE) check-scan
+	$(MAKE) check-reset
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 
