@@ -18,3 +18,5 @@ of each run that decided something is in this folder.
    "007 port buffers, grid vias, SPEF readings; sign-off layout groups", b9da4d5, GDS and sign-off layout groups, +13.6 (sign-off), 0, +5.2 (sign-off), 0, "0 router, 7 deck (V7.M7.EN.1)", "105,035 logic", "14,329"
    "008 reworked core, M7 pads at full width; sign-off DRC, electrical, slack", a6cffd5, GDS and sign-off layout groups, +34.4 (sign-off), 0, +1.0 (sign-off), 0, "0 router, 19 deck (V7.M7.EN.1)", "109,985 logic", 
    "009 shared charge unit (taken back)", 9b301a4, global route (overflow), +57.2 (placement), 0, +7.2 (clock tree FF), "overflow at the payload wall", , "77,268 synthesized", "10,714 synthesized"
+   "010 port buffers mended after repair; whole sign-off", e61c621, GDS and whole sign-off (SIGNOFF FAIL), +45.5 (sign-off), 0, -0.5 (sign-off FF), 0, "0 router, 19 deck (V7.M7.EN.1)", "110,021 placed", "14,869"
+   "010 trials: M7 straps; M8 and M9 at 10.8 um; V7 pads in the grid stage", e61c621 with the trial, global route (overflow or -97 ps), , , , "overflow at the payload wall", , , 
