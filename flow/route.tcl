@@ -13,6 +13,44 @@ set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$sign
 set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
 set_global_routing_layer_adjustment M2 0.4
 
+# M7 PADS OF THE GRID'S STACKS
+# The kit's generated M7 to M8 via rule encloses the cuts by 0 on M7, so each stack's M7 pad
+# ends flush with its first and last V7 cut, where the DRC deck wants 11 nm on two opposite
+# sides (V7.M7.EN.1). The pads keep the cut width, which V6 under them needs (V6.M7.AUX.2),
+# and are lengthened by 20 nm at each end, still inside the M8 strap. This is done here and
+# not in the grid stage, so that placement and the clock tree stay as they were: made in the
+# grid stage, the change moved placement enough to overflow global routing at the payload
+# wall, which routes with little to spare.
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set extension [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
+set pads {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M7"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M7"} {
+                    lappend pads [list $swire [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y - $extension}] \
+                        [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y + $extension}]]
+                }
+            }
+        }
+    }
+}
+foreach pad $pads {
+    lassign $pad swire x1 y1 x2 y2
+    odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y2 NONE
+}
+puts "lengthened [llength $pads] M7 pads of the grid's stacks"
+
 # GLOBAL ROUTE
 # The route stops with an error on overflow, so detailed routing never starts on a
 # congested die.

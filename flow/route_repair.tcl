@@ -20,15 +20,24 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack > $folder/hold
 # for area and resized 53,000 cells. The fillers make way for the new and resized cells, and
 # the nets that the repair touched are routed again from their new global routes. Cells
 # change only within their footprint and no logic is rebuilt, so the wiring of the rest holds.
-set repaired [expr {$before_setup < 0 || $before_hold < 0}]
+# Hold is repaired below 5 ps as well, since sign-off read a scan link 4 ps worse than this
+# reading (-0.5 ps against +3.6 ps). Slew is repaired where a pin is over its limit: setup
+# repair's buffer chains came out of routing with an input 17 ps over it at SS.
+set hold_floor 5.0
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set slew_misses [regexp -all -line {VIOLATED} $slew_report]
+set repaired [expr {$before_setup < 0 || $before_hold < $hold_floor || $slew_misses > 0}]
 if {$repaired} {
     remove_fillers
     global_route -start_incremental
+    if {$slew_misses > 0} {
+        repair_design -match_cell_footprint
+    }
     if {$before_setup < 0} {
         repair_timing -setup -setup_margin 2 -match_cell_footprint -skip_pin_swap
     }
-    if {$before_hold < 0} {
-        repair_timing -hold -hold_margin 2 -match_cell_footprint
+    if {$before_hold < $hold_floor} {
+        repair_timing -hold -hold_margin [expr {$hold_floor + 1.0}] -match_cell_footprint
     }
     mend_port_buffers
     detailed_placement
@@ -51,6 +60,7 @@ set summary [open $folder/repair.txt w]
 puts $summary "before_worst_slack_ps $before_setup"
 puts $summary "before_tns_ps $before_tns"
 puts $summary "before_worst_hold_slack_ps $before_hold"
+puts $summary "before_slew_misses $slew_misses"
 puts $summary "repaired $repaired"
 close $summary
 report_design_area
