@@ -262,6 +262,7 @@ module txs_hotset #(
   logic                    fill_valid;              // one claimed entry waits for its refill
   logic [N-1:0]            fill_row;
   logic [9:0]              fill_conn;
+  logic                    refill_accept;           // the waiting refill is taken this cycle
 
   txs_skid #(
     .WIDTH (APPEND_WIDTH)
@@ -386,7 +387,6 @@ module txs_hotset #(
   logic         refill_match;
   logic         refill_link;
   logic [9:0]   refill_link_tail;
-  logic         refill_accept;
 
   always_comb begin
     c_work = 1'b0;
