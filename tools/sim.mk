@@ -10,3 +10,8 @@ endef
 define run_reset_x
 PYTHON=$(PYTHON) tools/reset_x.sh $(1) $(2) $(3)
 endef
+
+# run_idle_power,OUT_DIR,NETLIST,SPEF,MORE_OPTIONS
+define run_idle_power
+$(PYTHON) scripts/idle_power.py --simulator tools/idle_power_sim.sh --netlist $(2) --spef $(3) --out $(1) $(4)
+endef
