@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
-    check-banned check-utilization check-scan check-reset equiv model ci clean FORCE
+    check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -128,7 +128,8 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 # beside it. The project's own checks of the targets that sign-off does not measure run after
 # it, all of them even where one fails, and the target fails if sign-off or any of them does.
 # SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv.
-OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset
+OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
+    check-idle-power
 
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
@@ -193,6 +194,22 @@ check-scan: $(FLOW_DIR)/final.def
 check-reset: $(FLOW_DIR)/final.def
 	$(call run_reset_x,$(CHECK_DIR)/reset_x,$(SYNTH_NETLIST),$(RTL))
 	$(call run_reset_x,$(CHECK_DIR)/reset_x_routed,$(FLOW_DIR)/final/final.v,$(RTL))
+
+# IDLE POWER
+# Standard-cell power in the workload's idle window must be at most 15% of that in its load
+# window, both from one gate-level run of the workload on the routed netlist. The same run with
+# the load window taken for the idle one must fail at exactly 100%. It takes about 20 minutes.
+IDLE_POWER_DIR := $(CHECK_DIR)/idle_power
+
+check-idle-power: $(FLOW_DIR)/final.def
+	mkdir -p $(IDLE_POWER_DIR)
+	$(call run_idle_power,$(IDLE_POWER_DIR)/run,$(FLOW_DIR)/final/final.v,$(FLOW_DIR)/final/extracted.spef) \
+	    > $(IDLE_POWER_DIR)/run.txt || { cat $(IDLE_POWER_DIR)/run.txt; exit 1; }
+	cat $(IDLE_POWER_DIR)/run.txt
+	if $(call run_idle_power,$(IDLE_POWER_DIR)/load_as_idle,$(FLOW_DIR)/final/final.v,$(FLOW_DIR)/final/extracted.spef,\
+	    --reuse-sim $(IDLE_POWER_DIR)/run --idle-figures load_start_ns load_end_ns) > $(IDLE_POWER_DIR)/load_as_idle.txt; then \
+	    echo "the idle power check passed with the load window taken for the idle one"; exit 1; fi
+	grep "^FAIL" $(IDLE_POWER_DIR)/load_as_idle.txt | diff - tests/idle_power/load_as_idle.expected
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with the scan chains held in functional mode.
