@@ -45,9 +45,14 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+# The router does not hold signal wires clear of the new pad ends by the M7 end-of-line and
+# corner rules, so each end gets a routing blockage as deep as the corner spacing.
+set keepout [expr {round(0.075 * [$block getDbUnitsPerMicron])}]
 foreach pad $pads {
     lassign $pad swire x1 y1 x2 y2
     odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $y2 NONE
+    odb::dbObstruction_create $block $m7 [expr {$x1 - $keepout}] [expr {$y2 - $extension}] [expr {$x2 + $keepout}] [expr {$y2 + $keepout}]
+    odb::dbObstruction_create $block $m7 [expr {$x1 - $keepout}] [expr {$y1 - $keepout}] [expr {$x2 + $keepout}] [expr {$y1 + $extension}]
 }
 puts "lengthened [llength $pads] M7 pads of the grid's stacks"
 
