@@ -33,6 +33,19 @@ foreach gate $root_gates {
 # needs, their taps loaded the context region's trunk and put its registers 40 ps behind the
 # others.
 
+# BAND REGIONS
+# The legalizer keeps cells outside a group out of the ingress and builder regions, so the
+# tree put the leaves of the edge bands' registers in the payload wall's gap and west of the
+# east context wall, up to 60 um from their registers: 90 ps of slew, and the west port
+# registers 40 ps behind the rest. The groups leave their regions while the tree is built.
+set band_links {}
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        lappend band_links $region $group
+        $region removeGroup $group
+    }
+}
+
 # TREE
 # Buffers only, on M5 wires (set_wire_rc in setup). SLVT buffers cut the insertion delay by
 # about a tenth against LVT, for a few hundred instances of the SLVT share. The skew bound
@@ -42,6 +55,45 @@ foreach gate $root_gates {
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
     -max_skew 10 -max_sink_slew 50 -no_inverters -no_gate_clones -apply_ndr root_only
+
+# TREE IN THE BANDS
+# A clock buffer joins a band's group when it lies wholly inside the band, and only then: the
+# tree builder can hand back buffers that already belong to a group wherever they stand.
+foreach {region group} $band_links {
+    $region addGroup $group
+}
+set band_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+        continue
+    }
+    set member_of [$inst getGroup]
+    if {$member_of ne "NULL"} {
+        $member_of removeInst $inst
+    }
+    set box [$inst getBBox]
+    foreach {region group} $band_links {
+        foreach boundary [$region getBoundaries] {
+            if {[$box xMin] >= [$boundary xMin] && [$box xMax] <= [$boundary xMax]
+                && [$box yMin] >= [$boundary yMin] && [$box yMax] <= [$boundary yMax]} {
+                $group addInst $inst
+                incr band_buffers
+            }
+        }
+    }
+}
+puts "clock buffers in the bands: $band_buffers"
+detailed_placement
+
+# TREE IN PLACE
+# The repairs on global routes crowd the payload wall's gap and pushed the clock buffers there
+# up to 50 um away, which left 74 west port registers 100 ps late once routed. The tree's
+# buffers keep their places from here on.
+foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 estimate_parasitics -placement
 
 # CONSTRAINTS ON THE BUILT TREE
