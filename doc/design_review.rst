@@ -20,8 +20,9 @@ self-test, and the Murphi models are ``model/ownership.m`` and
   10.15 (Mirepoix-TXS verification),
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
-- the flow to a routed block with 0 router violations, and one whole sign-off
-  run that passed slack, clocks, routing, LVS and equivalence (run 006),
+- the flow to a routed block with 0 router violations, and whole sign-off runs
+  in both modes at every corner (runs 006, 010, 011 and 012), the last of which
+  is summed up in the README and in its run record,
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
   control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
   sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
@@ -274,8 +275,8 @@ covers it has passed, and "open" otherwise.
        An output register 100 um inside the block misses it.
      - moderate
      - every output register at its pin on a short clock branch
-     - sign-off slack passing, 42 of 42 items (run 006), electrical passing
-       with port buffers (run 007)
+     - sign-off slack passing in both modes at every corner, and electrical
+       passing with every port buffered (run 012)
      - closed
    * - S-8
      - A CapsuleResp-only stream writes the SQ head through W3 every cycle, so

@@ -704,7 +704,17 @@ The core skew target is 60 ps over all ``clk`` registers with the gates in, at
 every corner and with the 5% derate. Branches below different root gates share
 no clock path, so the derate alone adds 5% late on one and 5% early on the other,
 about a tenth of the insertion delay. At 300 ps of insertion that is 30 ps, which
-leaves 30 ps for the tree itself, so insertion must stay near 300 ps or less.
+leaves 30 ps for the tree itself, so insertion must stay near 300 ps or less. The
+skew check's own readings put the derate's share at about 37 ps at SS (late over
+early arrival about 1.155 a pin, since the early and late slews differ too),
+which leaves about 23 ps for the tree at SS.
+
+The ingress and builder bands are placement regions, and the legalizer keeps
+cells of no group out of them. The clock tree is therefore built with the
+regions' groups detached, and each clock buffer that lies inside a band then
+joins its group. Every clock buffer is held in place from then on, because the
+repairs on global routes otherwise push the leaf buffers out of the payload
+wall's gap, away from the west port registers that they drive.
 
 Idle power
 ~~~~~~~~~~
@@ -726,9 +736,11 @@ We budget the 15% as at most 8% for leakage, 4% for the free-running flops and
 clock against the block's whole flop count, 14,743 in the synthesis of commit
 bdb935e. Leakage is the share most at risk, because SLVT may take up to 25% of
 the instances, so SLVT is placed only where a path needs it. The measured figures
-come from the power run on the workload run's activity. No power run has
-completed yet: the whole sign-off of run 006 could not run the bench and the
-checks that depend on it.
+come from one gate-level run of the workload on the routed netlist, split into
+its load and idle windows (``make check-idle-power``). On the layout of run 010
+the idle window took 3.3 mW of standard-cell power against 43.7 mW under load,
+7.6%, with 0.25 mW of leakage at TT, 1.7 mW in the free-running flops and 1.4 mW
+in the clock.
 
 Scan
 ----
@@ -799,6 +811,32 @@ Utilization counts cells and macros over the core, as sign-off's figure does. At
 cells, derived a core of 260.8 x 173.9 um, and the floorplan check read a
 utilization of 61.96% there (63.92% after placement). The band widths are
 derived from the same synthesis.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1f10e6f. From then on an RTL change needs a reason
+from a report, a review or a failing test, and each such change is listed with
+its run in the run table. The frozen synthesis has 86,554 cells and 14,743 flops,
+and 12,649 um2 of cells once the flops are swapped for scan flops. With the
+15,449 um2 of macros at 62% and 3:2 it gives this outline, which the floorplan
+stage derives and the floorplan check holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - core
+     - 260.82
+     - 173.88
+     - 45,351
+   * - die, 2.16 um all round
+     - 265.14
+     - 178.20
+     - 47,248
 
 The 84-um macros stand in pairs, one flush with the south edge and one with the
 north, so each pair is a wall with a gap of the height less 168 um. We planned

@@ -20,3 +20,6 @@ of each run that decided something is in this folder.
    "009 shared charge unit (taken back)", 9b301a4, global route (overflow), +57.2 (placement), 0, +7.2 (clock tree FF), "overflow at the payload wall", , "77,268 synthesized", "10,714 synthesized"
    "010 port buffers mended after repair; whole sign-off", e61c621, GDS and whole sign-off (SIGNOFF FAIL), +45.5 (sign-off), 0, -0.5 (sign-off FF), 0, "0 router, 19 deck (V7.M7.EN.1)", "110,021 placed", "14,869"
    "010 trials: M7 straps; M8 and M9 at 10.8 um; V7 pads in the grid stage", e61c621 with the trial, global route (overflow or -97 ps), , , , "overflow at the payload wall", , , 
+   "011 stack pads lengthened, routed hold and slew repair; whole sign-off", 1f10e6f, GDS and whole sign-off (SIGNOFF FAIL), +16.8 (sign-off), 0, +4.8 (sign-off FF), 0, "155 router (M7 pad ends), 0 deck", "111,032 placed", "14,895"
+   "012 blockages at the stack pad ends; routing and DRC, whole sign-off stopped", 7c9b0e3, GDS and sign-off routing and drc, +27.4 (flow), 0, +8.2 (flow FF), 0, "0 router, 0 deck", , 
+   "013 clock tree in the bands; whole sign-off", 22695df, GDS and whole sign-off (SIGNOFF FAIL on stale pending rows only), +25.8 (sign-off), 0, +7.2 (sign-off FF), 0, "0 router, 0 deck", "111,975 placed", "14,840"
