@@ -21,7 +21,7 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
-  in both modes at every corner (runs 006, 010, 011 and 012), the last of which
+  in both modes at every corner (runs 006, 010, 011 and 013), the last of which
   is summed up in the README and in its run record,
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
   control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
@@ -276,7 +276,7 @@ covers it has passed, and "open" otherwise.
      - moderate
      - every output register at its pin on a short clock branch
      - sign-off slack passing in both modes at every corner, and electrical
-       passing with every port buffered (run 012)
+       passing with every port buffered (run 013)
      - closed
    * - S-8
      - A CapsuleResp-only stream writes the SQ head through W3 every cycle, so
