@@ -85,3 +85,7 @@ min = 100.0
 [[goal]]
 figure = "bench_cpl_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 47650.0
