@@ -820,7 +820,12 @@ from a report, a review or a failing test, and each such change is listed with
 its run in the run table. The frozen synthesis has 86,554 cells and 14,743 flops,
 and 12,649 um2 of cells once the flops are swapped for scan flops. With the
 15,449 um2 of macros at 62% and 3:2 it gives this outline, which the floorplan
-stage derives and the floorplan check holds:
+stage derives and the floorplan check holds. The die is the outline handed to
+integration, so it is the 3:2 rectangle. It leaves 2.16 um north and south of the
+core, a common multiple of the row height and the M4 and M5 track pitches, and
+3.24 um east and west, a whole number of site pairs, so that the core keeps the M1
+and site grids of the die's origin. The die area is within the specification's
+limit of 47,650 um2.
 
 .. list-table::
    :header-rows: 1
@@ -833,10 +838,10 @@ stage derives and the floorplan check holds:
      - 260.82
      - 173.88
      - 45,351
-   * - die, 2.16 um all round
-     - 265.14
+   * - die
+     - 267.30
      - 178.20
-     - 47,248
+     - 47,633
 
 The 84-um macros stand in pairs, one flush with the south edge and one with the
 north, so each pair is a wall with a gap of the height less 168 um. We planned

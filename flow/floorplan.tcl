@@ -27,20 +27,28 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # Cells with their scan flops and the macros fill 62% of a core of 3:2. The core is a whole
-# number of rows and sites, and the die leaves 2.16 um all round, a common multiple of the row
-# height and the M4 and M5 track pitches.
+# number of rows and sites. The die, which is the outline handed to integration, is 3:2 as
+# well: it leaves 2.16 um north and south, a common multiple of the row height and the M4 and
+# M5 track pitches, and the wider margins east and west that the ratio then needs, in whole
+# pairs of sites so that the core stays on the M1 and site grids of the die's origin.
 set utilization 0.62
 set row_height 0.27
 set site_width 0.054
-set margin 2.16
+set margin_y 2.16
 set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 1.5) / $row_height) * $row_height}]
 set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set margin_x [expr {round((1.5 * $die_height - $core_width) / 2 / (2 * $site_width)) * 2 * $site_width}]
+if {$margin_x < $margin_y} {
+    error "a die of 3:2 leaves only $margin_x um east and west of a core of $core_width x $core_height um"
+}
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
+set die_width [expr {$core_right + $margin_x}]
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -die_area [list 0 0 $die_width [expr {$core_top + $margin_y}]] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
@@ -233,8 +241,8 @@ proc place_edge_pins {edge names layers start end} {
         set along [expr {$start + ($index + 0.5) * $step}]
         switch $edge {
             west {set location [list 0 [expr {$::core_bottom + $along}]]}
-            east {set location [list [expr {$::core_right + $::margin}] [expr {$::core_bottom + $along}]]}
-            north {set location [list [expr {$::core_left + $along}] [expr {$::core_top + $::margin}]]}
+            east {set location [list $::die_width [expr {$::core_bottom + $along}]]}
+            north {set location [list [expr {$::core_left + $along}] [expr {$::core_top + $::margin_y}]]}
         }
         place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] -location $location -force_to_die_boundary
         incr index
@@ -261,6 +269,8 @@ file mkdir $folder
 set record [open $folder/floorplan.txt w]
 puts $record "cell_area_um2 [format %.1f $cell_area]"
 puts $record "macro_area_um2 [format %.1f $macro_area]"
+puts $record "die_width_um [format %.3f $die_width]"
+puts $record "die_height_um [format %.3f $die_height]"
 puts $record "core_width_um [format %.3f $core_width]"
 puts $record "core_height_um [format %.3f $core_height]"
 puts $record "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"

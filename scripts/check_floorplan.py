@@ -17,6 +17,8 @@ UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.75
 ASPECT = 1.5
+# The die is snapped to the site grid, which moves its ratio by well under 0.1%.
+DIE_ASPECT_TOLERANCE = 0.001
 HALO_UM = 2.0
 CHANNEL_UM = 10.0
 FLUSH_UM = 0.05
@@ -88,6 +90,24 @@ def check_outline(block, stage, um):
     print(f"core {width:.3f} x {height:.3f} um, width over height {aspect:.4f}")
     if abs(aspect - ASPECT) > 0.005 * ASPECT:
         fail(f"core width over height is {aspect:.4f}, not {ASPECT}")
+
+    # The die is the outline handed to integration, so it is the 3:2 rectangle, and the core
+    # sits in it with margins wider east and west than north and south.
+    die = block.getDieArea()
+    die_width = die.dx() / um
+    die_height = die.dy() / um
+    die_aspect = die_width / die_height
+    west = (core.xMin() - die.xMin()) / um
+    east = (die.xMax() - core.xMax()) / um
+    south = (core.yMin() - die.yMin()) / um
+    north = (die.yMax() - core.yMax()) / um
+    print(f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.1f} um2), width over height "
+          f"{die_aspect:.4f}, margins west {west:.3f} east {east:.3f} south {south:.3f} north {north:.3f} um")
+    if abs(die_aspect - ASPECT) > DIE_ASPECT_TOLERANCE * ASPECT:
+        fail(f"die width over height is {die_aspect:.4f}, not {ASPECT}")
+    if min(west, east) < max(south, north):
+        fail(f"die margins west {west:.3f} and east {east:.3f} um are narrower than south {south:.3f} "
+             f"and north {north:.3f} um")
 
     cells = 0.0
     taps = 0.0

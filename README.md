@@ -19,7 +19,7 @@ surround the hot set in the middle, and the builder is on the east.
 
 The RTL is frozen at commit 1f10e6f (Mirepoix-TXS specification, section RTL freeze). The
 outline at freeze, from the frozen synthesis at 62% utilization and 3:2, is a core of
-260.82 x 173.88 um (45,351 um2) in a die of 265.14 x 178.20 um (47,248 um2).
+260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um (47,633 um2).
 
 The block is not signed off. The latest whole sign-off, run 013 on the layout of commit
 22695df, ended SIGNOFF FAIL: 23 checks passed, `ir` and `clocks` stayed open, and `drc`, `slack` and
