@@ -8,7 +8,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model all synth pin-order floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -36,6 +36,13 @@ $(SYNTH_DIR)/report.txt: $(SYNTH_NETLIST) scripts/synth_report.py
 	$(PYTHON) scripts/synth_report.py $(SYNTH_NETLIST) --lef-dir $(PLATFORM_DIR)/lef \
 	    --csv $(SYNTH_DIR)/report.csv --text $@
 
+# PIN ORDER
+# The floorplan reads the committed pin order file. It is written again only on request, from
+# the lists of flow/pin_order.tcl and the kit's track grid.
+pin-order:
+	tclsh scripts/write_pin_order.tcl flow/pin_order.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl > flow/pin_order.csv.part
+	mv flow/pin_order.csv.part flow/pin_order.csv
+
 # FLOORPLAN
 FLOW_COMMON := flow/setup.tcl constraints/func.sdc $(TOOL_FILES)
 
@@ -43,7 +50,7 @@ floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 
 $(FLOW_DIR)/floorplan/inputs.md5: $(SYNTH_NETLIST) $(MODULE_MAP) $(SYNTH_DIR)/report.txt FORCE
 	@scripts/stamp $@ $(SYNTH_NETLIST) $(MODULE_MAP) $(FLOW_COMMON) \
-	    flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.tcl
+	    flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.csv
 
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.md5
 	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan,FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_MODULE_MAP=$(MODULE_MAP))

@@ -216,47 +216,54 @@ band_region ingress $core_left [expr {$core_left + [dict get $band_width ingress
 band_region builder [expr {$hot_right + 2 * $halo + $wide_width}] $core_right
 
 # PINS
-source flow/pin_order.tcl
-proc expand_buses {names} {
-    set bits {}
-    foreach name $names {
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus high low]} {
-            for {set bit $high} {$bit >= $low} {incr bit -1} {
-                lappend bits "$bus\[$bit\]"
-            }
-        } else {
-            lappend bits $name
-        }
+# Each pin is placed where flow/pin_order.csv puts it, on a track of its layer. The file is
+# written for one outline, so the floorplan stops on a pin whose die edge is not this die's
+# own, on a port that the file leaves out or names twice, and on a pin that its placement
+# moved.
+set die_top [expr {$core_top + $margin_y}]
+set die_edges [dict create west 0.0 east $die_width north $die_top]
+set pin_rows [dict create]
+set pin_file [open flow/pin_order.csv]
+foreach line [lrange [lsearch -all -inline -not -regexp [split [read $pin_file] \n] {^#|^$}] 1 end] {
+    lassign [split $line ,] port edge layer position die_edge
+    if {[dict exists $pin_rows $port]} {
+        error "flow/pin_order.csv names port $port twice"
     }
-    return $bits
+    if {abs($die_edge - [dict get $die_edges $edge]) > 1e-6} {
+        error "flow/pin_order.csv puts $port on the $edge edge at $die_edge um, where this die's is at [dict get $die_edges $edge] um"
+    }
+    dict set pin_rows $port [list $edge $layer $position]
+    switch $edge {
+        west - east {set location [list $die_edge $position]}
+        north {set location [list $position $die_edge]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
 }
+close $pin_file
 
-# Pins alternate between the two layers of their edge, spread evenly from start to end (um
-# along the edge, from its south or west end).
-proc place_edge_pins {edge names layers start end} {
-    set pins [expand_buses $names]
-    set step [expr {($end - $start) / [llength $pins]}]
-    set index 0
-    foreach pin $pins {
-        set along [expr {$start + ($index + 0.5) * $step}]
-        switch $edge {
-            west {set location [list 0 [expr {$::core_bottom + $along}]]}
-            east {set location [list $::die_width [expr {$::core_bottom + $along}]]}
-            north {set location [list [expr {$::core_left + $along}] [expr {$::core_top + $::margin_y}]]}
-        }
-        place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] -location $location -force_to_die_boundary
-        incr index
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![dict exists $pin_rows $port]} {
+        error "flow/pin_order.csv has no pin for port $port"
+    }
+    lassign [dict get $pin_rows $port] edge layer position
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {$edge eq "north"} {
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+    } else {
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$along != round($position * $dbu)} {
+        error "port $port lies at [expr {$along / double($dbu)}] um along the $edge edge, not at $position um"
     }
 }
-place_edge_pins west $west_pins {M4 M6} 2.0 [expr {$core_height - 2.0}]
-place_edge_pins east $east_pins {M4 M6} 2.0 [expr {$core_height - 2.0}]
-
-set hot_middle [expr {($hot_left + $hot_right) / 2 - $core_left}]
-set middle_span [expr {0.5 * [llength [expand_buses $north_middle_pins]]}]
-set middle_start [expr {$hot_middle - $middle_span / 2}]
-place_edge_pins north $north_west_pins {M5 M7} 4.0 [expr {$middle_start - 4.0}]
-place_edge_pins north $north_middle_pins {M5 M7} $middle_start [expr {$middle_start + $middle_span}]
-place_edge_pins north $north_east_pins {M5 M7} [expr {$middle_start + $middle_span + 4.0}] [expr {$core_width - 4.0}]
+foreach port {clk pclk rst_n presetn} {
+    lassign [dict get $pin_rows $port] edge layer position
+    if {$position < $hot_left || $position > $hot_right} {
+        error "port $port stands at $position um, outside the hot set from $hot_left to $hot_right um"
+    }
+}
+puts "pins: [dict size $pin_rows] placed from flow/pin_order.csv"
 
 # TAPS
 # Rows stop 2 um short of the macros, which keeps cells clear of the macro edges.

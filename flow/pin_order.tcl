@@ -1,5 +1,6 @@
 # Pin order on each edge. A bus is written with its range, most significant bit first, and
-# its bits take consecutive places.
+# its bits take consecutive places. The floorplan does not read these lists: make pin-order
+# writes flow/pin_order.csv from them, and the floorplan places the pins from that file.
 
 # West edge, south to north: back end and DMA, on M4 and M6
 set west_pins {
