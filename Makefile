@@ -8,7 +8,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model all synth pin-order floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model all synth pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -115,9 +115,82 @@ SRAM_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/write_gds.py
-	$(PYTHON) scripts/write_gds.py $(FLOW_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
-	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+%/final.gds: %/final.def scripts/write_gds.py
+	$(PYTHON) scripts/write_gds.py $*/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
+	    $(addprefix --black-box ,$(SRAM_MACROS)) > $*/gds.log 2>&1 || { cat $*/gds.log; exit 1; }
+	mv $@.part $@
+
+# BLOCK VIEWS
+# The views of a routed layout that the top level takes: GDS, LEF abstract, netlist, SPEF and a
+# Liberty timing model at each corner, and the constraints of each mode. VIEWS_LAYOUT names the
+# layout's folder, which holds final.odb, final.def and final/final.v (the flow's by default),
+# and the views of any other layout go to a folder named after it, such as build/views/eco.
+VIEWS_LAYOUT ?= $(FLOW_DIR)
+VIEWS_DIR ?= build/views/$(if $(filter $(FLOW_DIR),$(VIEWS_LAYOUT)),frozen,$(notdir $(VIEWS_LAYOUT)))
+VIEWS_LOG := $(VIEWS_DIR)/log
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+VIEWS_INPUTS := FLOW_INPUT_DB=$(VIEWS_LAYOUT)/final.odb FLOW_VIEWS_DIR=$(VIEWS_DIR)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) \
+    $(VIEWS_MODES:%=_%.sdc))
+
+views: $(VIEWS_DIR)/check.txt
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_LAYOUT)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_LAYOUT)/final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_LAYOUT)/final/final.v $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(VIEWS_LAYOUT)/final.def flow/views.tcl $(FLOW_COMMON)
+	$(call run_layout,flow/views.tcl,$(VIEWS_LOG)/views,$(VIEWS_INPUTS))
+
+# Each corner's model is written in a session of its own: with several corners loaded, a fast
+# model takes the slow corner's clock-to-output and hides hold misses at the top. The port
+# drivers are left out of its constraints, since the model would count the clock port's
+# driver into every arc.
+$(VIEWS_LOG)/func_without_drivers.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS_LOG)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LOG)/func_without_drivers.sdc flow/views_timing.tcl
+	$(call run_layout,flow/views_timing.tcl,$(VIEWS_LOG)/$*,FLOW_CORNERS=$* FLOW_VIEWS_SDC=$(VIEWS_LOG)/func_without_drivers.sdc $(VIEWS_INPUTS))
+
+# Each mode's constraints are written as the timer reads them on the routed block, with the
+# clock tree built and every corner loaded, so the port budgets name their reference register.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).lef constraints/%.sdc flow/views_timing.tcl
+	$(call run_layout,flow/views_timing.tcl,$(VIEWS_LOG)/$*,$(LAYOUT_CORNERS) FLOW_VIEWS_MODE=$* FLOW_VIEWS_SDC=constraints/$*.sdc $(VIEWS_INPUTS))
+
+# Every view is read back, the GDS by KLayout and the rest by the timer, and checked against
+# the netlist's ports. The check must also reject a copy of the views with planted faults,
+# with exactly the expected findings.
+CHECK_VIEWS := openroad -exit scripts/check_views.tcl
+VIEWS_FAULTS := $(VIEWS_DIR)/faults
+
+$(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.py tests/cases/views_faults.expected
+	status=0; \
+	$(PYTHON) scripts/check_gds.py $(VIEWS_DIR)/$(TOP).gds --top $(TOP) > $@.part || status=1; \
+	VIEWS_DIR=$(VIEWS_DIR) $(CHECK_VIEWS) > $(VIEWS_LOG)/check_views.log 2>&1 || status=1; \
+	grep "^FAIL\|^netlist:\|^abstract:\|^timing model\|^parasitics\|^constraints\|^views check:" \
+	    $(VIEWS_LOG)/check_views.log >> $@.part; \
+	cat $@.part; exit $$status
+	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	ln -s $(abspath $(VIEW_FILES)) $(VIEWS_FAULTS)/
+	rm $(VIEWS_FAULTS)/$(TOP).gds $(VIEWS_FAULTS)/$(TOP).lef $(VIEWS_FAULTS)/$(TOP)_TT.lib \
+	    $(VIEWS_FAULTS)/$(TOP)_FF.spef $(VIEWS_FAULTS)/$(TOP)_shift.sdc
+	head -c 4096 $(VIEWS_DIR)/$(TOP).gds > $(VIEWS_FAULTS)/$(TOP).gds
+	sed '/^  PIN VSS$$/,/^  END VSS$$/d' $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_FAULTS)/$(TOP).lef
+	head -c 100000 $(VIEWS_DIR)/$(TOP)_TT.lib > $(VIEWS_FAULTS)/$(TOP)_TT.lib
+	touch $(VIEWS_FAULTS)/$(TOP)_FF.spef
+	failed=0; \
+	$(PYTHON) scripts/check_gds.py $(VIEWS_FAULTS)/$(TOP).gds --top $(TOP) > $(VIEWS_FAULTS)/check.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	VIEWS_DIR=$(VIEWS_FAULTS) $(CHECK_VIEWS) >> $(VIEWS_FAULTS)/check.log 2>&1 || failed=$$((failed + 1)); \
+	if [ $$failed -ne 2 ]; then echo "the views check passed planted faults in $(VIEWS_FAULTS)"; exit 1; fi
+	grep "^FAIL" $(VIEWS_FAULTS)/check.log | cut -d: -f1 | diff - tests/cases/views_faults.expected
+	ls -l $(VIEW_FILES) >> $@.part
 	mv $@.part $@
 
 # LAYOUT PICTURE
