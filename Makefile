@@ -8,7 +8,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model all synth pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -39,9 +39,24 @@ $(SYNTH_DIR)/report.txt: $(SYNTH_NETLIST) scripts/synth_report.py
 # PIN ORDER
 # The floorplan reads the committed pin order file. It is written again only on request, from
 # the lists of flow/pin_order.tcl and the kit's track grid.
+WRITE_PIN_ORDER := tclsh scripts/write_pin_order.tcl
+PIN_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
 pin-order:
-	tclsh scripts/write_pin_order.tcl flow/pin_order.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl > flow/pin_order.csv.part
+	$(WRITE_PIN_ORDER) flow/pin_order.tcl $(PIN_TRACKS) > flow/pin_order.csv.part
 	mv flow/pin_order.csv.part flow/pin_order.csv
+
+# The committed file must be exactly what the lists give, and lists with two ports swapped
+# must give another.
+check-pin-order:
+	mkdir -p $(FLOW_DIR)
+	$(WRITE_PIN_ORDER) flow/pin_order.tcl $(PIN_TRACKS) > $(FLOW_DIR)/pin_order.csv
+	diff -q $(FLOW_DIR)/pin_order.csv flow/pin_order.csv || { echo "flow/pin_order.csv is not what make pin-order writes"; exit 1; }
+	sed 's/rel_valid rel_ready/rel_ready rel_valid/' flow/pin_order.tcl > $(FLOW_DIR)/pin_order_swapped.tcl
+	$(WRITE_PIN_ORDER) $(FLOW_DIR)/pin_order_swapped.tcl $(PIN_TRACKS) > $(FLOW_DIR)/pin_order_swapped.csv
+	if cmp -s $(FLOW_DIR)/pin_order_swapped.csv flow/pin_order.csv; then \
+	    echo "the pin order check passed lists with two ports swapped"; exit 1; fi
+	echo "check: flow/pin_order.csv matches flow/pin_order.tcl"
 
 # FLOORPLAN
 FLOW_COMMON := flow/setup.tcl constraints/func.sdc $(TOOL_FILES)
@@ -321,6 +336,7 @@ ci: test-model
 	$(MAKE) check-reset
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
+	$(MAKE) check-pin-order
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
