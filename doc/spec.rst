@@ -627,7 +627,23 @@ These are known in the built core and are not fixed:
 - A connection refilled from the FIFO arrives with a deficit at or below 0, so
   a stalled claim can evict it again before its first pick. A bit that marks an
   entry picked since its claim, and exempts it from the third victim kind, would
-  stop that.
+  stop that. The rounds bound the delay of each refill. With credit open, a
+  connection refilled with deficit d and quantum Q is a victim of the third kind
+  only until the ceil((1 - d) / Q)-th round advance that finds it valid, and it
+  is picked within the round that this advance opens, because it then holds the
+  round. A round holds at most one pick in the round for every 24 bytes of the
+  entries' quanta, and with ``hdr_ready`` high each of these picks takes at most
+  five cycles, since a member waits at most four cycles for its list fetch.
+  Slots taken by evictions, hot APB reads and grants come on top. In the waiting
+  phase of the refill run (eight connections at quantum 2,400 and 24 at 48) a
+  round holds at most 848 picks in the round, or 4,240 cycles of pick slots.
+  An eviction takes at least five cycles of the context and an APB read at
+  least three ``pclk`` cycles, so fewer than a quarter of the cycles lose their
+  slot, and grants to the eight connections are rare. A connection refilled
+  with deficit 0 must therefore be picked or evicted again within 12,000 cycles
+  of its refill.
+  The time it then spends in the FIFO again is not bounded by the rounds,
+  because waiting connections take entries only as entries free.
 - Overlapping core and APB resets restart the generation at 0 (section Transfer
   tags and releases).
 
