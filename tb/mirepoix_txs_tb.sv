@@ -1922,6 +1922,7 @@ module mirepoix_txs_tb;
     checked.push_back(800);
     final_checks(checked);
     victim_order(860);
+    waiting_refill(100);
   endtask
 
   // Victim kinds in a full hot set with the output stage holding the picks. After a core reset the
@@ -1989,6 +1990,138 @@ module mirepoix_txs_tb;
     conns.push_back(first_cold);
     conns.push_back(second_cold);
     final_checks(conns);
+  endtask
+
+  // Eight connections at quantum 2,400 claim entries 0 to 7 and hold every round, and 24 fillers with
+  // debt take entries 8 to 31 out of the round. A cold connection then arrives every 200 cycles, so its
+  // stalled claim evicts the lowest entry out of the round. The first filler takes entry 8, is evicted
+  // first and leads the waiting FIFO, and after the next round advance it is refilled into entry 8
+  // with a deficit of 0, where the next stalled claim can find it again before its first pick.
+  task automatic waiting_refill(int base);
+    int members [$];
+    int fillers [$];
+    int cold [$];
+    int watched;
+    int next_cold;
+    int requeued;
+    bit stream_on;
+    bit seen_cold;
+    bit refilled;
+    longint stream_start;
+    longint poll_start;
+    longint cold_start;
+    longint refill_start;
+    longint served;
+    longint stint;
+    longint stint_max;
+    logic [31:0] value;
+
+    write_register(REG_DEFAULT_QUANTUM, 48);
+    core_reset_pulse(10);
+    wait_core_up();
+    wait_status_ready();
+    for (int k = 0; k < 8; k++) begin
+      members.push_back(base + k);
+      set_quantum(base + k, 2400);
+    end
+    for (int k = 0; k < 24; k++)
+      fillers.push_back(base + 8 + k);
+    for (int k = 0; k < 100; k++)
+      cold.push_back(base + 40 + k);
+    watched = fillers[0];
+
+    // Members claim entries 0 to 7 before any credit arrives, so no entry holds the round and each
+    // takes its quantum at the advances that follow.
+    feed_list = members;
+    feed_depth[PORT_CPL] = 40;
+    feed_depth[PORT_C2H] = 20;
+    c2h_length_low = 0;
+    c2h_length_high = 0;
+    hdr_mode = HDR_LOW;
+    wait_cycles(300);
+    setup_traffic({members, fillers, cold});
+    feed_list = members;
+    wait_port(PORT_WIN, 400);
+
+    // fillers in entries 8 to 31
+    foreach (fillers[i]) begin
+      for (int k = 0; k < 3; k++)
+        send_c2h(fillers[i], random_range(100, 200), 0);
+      send_completion(fillers[i], 1'b0, 0);
+    end
+    wait_port(PORT_C2H, 2000);
+    wait_cycles(100);
+    hdr_mode = HDR_HIGH;
+
+    // cold stream
+    stream_on = 1'b1;
+    stream_start = cycle;
+    next_cold = 0;
+    fork
+      while (stream_on) begin
+        send_completion(cold[next_cold], 1'b0, 0);
+        send_completion(cold[next_cold], 1'b0, 0);
+        next_cold = (next_cold + 1) % cold.size();
+        wait_cycles(200);
+      end
+    join_none
+
+    // CTX_STATE[6] of the watched connection
+    watch_conn = watched;
+    watch_first.delete();
+    select_context(watched);
+    requeued = 0;
+    stint_max = 0;
+    seen_cold = 1'b0;
+    refilled = 1'b0;
+    cold_start = 0;
+    refill_start = 0;
+    while (cycle - stream_start < 6000) begin
+      poll_start = cycle;
+      read_register(REG_CTX_STATE, value);
+
+      // A header first seen more than six cycles after a poll began was picked after that poll.
+      served = -1;
+      foreach (watch_first[i])
+        if (served < 0 && watch_first[i] > cold_start + 6)
+          served = watch_first[i];
+      stint = 0;
+      if (seen_cold && served >= 0) begin
+        if (refilled)
+          stint = served - refill_start;
+        seen_cold = 1'b0;
+        refilled = 1'b0;
+      end else if (refilled && value[6] == 1'b0) begin
+        stint = cycle - refill_start;
+        requeued++;
+        refilled = 1'b0;
+        cold_start = poll_start;
+      end else if (seen_cold && value[6] == 1'b1) begin
+        refilled = 1'b1;
+        refill_start = cold_start;
+      end else if (!seen_cold && value[6] == 1'b0 && response_expect[watched].size() != 0) begin
+        seen_cold = 1'b1;
+        cold_start = poll_start;
+      end
+      if (stint > REFILL_WAIT_LIMIT)
+        fail($sformatf("connection %0d waited %0d cycles from a refill to its first pick or next eviction",
+                       watched, stint));
+      if (stint > stint_max)
+        stint_max = stint;
+    end
+    if (refilled && cycle - refill_start > REFILL_WAIT_LIMIT)
+      fail($sformatf("connection %0d still unpicked %0d cycles after a refill", watched, cycle - refill_start));
+    stream_on = 1'b0;
+    watch_conn = -1;
+    $display("FIGURE refilled_wait_cycles %0d", stint_max);
+    if (requeued == 0)
+      fail($sformatf("connection %0d was never seen evicted again after a refill before its first pick", watched));
+
+    // Every connection evicted with work must leave once the cold stream stops.
+    drain(8000);
+    if (pending_pdus != 0)
+      return;
+    final_checks('{members[0], watched, fillers[23], cold[0]});
   endtask
 
   // TEST: BACKPRESSURE

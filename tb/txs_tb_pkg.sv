@@ -28,6 +28,11 @@ package txs_tb_pkg;
 
   localparam int APB_CORE_WAIT_LIMIT = 32;
 
+  // A connection refilled from the waiting FIFO with a deficit of 0 is picked or evicted again within
+  // two rounds. In the refill run's waiting phase a round holds at most 848 picks in the round, five
+  // cycles each, and evictions and APB reads take fewer than a quarter of the pick slots.
+  localparam int REFILL_WAIT_LIMIT = 12000;
+
   // input ports, by index into the bench's port arrays
   // A descriptor and a completion of one connection on one edge count as descriptor first, so
   // the descriptor port is handled first.
