@@ -2099,7 +2099,7 @@ module mirepoix_txs_tb;
       end else if (seen_cold && value[6] == 1'b1) begin
         refilled = 1'b1;
         refill_start = cold_start;
-      end else if (!seen_cold && value[6] == 1'b0 && response_expect[watched].size() != 0) begin
+      end else if (value[6] == 1'b0 && (seen_cold || response_expect[watched].size() != 0)) begin
         seen_cold = 1'b1;
         cold_start = poll_start;
       end
