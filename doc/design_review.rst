@@ -18,6 +18,9 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - all twelve testbench runs, passing at commit 0436bc1, with
   ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and ``drr_weight_ratio``
   10.15 (Mirepoix-TXS verification),
+- the refill run with its waiting phase for row S-3, failing on the frozen RTL,
+  while the other eleven runs pass unchanged (Mirepoix-TXS verification,
+  section Results),
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
@@ -239,8 +242,14 @@ covers it has passed, and "open" otherwise.
      - moderate
      - none yet. A bit marking an entry picked since its claim, exempting
        unpicked entries from the third kind, would stop it. Rounds always end,
-       so the wait is bounded.
-     - not covered. No run aims at it.
+       so each refill's wait is bounded (12,000 cycles in the run's phase,
+       Mirepoix-TXS specification, section Known weaknesses).
+     - test=refill, waiting phase, failing on the frozen RTL. The case is seen
+       at the ports and the bound holds (``refilled_wait_cycles`` 354), but
+       connections evicted with work are dropped from the waiting FIFO when an
+       append's claim is taken for the head's, and their work is never sent.
+       A copy of the RTL with ``claim_from_waiting`` set from
+       ``lookup_claimed`` passes the run.
      - open
    * - S-4
      - Two statements of the builder timing disagreed: ``bld_valid`` four

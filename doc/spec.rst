@@ -641,9 +641,17 @@ These are known in the built core and are not fixed:
   least three ``pclk`` cycles, so fewer than a quarter of the cycles lose their
   slot, and grants to the eight connections are rare. A connection refilled
   with deficit 0 must therefore be picked or evicted again within 12,000 cycles
-  of its refill.
-  The time it then spends in the FIFO again is not bounded by the rounds,
-  because waiting connections take entries only as entries free.
+  of its refill. The time it then spends in the FIFO again is not bounded by
+  the rounds, because waiting connections take entries only as entries free.
+- A claim by an append whose ``claim_valid`` arrives while the context waits for
+  the lookup of the FIFO head (``DEQUEUE_RESULT``) is taken for the head's own
+  claim. The head then leaves the FIFO at that append's refill, and the head
+  pointer takes the next field of the appended connection's context word, which
+  is stale or 0 unless that connection was itself waiting. The connections
+  queued from the old head up to that point keep their waiting bit and are never
+  refilled, so their work is not sent until an append for each of them arrives.
+  The waiting phase of the refill run fails on it (Mirepoix-TXS verification,
+  section Results).
 - Overlapping core and APB resets restart the generation at 0 (section Transfer
   tags and releases).
 

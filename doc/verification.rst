@@ -173,11 +173,15 @@ A run passes when its last line is ``BENCH PASS``.
        a cold connection, releases around the refill of a cold connection with
        an R2T out, grants and releases 0 to 9 cycles after a connection's last
        header, 200 connections each with six PDUs, and one cold connection
-       while 128 connections stay busy. Then the victim order case below.
+       while 128 connections stay busy. Then the victim order case and the
+       waiting refill case below.
      - the exact credit and R2T count of each aimed connection at the end, and
        service of the cold connection within 3,000 cycles. The blocked entry is
        evicted first and the lowest entry out of the round second, seen in
-       CTX_STATE[6].
+       CTX_STATE[6]. A connection refilled from the waiting FIFO is seen
+       evicted again before its first pick, each refill ends in a pick or an
+       eviction within 12,000 cycles, and all work leaves within 8,000 cycles
+       once the cold connections stop.
    * - ``+test=backpressure``
      - 12 busy connections with ``hdr_ready`` toggling, 30% random, low for
        1,200 cycles and 70% random.
@@ -220,7 +224,9 @@ for its window, the window's start and end as ``load_start_ns`` and
 ``load_end_ns``, and the idle window as ``idle_start_ns`` and ``idle_end_ns``.
 Only the latency run prints ``FIGURE cpl_latency_cycles``, the largest latency it
 saw. The streams run prints ``c2h_stream_rate_pct`` and ``cpl_stream_rate_pct``,
-the drr run ``drr_weight_ratio``, and the refill run ``cold_service_cycles``.
+the drr run ``drr_weight_ratio``, and the refill run ``cold_service_cycles``
+and ``refilled_wait_cycles``, the longest time from a refill of the watched
+connection to its first pick or its next eviction.
 Every run prints ``FIGURE cycles``.
 
 The weight ratio's bounds come from the tolerance in Mirepoix-TXS
@@ -259,6 +265,20 @@ states.
   blocked one, and a second cold append entry 0, the lowest out of the round
   (Mirepoix-TXS specification, section Eviction). CTX_STATE[6] shows which
   connections went cold.
+- Waiting refill, in the refill run, for review row S-3. DEFAULT_QUANTUM is 48
+  before a core reset. Eight connections at quantum 2,400 claim entries 0 to 7
+  before their credit arrives, so each takes its quantum, and they are kept
+  backlogged with 24-byte PDUs, so the fallback does not run. 24 fillers with
+  three C2HData of 100 to 200 bytes and a completion take entries 8 to 31.
+  With ``hdr_ready`` high a fresh connection then gets two completions every
+  200 cycles for 6,000 cycles, so each of its claims stalls and evicts the
+  lowest entry out of the round. The first filler sits in entry 8, is evicted
+  first and leads the FIFO. CTX_STATE of that connection is read without a
+  break, and a reading of cold, then hot, then cold again with its work pending
+  and no header of it between is a refill followed by a new eviction before its
+  first pick. The run must see this at least once and checks the bound of
+  Mirepoix-TXS specification, section Known weaknesses, from the start of the
+  last cold reading before each refill.
 
 Building and running
 --------------------
@@ -397,6 +417,34 @@ The two survivors change no port in any legal input sequence:
 Every transfer and header, by cycle, of all twelve runs is the same with each of
 the two mutants as without, in the sign-off command's mutant build.
 
+The waiting refill case was added on the frozen RTL of commit 1f10e6f. The other
+eleven runs gave the cycle counts above in both simulators. The refill run fails
+there, in ``signoff run signoff/mirepoix_txs.toml --only lock,design,bench``
+and in the four-state simulator alike. The case is seen (connection 108 is
+refilled into entry 8 and evicted again before its first pick) and the bound
+holds, with ``refilled_wait_cycles`` 354 against 12,000. The drain after the
+cold connections stop then finds connections 141, 142, 145, 147, 149, 150, 151,
+153 and more still holding work after 8,000 cycles, and the run ends at 49,390
+cycles.
+
+A scratch copy of the testbench that printed the hot set's claims, refills and
+evictions showed the cause. In cycle 41337 the context reads the FIFO head,
+connection 149, and waits in ``DEQUEUE_RESULT`` for its lookup. In cycle 41338
+an append for connection 100 claims entry 0, and ``txs_context.sv`` line 792
+(``claim_from_waiting <= (state == DEQUEUE_RESULT)``) marks that claim as the
+head's. At its refill in cycle 41342 the head pointer takes connection 100's
+next field, 102. The 18 connections from 149 to 104 drop out of the FIFO with
+their waiting bits still set, among them 141, 142, 145 and 147, which had each
+been refilled and evicted again before their first pick. In a scratch copy of the RTL with that line set from
+``lookup_claimed`` instead, which the hot set raises only for the lookup's own
+claim, the refill run passes with the same ``refilled_wait_cycles`` and 43,145
+cycles. The RTL is frozen, so the change is left to the RTL owners.
+
+With the waiting phase the twelve runs take 141,788 cycles. In the sign-off
+command's Verilator build they took 4.5 seconds together, the refill run 0.93
+seconds of them, and in the four-state simulator 14 seconds with each run's
+compile included.
+
 The RTL of commit 7b449f6 failed two runs, and both faults were fixed in
 304a964:
 
@@ -515,6 +563,14 @@ places, built with the testbench in Verilator.
    * - mutant: bit 1 of the out-of-round victim stuck at 1
      - refill
      - connection 860 still hot, and 862 cold
+   * - testbench copy with a refill wait limit of 100, on the RTL
+     - refill
+     - connection 108 waited 278 cycles from a refill to its first pick or
+       next eviction
+   * - testbench copy with the cold connections every 128 cycles, on the RTL
+     - refill
+     - connection 108 was never seen evicted again after a refill before its
+       first pick
 
 The fault "index freed at the pick" first passed, because the stand-in
 allocates indices in turn and reused none within the run. The r2t run now pushes
@@ -554,3 +610,16 @@ What is not checked
   reference state.
 - Credit saturation at -8,388,608 is not reached, because a pick needs credit
   above 0 and a cost is at most 1,048,600.
+- The waiting refill case reads CTX_STATE of one connection about every 30
+  cycles, so a refill whose connection is evicted again within a few cycles is
+  not seen. With cold connections every 128 cycles, connection 108 was refilled
+  and evicted again 31 cycles later between two readings. Only the refills of
+  that connection are timed against the bound.
+- The time a connection evicted again spends in the FIFO is not bounded, and
+  is not checked beyond the drain after the cold connections stop.
+- With the waiting phase's traffic and cold connections every 160 cycles, a
+  CTX_STATE read took 41 ``pclk`` wait states, above the 32 that
+  Mirepoix-TXS interface allows, because the context serves a pending eviction
+  before an APB request. With 96 connections at quantum 48 whose emptied
+  entries were evicted one after the other, reads took up to 109. The committed
+  cadence of 200 cycles stays within the limit, so no run checks this case.
