@@ -9,7 +9,8 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
-    check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
+    check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
+    kit-update
 .DELETE_ON_ERROR:
 
 all: place
@@ -111,6 +112,27 @@ gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/write_gds.py
 	$(PYTHON) scripts/write_gds.py $(FLOW_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
 	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(FLOW_DIR)/gds.log 2>&1 || { cat $(FLOW_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+# KIT UPDATE
+# The updated layer RC, extraction rules and banned cells are derived from the installed kit
+# at build time. The derivation must also reject a planted faulty kit with exactly the
+# expected findings.
+KIT_UPDATE_DIR := build/kit_update
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,setRC.tcl rcx_patterns.rules banned_cells.txt)
+KIT_UPDATE_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+    $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)
+
+kit-update: $(KIT_UPDATE_DIR)/kit_update.txt
+
+$(KIT_UPDATE_DIR)/inputs.md5: FORCE
+	@scripts/stamp $@ $(KIT_UPDATE_SOURCES) scripts/kit_update.py
+
+$(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/inputs.md5
+	$(PYTHON) scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE_DIR) > $@.part || { cat $@.part; exit 1; }
+	if $(PYTHON) scripts/kit_update.py --platform tests/cases/kit_update_faults --out $(KIT_UPDATE_DIR)/faults \
+	    > $(KIT_UPDATE_DIR)/faults.txt; then echo "the kit update passed tests/cases/kit_update_faults"; exit 1; fi
+	grep "^FAIL" $(KIT_UPDATE_DIR)/faults.txt | diff - tests/cases/kit_update_faults.expected
 	mv $@.part $@
 
 # LAYOUT PICTURE
