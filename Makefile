@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update
+    kit-update eco check-eco-banned
 .DELETE_ON_ERROR:
 
 all: place
@@ -134,6 +134,50 @@ $(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/inputs.md5
 	    > $(KIT_UPDATE_DIR)/faults.txt; then echo "the kit update passed tests/cases/kit_update_faults"; exit 1; fi
 	grep "^FAIL" $(KIT_UPDATE_DIR)/faults.txt | diff - tests/cases/kit_update_faults.expected
 	mv $@.part $@
+
+# KIT UPDATE ECO
+# The frozen routed database is repaired in place for the kit update into $(ECO_DIR). It is
+# read from a copy, and timing is read before and after the repair in both modes, one mode a
+# session, on the SPEF that the ECO extracted with the updated rules.
+ECO_DIR ?= build/eco
+ECO_CORNERS := FLOW_CORNERS="SS FF"
+
+# eco_reading,NAME,DATABASE,SPEF,MODE
+define eco_reading
+$(call run_layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(1),FLOW_INPUT_DB=$(ECO_DIR)/final/$(2).odb \
+    ECO_SPEF=$(ECO_DIR)/final/$(3).spef ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_CORNERS))
+endef
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final/inputs.md5: $(FLOW_DIR)/final.def $(KIT_UPDATE_DIR)/kit_update.txt FORCE
+	@scripts/stamp $@ $(FLOW_DIR)/final.odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) flow/eco.tcl flow/eco_timing.tcl
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/final/inputs.md5
+	mkdir -p $(ECO_DIR)/final
+	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final/start.odb
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/final,FLOW_INPUT_DB=$(ECO_DIR)/final/start.odb ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(LAYOUT_CORNERS))
+	$(call eco_reading,before_func,start,before,func)
+	$(call eco_reading,before_shift,start,before,shift)
+	$(call eco_reading,after_func,final,after,func)
+	$(call eco_reading,after_shift,final,after,shift)
+	cp $(ECO_DIR)/final/final.odb $(ECO_DIR)/final.odb
+	cp $(ECO_DIR)/final/final.def $(ECO_DIR)/final.def
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/write_gds.py
+	$(PYTHON) scripts/write_gds.py $(ECO_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
+	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+# BANNED CELLS IN THE ECO
+check-eco-banned: $(ECO_DIR)/final.def
+	mkdir -p $(ECO_DIR)/checks
+	$(CHECK_CELLS) --check banned $(ECO_DIR)/final.def > $(ECO_DIR)/checks/banned.txt \
+	    || { cat $(ECO_DIR)/checks/banned.txt; exit 1; }
+	cat $(ECO_DIR)/checks/banned.txt
+	if $(CHECK_CELLS) --check banned tests/cases/cell_faults.def > $(ECO_DIR)/checks/banned_faults.txt; then \
+	    echo "the banned check passed tests/cases/cell_faults.def"; exit 1; fi
+	grep "^FAIL" $(ECO_DIR)/checks/banned_faults.txt | diff - tests/cases/cell_faults_banned.expected
 
 # LAYOUT PICTURE
 picture: runs/layout.png
