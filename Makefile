@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco check-eco-banned
+    kit-update eco check-eco-budget check-eco-banned
 .DELETE_ON_ERROR:
 
 all: place
@@ -168,6 +168,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/write_gds.py
 	$(PYTHON) scripts/write_gds.py $(ECO_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
 	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
 	mv $@.part $@
+
+# ECO BUDGET
+# At most 10% of the frozen layout's logic cells may be added, removed, resized or moved.
+# The check must also reject a planted ECO over the budget with exactly the expected findings.
+check-eco-budget: $(ECO_DIR)/final.def
+	$(PYTHON) scripts/eco_budget.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def --csv $(ECO_DIR)/changes.csv \
+	    > $(ECO_DIR)/budget.txt || { cat $(ECO_DIR)/budget.txt; exit 1; }
+	cat $(ECO_DIR)/budget.txt
+	if $(PYTHON) scripts/eco_budget.py tests/cases/eco_budget_frozen.def tests/cases/eco_budget_faults.def \
+	    > $(ECO_DIR)/budget_faults.txt; then echo "the ECO budget check passed tests/cases/eco_budget_faults.def"; exit 1; fi
+	grep "^FAIL" $(ECO_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_faults.expected
 
 # BANNED CELLS IN THE ECO
 check-eco-banned: $(ECO_DIR)/final.def
