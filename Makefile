@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco check-eco-budget check-eco-banned
+    kit-update eco check-eco-budget check-eco-banned eco-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -189,6 +189,17 @@ check-eco-banned: $(ECO_DIR)/final.def
 	if $(CHECK_CELLS) --check banned tests/cases/cell_faults.def > $(ECO_DIR)/checks/banned_faults.txt; then \
 	    echo "the banned check passed tests/cases/cell_faults.def"; exit 1; fi
 	grep "^FAIL" $(ECO_DIR)/checks/banned_faults.txt | diff - tests/cases/cell_faults_banned.expected
+
+# ECO RECORD
+# ECO_RUN names the run in the record.
+ECO_RUN ?= 014
+ECO_RECORD := runs/eco_record.rst
+ECO_READINGS := before_func before_shift after_func after_shift
+
+eco-record: check-eco-budget
+	$(PYTHON) scripts/eco_record.py --run $(ECO_RUN) --changes $(ECO_DIR)/changes.csv --repair $(ECO_DIR)/final/repair.txt \
+	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(ECO_DIR)/timing/$(reading)) \
+	    --rst $(ECO_RECORD) --csv $(ECO_RECORD:.rst=.csv) --command "make eco-record ECO_RUN=$(ECO_RUN)"
 
 # LAYOUT PICTURE
 picture: runs/layout.png
