@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model all synth floorplan pdn place cts route gds picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco check-eco-budget check-eco-banned eco-record
+    kit-update eco signoff-eco check-eco-budget check-eco-vt check-eco-banned check-eco-utilization eco-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -180,15 +180,15 @@ check-eco-budget: $(ECO_DIR)/final.def
 	    > $(ECO_DIR)/budget_faults.txt; then echo "the ECO budget check passed tests/cases/eco_budget_faults.def"; exit 1; fi
 	grep "^FAIL" $(ECO_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_faults.expected
 
-# BANNED CELLS IN THE ECO
-check-eco-banned: $(ECO_DIR)/final.def
+# CELLS OF THE ECO
+# The Vt mix, banned cells and utilization of the ECO database, with the same planted faults.
+check-eco-vt check-eco-banned check-eco-utilization: check-eco-%: $(ECO_DIR)/final.def
 	mkdir -p $(ECO_DIR)/checks
-	$(CHECK_CELLS) --check banned $(ECO_DIR)/final.def > $(ECO_DIR)/checks/banned.txt \
-	    || { cat $(ECO_DIR)/checks/banned.txt; exit 1; }
-	cat $(ECO_DIR)/checks/banned.txt
-	if $(CHECK_CELLS) --check banned tests/cases/cell_faults.def > $(ECO_DIR)/checks/banned_faults.txt; then \
-	    echo "the banned check passed tests/cases/cell_faults.def"; exit 1; fi
-	grep "^FAIL" $(ECO_DIR)/checks/banned_faults.txt | diff - tests/cases/cell_faults_banned.expected
+	$(CHECK_CELLS) --check $* $(ECO_DIR)/final.def > $(ECO_DIR)/checks/$*.txt || { cat $(ECO_DIR)/checks/$*.txt; exit 1; }
+	cat $(ECO_DIR)/checks/$*.txt
+	if $(CHECK_CELLS) --check $* tests/cases/cell_faults.def > $(ECO_DIR)/checks/$*_faults.txt; then \
+	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
+	grep "^FAIL" $(ECO_DIR)/checks/$*_faults.txt | diff - tests/cases/cell_faults_$*.expected
 
 # ECO RECORD
 # ECO_RUN names the run in the record.
@@ -219,10 +219,22 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 
+# SIGNOFF_ECO=1 has make signoff go on with the ECO database: its own configuration, then the
+# own checks that take the ECO database. The two whole runs take turns, never side by side.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_OWN_CHECKS := check-eco-budget check-eco-vt check-eco-banned check-eco-utilization
+
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
+	exit $$status
+
+signoff-eco: $(ECO_DIR)/final.gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/eco || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN RULES
