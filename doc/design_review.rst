@@ -28,7 +28,7 @@ self-test, and the Murphi models are ``model/ownership.m`` and
   sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
   commit 4819939 (Mirepoix-TXS verification, section Results).
 
-No ECO run for the kit update has been made. A row is "closed" when a run that
+The kit update's ECO has run on run 013's layout only (run 014). A row is "closed" when a run that
 covers it has passed, and "open" otherwise.
 
 .. list-table::
@@ -135,8 +135,9 @@ covers it has passed, and "open" otherwise.
      - ``FAx1`` barred in synthesis beside the usual don't-use list, so the
        frozen netlist holds none of the banned cells. This replaces the count
        limit of S-2.
-     - synthesis report at commit bdb935e (0 of the four cells). No ECO run
-       yet.
+     - synthesis report at commit bdb935e (0 of the four cells). Run 014, on
+       run 013's layout: 0 banned, 3 of 111,975 logic cells resized; the ECO
+       of the frozen database is still to run.
      - open
    * - DR-10
      - An entry's fields (at least 160 flops) and logic (at least 300 cells)

@@ -934,6 +934,15 @@ it raised the cells from 130,186 to 135,422 and the estimated worst slack from
 from slower gates. The long routes keep setup slack for 10% more wire
 capacitance.
 
+The budget is counted between the frozen and the ECO DEF by the own check
+``check-eco-budget``. Every logic cell counts, tie cells and clock buffers
+included, as one change if it is added, removed, resized or swapped to another
+master, or moved or turned. A cell that is resized and moved counts once.
+Fillers and decaps are not counted, because they carry no logic and the ECO
+takes them out and fills the rows again. Taps and macros are not counted either,
+and a change to any of them fails the check, since the ECO never needs to touch
+them. At the 111,975 logic cells of run 013 the limit is 11,197.
+
 Unit boundaries
 ---------------
 

@@ -23,3 +23,4 @@ of each run that decided something is in this folder.
    "011 stack pads lengthened, routed hold and slew repair; whole sign-off", 1f10e6f, GDS and whole sign-off (SIGNOFF FAIL), +16.8 (sign-off), 0, +4.8 (sign-off FF), 0, "155 router (M7 pad ends), 0 deck", "111,032 placed", "14,895"
    "012 blockages at the stack pad ends; routing and DRC, whole sign-off stopped", 7c9b0e3, GDS and sign-off routing and drc, +27.4 (flow), 0, +8.2 (flow FF), 0, "0 router, 0 deck", , 
    "013 clock tree in the bands; whole sign-off", 22695df, GDS and whole sign-off (SIGNOFF FAIL on stale pending rows only), +25.8 (sign-off), 0, +7.2 (sign-off FF), 0, "0 router, 0 deck", "111,975 placed", "14,840"
+   "014 kit update (M1 to M7 capacitance x1.10, banned cells) as an ECO on run 013's layout; sign-off frozen, slack, electrical", 3de5710, "ECO, GDS and sign-off frozen, slack and electrical", "+15.9 (sign-off; -7.6 before the ECO in the flow, +0.9 by sign-off)", 0, +6.9 (sign-off FF), , 0 router, "111,975 placed, 3 resized", as run 013

@@ -48,6 +48,7 @@ command; "own check" marks the project's own scripts, which measure what sign-of
 | workload power | reported | 153.0 mW, of which 108.6 mW in the SRAM macros | sign-off, run 013 |
 | SLVT share of instances | at most 25% | 7.9% (8,879 of 111,975 logic cells) (own check) | run 013 |
 | banned cells (FA, HA, XOR2xp5, XNOR2xp5) in the frozen netlist | ECO changes at most 10% | 0 (own check; synthesis bars FAx1) | run 013 |
+| kit update as an ECO (M1 to M7 capacitance +10%, banned cells) | no banned instance, at most 10% of cells changed, the same limits | 0 banned, 3 of 111,975 logic cells resized (own checks); setup +15.9 ps, hold +6.9 ps (sign-off's frozen, slack and electrical checks only) | run 014, on run 013's layout |
 | starting utilization | 62% | 61.96% at the floorplan, 63.92% placed (own check) | run 013 |
 | placed cells | about 80,000 | 86,554 synthesized, 111,975 placed after the tree and repair | sign-off, run 013 |
 | router violations | 0 | 0 | sign-off, run 013 |
@@ -86,7 +87,9 @@ Open, each with its figure and cause in `signoff/pending` and the run records:
   at SS.
 - The payload wall routes with little to spare: about 2,200 nets cross an edge with about
   1,875 tracks, so grid changes there have overflowed global routing (run 010).
-- The kit-update ECO has not started.
+- The kit-update ECO has run on run 013's layout only (run 014), with the frozen, slack and
+  electrical checks of sign-off. It must run again on the frozen database of the closure runs,
+  followed by the rest of its sign-off.
 
 ## Building
 
@@ -101,6 +104,11 @@ SIGNOFF PASS counts as signed off.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure |
 | `make signoff` | the whole flow to GDS, the whole sign-off, then every own check (about 90 minutes and 36 GB); `SIGNOFF_RECORD=1` records the run in `runs/signoff.csv` |
+| `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
+| `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` (`ECO_DIR`) |
+| `make check-eco-budget`, `check-eco-banned`, `check-eco-vt`, `check-eco-utilization` | the own checks of the ECO database: at most 10% of logic cells changed, no banned instance, Vt share and utilization |
+| `make eco-record` | the ECO record, `runs/eco_record.rst` with its CSV of changes |
+| `make signoff-eco` | the ECO's sign-off configuration `signoff/mirepoix_txs_eco.toml`, then its own checks; `make signoff SIGNOFF_ECO=1` runs it after the main sign-off |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every stage writes; it can be a link to a cache folder.
