@@ -140,6 +140,7 @@ $(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/inputs.md5
 # read from a copy, and timing is read before and after the repair in both modes, one mode a
 # session, on the SPEF that the ECO extracted with the updated rules.
 ECO_DIR ?= build/eco
+ECO_HOOKS := tools/eco_hooks.tcl
 ECO_CORNERS := FLOW_CORNERS="SS FF"
 
 # eco_reading,NAME,DATABASE,SPEF,MODE
@@ -151,12 +152,13 @@ endef
 eco: $(ECO_DIR)/final.gds
 
 $(ECO_DIR)/final/inputs.md5: $(FLOW_DIR)/final.def $(KIT_UPDATE_DIR)/kit_update.txt FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/final.odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) flow/eco.tcl flow/eco_timing.tcl
+	@scripts/stamp $@ $(FLOW_DIR)/final.odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) $(ECO_HOOKS) flow/eco.tcl flow/eco_timing.tcl
 
 $(ECO_DIR)/final.def: $(ECO_DIR)/final/inputs.md5
 	mkdir -p $(ECO_DIR)/final
 	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final/start.odb
-	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/final,FLOW_INPUT_DB=$(ECO_DIR)/final/start.odb ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(LAYOUT_CORNERS))
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/final,FLOW_INPUT_DB=$(ECO_DIR)/final/start.odb ECO_KIT_DIR=$(KIT_UPDATE_DIR) \
+	    ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_CORNERS))
 	$(call eco_reading,before_func,start,before,func)
 	$(call eco_reading,before_shift,start,before,shift)
 	$(call eco_reading,after_func,final,after,func)

@@ -22,6 +22,14 @@ if {[llength $banned_cells] == 0} {
 }
 set_dont_use $banned_cells
 
+# Options of the layout tool that keep its repairs to sizing and buffering, if the make
+# target names them.
+set repair_options {}
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+    source $::env(ECO_HOOKS)
+    set repair_options $eco_repair_options
+}
+
 define_process_corner -ext_model_index 0 X
 proc extract_updated {name} {
     extract_parasitics -ext_model_file $::kit/rcx_patterns.rules
@@ -87,18 +95,17 @@ puts "eco: $swapped banned instances swapped"
 # REPAIR
 # Setup is repaired where it misses, hold below the same 5 ps floor as the routed repair of
 # the frozen flow, and slew and capacitance where a pin is over its limit. Repairs change cell
-# sizes and add buffers only: no logic is rebuilt, no register copied and no cell moved, so
-# that the unchanged cells can be held in place.
+# sizes and add buffers only, and no logic is rebuilt, so that the unchanged cells can be
+# held in place.
 set hold_floor 5.0
 if {$electrical_misses > 0} {
     repair_design
 }
 if {$before_setup < 0} {
-    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_remap -skip_buffer_removal -skip_cell_moves \
-        -skip_placing_again -copy_registers off
+    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_buffer_removal {*}$repair_options
 }
 if {$before_hold < $hold_floor} {
-    repair_timing -hold -hold_margin [expr {$hold_floor + 1.0}] -skip_cell_moves -skip_placing_again
+    repair_timing -hold -hold_margin [expr {$hold_floor + 1.0}] {*}$repair_options
 }
 mend_port_buffers
 
