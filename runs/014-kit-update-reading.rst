@@ -75,10 +75,16 @@ frozen,slack,electrical`` on the ECO database, which passed ``frozen`` with 3 ce
 and 66 nets rerouted, and from the same configuration pointed at the frozen DEF with
 ``--only slack,electrical``. Each change is listed in the ECO record, ``runs/eco_record.rst``.
 
-A trial with the capacitance scaled by 1.40 instead of 1.10, kept out of the record, read
--90.7 ps before and -3.0 ps after one round: 171 cells resized, no buffer, and one resized
-cell moved by 0.43 um. One round of repair may therefore not close a frozen layout with less
-slack than this one.
+Two trials on the same layout, kept out of the ECO record, scaled the capacitance by other
+factors to exercise the repair:
+
+- At 1.40, setup read -90.7 ps before and -3.0 ps after one round, with 171 cells resized, no
+  buffer, and one resized cell moved by 0.43 um. One round of repair may therefore not close a
+  frozen layout with less slack than this one.
+- At 0.60, hold read +0.5 ps at FF, under the 5 ps floor. Hold repair added 217 buffers and
+  resized 79 cells, for +6.5 ps, and no unchanged cell moved.
+
+The slew and capacitance repair and the replacement of banned cells ran in neither trial.
 
 Not run
 -------
