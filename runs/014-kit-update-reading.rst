@@ -84,7 +84,10 @@ factors to exercise the repair:
 - At 0.60, hold read +0.5 ps at FF, under the 5 ps floor. Hold repair added 217 buffers and
   resized 79 cells, for +6.5 ps, and no unchanged cell moved.
 
-The slew and capacitance repair and the replacement of banned cells ran in neither trial.
+A third trial planted an XOR2xp5 and an XNOR2xp5 into a routed copy of the layout. The ECO
+replaced both with the x1 cell of the same Vt in place, and ``check-banned`` then found none.
+The slew and capacitance repair ran in no trial, and a full or half adder, which stops the
+ECO, was not planted.
 
 Not run
 -------
