@@ -10,8 +10,8 @@ import sys
 CAP_SCALE = 1.10
 SCALED_METALS = range(1, 8)
 VTS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
-BANNED_FAMILIES = ("FA", "HA", "XOR2xp5", "XNOR2xp5")
-BANNED = re.compile(r"^(FA\w*|HA\w*|XOR2xp5|XNOR2xp5)_ASAP7_75t_(L|SL|R)$")
+BANNED_FAMILIES = {"FA": r"FA\w*", "HA": r"HA\w*", "XOR2xp5": "XOR2xp5", "XNOR2xp5": "XNOR2xp5"}
+BANNED = re.compile(rf"^({'|'.join(BANNED_FAMILIES.values())})_ASAP7_75t_(L|SL|R)$")
 
 
 def scaled(text):
@@ -187,9 +187,8 @@ def banned_cells(platform, failures):
             continue
         timed = liberty_cells(libraries)
         found = sorted(macro for macro in macros if BANNED.match(macro))
-        for family in BANNED_FAMILIES:
-            if not any(name.startswith(family) and (family in ("FA", "HA") or name.startswith(family + "_"))
-                       for name in found):
+        for family, pattern in BANNED_FAMILIES.items():
+            if not any(re.match(rf"^{pattern}_", name) for name in found):
                 failures.append(f"no {family} cell in the {vt_name} LEF")
         for name in found:
             if name not in timed:
