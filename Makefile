@@ -9,7 +9,8 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: check-route test-model all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
-    check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE
+    check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
+    kit-update eco signoff-eco check-eco-budget check-eco-vt check-eco-banned check-eco-utilization eco-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -208,6 +209,95 @@ $(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.
 	ls -l $(VIEW_FILES) >> $@.part
 	mv $@.part $@
 
+# KIT UPDATE
+# The updated layer RC, extraction rules and banned cells are derived from the installed kit
+# at build time. The derivation must also reject a planted faulty kit with exactly the
+# expected findings.
+KIT_UPDATE_DIR := build/kit_update
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE_DIR)/,setRC.tcl rcx_patterns.rules banned_cells.txt)
+KIT_UPDATE_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+    $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*)
+
+kit-update: $(KIT_UPDATE_DIR)/kit_update.txt
+
+$(KIT_UPDATE_DIR)/inputs.md5: FORCE
+	@scripts/stamp $@ $(KIT_UPDATE_SOURCES) scripts/kit_update.py
+
+$(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/inputs.md5
+	$(PYTHON) scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_UPDATE_DIR) > $@.part || { cat $@.part; exit 1; }
+	if $(PYTHON) scripts/kit_update.py --platform tests/cases/kit_update_faults --out $(KIT_UPDATE_DIR)/faults \
+	    > $(KIT_UPDATE_DIR)/faults.txt; then echo "the kit update passed tests/cases/kit_update_faults"; exit 1; fi
+	grep "^FAIL" $(KIT_UPDATE_DIR)/faults.txt | diff - tests/cases/kit_update_faults.expected
+	mv $@.part $@
+
+# KIT UPDATE ECO
+# The frozen routed database is repaired in place for the kit update into $(ECO_DIR). It is
+# read from a copy, and timing is read before and after the repair in both modes, one mode a
+# session, on the SPEF that the ECO extracted with the updated rules.
+ECO_DIR ?= build/eco
+ECO_HOOKS := tools/eco_hooks.tcl
+ECO_CORNERS := FLOW_CORNERS="SS FF"
+
+# eco_reading,NAME,DATABASE,SPEF,MODE
+define eco_reading
+$(call run_layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(1),FLOW_INPUT_DB=$(ECO_DIR)/final/$(2).odb \
+    ECO_SPEF=$(ECO_DIR)/final/$(3).spef ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_CORNERS))
+endef
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final/inputs.md5: $(FLOW_DIR)/final.def $(KIT_UPDATE_DIR)/kit_update.txt FORCE
+	@scripts/stamp $@ $(FLOW_DIR)/final.odb $(KIT_UPDATE_FILES) $(FLOW_COMMON) $(ECO_HOOKS) flow/eco.tcl flow/eco_timing.tcl
+
+$(ECO_DIR)/final.def: $(ECO_DIR)/final/inputs.md5
+	mkdir -p $(ECO_DIR)/final
+	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final/start.odb
+	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/final,FLOW_INPUT_DB=$(ECO_DIR)/final/start.odb ECO_KIT_DIR=$(KIT_UPDATE_DIR) \
+	    ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_CORNERS))
+	$(call eco_reading,before_func,start,before,func)
+	$(call eco_reading,before_shift,start,before,shift)
+	$(call eco_reading,after_func,final,after,func)
+	$(call eco_reading,after_shift,final,after,shift)
+	cp $(ECO_DIR)/final/final.odb $(ECO_DIR)/final.odb
+	cp $(ECO_DIR)/final/final.def $(ECO_DIR)/final.def
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/write_gds.py
+	$(PYTHON) scripts/write_gds.py $(ECO_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
+	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(ECO_DIR)/gds.log 2>&1 || { cat $(ECO_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+# ECO BUDGET
+# At most 10% of the frozen layout's logic cells may be added, removed, resized or moved.
+# The check must also reject a planted ECO over the budget with exactly the expected findings.
+check-eco-budget: $(ECO_DIR)/final.def
+	$(PYTHON) scripts/eco_budget.py $(FLOW_DIR)/final.def $(ECO_DIR)/final.def --csv $(ECO_DIR)/changes.csv \
+	    > $(ECO_DIR)/budget.txt || { cat $(ECO_DIR)/budget.txt; exit 1; }
+	cat $(ECO_DIR)/budget.txt
+	if $(PYTHON) scripts/eco_budget.py tests/cases/eco_budget_frozen.def tests/cases/eco_budget_faults.def \
+	    > $(ECO_DIR)/budget_faults.txt; then echo "the ECO budget check passed tests/cases/eco_budget_faults.def"; exit 1; fi
+	grep "^FAIL" $(ECO_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_faults.expected
+
+# CELLS OF THE ECO
+# The Vt mix, banned cells and utilization of the ECO database, with the same planted faults.
+check-eco-vt check-eco-banned check-eco-utilization: check-eco-%: $(ECO_DIR)/final.def
+	mkdir -p $(ECO_DIR)/checks
+	$(CHECK_CELLS) --check $* $(ECO_DIR)/final.def > $(ECO_DIR)/checks/$*.txt || { cat $(ECO_DIR)/checks/$*.txt; exit 1; }
+	cat $(ECO_DIR)/checks/$*.txt
+	if $(CHECK_CELLS) --check $* tests/cases/cell_faults.def > $(ECO_DIR)/checks/$*_faults.txt; then \
+	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
+	grep "^FAIL" $(ECO_DIR)/checks/$*_faults.txt | diff - tests/cases/cell_faults_$*.expected
+
+# ECO RECORD
+# ECO_RUN names the run in the record.
+ECO_RUN ?= 014
+ECO_RECORD := runs/eco_record.rst
+ECO_READINGS := before_func before_shift after_func after_shift
+
+eco-record: check-eco-budget
+	$(PYTHON) scripts/eco_record.py --run $(ECO_RUN) --changes $(ECO_DIR)/changes.csv --repair $(ECO_DIR)/final/repair.txt \
+	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(ECO_DIR)/timing/$(reading)) \
+	    --rst $(ECO_RECORD) --csv $(ECO_RECORD:.rst=.csv) --command "make eco-record ECO_RUN=$(ECO_RUN)"
+
 # LAYOUT PICTURE
 picture: runs/layout.png
 
@@ -226,10 +316,22 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 
+# SIGNOFF_ECO=1 has make signoff go on with the ECO database: its own configuration, then the
+# own checks that take the ECO database. The two whole runs take turns, never side by side.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+ECO_OWN_CHECKS := check-eco-budget check-eco-vt check-eco-banned check-eco-utilization
+
 signoff: $(FLOW_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
+	exit $$status
+
+signoff-eco: $(ECO_DIR)/final.gds
+	status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/eco || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
 	exit $$status
 
 # FLOORPLAN AND SCAN RULES
