@@ -18,9 +18,9 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - all twelve testbench runs, passing at commit 0436bc1, with
   ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and ``drr_weight_ratio``
   10.15 (Mirepoix-TXS verification),
-- the refill run with its waiting phase for row S-3, failing on the frozen RTL,
-  while the other eleven runs pass unchanged (Mirepoix-TXS verification,
-  section Results),
+- the refill run with its waiting phase for row S-3, which failed on the
+  frozen RTL and passes since the waiting FIFO's fix, with the other eleven
+  runs unchanged (Mirepoix-TXS verification, section Results),
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
@@ -245,13 +245,13 @@ covers it has passed, and "open" otherwise.
        unpicked entries from the third kind, would stop it. Rounds always end,
        so each refill's wait is bounded (12,000 cycles in the run's phase,
        Mirepoix-TXS specification, section Known weaknesses).
-     - test=refill, waiting phase, failing on the frozen RTL. The case is seen
-       at the ports and the bound holds (``refilled_wait_cycles`` 354), but
-       connections evicted with work are dropped from the waiting FIFO when an
-       append's claim is taken for the head's, and their work is never sent.
-       A copy of the RTL with ``claim_from_waiting`` set from
-       ``lookup_claimed`` passes the run.
-     - open
+     - test=refill, waiting phase. The case is seen at the ports and the
+       bound holds (``refilled_wait_cycles`` 354 against 12,000). The phase
+       also found connections dropped from the waiting FIFO when an append's
+       claim was taken for the head's, which failed the run on the frozen RTL.
+       The context now takes a claim for the head's only from the lookup's own
+       claim (``lookup_claimed``), and the run passes.
+     - closed
    * - S-4
      - Two statements of the builder timing disagreed: ``bld_valid`` four
        cycles after ``pick_fire``, and ``pick_fire`` in cycle 6 with

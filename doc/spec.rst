@@ -643,15 +643,6 @@ These are known in the built core and are not fixed:
   with deficit 0 must therefore be picked or evicted again within 12,000 cycles
   of its refill. The time it then spends in the FIFO again is not bounded by
   the rounds, because waiting connections take entries only as entries free.
-- A claim by an append whose ``claim_valid`` arrives while the context waits for
-  the lookup of the FIFO head (``DEQUEUE_RESULT``) is taken for the head's own
-  claim. The head then leaves the FIFO at that append's refill, and the head
-  pointer takes the next field of the appended connection's context word, which
-  is stale or 0 unless that connection was itself waiting. The connections
-  queued from the old head up to that point keep their waiting bit and are never
-  refilled, so their work is not sent until an append for each of them arrives.
-  The waiting phase of the refill run fails on it (Mirepoix-TXS verification,
-  section Results).
 - Overlapping core and APB resets restart the generation at 0 (section Transfer
   tags and releases).
 
@@ -844,12 +835,21 @@ from a report, a review or a failing test, and each such change is listed with
 its run in the run table. The frozen synthesis has 86,554 cells and 14,743 flops,
 and 12,649 um2 of cells once the flops are swapped for scan flops. With the
 15,449 um2 of macros at 62% and 3:2 it gives this outline, which the floorplan
-stage derives and the floorplan check holds. The die is the outline handed to
+stage holds from then on and the floorplan check checks. The die is the outline handed to
 integration, so it is the 3:2 rectangle. It leaves 2.16 um north and south of the
 core, a common multiple of the row height and the M4 and M5 track pitches, and
 3.24 um east and west, a whole number of site pairs, so that the core keeps the M1
 and site grids of the die's origin. The die area is within the specification's
 limit of 47,650 um2.
+
+One RTL change followed the freeze. The waiting phase of the refill run failed
+on the frozen RTL: an append's claim that arrived while the context waited for
+the lookup of the waiting FIFO's head was taken for the head's own claim, and
+the connections queued behind the head dropped out of the FIFO with their work
+unsent (section Known weaknesses gave the trace before the change). The context
+now takes a claim for the head's only when the hot set marks it as the lookup's
+own (``lookup_claimed``). The synthesis of the changed RTL has 86,324 cells,
+and the outline stays as frozen.
 
 .. list-table::
    :header-rows: 1

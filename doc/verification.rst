@@ -438,7 +438,10 @@ their waiting bits still set, among them 141, 142, 145 and 147, which had each
 been refilled and evicted again before their first pick. In a scratch copy of the RTL with that line set from
 ``lookup_claimed`` instead, which the hot set raises only for the lookup's own
 claim, the refill run passes with the same ``refilled_wait_cycles`` and 43,145
-cycles. The RTL is frozen, so the change is left to the RTL owners.
+cycles. That failing run is the reason for the one RTL change after the freeze
+(Mirepoix-TXS specification, section RTL freeze), which sets the flag from
+``(state == DEQUEUE_RESULT) & lookup_claimed``. On the changed RTL all twelve
+runs pass, the refill run in 43,145 cycles with ``refilled_wait_cycles`` 354.
 
 With the waiting phase the twelve runs take 141,788 cycles. In the sign-off
 command's Verilator build they took 4.5 seconds together, the refill run 0.93

@@ -26,17 +26,17 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Cells with their scan flops and the macros fill 62% of a core of 3:2. The core is a whole
-# number of rows and sites. The die, which is the outline handed to integration, is 3:2 as
-# well: it leaves 2.16 um north and south, a common multiple of the row height and the M4 and
-# M5 track pitches, and the wider margins east and west that the ratio then needs, in whole
-# pairs of sites so that the core stays on the M1 and site grids of the die's origin.
-set utilization 0.62
+# The outline is fixed at RTL freeze. There the frozen synthesis's cells with their scan flops
+# (12,649 um2) and the macros filled 62% of a core of 3:2, a whole number of rows and sites,
+# which any later netlist keeps. The die, which is the outline handed to integration, is 3:2
+# as well: it leaves 2.16 um north and south, a common multiple of the row height and the M4
+# and M5 track pitches, and the wider margins east and west that the ratio then needs, in
+# whole pairs of sites so that the core stays on the M1 and site grids of the die's origin.
 set row_height 0.27
 set site_width 0.054
 set margin_y 2.16
-set core_height [expr {round(sqrt(($cell_area + $macro_area) / $utilization / 1.5) / $row_height) * $row_height}]
-set core_width [expr {round(1.5 * $core_height / $site_width) * $site_width}]
+set core_height [expr {644 * $row_height}]
+set core_width [expr {4830 * $site_width}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set margin_x [expr {round((1.5 * $die_height - $core_width) / 2 / (2 * $site_width)) * 2 * $site_width}]
 if {$margin_x < $margin_y} {

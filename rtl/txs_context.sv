@@ -789,7 +789,7 @@ module txs_context (
       if (claim_valid) begin
         claim_pending      <= 1'b1;
         claim_conn_q       <= claim_conn;
-        claim_from_waiting <= (state == DEQUEUE_RESULT);
+        claim_from_waiting <= (state == DEQUEUE_RESULT) & lookup_claimed;
       end else begin
         if (refill_taken) begin
           claim_pending <= 1'b0;
