@@ -11,3 +11,9 @@ set_signoff_aim -share 1 -early 1 -coupling 1 -stacks 0 -ports 0
 # Where some paths cannot meet the clock, repair still closes the others instead of stopping
 # early on the worst ones.
 set_opt_config -close_reachable 1
+
+# Estimates on placed cells and global routes foretell the extraction that the routed block
+# and sign-off get, from the same rules file, so that the clock tree is balanced and the
+# repairs are made on the wires that routing will give.
+set_extraction_rules_file -flow [expr {[info exists ::env(FLOW_EXTRACTION_RULES)]
+    ? $::env(FLOW_EXTRACTION_RULES) : "$::platform/rcx_patterns.rules"}]
