@@ -237,11 +237,13 @@ $(KIT_UPDATE_DIR)/kit_update.txt: $(KIT_UPDATE_DIR)/inputs.md5
 ECO_DIR ?= build/eco
 ECO_HOOKS := tools/eco_hooks.tcl
 ECO_CORNERS := FLOW_CORNERS="SS FF"
+# The layout tool's wire estimates follow the updated extraction rules too.
+ECO_RULES := FLOW_EXTRACTION_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
 # eco_reading,NAME,DATABASE,SPEF,MODE
 define eco_reading
 $(call run_layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(1),FLOW_INPUT_DB=$(ECO_DIR)/final/$(2).odb \
-    ECO_SPEF=$(ECO_DIR)/final/$(3).spef ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_CORNERS))
+    ECO_SPEF=$(ECO_DIR)/final/$(3).spef ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_RULES) $(ECO_CORNERS))
 endef
 
 eco: $(ECO_DIR)/final.gds
@@ -253,7 +255,7 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/final/inputs.md5
 	mkdir -p $(ECO_DIR)/final
 	cp $(FLOW_DIR)/final.odb $(ECO_DIR)/final/start.odb
 	$(call run_layout,flow/eco.tcl,$(ECO_DIR)/final,FLOW_INPUT_DB=$(ECO_DIR)/final/start.odb ECO_KIT_DIR=$(KIT_UPDATE_DIR) \
-	    ECO_HOOKS=$(ECO_HOOKS) $(LAYOUT_CORNERS))
+	    ECO_HOOKS=$(ECO_HOOKS) $(ECO_RULES) $(LAYOUT_CORNERS))
 	$(call eco_reading,before_func,start,before,func)
 	$(call eco_reading,before_shift,start,before,shift)
 	$(call eco_reading,after_func,final,after,func)

@@ -47,10 +47,28 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# REPAIR ON GLOBAL ROUTES
+# The clock tree is built on this placement, so the buffering that the routes need is done
+# here, on the wires of a global route, and not after the tree. Left to the route stage, it
+# added about 9,800 buffers against a slew that the placement's estimate had not seen, and the
+# legalizer then moved 150 to 380 registers in the payload wall's gap 10 to 27 um from their
+# clock leaves. The routing layers and their adjustments are those of the route stage.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M6 0.15
+global_route -congestion_report_file $folder/congestion.rpt
+estimate_parasitics -global_routing
+report_wns > $folder/global_route_before_repair.txt
+report_tns >> $folder/global_route_before_repair.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $folder/congestion.rpt
 check_placement -verbose
 
 # REPORTS
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} > $folder/setup_paths.txt
 report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $folder/setup_endpoints.txt
 report_checks -path_delay min -group_path_count 5 > $folder/hold_paths.txt

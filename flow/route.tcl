@@ -12,6 +12,7 @@ set period 952.0
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
 set_global_routing_layer_adjustment $signal_bottom-$signal_top 0.25
 set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M6 0.15
 
 # M7 PADS OF THE GRID'S STACKS
 # The kit's generated M7 to M8 via rule encloses the cuts by 0 on M7, so each stack's M7 pad
@@ -65,10 +66,6 @@ report_wns > $folder/global_route_before_repair.txt
 report_tns >> $folder/global_route_before_repair.txt
 
 # REPAIR ON GLOBAL ROUTES
-# Repairs aim at a slew of 150 ps, well under the libraries' limits. The scan enable's last
-# branches behind the SRAM walls otherwise reach 270 ps, which costs 100 ps of setup time at
-# the port registers.
-set_max_transition 150 [current_design]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

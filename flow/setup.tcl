@@ -49,6 +49,13 @@ proc read_design_constraints {} {
     # The clock tree is built on M5, whose resistance is well under the platform's average.
     set_wire_rc -clock -layer M5
 
+    # Repairs in every stage aim at a slew of 150 ps, well under the libraries' limits. The scan
+    # enable's last branches behind the SRAM walls otherwise reach 270 ps, which costs 100 ps of
+    # setup time at the port registers. Set in one stage only, the next stage's setup repair
+    # sized cells down to the libraries' limits, and the one after bought the slew back with
+    # about 3,000 buffers, after the clock tree.
+    set_max_transition 150 [current_design]
+
     # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
