@@ -892,6 +892,306 @@ the power grid, which also has M1 and M2 rails and M5 and M6 straps. Static IR
 drop stays within 3% a rail, with the macros at 5 mW for each 256x128, 3 mW for
 each 256x64 and 2 mW for each 256x32.
 
+Power grid
+~~~~~~~~~~
+
+The grid is sized from the current it carries. The limit is the specification's
+static IR drop of 3% a rail at TT, which is 21 mV of the 0.7 V supply. The IR
+reading of run 015 takes every instance at its power in the sign-off power reading
+of the same layout (TT libraries at 0.7 V) and adds to each macro the
+specification's IR figure: 5 mW for each 256x128, 3 mW for each 256x64 and 2 mW
+for each 256x32. The macro figures rest on the specification, not on a macro
+model, since the macros' Liberty is typical only. We take every current as power
+over 0.7 V, the supply voltage of that reading.
+
+.. list-table:: Loads of each rail in run 015
+   :header-rows: 1
+
+   * - load
+     - power (mW)
+     - current (mA)
+   * - ``u_pay0..3``, ``u_ctx0..3`` (fakeram_256x128)
+     - 3.0 to 3.3 read, plus 5
+     - 11.4 to 11.9 each
+   * - ``u_crd0..3`` (fakeram_256x64)
+     - 3.0 read, plus 3
+     - 8.5 each
+   * - ``u_lnk0..3`` (fakeram7_256x32)
+     - 3.0 read, plus 2
+     - 7.1 to 7.2 each
+   * - standard cells
+     - 45.2
+     - 64.6
+   * - block
+     - 154.0
+     - 220
+
+The standard cells draw 64.6 mA over the 29,902 um2 of core outside the macros,
+2.16 uA/um2 on average. The densest square of one M8 pitch (21.6 um) lies in the
+list zone just east of the payload wall, from x 59.4 and y 91.8 um, with 5.65
+uA/um2. Per area the link macros draw most (7.2 mA on 351 um2). The worst macro is
+therefore a ``u_lnk`` macro with only two M8 straps of the net above it, which is
+the case of ``u_lnk0`` and ``u_lnk2`` on the south edge. ``u_lnk1`` on the north
+edge, the worst spot before the north-edge pair was added, now has three.
+
+The grid script builds these layers:
+
+- M1 and M2 rails on every row, 0.018 um wide, each net every 0.54 um, joined by
+  V1 along their length.
+- Core M5 straps, 0.12 um wide, in VDD and VSS pairs every 5.4 um, and M6 straps,
+  0.288 um wide, every 5.4 um. An M5 strap meets every rail of its net through a
+  V2, V3 and V4 stack (3, 2 and 2 cuts) and every M6 strap of its net through two
+  V5 cuts.
+- M8 straps, 1.6 um wide, VDD and VSS in neighbouring gaps between M6 pairs, each
+  net every 21.6 um, and one more pair near the north edge (VDD at y 172.3 um,
+  VSS at y 166.9 um).
+- M9 straps, 1.6 um wide, each net every 10.8 um, which are the block's supply
+  pins (24 a net). Each M8 and M9 crossing has 14 x 14 V8 cuts.
+- A stack from each M5 strap to each M8 strap of its net, with four rows of V5,
+  V6 and V7 cuts at a cut pitch of 0.114 x 0.128 um.
+- Over each macro, M5 straps of its own in place of the core's M5 and M6, 0.12 um
+  wide, each net every 1.08 um over the 256x32 and 256x64 macros and every
+  2.16 um over the 256x128 payload and context macros. They reach the macro's M4
+  supply pins through two V4 cuts at every crossing and every M8 strap above
+  through the same four-row stacks.
+
+The kit's technology LEF gives no resistance at all, neither RESISTANCE RPERSQ on
+a layer nor RESISTANCE on a cut. The platform's RC table gives kOhm per um of a
+minimum-width wire on M1 to M7 and kOhm a cut on V1 to V8. At the LEF's minimum
+widths these are 1.268 (M1), 0.832 (M2), 0.463 (M5) and 0.380 ohm/sq (M6), and a
+cut has 17.2 ohm on V1 to V3, 11.8 ohm on V4 and V5, 8.2 ohm on V6 and V7 and 6.3
+ohm on V8. The kit gives M8 and M9 nothing. The flow sets 8.4e-3 and 8.9e-3 kOhm
+per um at their 0.04 um minimum width (0.336 and 0.356 ohm/sq), and the IR reading
+took M7's 0.401 ohm/sq for both. We use the reading's figures, so that estimate
+and reading rest on the same resistances. The flow's would lower the M8 share by
+16%, well under 0.5 mV.
+
+We estimate the drop of one net from an M9 pin down to two kinds of spot. At a
+cell spot each M5-M8 stack carries the load of one M5 pitch by one M8 pitch (5.4 x
+21.6 um). The M5 strap between two stacks is fed from both ends, so its drop is an
+eighth of that current times its resistance, and the M8 strap between two M9
+straps and the rails between two M5 straps are taken the same way. The reading
+treats all supply pins of a macro as one node, so a macro's current divides over
+its stacks (its own M5 straps of the net times the M8 straps of the net above it).
+The M8 strap brings the macro's share from the M9 straps 5.4 um on either side,
+and about a third of each stack's current enters the pins through the V4 cuts at
+its foot. The table below is printed for VDD by the budget script
+(``scripts/grid_budget.py`` with ``--rst``), from the kit's LEF, the platform's RC
+table with the reading's M8 and M9 figures, the grid script, the grid DEF and the
+power reading of run 015. The worst macro is ``u_lnk2``. All its drops are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - width (um)
+     - pitch (um)
+     - cuts
+     - resistance
+     - densest cells (mA)
+     - drop (mV)
+     - worst macro (mA)
+     - drop (mV)
+   * - M1 and M2 rail
+     - 0.018
+     - 0.54
+     -
+     - 27.9 ohm/um
+     - 0.0165
+     - 0.31
+     -
+     -
+   * - M2-M5 stack
+     -
+     - 5.4
+     - 3/2/2
+     - 20.2 ohm
+     - 0.0165
+     - 0.33
+     -
+     -
+   * - M5 strap
+     - 0.12
+     - 5.4
+     -
+     - 3.86 ohm/um
+     - 0.658
+     - 6.86
+     -
+     -
+   * - M6 strap
+     - 0.288
+     - 5.4
+     - 2 to M5
+     - 1.32 ohm/um
+     -
+     -
+     -
+     -
+   * - M5-M8 stack
+     -
+     -
+     - 4/4/4
+     - 7.05 ohm
+     - 0.658
+     - 4.64
+     - 0.513
+     - 3.61
+   * - M8 strap
+     - 1.6
+     - 21.6
+     -
+     - 0.251 ohm/um
+     - 1.32
+     - 0.45
+     - 3.59
+     - 2.43
+   * - M8-M9 via
+     -
+     -
+     - 196
+     - 0.0321 ohm
+     - 1.32
+     - 0.04
+     - 3.59
+     - 0.12
+   * - M9 strap (pin)
+     - 1.6
+     - 10.8
+     -
+     - 0.251 ohm/um
+     -
+     -
+     -
+     -
+   * - M4-M5 via to pins
+     -
+     -
+     - 2
+     - 5.9 ohm
+     -
+     -
+     - 0.171
+     - 1.01
+   * - total
+     -
+     -
+     -
+     -
+     -
+     - 12.64
+     -
+     - 7.17
+
+The M5 straps and the M5-M8 stacks take nine tenths of the drop at a cell spot,
+which is why the stacks have four rows of cuts. The average cell spot estimates
+4.8 mV (0.69%), the densest 12.6 mV (1.81%) and the worst macro, ``u_lnk2``, 7.2
+mV (1.02%). ``u_lnk1`` estimates 4.4 mV with its three M8 straps.
+
+The rows in the walls' gaps are the one case that is not a plain cell spot. The
+gap between a wall's south and north macros is 5.86 um tall and holds four VDD
+rails, but no VDD M8 strap runs between y 75.1 and 96.7 um, while the VSS M8 strap
+at y 91.3 um crosses every gap. VDD reaches these rows along the M6 strap at y
+89.46 um from the wall's ends, and from it through short M5 stubs. The payload
+wall's gap is 33.9 um long and its repair buffers draw 0.52 mA, so the M6 strap
+adds about 2.9 mV and the stubs and rails about 0.9 mV to the drop at the wall's
+end. Taking the wall's east end, beside the densest square, at the densest cell
+spot's drop, the gap estimates 16.4 mV (2.35%), 4.6 mV under the limit. The
+context walls' gaps estimate 13.5 mV (``u_ctx0`` and ``u_ctx1``) and 15.0 mV
+(``u_ctx2`` and ``u_ctx3``) the same way.
+
+Run 015's static reading, with ideal supplies on the 24 M9 pins of each net, gave
+14.15 mV (2.02%) on VDD and 10.97 mV (1.57%) on VSS. The worst VDD node is a
+repair buffer in the payload wall's gap, at x 43.8 and y 88.83 um, between
+``u_pay2`` and ``u_pay3``. The worst VSS node is in the list zone at x 60.1 and y
+105.3 um, midway between two VSS M5 straps and 7.6 um below the M8 strap at y
+112.9 um, inside the densest square. Half the cells read about 4.2 mV or less on
+either net. The worst macro reads 6.65 mV on VDD and 7.33 mV on VSS, both
+``u_lnk2``, and ``u_lnk1`` reads 4.23 and 4.86 mV. The reading gives node voltages
+only at the M1 pins of the cells and at each macro's joined pin node, so we take
+the drop of the upper layers as the reading's current through an element times the
+element's resistance, and the rest by difference.
+
+.. list-table:: Estimate and reading of run 015 on the worst paths (mV)
+   :header-rows: 1
+
+   * - element
+     - VDD gap, estimate
+     - VDD gap, reading
+     - VSS list zone, estimate
+     - VSS list zone, reading
+     - ``u_lnk2`` VDD, estimate
+     - ``u_lnk2`` VDD, reading
+   * - M9 pin
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - M5-M8 stack
+     - 4.6
+     - 3.6
+     - 4.6
+     - 3.5
+     - 3.6
+     - 4.3
+   * - M5 strap
+     - 6.9
+     - 5.6
+     - 6.9
+     - 5.5
+     - 
+     - 
+   * - M6 strap in the gap
+     - 2.9
+     - 2.8
+     - 
+     - 
+     - 
+     - 
+   * - M8, other vias and rails (reading by difference)
+     - 2.0
+     - 2.1
+     - 1.1
+     - 2.0
+     - 3.6
+     - 2.3
+   * - total
+     - 16.4
+     - 14.15
+     - 12.6
+     - 10.97
+     - 7.2
+     - 6.65
+
+The estimate lies 15 to 16% above the reading at the cell spots and 8% above it at
+the macro, and it names the same worst spots. It is high on the M5 straps and
+stacks because the densest load is narrower than the square that the estimate
+spreads it over, and the M6 straps share it with the neighbouring M5 straps and
+stacks, which the estimate leaves out. It is low on the rails at the VSS spot,
+where the worst cell lies midway between two M5 straps and the rails take 1.1 mV
+from the cell under the strap to the worst cell. At the macro the reading's stacks
+nearest the macro's centre carry 0.615 mA, a fifth over the even share of 0.51 mA,
+while the macro's load on M8 is spread wider than the estimate assumes. The
+reading has no model of a macro's own supply grid, so its macro figure is that of
+the joined pin node.
+
+The reading holds every M9 pin at the supply along its whole length, so all drop
+above the pins is the top level's. On VDD the block takes 2.02% of the 3%, which
+leaves the top level 6.85 mV (0.98%) from its supply to the pins, and on VSS it
+leaves 10.0 mV (1.43%). The estimate would leave 4.6 mV (0.65%) on VDD. Each pin
+carries 9.2 mA (220 mA over 24 pins), 52.7 uA per um of its 173.9 um. Where the
+top level reaches a pin at points P um apart, the pin's own M9 takes 52.7 uA/um x
+0.251 ohm/um x P^2 / 8, which is 2.6 mV at P = 40 um and about 50 mV if the pin
+were fed at its two ends only, so the top level straps onto the pins along their
+length.
+
+Neither a reading with the macros at the specification's figures alone nor a
+dynamic reading was run. At the specification's figures alone the macro currents
+fall to 40 to 63% of the table's, and the macro drops with them.
+
 Timing budgets
 --------------
 
