@@ -27,12 +27,36 @@ set_placement_padding -masters [get_lib_cells */FAx1_ASAP7_75t_*] -left 1 -right
 # each unit can settle within its band.
 set placement_density [expr {min($band_density + 0.10, 0.80)}]
 
+# GAP MOUTH
+# The payload write registers and the list walk's payload ports serve macros on both sides of
+# the payload wall, so the placer packs them at the east mouth of its gap, where every wire
+# through the gap also turns. Routing there did not converge (1,600 violations in a 20 um
+# square after six passes), so the global placement holds cells east of the mouth to half the
+# room. The legalizer takes no density limit and the taps there are fixed under it, so the
+# limit goes once the global placement is done.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set payload {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {(^|\.)u_pay[0-3]\.} [$inst getName]]} {
+        lappend payload [$inst getBBox]
+    }
+}
+set wall_east [tcl::mathfunc::max {*}[lmap box $payload {$box xMax}]]
+set south_top [tcl::mathfunc::min {*}[lmap box $payload {$box yMax}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap box $payload {$box yMin}]]
+set gap_middle [expr {($south_top + $north_bottom) / 2}]
+set mouth [odb::dbBlockage_create $block $wall_east [expr {$gap_middle - round(15.0 * $dbu)}] \
+    [expr {$wall_east + round(25.0 * $dbu)}] [expr {$gap_middle + round(15.0 * $dbu)}]]
+$mouth setMaxDensity 50.0
+
 # FIRST PLACEMENT AND SCAN CHAINS
 global_placement -density $placement_density
 source flow/scan_stitch.tcl
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -routability_driven -density $placement_density
+odb::dbBlockage_destroy $mouth
 
 # REPAIR
 # Every port that switches gets a buffer of its own between it and the logic. Both direction
