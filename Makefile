@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco signoff-eco check-eco-budget check-eco-vt check-eco-banned check-eco-utilization eco-record
+    kit-update eco signoff-eco check-eco-budget eco-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -279,16 +279,6 @@ check-eco-budget: $(ECO_DIR)/final.def
 	    > $(ECO_DIR)/budget_faults.txt; then echo "the ECO budget check passed tests/cases/eco_budget_faults.def"; exit 1; fi
 	grep "^FAIL" $(ECO_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_faults.expected
 
-# CELLS OF THE ECO
-# The Vt mix, banned cells and utilization of the ECO database, with the same planted faults.
-check-eco-vt check-eco-banned check-eco-utilization: check-eco-%: $(ECO_DIR)/final.def
-	mkdir -p $(ECO_DIR)/checks
-	$(CHECK_CELLS) --check $* $(ECO_DIR)/final.def > $(ECO_DIR)/checks/$*.txt || { cat $(ECO_DIR)/checks/$*.txt; exit 1; }
-	cat $(ECO_DIR)/checks/$*.txt
-	if $(CHECK_CELLS) --check $* tests/cases/cell_faults.def > $(ECO_DIR)/checks/$*_faults.txt; then \
-	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
-	grep "^FAIL" $(ECO_DIR)/checks/$*_faults.txt | diff - tests/cases/cell_faults_$*.expected
-
 # ECO RECORD
 # ECO_RUN names the run in the record.
 ECO_RUN ?= 014
@@ -311,29 +301,43 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 1000x -colors 32 -strip $@
 
 # SIGN-OFF
-# The whole run takes 20 to 40 minutes and about 36 GB: one at a time, and nothing else heavy
-# beside it. The project's own checks of the targets that sign-off does not measure run after
+# The whole run takes about 70 minutes and up to 36 GB: one at a time, and nothing else heavy
+# beside it. The project's own checks of the targets that sign-off does not measure run beside
 # it, all of them even where one fails, and the target fails if sign-off or any of them does.
 # SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 
-# SIGNOFF_ECO=1 has make signoff go on with the ECO database: its own configuration, then the
-# own checks that take the ECO database. The two whole runs take turns, never side by side.
+# make signoff goes on with the ECO database: its own configuration, and every own check on
+# the ECO database. The two whole runs take turns, never side by side. SIGNOFF_ECO=0 leaves
+# the ECO out.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_OWN_CHECKS := check-eco-budget check-eco-vt check-eco-banned check-eco-utilization
+SIGNOFF_ECO ?= 1
+ECO_OWN_CHECKS := check-eco-budget check-utilization check-vt check-banned check-skew check-scan check-reset \
+    check-idle-power
+ECO_CHECK_LAYOUT := CHECK_LAYOUT=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final/after.spef \
+    CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
-signoff: $(FLOW_DIR)/final.gds
+# SIGNOFF_RELEASE=1 applies the release bars, under which nothing may stay open.
+SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+
+signoff: $(FLOW_DIR)/final.gds $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds)
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/full || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own_checks.log; \
 	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
 	exit $$status
 
 signoff-eco: $(ECO_DIR)/final.gds
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(if $(filter 1,$(SIGNOFF_RECORD)),--record) --out build/signoff/eco || status=1; \
-	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_LAYOUT) > build/signoff/eco_own_checks.log 2>&1 & own=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/eco_own_checks.log; \
 	exit $$status
 
 # FLOORPLAN AND SCAN RULES
@@ -351,15 +355,19 @@ check-floorplan: $(FLOW_DIR)/place/place.odb
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # Each check also runs on a case with planted faults, which it must reject with exactly the
-# expected findings.
-CHECK_DIR := $(FLOW_DIR)/checks
+# expected findings. CHECK_LAYOUT names the routed layout's folder (final.def and
+# final/final.v), the flow's by default, with its extraction and the rules that made it.
+CHECK_LAYOUT ?= $(FLOW_DIR)
+CHECK_SPEF ?= $(CHECK_LAYOUT)/final/extracted.spef
+CHECK_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+CHECK_DIR := $(CHECK_LAYOUT)/checks
 CHECK_CELLS := $(PYTHON) scripts/check_cells.py --lef-dir $(PLATFORM_DIR)/lef
 CHECK_CORNERS := SS TT FF
 
-check-skew: $(FLOW_DIR)/final.def
+check-skew: $(CHECK_LAYOUT)/final.def
 	mkdir -p $(CHECK_DIR)
 	for corner in $(CHECK_CORNERS); do \
-	    CHECK_DEF=$(FLOW_DIR)/final.def CHECK_CORNER=$$corner CHECK_PARASITICS=extracted \
+	    CHECK_DEF=$(CHECK_LAYOUT)/final.def CHECK_CORNER=$$corner CHECK_PARASITICS=extracted CHECK_RULES=$(CHECK_RULES) \
 	        CHECK_OUT=$(CHECK_DIR)/clock_latency_$$corner.tsv \
 	        openroad -exit scripts/clock_latency.tcl > $(CHECK_DIR)/clock_latency_$$corner.log 2>&1 \
 	        || { tail -5 $(CHECK_DIR)/clock_latency_$$corner.log; exit 1; }; \
@@ -371,9 +379,9 @@ check-skew: $(FLOW_DIR)/final.def
 	    echo "the skew check passed tests/cases/skew_faults.tsv"; exit 1; fi
 	grep "^FAIL" $(CHECK_DIR)/skew_faults.txt | diff - tests/cases/skew_faults.expected
 
-check-vt check-banned check-utilization: check-%: $(FLOW_DIR)/final.def
+check-vt check-banned check-utilization: check-%: $(CHECK_LAYOUT)/final.def
 	mkdir -p $(CHECK_DIR)
-	$(CHECK_CELLS) --check $* $(FLOW_DIR)/final.def > $(CHECK_DIR)/$*.txt || { cat $(CHECK_DIR)/$*.txt; exit 1; }
+	$(CHECK_CELLS) --check $* $(CHECK_LAYOUT)/final.def > $(CHECK_DIR)/$*.txt || { cat $(CHECK_DIR)/$*.txt; exit 1; }
 	cat $(CHECK_DIR)/$*.txt
 	if $(CHECK_CELLS) --check $* tests/cases/cell_faults.def > $(CHECK_DIR)/$*_faults.txt; then \
 	    echo "the $* check passed tests/cases/cell_faults.def"; exit 1; fi
@@ -383,16 +391,16 @@ check-vt check-banned check-utilization: check-%: $(FLOW_DIR)/final.def
 # The chains of the routed netlist are traced and flushed in simulation. Two planted faults, a
 # bypassed flop and a flop whose scan enable is tied low, must be rejected with exactly the
 # expected findings.
-check-scan: $(FLOW_DIR)/final.def
-	$(call run_scan_shift,$(CHECK_DIR)/scan_shift,$(FLOW_DIR)/final/final.v)
+check-scan: $(CHECK_LAYOUT)/final.def
+	$(call run_scan_shift,$(CHECK_DIR)/scan_shift,$(CHECK_LAYOUT)/final/final.v)
 
 # RESET
 # The RTL, the synthesized netlist and the routed netlist start with every register unknown,
 # and no control output may be unknown in reset or after release. Two RTL copies with one
 # reset removed must fail.
-check-reset: $(FLOW_DIR)/final.def
+check-reset: $(CHECK_LAYOUT)/final.def
 	$(call run_reset_x,$(CHECK_DIR)/reset_x,$(SYNTH_NETLIST),$(RTL))
-	$(call run_reset_x,$(CHECK_DIR)/reset_x_routed,$(FLOW_DIR)/final/final.v,$(RTL))
+	$(call run_reset_x,$(CHECK_DIR)/reset_x_routed,$(CHECK_LAYOUT)/final/final.v,$(RTL))
 
 # IDLE POWER
 # Standard-cell power in the workload's idle window must be at most 15% of that in its load
@@ -400,12 +408,12 @@ check-reset: $(FLOW_DIR)/final.def
 # the load window taken for the idle one must fail at exactly 100%. It takes about 20 minutes.
 IDLE_POWER_DIR := $(CHECK_DIR)/idle_power
 
-check-idle-power: $(FLOW_DIR)/final.def
+check-idle-power: $(CHECK_LAYOUT)/final.def
 	mkdir -p $(IDLE_POWER_DIR)
-	$(call run_idle_power,$(IDLE_POWER_DIR)/run,$(FLOW_DIR)/final/final.v,$(FLOW_DIR)/final/extracted.spef) \
+	$(call run_idle_power,$(IDLE_POWER_DIR)/run,$(CHECK_LAYOUT)/final/final.v,$(CHECK_SPEF)) \
 	    > $(IDLE_POWER_DIR)/run.txt || { cat $(IDLE_POWER_DIR)/run.txt; exit 1; }
 	cat $(IDLE_POWER_DIR)/run.txt
-	if $(call run_idle_power,$(IDLE_POWER_DIR)/load_as_idle,$(FLOW_DIR)/final/final.v,$(FLOW_DIR)/final/extracted.spef,\
+	if $(call run_idle_power,$(IDLE_POWER_DIR)/load_as_idle,$(CHECK_LAYOUT)/final/final.v,$(CHECK_SPEF),\
 	    --reuse-sim $(IDLE_POWER_DIR)/run --idle-figures load_start_ns load_end_ns) > $(IDLE_POWER_DIR)/load_as_idle.txt; then \
 	    echo "the idle power check passed with the load window taken for the idle one"; exit 1; fi
 	grep "^FAIL" $(IDLE_POWER_DIR)/load_as_idle.txt | diff - tests/idle_power/load_as_idle.expected

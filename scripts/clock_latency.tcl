@@ -1,6 +1,7 @@
 # Writes the early and late clock arrival at every register clock pin of clk, at one corner,
 # for scripts/check_skew.py. Run by openroad with CHECK_DEF, CHECK_CORNER, CHECK_PARASITICS
-# (extracted for a routed DEF, placement otherwise) and CHECK_OUT set.
+# (extracted for a routed DEF, placement otherwise), CHECK_RULES (the extraction rules) and
+# CHECK_OUT set.
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CHECK_CORNER)
@@ -36,7 +37,7 @@ if {$parasitics eq "extracted"} {
     # The extraction goes to the timer through a SPEF file, as in sign-off: handed over
     # directly, the same extraction read hold up to 25 ps worse at FF.
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(CHECK_RULES)
     write_spef $::env(CHECK_OUT).spef
     read_spef $::env(CHECK_OUT).spef
     file delete $::env(CHECK_OUT).spef

@@ -106,9 +106,9 @@ SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole flow to GDS, the whole sign-off, then every own check (about 90 minutes and 36 GB); `SIGNOFF_RECORD=1` records the run in `runs/signoff.csv` |
 | `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
 | `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` (`ECO_DIR`) |
-| `make check-eco-budget`, `check-eco-banned`, `check-eco-vt`, `check-eco-utilization` | the own checks of the ECO database: at most 10% of logic cells changed, no banned instance, Vt share and utilization |
+| `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed; `make signoff-eco` runs it with every other own check on the ECO database |
 | `make eco-record` | the ECO record, `runs/eco_record.rst` with its CSV of changes |
-| `make signoff-eco` | the ECO's sign-off configuration `signoff/mirepoix_txs_eco.toml`, then its own checks; `make signoff SIGNOFF_ECO=1` runs it after the main sign-off |
+| `make signoff-eco` | the ECO's sign-off configuration `signoff/mirepoix_txs_eco.toml`, then its own checks; `make signoff` runs it after the main sign-off |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every stage writes; it can be a link to a cache folder.
