@@ -24,3 +24,9 @@ of each run that decided something is in this folder.
    "012 blockages at the stack pad ends; routing and DRC, whole sign-off stopped", 7c9b0e3, GDS and sign-off routing and drc, +27.4 (flow), 0, +8.2 (flow FF), 0, "0 router, 0 deck", , 
    "013 clock tree in the bands; whole sign-off", 22695df, GDS and whole sign-off (SIGNOFF FAIL on stale pending rows only), +25.8 (sign-off), 0, +7.2 (sign-off FF), 0, "0 router, 0 deck", "111,975 placed", "14,840"
    "014 kit update (M1 to M7 capacitance x1.10, banned cells) as an ECO on run 013's layout; sign-off frozen, slack, electrical", 3de5710, "ECO, GDS and sign-off frozen, slack and electrical", "+15.9 (sign-off; -7.6 before the ECO in the flow, +0.9 by sign-off)", 0, +6.9 (sign-off FF), , 0 router, "111,975 placed, 3 resized", as run 013
+   "015 die of 3:2, grid from the current, repair on global routes at placement; sign-off layout and timing groups", f374dbf (working copy before 5b334dc), "GDS and sign-off routing, drc, power, ir, clocks, slack, electrical", +27.8 (sign-off), 0, +6.2 (sign-off FF), 0, "0 router, 0 deck", "113,162 logic", "14,968"
+   "016 estimates from the extraction rules, one slew aim", f374dbf, routed repair, +22.1 (flow), 0, +6.1 (flow FF), 0, 0 router, "115,541 logic", "15,011"
+   "016 trial: estimates alone", 5b334dc (slew aim at placement and route only), global route (setup -31.3 after repair), -31.3 (global route), -709.7, +6.5, 0, , , 
+   "017 RTL of 4bd1688, M6 adjustment 0.15", f374dbf, routed repair, +7.9 (flow), 0, +9.6 (flow FF), 0, 0 router, "113,665 logic", 
+   "017 trial: registers held after the tree", f374dbf with the trial, detailed route (stopped at 1,600 violations), +0.8 (global route), 0, +8.2 (global route), 0, "1,600 router", , 
+   "017 half the room east of the payload gap's mouth", 15af842, routed repair, +12.5 (flow), 0, +8.9 (flow FF), 0, 0 router, "111,130 logic", "14,656"
