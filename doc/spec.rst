@@ -731,6 +731,15 @@ joins its group. Every clock buffer is held in place from then on, because the
 repairs on global routes otherwise push the leaf buffers out of the payload
 wall's gap, away from the west port registers that they drive.
 
+The tree is balanced on wires as they will be routed. From placement on, the
+layout tool's wire estimates come from the extraction rules that the routed block
+and sign-off use, every stage aims at the same 150 ps slew, and the repair on
+global routes runs at placement, before the tree. The repair after the tree then
+adds about 2,600 cells (run 017) where it added 14,600 (run 013), and no register
+moves more than 2 um from where the tree found it. The placement holds cells east
+of the payload wall's gap to half the room, since the payload registers that serve
+both sides of the wall otherwise pack at the gap's mouth.
+
 Idle power
 ~~~~~~~~~~
 
@@ -871,7 +880,8 @@ The 84-um macros stand in pairs, one flush with the south edge and one with the
 north, so each pair is a wall with a gap of the height less 168 um. We planned
 for a gap of at least 8 um, which needs a height of 176 um. At 32 entries the
 height is 173.9 um and the gap about 5.9 um, narrower than the two halos, so the
-gap holds no rows and only wires pass it. The floorplan check passed on this
+gap holds only the few rows between the two halos, where repair buffers can
+stand. Wires pass it on M2 to M7. The floorplan check passed on this
 outline at commit bdb935e, and the router left no violations in runs 006 and
 007. The fakeram views
 block M1 to M4 only, so signals cross the walls on M5 to M7 (M6 runs horizontal)
