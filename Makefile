@@ -318,8 +318,9 @@ ECO_OWN_CHECKS := check-eco-budget check-utilization check-vt check-banned check
 ECO_CHECK_LAYOUT := CHECK_LAYOUT=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final/after.spef \
     CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
-# SIGNOFF_RELEASE=1 applies the release bars, under which nothing may stay open.
-SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RECORD)),--record) $(if $(filter 1,$(SIGNOFF_RELEASE)),--release)
+# SIGNOFF_RELEASE=1 applies the release bars, under which nothing may stay open. A release run
+# compares its figures with the recorded ones, so it cannot record them too: record first.
+SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,$(if $(filter 1,$(SIGNOFF_RECORD)),--record))
 
 signoff: $(FLOW_DIR)/final.gds $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds)
 	mkdir -p build/signoff
