@@ -146,7 +146,8 @@ VIEWS_DIR ?= build/views/$(if $(filter $(FLOW_DIR),$(VIEWS_LAYOUT)),frozen,$(not
 VIEWS_LOG := $(VIEWS_DIR)/log
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
-VIEWS_INPUTS := FLOW_INPUT_DB=$(VIEWS_LAYOUT)/final.odb FLOW_VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_INPUTS = FLOW_INPUT_DB=$(VIEWS_LAYOUT)/final.odb FLOW_VIEWS_DIR=$(VIEWS_DIR) \
+    $(if $(filter $(ECO_DIR),$(VIEWS_LAYOUT)),$(ECO_RULES))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) \
     $(VIEWS_MODES:%=_%.sdc))
 

@@ -11,9 +11,11 @@ write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 
 # PARASITICS
 # The kit's extraction rules hold one corner only, so the files of SS, TT and FF carry the
-# same resistance and capacitance. Only the cells' Liberty differs between corners.
+# same resistance and capacitance. Only the cells' Liberty differs between corners. The ECO
+# database is extracted with the kit update's rules.
+set rules [expr {[info exists ::env(FLOW_EXTRACTION_RULES)] ? $::env(FLOW_EXTRACTION_RULES) : "$platform/rcx_patterns.rules"}]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
 foreach corner {SS TT FF} {
     write_spef $folder/${design}_$corner.spef
 }
