@@ -314,12 +314,15 @@ Supply pins
 -----------
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to south over the core's
-height. Each strap is 1.6 um wide. A ``VSS`` strap and a ``VDD`` strap stand 1.0 um apart, and
-the pairs repeat every 21.6 um. On run 013's layout the abstract holds 13 straps of each net,
-from the first ``VSS`` strap at 3.36 to 4.96 um to the last ``VDD`` strap at 243.56 to
-245.16 um east of the die's west edge. Below them the block
-has its own M8 mesh at the same pitch, M5 and M6 straps and M1 and M2 rails. The top meets the
-supplies on M9 or through V9 from above, and no other metal of the block is open to it.
+height (y 2.15 to 176.05 um). Each strap is 1.6 um wide, a ``VSS`` strap and a ``VDD`` strap
+stand 1.0 um apart, and the pairs repeat every 10.8 um: 24 straps of each net, from the first
+``VSS`` strap at 4.44 to 6.04 um to the last ``VDD`` strap at 255.44 to 257.04 um east of the
+die's west edge. Below them the block has its own M8 mesh at twice that pitch, M5 and M6
+straps, M5 grids over each SRAM, and M1 and M2 rails (Mirepoix-TXS specification, section
+Power grid). The top meets the supplies on M9 or through V9 from above, and no other metal of
+the block is open to it. Each strap carries about 9 mA, so the top must join each one along
+its length, not at its ends only: fed at its two ends alone, a strap's own resistance would
+drop about 50 mV.
 
 Static IR drop
 --------------
