@@ -302,10 +302,11 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 1000x -colors 32 -strip $@
 
 # SIGN-OFF
-# The whole run takes about 70 minutes and up to 36 GB: one at a time, and nothing else heavy
-# beside it. The project's own checks of the targets that sign-off does not measure run beside
-# it, all of them even where one fails, and the target fails if sign-off or any of them does.
-# SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv.
+# The whole run takes two to three hours and up to 36 GB: one at a time, and nothing else heavy
+# beside it. The project's own checks of the targets that sign-off does not measure run after
+# it, since beside it they do not fit in 48 GB; all of them run even where one fails, and the
+# target fails if sign-off or any of them does. SIGNOFF_RECORD=1 writes the run's figures into
+# runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 
@@ -326,9 +327,8 @@ SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,$(if $(filter 1,$
 signoff: $(FLOW_DIR)/final.gds $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds)
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	wait $$own || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || status=1; \
 	cat build/signoff/own_checks.log; \
 	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
 	exit $$status
@@ -336,9 +336,8 @@ signoff: $(FLOW_DIR)/final.gds $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.
 signoff-eco: $(ECO_DIR)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_LAYOUT) > build/signoff/eco_own_checks.log 2>&1 & own=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	wait $$own || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_LAYOUT) > build/signoff/eco_own_checks.log 2>&1 || status=1; \
 	cat build/signoff/eco_own_checks.log; \
 	exit $$status
 
