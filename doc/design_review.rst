@@ -24,15 +24,16 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
-  in both modes at every corner (runs 006, 010, 011 and 013), the last of which
-  is summed up in the README and in its run record,
+  in both modes at every corner (runs 006, 010, 011 and 013); run 018, on both
+  the frozen and the ECO database, did not end (README, Status),
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
   control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
   sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
   commit 4819939 (Mirepoix-TXS verification, section Results).
 
-The kit update's ECO has run on run 013's layout only (run 014). A row is "closed" when a run that
-covers it has passed, and "open" otherwise.
+The kit update's ECO ran on the frozen database of run 018, and its own checks passed; its
+whole sign-off did not end. A row is "closed" when a run that covers it has passed, and "open"
+otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +139,10 @@ covers it has passed, and "open" otherwise.
      - ``FAx1`` barred in synthesis beside the usual don't-use list, so the
        frozen netlist holds none of the banned cells. This replaces the count
        limit of S-2.
-     - synthesis report at commit bdb935e (0 of the four cells). Run 014, on
-       run 013's layout: 0 banned, 3 of 111,975 logic cells resized; the ECO
-       of the frozen database is still to run.
+     - synthesis report at commit bdb935e (0 of the four cells). Run 018, on
+       the frozen database: 0 banned on both databases, 1 of 111,130 logic
+       cells changed (one buffer added); the ECO's whole sign-off did not end
+       (frozen, equivalence, LVS, crossings, slack and electrical passed).
      - open
    * - DR-10
      - An entry's fields (at least 160 flops) and logic (at least 300 cells)

@@ -4,8 +4,8 @@ Mirepoix-TXS integration
 Mirepoix-TXS is handed to chip integration as one flat hard block, ``mirepoix_txs``, in ASAP7.
 The NIC holds two instances, one for each 200 Gb/s port. Both take the same views, since the
 block has no parameter beyond the default ``HOT_ENTRIES`` of 32, and nothing in the views
-depends on which port an instance serves. Each instance draws 153.0 mW on the workload at TT,
-108.6 mW of it in its SRAMs (run 013). These notes give what the top level needs to place,
+depends on which port an instance serves. Each instance drew 154.0 mW on the workload at TT
+in run 015, most of it in its SRAMs. These notes give what the top level needs to place,
 clock, reset, time and supply an instance.
 
 Outline
@@ -54,8 +54,10 @@ Clocks
 ``clk`` enters on the north edge over the hot set and drives the block's own tree, with root
 gates for four gated regions (Mirepoix-TXS specification, section Clocks, gating and idle
 power). The timing models give its insertion delay as the clock pin's minimum and maximum
-clock tree paths. For a sharp edge at the pin they read 244 to 291 ps at SS, 190 to 231 ps
-at TT and 160 to 201 ps at FF on run 013's layout. Because ``clk`` is shared with the TCP
+clock tree paths. For a sharp edge at the pin they read 228 to 252 ps at SS, 175 to 198 ps
+at TT and 146 to 169 ps at FF on the frozen database of run 018 (commit dab12f8). The ECO
+database, extracted with the kit update's 10% more wire capacitance on M1 to M7, reads 234 to
+260, 180 to 204 and 150 to 174 ps: integration takes the ECO database's views. Because ``clk`` is shared with the TCP
 engine, the east ports close between this tree and the engine's, and the top must balance the
 engine's registers against the block's insertion, not against its clock pin.
 
@@ -333,11 +335,12 @@ the chip the drop of the top, from its bumps to those straps, adds to the block'
 cell, so the 3% is shared between the levels. The block's share is its own measured drop, and
 the top keeps the rest of the 3% for its bumps and grid.
 
-The block's latest measured drop is 4.23% on ``VDD`` and 4.54% on ``VSS`` (run 013, open),
-which exceeds the whole 3% and leaves the top no share.
-
-The drop comes mostly from the SRAMs, which draw most of the block's power and reach M8 through
-a few single-cut stacks, as ``signoff/pending`` records.
+The block's latest measured drop is 2.02% on ``VDD`` and 1.57% on ``VSS`` (run 015, on the
+layout of commit f374dbf with the current grid), which leaves the top 0.98% of the supply for
+its own drop to the straps. The grid of the handed-off layout is the same, but its drop was
+not measured in run 018, whose sign-off did not reach ``ir``. The grid is designed from the
+SRAMs' currents (Mirepoix-TXS specification, section Power grid), since they draw most of the
+block's power.
 
 Views
 -----
@@ -388,8 +391,9 @@ both clocks defined. The target fails otherwise. It also plants five faults in a
 views (a cut GDS, an abstract without ``VSS``, a cut TT model, an empty FF SPEF and no
 ``shift`` constraints) and fails unless the check finds exactly those.
 
-On run 013's layout ``make views`` took about 4 minutes and passed. The SS model gives a
-minimum ``clk`` period of 932 ps there.
+On the frozen and the ECO database of run 018 (commit dab12f8) ``make views`` took about 5
+minutes each and passed, with 11 views and no failure, and rejected the planted faults. The
+frozen database's views measure:
 
 .. list-table::
    :header-rows: 1
@@ -397,42 +401,48 @@ minimum ``clk`` period of 932 ps there.
    * - file
      - size (bytes)
    * - ``mirepoix_txs.gds``
-     - 204,415,196
+     - 195,624,288
    * - ``mirepoix_txs.lef``
-     - 123,980
+     - 124,725
    * - ``mirepoix_txs.v``
-     - 38,817,533
+     - 38,881,939
    * - ``mirepoix_txs_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 1,996,618, 1,972,185, 1,974,769
+     - 1,989,061, 1,973,303, 1,973,295
    * - ``mirepoix_txs_SS.spef``, each corner
-     - 189,148,120
+     - 178,967,164
    * - ``mirepoix_txs_func.sdc``, ``_shift.sdc``
-     - 400,601, 401,042
+     - 396,347, 396,794
 
 Limitations and open items
 --------------------------
 
-- The block is not signed off. Static IR drop (above) and clock slew at TT (87.8 ps against
-  60 ps on 22 register pins, run 013) are open, with core skew by the project's own check
-  (75.7 ps at SS against 60 ps, run 013). Each stands in ``signoff/pending`` with its cause.
-- Run 013 was routed before the die became 3:2, so its views have a die of 265.14 x 178.20 um
-  and pins at that die's positions. The views for integration must be built again from the
-  closing run, or from the ECO database once the kit-update ECO is done. That ECO has not
-  started.
+- The block is not signed off. Run 018's whole sign-offs of both databases (commit dab12f8)
+  did not end: every check that ended passed and every own check passed, but ``routing``,
+  ``drc``, ``ir``, ``clocks`` and ``mutants`` among others were not judged on these layouts
+  (README, Status).
+- The release runs (the sign-off command's release bars) have not been run on either
+  database.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter
   than the block on a port path that crosses the clocks.
 - The models were written with the block's 5% derate in force. It is in their input setup and
-  hold checks (102 ps of setup at ``cpl_valid`` at SS with it, 75 ps without, run 013) but not
-  in their clock-to-output arcs, so the top must not derate the input checks again.
+  hold checks but not in their clock-to-output arcs, so the top must not derate the input
+  checks again.
 - Each clock-to-output arc appears twice in a model, once with early and once with late
   times.
 - The three SPEF files are the same extraction, so the parasitics do not follow the corner.
 - The abstract gives no SYMMETRY, so a placer may refuse to mirror an instance. It also closes
   the implant layers over the die.
-- The SRAMs have no layout in the kit, so the GDS holds them as empty black boxes.
+- The SRAMs have no layout in the kit, so the GDS holds them as empty black boxes, and their
+  power and drop are estimates from their timing views.
 - The reference register of the port budgets is chosen on each layout, so the constraints
   name a different one after each routing.
 - The pin order file is written for the frozen outline. A new outline needs it written again,
   and the floorplan stops on a pin whose die edge is not the die's own.
+- An APB access to the core can wait longer than the 32 ``pclk`` cycles that Mirepoix-TXS
+  interface states: a CTX_STATE read took 41 wait states under eviction churn, and up to 109
+  when 96 emptied entries were evicted one after the other, because the context serves a
+  pending eviction before an APB request. No run checks this case (Mirepoix-TXS verification,
+  section What is not checked). A bridge with a time-out of 32 ``pclk`` cycles would cut such an
+  access.

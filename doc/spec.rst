@@ -1275,7 +1275,7 @@ master, or moved or turned. A cell that is resized and moved counts once.
 Fillers and decaps are not counted, because they carry no logic and the ECO
 takes them out and fills the rows again. Taps and macros are not counted either,
 and a change to any of them fails the check, since the ECO never needs to touch
-them. At the 111,975 logic cells of run 013 the limit is 11,197.
+them. At the 111,130 logic cells of the frozen database of run 018 the limit is 11,113.
 
 Unit boundaries
 ---------------
