@@ -9,87 +9,102 @@ send-window credit and, for an R2T, below its outstanding-R2T limit. The block i
 in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 16 SRAM macros and a hot set of
 `HOT_ENTRIES` = 32 cached connections.
 
-![Routed block, run 013](runs/layout.png)
+![Routed block, run 018](runs/layout.png)
 
-The routed block of run 013: the payload SRAMs form a double wall on the west behind the ingress
-band, the link SRAMs stand on the north and south edges beside them, the context and credit banks
-surround the hot set in the middle, and the builder is on the east.
+The routed frozen database of run 018: the payload SRAMs form a double wall on the west behind
+the ingress band, the link SRAMs stand on the north and south edges beside them, the context and
+credit banks surround the hot set in the middle, and the builder is on the east.
 
 ## Status
 
-The RTL is frozen at commit 1f10e6f (Mirepoix-TXS specification, section RTL freeze). The
-outline at freeze, from the frozen synthesis at 62% utilization and 3:2, is a core of
-260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um (47,633 um2).
+The block is not yet signed off: no whole sign-off has ended in SIGNOFF PASS. Run 018 ran
+the whole sign-off of both databases from a clean checkout of commit dab12f8. Every check that
+ended passed, and every own check passed on both databases, but neither whole run ended: the frozen one was killed for memory after 3 hours, with 19 checks passed and `routing`, `drc`, `ir`, `clocks`, `mutants`, `sdc`, `constrained`, `exceptions`, `goals`, `faults` and `record` not yet printed, and the ECO's was still running, with 16 checks passed, when the time for this run was spent. Nothing has failed, and `signoff/pending`
+is empty. The release runs have not been run.
 
-The block is not signed off. The latest whole sign-off, run 013 on the layout of commit
-22695df, ended SIGNOFF FAIL: 23 checks passed, `ir` and `clocks` stayed open, and `drc`, `slack` and
-`electrical` failed only because their rows in `signoff/pending` from run 010 no longer covered
-any miss. Those rows are removed; with the same results the verdict would be SIGNOFF OPEN,
-which no run has shown yet. Every open item stands in `signoff/pending` with its figure and
-cause. Runs 010 (commit e61c621) and 011 (commit 1f10e6f) are the whole sign-offs before it.
+The RTL is frozen at commit 4bd1688 (Mirepoix-TXS specification, section RTL freeze). The
+outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um
+(47,633 um2).
 
 ## Targets and results
 
-Each figure names the run and commit that gave it. Sign-off figures are from the sign-off
-command; "own check" marks the project's own scripts, which measure what sign-off does not.
+Run 018 is the whole sign-off of commit dab12f8, from a clean checkout: the flow rebuilt both
+databases to GDS (`make gds eco`), then the sign-off command ran `signoff/mirepoix_txs.toml`
+(frozen database) and `signoff/mirepoix_txs_eco.toml` (kit-update ECO database), each with
+`--record`, and the project's own checks ran on each database. Sign-off figures are from the
+sign-off command; "own check" marks the project's own scripts, which measure what sign-off does
+not.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| header rate, 16 busy connections | 100% | 100% (`bench_header_rate_pct`) | sign-off bench, run 013 |
-| completion latency, cold connection | at most 12 cycles | 11 (`bench_cpl_latency_cycles`) | sign-off bench, run 013 |
-| DRR weight ratio, quanta 10:1 | the reference model's 10.1, within the tolerance of the specification, section Order | 10.15 | sign-off bench, run 013 |
-| setup at SS, both modes | slack >= 0 | +25.8 ps in `func`, +625 ps in `shift` | sign-off, run 013 |
-| hold at FF, both modes | slack >= 0 | +7.2 ps in both modes | sign-off, run 013 |
-| clock slew at the registers, TT | at most 60 ps | 87.8 ps on 22 of 14,743 pins (open) | sign-off, run 013 |
-| core clock skew, every corner, 5% derate | at most 60 ps | 75.7 / 64.5 / 61.3 ps at SS / TT / FF (own check, open); 35.4 ps by sign-off's reading | run 013 |
-| port skew | within 30 ps of the mean arrival | 24.4 ps | sign-off, run 013 |
-| static IR drop | at most 3% a rail | 4.23% on VDD, 4.54% on VSS (open) | sign-off, run 013 |
-| idle power | at most 15% of full load | 6.8% (2.90 of 42.70 mW of standard-cell power, own check) | run 013 |
-| workload power | reported | 153.0 mW, of which 108.6 mW in the SRAM macros | sign-off, run 013 |
-| SLVT share of instances | at most 25% | 7.9% (8,879 of 111,975 logic cells) (own check) | run 013 |
-| banned cells (FA, HA, XOR2xp5, XNOR2xp5) in the frozen netlist | ECO changes at most 10% | 0 (own check; synthesis bars FAx1) | run 013 |
-| kit update as an ECO (M1 to M7 capacitance +10%, banned cells) | no banned instance, at most 10% of cells changed, the same limits | 0 banned, 3 of 111,975 logic cells resized (own checks); setup +15.9 ps, hold +6.9 ps (sign-off's frozen, slack and electrical checks only) | run 014, on run 013's layout |
-| starting utilization | 62% | 61.96% at the floorplan, 63.92% placed (own check) | run 013 |
-| placed cells | about 80,000 | 86,554 synthesized, 111,975 placed after the tree and repair | sign-off, run 013 |
-| router violations | 0 | 0 | sign-off, run 013 |
-| DRC | no class beyond a stock block's | no judged marker (the deck samples 98 of 486 windows) | sign-off, run 013 |
-| LVS, equivalence, gate simulation | clean | pass | sign-off, run 013 |
-| coverage | 90% of lines and branches | 98.3% of lines, 97.4% of branches | sign-off, run 013 |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 20 of 20 | sign-off, run 013 |
-| scan shift, 17 chains | every chain flushes | 16 chains of 911 or 912 flops on `clk`, 145 on `pclk`, all pass (own check) | run 013 |
-| no unknown control output after reset | none | none on the RTL, the synthesized and the routed netlist (own check) | run 013 |
+| target | specification | frozen database | ECO database | source |
+|---|---|---|---|---|
+| header rate, 16 busy connections | 100% | 100% (`header_rate_pct`) | 100% | sign-off bench, run 018 |
+| completion latency, cold connection | at most 12 cycles | 11 (`cpl_latency_cycles`) | 11 | sign-off bench, run 018 |
+| DRR weight ratio, quanta 10:1 | the reference model's 10.1, within the tolerance of the specification, section Order | 10.15 (`drr_weight_ratio`) | 10.15 | sign-off bench, run 018 |
+| setup at SS, both modes | slack >= 0 | +20.6 ps in `func`, +628.2 ps in `shift` | +15.2 ps in `func`, +617.2 ps in `shift` | sign-off slack, run 018 |
+| hold at FF, both modes | slack >= 0 | +8.5 ps in both modes | +8.5 ps in both modes | sign-off slack, run 018 |
+| clock slew at the registers, TT | at most 60 ps | not measured in run 018; 36.9 ps in run 015 (layout of commit f374dbf) | not measured | sign-off clocks, run 018 |
+| core clock skew, every corner, 5% derate | at most 60 ps | 54.2 / 47.1 / 42.8 ps at SS / TT / FF | 57.2 / 49.8 / 45.4 ps | own check, run 018 |
+| static IR drop | at most 3% a rail | not measured in run 018; 2.02% on VDD, 1.57% on VSS in run 015 (layout of commit f374dbf) | not measured | sign-off ir, run 018 |
+| idle power | at most 15% of full load | 6.8% (2.828 of 41.617 mW of standard-cell power) | 6.7% (2.855 of 42.392 mW) | own check, run 018 |
+| workload power | reported | passed, figure not recorded (run ended before its report) | not measured | sign-off power, run 018 |
+| SLVT share of instances | at most 25% | 5.0% (5,578 of 111,130 logic cells) | 5.0% | own check, run 018 |
+| banned cells (FA, HA, XOR2xp5, XNOR2xp5) | none after the kit update | 0 (synthesis bars FAx1) | 0 | own check, run 018 |
+| kit-update ECO budget | at most 10% of cells changed | | 1 of 111,130 logic cells (1 buffer added), limit 11,113 | own check, run 018 |
+| starting utilization | 62% | 61.89% at the floorplan, 66.9% routed | 66.9% | own check, run 018 |
+| die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check, run 018 |
+| placed cells | about 80,000 | 86,324 synthesized, 111,130 logic cells routed (tree 591, ports 693, slew 698, setup 22,676, hold 2,239) | 111,131 | `scripts/cell_origins.py`, run 018 |
+| router violations and DRC | 0; no class beyond a stock block's | 0 router violations (flow); sign-off's routing and drc not ended in run 018 (clean in run 015) | 0 router violations after the ECO's reroute (flow); sign-off's not ended | sign-off routing and drc, run 018 |
+| LVS, equivalence, gate simulation | clean | pass | LVS and equivalence pass; gate simulation not ended | sign-off, run 018 |
+| coverage | 90% of lines and branches | pass | pass | sign-off coverage, run 018 |
+| mutants | 85% of 30, 70% of 20 in control logic | not ended in run 018; 28 of 30 (93%), 20 of 20 on the RTL of commit 4819939 | not ended | sign-off mutants, run 018 |
+| scan shift, 17 chains | every chain flushes | 16 chains of 911 or 912 flops on `clk`, 145 on `pclk`, all pass | all pass | own check, run 018 |
+| no unknown control output after reset | none | none on the RTL, the synthesized and the routed netlist | none | own check, run 018 |
 
 ## What is closed and what is open
 
-Closed:
+Closed (run 018, commit dab12f8, unless named):
 - The specification, the interface, the design review table, two Murphi models of the hot-set
   ownership and the context pipeline, and a Python reference model with its tests.
-- The whole RTL at full size, frozen, and a self-checking testbench of twelve runs, all passing,
-  with coverage and mutants above their bars.
+- The whole RTL at full size, frozen, and a self-checking testbench of twelve runs, all passing
+  in sign-off's `bench`, with sign-off's `coverage` passing.
 - Constraints for both modes, synthesis, floorplan, power grid, placement with 17 scan chains,
-  clock tree, routing, routed repair and GDS, and a whole sign-off in both modes at every corner.
-- The project's own checks of the scan shift, the reset, utilization, Vt share, banned cells,
-  idle power and the floorplan and scan rules, each seen to fail on a planted fault.
+  clock tree, routing, routed repair and GDS, rebuilt from a clean checkout in about 8 minutes.
+- The outline: a 3:2 die of 267.30 x 178.20 um around the frozen core, held by the floorplan
+  check.
+- The clock tree, fixed at its cause: the layout's wire estimates follow the extraction rules,
+  repair on global routes runs at placement so that the tree is built on the placement that is
+  routed, and the placer holds the area east of the payload wall's gap to half density. Only
+  2,627 cells come after placement, and the own skew check passes at every corner on both
+  databases.
+- The power grid, designed from the SRAMs' currents (Mirepoix-TXS specification, section Power
+  grid), with the stack pad-end markers fixed and global routing free of overflow.
+- The kit-update ECO as a scripted stage on a copy of the frozen database: 1 buffer added, no
+  banned cell, 1 of 111,130 cells changed against a budget of 11,113, with its record in
+  `runs/eco_record.rst`.
+- The hand-off views of both databases (`make views`), read back and checked, and the
+  integration notes.
+- The project's own checks of the scan shift, the reset, skew, utilization, Vt share, banned
+  cells, idle power, ECO budget and the floorplan and scan rules, each seen to fail on a
+  planted fault, all passing on both databases.
 - CI: the reference model's tests, the testbench with coverage and mutants, the flow through
-  detailed routing (stopping on any router violation or negative routed slack that
-  `signoff/pending` doesn't list), the early sign-off of the placed design, the scan shift and
-  reset checks, equivalence of the placed netlist with the RTL, and the floorplan and scan
-  rules check.
+  detailed routing (stopping on any router violation or negative routed slack), the early
+  sign-off of the placed design, the scan shift and reset checks, equivalence of the placed
+  netlist with the RTL, and the floorplan, scan and pin order checks.
 
-Open, each with its figure and cause in `signoff/pending` and the run records:
-- Static IR drop: 4.54% against 3%. The SRAMs draw 108.6 of the 153.0 mW and reach M8
-  through a few single-cut stacks. A trial grid with M5 straps of their own over the SRAMs,
-  four-cut stacks and M9 at a 10.8 um pitch read 2.73% but left 144 M7 markers at its new pad
-  ends (run 013).
-- Clock slew at TT: 87.8 ps on 22 register pins, and core skew 75.7 / 64.5 / 61.3 ps by the own
-  check, both at the registers near the payload wall's gap that the repair on global routes
-  moves away from their leaves. The specification's derate budget of 30 ps reads about 37 ps
-  at SS.
-- The payload wall routes with little to spare: about 2,200 nets cross an edge with about
-  1,875 tracks, so grid changes there have overflowed global routing (run 010).
-- The kit-update ECO has run on run 013's layout only (run 014), with the frozen, slack and
-  electrical checks of sign-off. It must run again on the frozen database of the closure runs,
-  followed by the rest of its sign-off.
+Open:
+- SIGNOFF PASS on either database. Run 018's whole runs did not end (see Status); the checks
+  that did not end are those that sign-off runs last, after the gate-level simulation. An
+  earlier layout, before the last RTL fix and flow step (run 015, commit f374dbf), passed
+  `routing`, `drc`, `ir` and `clocks`, and the RTL of commit 4819939 passed `mutants` in run
+  013; neither stands for this layout. A whole run of one database takes about three hours on this machine and most of its
+  memory, so the two must run one after the other, and then with `--release`.
+- Release 1.0: `signoff run --release` on each configuration, which needs both whole runs
+  recorded with SIGNOFF PASS first.
+- An APB access to the core can wait more than the 32 `pclk` cycles that the interface states
+  under eviction churn (41 in one run, up to 109 in a harsher one), and no run checks it
+  (Mirepoix-TXS verification, section What is not checked).
+- The locked limits allow up to 160,000 cells, where the requirements ask for about 80,000;
+  the design has 86,324 synthesized and 111,130 placed, so the looser bar changes no verdict.
 
 ## Building
 
@@ -100,23 +115,31 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan check |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes |
-| `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure |
-| `make signoff` | the whole flow to GDS, the whole sign-off, then every own check (about 90 minutes and 36 GB); `SIGNOFF_RECORD=1` records the run in `runs/signoff.csv` |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes (about 6 minutes from RTL to GDS on 8 threads) |
+| `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure; `CHECK_LAYOUT=build/eco` with `CHECK_SPEF` and `CHECK_RULES` runs them on the ECO database |
+| `make signoff` | both databases to GDS, the whole sign-off of each with every own check beside it (about 90 minutes a database and up to 36 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
-| `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` (`ECO_DIR`) |
-| `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed; `make signoff-eco` runs it with every other own check on the ECO database |
+| `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` |
+| `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed |
 | `make eco-record` | the ECO record, `runs/eco_record.rst` with its CSV of changes |
-| `make signoff-eco` | the ECO's sign-off configuration `signoff/mirepoix_txs_eco.toml`, then its own checks; `make signoff` runs it after the main sign-off |
+| `make signoff-eco` | the ECO's sign-off configuration, then its own checks |
+| `make views` | the hand-off views of the frozen database into `build/views/frozen/`; `VIEWS_LAYOUT=build/eco` for the ECO database |
+| `make picture` | `runs/layout.png` from the routed frozen database |
 | `make model` | the Murphi models (outside CI) |
 
-`build/` is where every stage writes; it can be a link to a cache folder.
+`build/` is where every stage writes; it can be a link to a cache folder. The whole sign-off
+of one database takes most of the machine's 48 GB: run one at a time, with nothing heavy
+beside it.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan, clocking, budgets and the microarchitecture.
+- `doc/spec.rst`: the specification, with floorplan, power grid, clocking, budgets and the
+  microarchitecture.
 - `doc/interface.rst`: ports, fields, registers and what is seen at them.
+- `doc/integration.rst`: what chip integration needs: outline, clocks, resets, port budgets,
+  pins, supplies, IR share, views and open items.
 - `doc/design_review.rst`: the review table and what covers each row.
 - `doc/models.rst`, `doc/verification.rst`: the Murphi models and the testbench.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, a record of each run that decided something, the sign-off figures
+  (`runs/signoff.csv`) and the ECO record (`runs/eco_record.rst`).
