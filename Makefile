@@ -8,7 +8,7 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
     kit-update eco signoff-eco check-eco-budget eco-record
 .DELETE_ON_ERROR:
@@ -439,17 +439,28 @@ check-route: $(FLOW_DIR)/final.def
 test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
+# The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
+# the layout steps: the two halves take about the same time. The bench's log is printed once it
+# ends, so that its lines are not mixed with the layout's.
 ci: test-model
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
-	$(MAKE) place
+	$(MAKE) -j2 ci-bench ci-layout
+
+ci-bench:
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
+	    > build/signoff/ci_bench.log 2>&1 || { cat build/signoff/ci_bench.log; exit 1; }
+	cat build/signoff/ci_bench.log
+
+ci-layout:
+	$(MAKE) -j1 place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/place.def --out build/signoff/ci_early
-	$(MAKE) route
-	$(MAKE) check-route
-	$(MAKE) check-scan
-	$(MAKE) check-reset
-	$(MAKE) equiv
-	$(MAKE) check-floorplan
-	$(MAKE) check-pin-order
+	$(MAKE) -j1 route
+	$(MAKE) -j1 check-route
+	$(MAKE) -j1 check-scan
+	$(MAKE) -j1 check-reset
+	$(MAKE) -j1 equiv
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-pin-order
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
