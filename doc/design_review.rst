@@ -24,15 +24,15 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
-  in both modes at every corner (runs 006, 010, 011 and 013); run 018, on both
-  the frozen and the ECO database, did not end (README, Status),
+  in both modes at every corner (runs 006, 010, 011 and 013), and SIGNOFF PASS
+  on both the frozen and the ECO database in run 020 (README, Status),
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
   control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
   sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
   commit 4819939 (Mirepoix-TXS verification, section Results).
 
-The kit update's ECO ran on the frozen database of run 018, and its own checks passed; its
-whole sign-off did not end. A row is "closed" when a run that covers it has passed, and "open"
+The kit update's ECO ran on the frozen database, and in run 020 both databases ended in
+SIGNOFF PASS with every own check passing. A row is "closed" when a run that covers it has passed, and "open"
 otherwise.
 
 .. list-table::
@@ -139,11 +139,11 @@ otherwise.
      - ``FAx1`` barred in synthesis beside the usual don't-use list, so the
        frozen netlist holds none of the banned cells. This replaces the count
        limit of S-2.
-     - synthesis report at commit bdb935e (0 of the four cells). Run 018, on
-       the frozen database: 0 banned on both databases, 1 of 111,130 logic
-       cells changed (one buffer added); the ECO's whole sign-off did not end
-       (frozen, equivalence, LVS, crossings, slack and electrical passed).
-     - open
+     - synthesis report at commit bdb935e (0 of the four cells). Run 020 at
+       commit c81921a: 0 banned on both databases, 1 of 111,130 logic cells
+       changed (one buffer added), and SIGNOFF PASS on both the frozen and
+       the ECO database with every own check passing.
+     - closed
    * - DR-10
      - An entry's fields (at least 160 flops) and logic (at least 300 cells)
        give at least 460 cells, about 96,000 at 128 entries, not 80,000, and

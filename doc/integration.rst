@@ -4,8 +4,8 @@ Mirepoix-TXS integration
 Mirepoix-TXS is handed to chip integration as one flat hard block, ``mirepoix_txs``, in ASAP7.
 The NIC holds two instances, one for each 200 Gb/s port. Both take the same views, since the
 block has no parameter beyond the default ``HOT_ENTRIES`` of 32, and nothing in the views
-depends on which port an instance serves. Each instance drew 154.0 mW on the workload at TT
-in run 015, most of it in its SRAMs. These notes give what the top level needs to place,
+depends on which port an instance serves. Each instance drew 151.6 mW on the workload at TT
+in run 019, 108.4 mW of it in its SRAMs. These notes give what the top level needs to place,
 clock, reset, time and supply an instance.
 
 Outline
@@ -55,7 +55,7 @@ Clocks
 gates for four gated regions (Mirepoix-TXS specification, section Clocks, gating and idle
 power). The timing models give its insertion delay as the clock pin's minimum and maximum
 clock tree paths. For a sharp edge at the pin they read 228 to 252 ps at SS, 175 to 198 ps
-at TT and 146 to 169 ps at FF on the frozen database of run 018 (commit dab12f8). The ECO
+at TT and 146 to 169 ps at FF on the frozen database of run 020 (commit c81921a), as in run 018. The ECO
 database, extracted with the kit update's 10% more wire capacitance on M1 to M7, reads 234 to
 260, 180 to 204 and 150 to 174 ps: integration takes the ECO database's views. Because ``clk`` is shared with the TCP
 engine, the east ports close between this tree and the engine's, and the top must balance the
@@ -335,10 +335,12 @@ the chip the drop of the top, from its bumps to those straps, adds to the block'
 cell, so the 3% is shared between the levels. The block's share is its own measured drop, and
 the top keeps the rest of the 3% for its bumps and grid.
 
-The block's latest measured drop is 2.02% on ``VDD`` and 1.57% on ``VSS`` (run 015, on the
-layout of commit f374dbf with the current grid), which leaves the top 0.98% of the supply for
-its own drop to the straps. The grid of the handed-off layout is the same, but its drop was
-not measured in run 018, whose sign-off did not reach ``ir``. The grid is designed from the
+The block's measured drop on the handed-off frozen layout is 1.673% (11.7 mV) on ``VDD`` and
+1.442% (10.1 mV) on ``VSS`` (sign-off ``ir`` of run 019, commit c81921a), which leaves the top
+1.33% of the supply for its own drop to the straps on ``VDD`` and 1.56% on ``VSS``. The worst
+``VDD`` node is a repair buffer in the payload wall's gap (x 39.0, y 88.8 um), the worst
+``VSS`` node a clock buffer by the north edge (x 124.8, y 176.0 um). The ECO adds one buffer and
+does not change the grid. The grid is designed from the
 SRAMs' currents (Mirepoix-TXS specification, section Power grid), since they draw most of the
 block's power.
 
@@ -391,8 +393,9 @@ both clocks defined. The target fails otherwise. It also plants five faults in a
 views (a cut GDS, an abstract without ``VSS``, a cut TT model, an empty FF SPEF and no
 ``shift`` constraints) and fails unless the check finds exactly those.
 
-On the frozen and the ECO database of run 018 (commit dab12f8) ``make views`` took about 5
-minutes each and passed, with 11 views and no failure, and rejected the planted faults. The
+On the frozen and the ECO database of run 020 (commit c81921a) ``make views`` took about 2.5
+minutes each and passed, with 11 views and no failure, and rejected the planted faults; run 018
+gave views of the same sizes. The
 frozen database's views measure:
 
 .. list-table::
@@ -416,12 +419,12 @@ frozen database's views measure:
 Limitations and open items
 --------------------------
 
-- The block is not signed off. Run 018's whole sign-offs of both databases (commit dab12f8)
-  did not end: every check that ended passed and every own check passed, but ``routing``,
-  ``drc``, ``ir``, ``clocks`` and ``mutants`` among others were not judged on these layouts
-  (README, Status).
+- Both databases are signed off: SIGNOFF PASS for the frozen and the ECO configuration in
+  run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
 - The release runs (the sign-off command's release bars) have not been run on either
   database.
+- The sign-off DRC runs the deck on 98 of the die's 486 windows of 10 um, drawn by seed. The other windows
+  were not checked.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter

@@ -31,3 +31,5 @@ of each run that decided something is in this folder.
    "017 trial: registers held after the tree", f374dbf with the trial, detailed route (stopped at 1,600 violations), +0.8 (global route), 0, +8.2 (global route), 0, "1,600 router", , 
    "017 half the room east of the payload gap's mouth", 15af842, routed repair, +12.5 (flow), 0, +8.9 (flow FF), 0, 0 router, "111,130 logic", "14,656"
    "018 whole sign-off of both databases from a clean checkout (frozen run killed for memory after 3 hours)", dab12f8, "GDS, ECO, views, own checks, sign-off of both configurations", "+20.6 (sign-off); ECO +15.2 (sign-off)", 0, "+8.5 (sign-off FF); ECO +8.5", 0, "0 router (flow); sign-off not ended", "111,130 logic; ECO 111,131", "14,656"
+   "019 whole sign-off of both databases, one at a time (ECO run cut off by the machine's shutdown)", c81921a, "GDS, ECO, own checks, frozen sign-off (SIGNOFF PASS)", +20.6 (sign-off), 0, +8.5 (sign-off FF), 0, "0 router, 0 judged deck markers", "111,130 logic; ECO 111,131", "14,656"
+   "020 whole sign-off of both databases on a new machine", c81921a, "GDS, ECO, views, own checks, sign-off of both configurations (SIGNOFF PASS, both)", "+20.6 (sign-off); ECO +15.2 (sign-off)", 0, "+8.5 (sign-off FF); ECO +8.5", 0, "0 router, 0 judged deck markers", "111,130 logic; ECO 111,131", "14,656"

@@ -9,18 +9,20 @@ send-window credit and, for an R2T, below its outstanding-R2T limit. The block i
 in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 16 SRAM macros and a hot set of
 `HOT_ENTRIES` = 32 cached connections.
 
-![Routed block, run 018](runs/layout.png)
+![Routed block, run 020](runs/layout.png)
 
-The routed frozen database of run 018: the payload SRAMs form a double wall on the west behind
+The routed frozen database of run 020: the payload SRAMs form a double wall on the west behind
 the ingress band, the link SRAMs stand on the north and south edges beside them, the context and
 credit banks surround the hot set in the middle, and the builder is on the east.
 
 ## Status
 
-The block is not yet signed off: no whole sign-off has ended in SIGNOFF PASS. Run 018 ran
-the whole sign-off of both databases from a clean checkout of commit dab12f8. Every check that
-ended passed, and every own check passed on both databases, but neither whole run ended: the frozen one was killed for memory after 3 hours, with 19 checks passed and `routing`, `drc`, `ir`, `clocks`, `mutants`, `sdc`, `constrained`, `exceptions`, `goals`, `faults` and `record` not yet printed, and the ECO's was still running, with 16 checks passed, when the time for this run was spent. Nothing has failed, and `signoff/pending`
-is empty. The release runs have not been run.
+Both databases are signed off. In run 020, from a clean checkout of commit c81921a, the whole
+sign-off ended in SIGNOFF PASS for the frozen database (`signoff/mirepoix_txs.toml`) and for
+the kit-update ECO database (`signoff/mirepoix_txs_eco.toml`), and every own check passed on
+each. `signoff/pending` holds no row of the sign-off command's; its one row, under a key of
+the project's own, notes that the locked cells figure is twice the requirements'.
+The release runs (`--release`) have not been run, so release 1.0 is not made.
 
 The RTL is frozen at commit 4bd1688 (Mirepoix-TXS specification, section RTL freeze). The
 outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um
@@ -28,81 +30,89 @@ outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 1
 
 ## Targets and results
 
-Run 018 is the whole sign-off of commit dab12f8, from a clean checkout: the flow rebuilt both
-databases to GDS (`make gds eco`), then the sign-off command ran `signoff/mirepoix_txs.toml`
-(frozen database) and `signoff/mirepoix_txs_eco.toml` (kit-update ECO database), each with
-`--record`, and the project's own checks ran on each database. Sign-off figures are from the
-sign-off command; "own check" marks the project's own scripts, which measure what sign-off does
-not.
+Run 020 is the whole sign-off of commit c81921a, from a clean checkout into an empty build
+folder: the flow rebuilt both databases to GDS (`make gds eco`, 3.5 minutes), then the sign-off
+command ran `signoff/mirepoix_txs_eco.toml` (kit-update ECO database) and
+`signoff/mirepoix_txs.toml` (frozen database) one after the other, each with `--record`, and
+the project's own checks ran on each database (`runs/020-whole-signoff.rst`). Run 019 had given
+the frozen database the same figures before its machine was shut down. Sign-off figures are
+from the sign-off command; "own check" marks the project's own scripts, which measure what
+sign-off does not.
 
 | target | specification | frozen database | ECO database | source |
 |---|---|---|---|---|
-| header rate, 16 busy connections | 100% | 100% (`header_rate_pct`) | 100% | sign-off bench, run 018 |
-| completion latency, cold connection | at most 12 cycles | 11 (`cpl_latency_cycles`) | 11 | sign-off bench, run 018 |
-| DRR weight ratio, quanta 10:1 | the reference model's 10.1, within the tolerance of the specification, section Order | 10.15 (`drr_weight_ratio`) | 10.15 | sign-off bench, run 018 |
-| setup at SS, both modes | slack >= 0 | +20.6 ps in `func`, +628.2 ps in `shift` | +15.2 ps in `func`, +617.2 ps in `shift` | sign-off slack, run 018 |
-| hold at FF, both modes | slack >= 0 | +8.5 ps in both modes | +8.5 ps in both modes | sign-off slack, run 018 |
-| clock slew at the registers, TT | at most 60 ps | not measured in run 018; 36.9 ps in run 015 (layout of commit f374dbf) | not measured | sign-off clocks, run 018 |
-| core clock skew, every corner, 5% derate | at most 60 ps | 54.2 / 47.1 / 42.8 ps at SS / TT / FF | 57.2 / 49.8 / 45.4 ps | own check, run 018 |
-| static IR drop | at most 3% a rail | not measured in run 018; 2.02% on VDD, 1.57% on VSS in run 015 (layout of commit f374dbf) | not measured | sign-off ir, run 018 |
-| idle power | at most 15% of full load | 6.8% (2.828 of 41.617 mW of standard-cell power) | 6.7% (2.855 of 42.392 mW) | own check, run 018 |
-| workload power | reported | passed, figure not recorded (run ended before its report) | not measured | sign-off power, run 018 |
-| SLVT share of instances | at most 25% | 5.0% (5,578 of 111,130 logic cells) | 5.0% | own check, run 018 |
-| banned cells (FA, HA, XOR2xp5, XNOR2xp5) | none after the kit update | 0 (synthesis bars FAx1) | 0 | own check, run 018 |
-| kit-update ECO budget | at most 10% of cells changed | | 1 of 111,130 logic cells (1 buffer added), limit 11,113 | own check, run 018 |
-| starting utilization | 62% | 61.89% at the floorplan, 66.9% routed | 66.9% | own check, run 018 |
-| die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check, run 018 |
-| placed cells | about 80,000 | 86,324 synthesized, 111,130 logic cells routed (tree 591, ports 693, slew 698, setup 22,676, hold 2,239) | 111,131 | `scripts/cell_origins.py`, run 018 |
-| router violations and DRC | 0; no class beyond a stock block's | 0 router violations (flow); sign-off's routing and drc not ended in run 018 (clean in run 015) | 0 router violations after the ECO's reroute (flow); sign-off's not ended | sign-off routing and drc, run 018 |
-| LVS, equivalence, gate simulation | clean | pass | LVS and equivalence pass; gate simulation not ended | sign-off, run 018 |
-| coverage | 90% of lines and branches | pass | pass | sign-off coverage, run 018 |
-| mutants | 85% of 30, 70% of 20 in control logic | not ended in run 018; 28 of 30 (93%), 20 of 20 on the RTL of commit 4819939 | not ended | sign-off mutants, run 018 |
-| scan shift, 17 chains | every chain flushes | 16 chains of 911 or 912 flops on `clk`, 145 on `pclk`, all pass | all pass | own check, run 018 |
-| no unknown control output after reset | none | none on the RTL, the synthesized and the routed netlist | none | own check, run 018 |
+| header rate, 16 busy connections | 100% | 100% (`header_rate_pct`) | 100% | sign-off bench and goals, run 020 |
+| completion latency, cold connection | at most 12 cycles | 11 (`cpl_latency_cycles`) | 11 | sign-off bench and goals, run 020 |
+| DRR weight ratio, quanta 10:1 | the reference model's 10.1, within the tolerance of the specification, section Order | 10.15 (`drr_weight_ratio`) | 10.15 | sign-off bench, run 020 |
+| setup at SS, both modes | slack >= 0 | +20.6 ps in `func`, +628.2 ps in `shift` | +15.2 ps in `func`, +617.2 ps in `shift` | sign-off slack, run 020 |
+| hold at FF, both modes | slack >= 0 | +8.5 ps in both modes | +8.5 ps in both modes | sign-off slack, run 020 |
+| clock slew at the registers, TT | at most 60 ps | 31.1 ps, no pin over | 31.8 ps, no pin over | sign-off clocks, run 020 |
+| core clock skew, every corner, 5% derate | at most 60 ps | 54.2 / 47.1 / 42.8 ps at SS / TT / FF | 57.2 / 49.8 / 45.4 ps | own check, run 020 |
+| static IR drop | at most 3% a rail | 1.673% on VDD, 1.442% on VSS | 1.755% on VDD, 1.475% on VSS | sign-off ir, run 020 |
+| idle power | at most 15% of full load | 6.8% (2.828 of 41.617 mW of standard-cell power) | 6.7% (2.855 of 42.392 mW) | own check, run 020 |
+| workload power, TT | reported | 151.6 mW, of which 108.4 mW in the SRAM macros | 152.5 mW, of which 108.5 mW in the SRAM macros | sign-off power, run 020 |
+| SLVT share of instances | at most 25% | 5.0% (5,578 of 111,130 logic cells) | 5.0% | own check, run 020 |
+| banned cells (FA, HA, XOR2xp5, XNOR2xp5) | none after the kit update | 0 (synthesis bars FAx1) | 0 | own check, run 020 |
+| kit-update ECO budget | at most 10% of cells changed | | 1 of 111,130 logic cells (1 buffer added), limit 11,113 | own check, run 020 |
+| starting utilization | 62% | 61.89% at the floorplan, 66.9% routed | 66.9% | own check, run 020 |
+| die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check and sign-off goals, run 020 |
+| placed cells | about 80,000 | 86,324 synthesized, 111,130 logic cells routed (tree 591, ports 693, slew 698, setup 22,676, hold 2,239) | 111,131 | sign-off size and `scripts/cell_origins.py`, runs 020 and 018 |
+| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers (the deck on 98 of 486 windows, drawn by the command) | 0 router violations, no open or short; 0 judged DRC markers (98 of 486 windows) | sign-off routing and drc, run 020 |
+| LVS, equivalence, gate simulation | clean | pass | pass | sign-off, run 020 |
+| coverage | 90% of lines and branches | lines 98.6%, branches 97.6% | lines 98.6%, branches 97.6% | sign-off coverage, run 020 |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 20 of 20 | 28 of 30 (93%), 20 of 20 | sign-off mutants, run 020 |
+| scan shift, 17 chains | every chain flushes | 16 chains of 911 or 912 flops on `clk`, 145 on `pclk`, all pass | all pass | own check, run 020 |
+| no unknown control output after reset | none | none on the RTL, the synthesized and the routed netlist | none | own check, run 020 |
+
+The cells by origin are from run 018's stage databases; runs 019 and 020 rebuilt the same
+layout (the same cell counts, slacks and layout picture).
 
 ## What is closed and what is open
 
-Closed (run 018, commit dab12f8, unless named):
+Closed (run 020, commit c81921a, unless named):
 - The specification, the interface, the design review table, two Murphi models of the hot-set
   ownership and the context pipeline, and a Python reference model with its tests.
 - The whole RTL at full size, frozen, and a self-checking testbench of twelve runs, all passing
-  in sign-off's `bench`, with sign-off's `coverage` passing.
+  in sign-off's `bench`, with sign-off's `coverage` and `mutants` passing.
 - Constraints for both modes, synthesis, floorplan, power grid, placement with 17 scan chains,
   clock tree, routing, routed repair and GDS, rebuilt from a clean checkout in about 8 minutes.
+- SIGNOFF PASS on the frozen database, with every own check passing on it.
 - The outline: a 3:2 die of 267.30 x 178.20 um around the frozen core, held by the floorplan
   check.
 - The clock tree, fixed at its cause: the layout's wire estimates follow the extraction rules,
   repair on global routes runs at placement so that the tree is built on the placement that is
   routed, and the placer holds the area east of the payload wall's gap to half density. Only
-  2,627 cells come after placement, and the own skew check passes at every corner on both
-  databases.
+  2,627 cells come after placement, the register clock slew is 31.1 ps at TT, and the own skew
+  check passes at every corner on both databases.
 - The power grid, designed from the SRAMs' currents (Mirepoix-TXS specification, section Power
-  grid), with the stack pad-end markers fixed and global routing free of overflow.
+  grid), with the stack pad-end markers fixed and global routing free of overflow; sign-off
+  reads 1.673% and 1.442% of static drop.
 - The kit-update ECO as a scripted stage on a copy of the frozen database: 1 buffer added, no
   banned cell, 1 of 111,130 cells changed against a budget of 11,113, with its record in
   `runs/eco_record.rst`.
-- The hand-off views of both databases (`make views`), read back and checked, and the
-  integration notes.
+- SIGNOFF PASS on the ECO database, with every own check passing on it.
+- The hand-off views of both databases (`make views`), each timing
+  model written with one corner loaded and from constraints without driving cells, read back
+  and checked, and the integration notes.
 - The project's own checks of the scan shift, the reset, skew, utilization, Vt share, banned
   cells, idle power, ECO budget and the floorplan and scan rules, each seen to fail on a
   planted fault, all passing on both databases.
-- CI: the reference model's tests, the testbench with coverage and mutants, the flow through
-  detailed routing (stopping on any router violation or negative routed slack), the early
-  sign-off of the placed design, the scan shift and reset checks, equivalence of the placed
-  netlist with the RTL, and the floorplan, scan and pin order checks.
+- CI: the reference model's tests, the testbench with coverage and mutants beside the flow
+  through detailed routing (stopping on any router violation or negative routed slack), the
+  early sign-off of the placed design, the scan shift and reset checks, equivalence of the
+  placed netlist with the RTL, and the floorplan, scan and pin order checks.
 
 Open:
-- SIGNOFF PASS on either database. Run 018's whole runs did not end (see Status); the checks
-  that did not end are those that sign-off runs last, after the gate-level simulation. An
-  earlier layout, before the last RTL fix and flow step (run 015, commit f374dbf), passed
-  `routing`, `drc`, `ir` and `clocks`, and the RTL of commit 4819939 passed `mutants` in run
-  013; neither stands for this layout. A whole run of one database takes about three hours on this machine and most of its
-  memory, so the two must run one after the other, and then with `--release`.
-- Release 1.0: `signoff run --release` on each configuration, which needs both whole runs
-  recorded with SIGNOFF PASS first.
+- Release 1.0: `signoff run --release` on each configuration. Both whole runs are recorded;
+  the release runs, about two and a half hours each here, have not been run.
 - An APB access to the core can wait more than the 32 `pclk` cycles that the interface states
   under eviction churn (41 in one run, up to 109 in a harsher one), and no run checks it
   (Mirepoix-TXS verification, section What is not checked).
+- The sign-off DRC ran the deck on 98 of the die's 486 windows, which the command draws by
+  seed; the other windows were not checked in run 020.
+- Two mutants survive (the hot set's root clock gate enable stuck at 1, and one term of an
+  R2T list's next-work logic); an argument that neither changes a port is in Mirepoix-TXS
+  verification, section Coverage and mutants, but no proof or test settles them.
 - The locked limits allow up to 160,000 cells, where the requirements ask for about 80,000;
   the design has 86,324 synthesized and 111,130 placed, so the looser bar changes no verdict.
 
@@ -115,10 +125,10 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks |
+| `make ci` | the test command: reference model tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes (about 6 minutes from RTL to GDS on 8 threads) |
 | `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure; `CHECK_LAYOUT=build/eco` with `CHECK_SPEF` and `CHECK_RULES` runs them on the ECO database |
-| `make signoff` | both databases to GDS, the whole sign-off of each with every own check beside it (about 90 minutes a database and up to 36 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | both databases to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 2.5 hours a database here, and up to 30 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
 | `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` |
 | `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed |
