@@ -4,8 +4,8 @@ Mirepoix-TXS integration
 Mirepoix-TXS is handed to chip integration as one flat hard block, ``mirepoix_txs``, in ASAP7.
 The NIC holds two instances, one for each 200 Gb/s port. Both take the same views, since the
 block has no parameter beyond the default ``HOT_ENTRIES`` of 32, and nothing in the views
-depends on which port an instance serves. Each instance drew 151.6 mW on the workload at TT
-in run 019, 108.4 mW of it in its SRAMs. These notes give what the top level needs to place,
+depends on which port an instance serves. Each instance drew 152.5 mW on the workload at TT
+in run 020 (ECO database), 108.5 mW of it in its SRAMs. These notes give what the top level needs to place,
 clock, reset, time and supply an instance.
 
 Outline
@@ -335,12 +335,14 @@ the chip the drop of the top, from its bumps to those straps, adds to the block'
 cell, so the 3% is shared between the levels. The block's share is its own measured drop, and
 the top keeps the rest of the 3% for its bumps and grid.
 
-The block's measured drop on the handed-off frozen layout is 1.673% (11.7 mV) on ``VDD`` and
-1.442% (10.1 mV) on ``VSS`` (sign-off ``ir`` of run 019, commit c81921a), which leaves the top
-1.33% of the supply for its own drop to the straps on ``VDD`` and 1.56% on ``VSS``. The worst
-``VDD`` node is a repair buffer in the payload wall's gap (x 39.0, y 88.8 um), the worst
-``VSS`` node a clock buffer by the north edge (x 124.8, y 176.0 um). The ECO adds one buffer and
-does not change the grid. The grid is designed from the
+The block's measured drop on the ECO database, which integration takes, is 1.755% (12.3 mV)
+on ``VDD`` and 1.475% (10.3 mV) on ``VSS`` (sign-off ``ir`` of run 020, commit c81921a), which
+leaves the top 1.24% of the supply for its own drop to the straps on ``VDD`` and 1.52% on
+``VSS``. The frozen database reads 1.673% and 1.442% (runs 019 and 020). The ECO adds one
+buffer and does not change the grid, and its drop is read with the kit update's extraction
+rules. The worst ``VDD`` node is a repair buffer in
+the payload wall's gap (x 39.0, y 88.8 um), the worst ``VSS`` node a clock buffer by the north
+edge (x 124.8, y 176.0 um), on both databases. The grid is designed from the
 SRAMs' currents (Mirepoix-TXS specification, section Power grid), since they draw most of the
 block's power.
 

@@ -1223,10 +1223,12 @@ were fed at its two ends only, so the top level straps onto the pins along their
 length.
 
 On the handed-off layout, whose grid is the same but whose cells moved with the later flow
-steps (run 017), sign-off's reading in run 019 gave 11.7 mV (1.673%) on VDD, at a repair
-buffer in the payload wall's gap (x 39.0, y 88.83 um), and 10.1 mV (1.442%) on VSS, at a clock
-buffer by the north edge (x 124.8, y 176.04 um). That leaves the top level 1.33% on VDD and
-1.56% on VSS. The split by element above was not worked out again for this layout.
+steps (run 017), sign-off's reading in runs 019 and 020 gave 11.7 mV (1.673%) on VDD, at a
+repair buffer in the payload wall's gap (x 39.0, y 88.83 um), and 10.1 mV (1.442%) on VSS, at a
+clock buffer by the north edge (x 124.8, y 176.04 um). The ECO database, read with the kit
+update's extraction rules in run 020, gave 12.3 mV (1.755%) and 10.3 mV (1.475%) at the same
+two places. That leaves the top level 1.24% on VDD and 1.52% on VSS. The split by element
+above was not worked out again for this layout.
 
 Neither a reading with the macros at the specification's figures alone nor a
 dynamic reading was run. At the specification's figures alone the macro currents
