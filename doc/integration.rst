@@ -425,8 +425,9 @@ Limitations and open items
   run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
 - The release runs (the sign-off command's release bars) have not been run on either
   database.
-- The sign-off DRC runs the deck on 98 of the die's 486 windows of 10 um, drawn by seed. The other windows
-  were not checked.
+- The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed.
+  With eleven more draws on the frozen database (run 020), 342 windows passed; 110 windows
+  elsewhere, and the 34 wholly over SRAMs, were never checked.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter

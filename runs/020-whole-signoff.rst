@@ -230,6 +230,50 @@ sizes of run 018's. The ``clk`` pin's clock tree paths for a sharp edge read 228
 175 to 198 and 146 to 169 ps at SS, TT and FF on the frozen database, and 234 to 260, 180 to
 204 and 150 to 174 ps on the ECO database.
 
+DRC windows
+-----------
+
+The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed, and
+``--seed`` draws others. Beside the frozen sign-off and the release runs, eleven more draws ran
+on the frozen database, one after the other (``signoff run signoff/mirepoix_txs.toml --only drc
+--seed N -j 6 --out build/signoff/drc_seedN``, N from 2 to 12, 9 to 12 minutes each). Each
+passed, with 0 judged markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - stock markers, not judged
+     - 51,538
+     - 50,557
+     - 49,137
+     - 50,106
+     - 50,545
+     - 52,385
+     - 52,979
+     - 49,950
+     - 51,781
+     - 51,773
+     - 52,333
+
+The draws overlap. Placing each window file that the command wrote on the 27 x 18 grid, the
+sign-off's own draw and these eleven together covered 342 windows. The other 110 of the 452
+windows that are not wholly over an SRAM were never drawn, nor were the 34 that lie wholly over
+SRAMs, which the GDS holds as black boxes. The placing is our own reading of the windows'
+shapes, not a figure of the command. The ECO database, which differs by one buffer and 24
+rerouted nets, had only its sign-off's own draw.
+
 Not run
 -------
 

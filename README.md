@@ -57,7 +57,7 @@ sign-off does not.
 | starting utilization | 62% | 61.89% at the floorplan, 66.9% routed | 66.9% | own check, run 020 |
 | die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check and sign-off goals, run 020 |
 | placed cells | about 80,000 | 86,324 synthesized, 111,130 logic cells routed (tree 591, ports 693, slew 698, setup 22,676, hold 2,239) | 111,131 | sign-off size and `scripts/cell_origins.py`, runs 020 and 018 |
-| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers (the deck on 98 of 486 windows, drawn by the command) | 0 router violations, no open or short; 0 judged DRC markers (98 of 486 windows) | sign-off routing and drc, run 020 |
+| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers on 98 of 486 windows drawn by the command, and on 11 more draws (342 windows in all) | 0 router violations, no open or short; 0 judged DRC markers (98 of 486 windows) | sign-off routing and drc, run 020 |
 | LVS, equivalence, gate simulation | clean | pass | pass | sign-off, run 020 |
 | coverage | 90% of lines and branches | lines 98.6%, branches 97.6% | lines 98.6%, branches 97.6% | sign-off coverage, run 020 |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 20 of 20 | 28 of 30 (93%), 20 of 20 | sign-off mutants, run 020 |
@@ -108,8 +108,10 @@ Open:
 - An APB access to the core can wait more than the 32 `pclk` cycles that the interface states
   under eviction churn (41 in one run, up to 109 in a harsher one), and no run checks it
   (Mirepoix-TXS verification, section What is not checked).
-- The sign-off DRC ran the deck on 98 of the die's 486 windows, which the command draws by
-  seed; the other windows were not checked in run 020.
+- The sign-off DRC runs the deck on 98 of the die's 486 windows, drawn by seed. Eleven more
+  draws on the frozen database passed too, and with the sign-off's own draw they covered 342
+  windows; 110 other windows, and the 34 wholly over SRAMs, were never checked
+  (`runs/020-whole-signoff.rst`, section DRC windows).
 - Two mutants survive (the hot set's root clock gate enable stuck at 1, and one term of an
   R2T list's next-work logic); an argument that neither changes a port is in Mirepoix-TXS
   verification, section Coverage and mutants, but no proof or test settles them.
