@@ -423,8 +423,8 @@ Limitations and open items
 
 - Both databases are signed off: SIGNOFF PASS for the frozen and the ECO configuration in
   run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
-- The release runs (the sign-off command's release bars) have not been run on either
-  database.
+- Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's
+  release bars in run 021.
 - The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed.
   With eleven more draws on the frozen database (run 020), 342 windows passed; 110 windows
   elsewhere, and the 34 wholly over SRAMs, were never checked.

@@ -277,4 +277,5 @@ rerouted nets, had only its sign-off's own draw.
 Not run
 -------
 
-The release runs (``make signoff SIGNOFF_RELEASE=1``) were not run in this run.
+The release runs (``make signoff SIGNOFF_RELEASE=1``) were not part of this run. Run 021 made
+them on the next commit, which holds this run's figures.

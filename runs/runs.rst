@@ -33,3 +33,4 @@ of each run that decided something is in this folder.
    "018 whole sign-off of both databases from a clean checkout (frozen run killed for memory after 3 hours)", dab12f8, "GDS, ECO, views, own checks, sign-off of both configurations", "+20.6 (sign-off); ECO +15.2 (sign-off)", 0, "+8.5 (sign-off FF); ECO +8.5", 0, "0 router (flow); sign-off not ended", "111,130 logic; ECO 111,131", "14,656"
    "019 whole sign-off of both databases, one at a time (ECO run cut off by the machine's shutdown)", c81921a, "GDS, ECO, own checks, frozen sign-off (SIGNOFF PASS)", +20.6 (sign-off), 0, +8.5 (sign-off FF), 0, "0 router, 0 judged deck markers", "111,130 logic; ECO 111,131", "14,656"
    "020 whole sign-off of both databases on a new machine", c81921a, "GDS, ECO, views, own checks, sign-off of both configurations (SIGNOFF PASS, both)", "+20.6 (sign-off); ECO +15.2 (sign-off)", 0, "+8.5 (sign-off FF); ECO +8.5", 0, "0 router, 0 judged deck markers", "111,130 logic; ECO 111,131", "14,656"
+   "021 release bars on both databases", 467b57b, "GDS, ECO, own checks, sign-off of both configurations with --release (SIGNOFF PASS, both)", "+20.6 (sign-off); ECO +15.2 (sign-off)", 0, "+8.5 (sign-off FF); ECO +8.5", 0, "0 router, 0 judged deck markers", "111,130 logic; ECO 111,131", "14,656"

@@ -22,7 +22,9 @@ sign-off ended in SIGNOFF PASS for the frozen database (`signoff/mirepoix_txs.to
 the kit-update ECO database (`signoff/mirepoix_txs_eco.toml`), and every own check passed on
 each. `signoff/pending` holds no row of the sign-off command's; its one row, under a key of
 the project's own, notes that the locked cells figure is twice the requirements'.
-The release runs (`--release`) have not been run, so release 1.0 is not made.
+Release 1.0 is commit 467b57b. In run 021 both configurations passed under the sign-off
+command's release bars (`--release`), each figure within 2% of `runs/signoff.csv`, and every
+own check passed on both databases again (`runs/021-release.rst`).
 
 The RTL is frozen at commit 4bd1688 (Mirepoix-TXS specification, section RTL freeze). The
 outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um
@@ -91,6 +93,7 @@ Closed (run 020, commit c81921a, unless named):
   banned cell, 1 of 111,130 cells changed against a budget of 11,113, with its record in
   `runs/eco_record.rst`.
 - SIGNOFF PASS on the ECO database, with every own check passing on it.
+- Release 1.0: both configurations pass under the release bars (run 021, commit 467b57b).
 - The hand-off views of both databases (`make views`), each timing
   model written with one corner loaded and from constraints without driving cells, read back
   and checked, and the integration notes.
@@ -103,8 +106,6 @@ Closed (run 020, commit c81921a, unless named):
   placed netlist with the RTL, and the floorplan, scan and pin order checks.
 
 Open:
-- Release 1.0: `signoff run --release` on each configuration. Both whole runs are recorded;
-  the release runs, about two and a half hours each here, have not been run.
 - An APB access to the core can wait more than the 32 `pclk` cycles that the interface states
   under eviction churn (41 in one run, up to 109 in a harsher one), and no run checks it
   (Mirepoix-TXS verification, section What is not checked).
@@ -130,7 +131,7 @@ SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: reference model tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes (about 6 minutes from RTL to GDS on 8 threads) |
 | `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure; `CHECK_LAYOUT=build/eco` with `CHECK_SPEF` and `CHECK_RULES` runs them on the ECO database |
-| `make signoff` | both databases to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 2.5 hours a database here, and up to 30 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | both databases to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 1.25 hours a database here in run 020, its largest process up to 21 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
 | `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
 | `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` |
 | `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed |
