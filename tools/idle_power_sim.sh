@@ -8,7 +8,7 @@ sources=$3
 dump=$4
 log=$5
 shift 5
-threads=4
+threads=${IDLE_POWER_SIM_THREADS:-4}
 
 # BUILD
 # Underscored names are traced too: the netlist names many cells and nets _NNNN_, and their pins
