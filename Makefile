@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco signoff-eco check-eco-budget eco-record
+    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,7 +147,7 @@ VIEWS_LOG := $(VIEWS_DIR)/log
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_INPUTS = FLOW_INPUT_DB=$(VIEWS_LAYOUT)/final.odb FLOW_VIEWS_DIR=$(VIEWS_DIR) \
-    $(if $(filter $(ECO_DIR),$(VIEWS_LAYOUT)),$(ECO_RULES))
+    $(if $(filter $(ECO_DIR) $(APB_DIR),$(VIEWS_LAYOUT)),$(ECO_RULES))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) \
     $(VIEWS_MODES:%=_%.sdc))
 
@@ -291,6 +291,101 @@ eco-record: check-eco-budget
 	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(ECO_DIR)/timing/$(reading)) \
 	    --rst $(ECO_RECORD) --csv $(ECO_RECORD:.rst=.csv) --command "make eco-record ECO_RUN=$(ECO_RUN)"
 
+# RELEASE 1.1: APB TURN ECO
+# The frozen RTL and testbench stay as released. The patches in eco/ are applied, in name order,
+# to a copy of rtl/ and tb/ in $(APB_SRC), which the 1.1 configuration names as its design
+# (design_eco_apb.json), and the copy is synthesized with the unchanged synthesis script into a
+# folder of its own.
+APB_DIR := build/eco_apb
+APB_SRC := $(APB_DIR)/src
+APB_PATCHES := $(sort $(wildcard eco/*.patch))
+APB_RTL = $(patsubst rtl/%,$(APB_SRC)/rtl/%,$(RTL))
+APB_SYNTH_DIR := $(APB_DIR)/synth
+
+apb-src: $(APB_SRC)/applied.txt
+
+$(APB_SRC)/inputs.md5: FORCE
+	@mkdir -p $(APB_SRC)
+	@scripts/stamp $@ $(RTL) $(wildcard tb/*.sv tb/models/*.v) $(APB_PATCHES)
+
+$(APB_SRC)/applied.txt: $(APB_SRC)/inputs.md5
+	rm -rf $(APB_SRC)/rtl $(APB_SRC)/tb
+	cp -r rtl tb $(APB_SRC)/
+	for patch in $(APB_PATCHES); do \
+	    echo "$$patch" >> $@.part; \
+	    patch -d $(APB_SRC) -p1 --no-backup-if-mismatch --batch < $$patch >> $@.part || { cat $@.part; exit 1; }; \
+	done
+	mv $@.part $@
+
+apb-synth: $(APB_SYNTH_DIR)/$(TOP).v
+
+$(APB_SYNTH_DIR)/inputs.md5: $(APB_SRC)/applied.txt FORCE
+	@mkdir -p $(APB_SYNTH_DIR)
+	@scripts/stamp $@ $(APB_RTL) constraints/func.sdc $(TOOL_FILES)
+
+$(APB_SYNTH_DIR)/$(TOP).v: $(APB_SYNTH_DIR)/inputs.md5
+	$(call run_synthesis,$(APB_SYNTH_DIR),$(APB_RTL),constraints/func.sdc)
+
+# The ECO starts from a copy of the release 1.0 database and adds the patch's register and gates
+# beside their pins, reconnects their nets and routes only those again (flow/eco_apb.tcl).
+# Timing is read in both modes before, on the 1.0 database and its extraction, and after.
+
+# apb_reading,NAME,DATABASE,SPEF,MODE
+define apb_reading
+$(call run_layout,flow/eco_timing.tcl,$(APB_DIR)/timing/$(1),FLOW_INPUT_DB=$(2) \
+    ECO_SPEF=$(3) ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_RULES) $(ECO_CORNERS))
+endef
+
+apb-layout: $(APB_DIR)/final.gds
+
+$(APB_DIR)/final/inputs.md5: $(ECO_DIR)/final.def $(APB_SYNTH_DIR)/$(TOP).v FORCE
+	@mkdir -p $(APB_DIR)/final
+	@scripts/stamp $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final/after.spef $(KIT_UPDATE_FILES) $(FLOW_COMMON) \
+	    flow/eco_apb.tcl flow/eco_timing.tcl
+
+$(APB_DIR)/final.def: $(APB_DIR)/final/inputs.md5
+	cp $(ECO_DIR)/final.odb $(APB_DIR)/final/start.odb
+	$(call run_layout,flow/eco_apb.tcl,$(APB_DIR)/final,FLOW_INPUT_DB=$(APB_DIR)/final/start.odb \
+	    ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_RULES) $(LAYOUT_CORNERS))
+	$(call apb_reading,before_func,$(APB_DIR)/final/start.odb,$(ECO_DIR)/final/after.spef,func)
+	$(call apb_reading,before_shift,$(APB_DIR)/final/start.odb,$(ECO_DIR)/final/after.spef,shift)
+	$(call apb_reading,after_func,$(APB_DIR)/final/final.odb,$(APB_DIR)/final/after.spef,func)
+	$(call apb_reading,after_shift,$(APB_DIR)/final/final.odb,$(APB_DIR)/final/after.spef,shift)
+	cp $(APB_DIR)/final/final.odb $(APB_DIR)/final.odb
+	cp $(APB_DIR)/final/final.def $(APB_DIR)/final.def
+
+$(APB_DIR)/final.gds: $(APB_DIR)/final.def scripts/write_gds.py
+	$(PYTHON) scripts/write_gds.py $(APB_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
+	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(APB_DIR)/gds.log 2>&1 || { cat $(APB_DIR)/gds.log; exit 1; }
+	mv $@.part $@
+
+# The ECO's routed netlist against the patched RTL, with the scan chains held in functional mode.
+apb-equiv: $(APB_DIR)/final.def
+	$(call run_equivalence,$(APB_DIR)/equiv,$(APB_DIR)/final/final.v,$(APB_SYNTH_DIR)/stages,$(APB_RTL))
+
+# APB ECO BUDGET
+# At most 1% of the release 1.0 database's logic cells may be added, removed, resized or moved,
+# counted as the kit-update budget is. The check must also reject a single moved cell in a
+# case of 20 cells, which the 10% budget accepts.
+check-apb-budget: $(APB_DIR)/final.def
+	$(PYTHON) scripts/eco_budget.py $(ECO_DIR)/final.def $(APB_DIR)/final.def --budget-pct 1 --csv $(APB_DIR)/changes.csv \
+	    > $(APB_DIR)/budget.txt || { cat $(APB_DIR)/budget.txt; exit 1; }
+	cat $(APB_DIR)/budget.txt
+	if $(PYTHON) scripts/eco_budget.py tests/cases/eco_budget_frozen.def tests/cases/eco_budget_one_move.def --budget-pct 1 \
+	    > $(APB_DIR)/budget_faults.txt; then echo "the 1% budget passed tests/cases/eco_budget_one_move.def"; exit 1; fi
+	grep "^FAIL" $(APB_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_one_move.expected
+
+# APB ECO RECORD
+# APB_RUN names the run in the record.
+APB_RUN ?= 022
+APB_RECORD := runs/eco_apb_record.rst
+
+apb-record: check-apb-budget
+	$(PYTHON) scripts/eco_record.py --kind apb-turn --run $(APB_RUN) --changes $(APB_DIR)/changes.csv \
+	    --repair $(APB_DIR)/final/eco.txt \
+	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(APB_DIR)/timing/$(reading)) \
+	    --rst $(APB_RECORD) --csv $(APB_RECORD:.rst=.csv) --command "make apb-record APB_RUN=$(APB_RUN)"
+
 # LAYOUT PICTURE
 picture: runs/layout.png
 
@@ -310,27 +405,43 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 
-# make signoff goes on with the ECO database: its own configuration, and every own check on
-# the ECO database. The two whole runs take turns, never side by side. SIGNOFF_ECO=0 leaves
-# the ECO out.
+# make signoff goes on with the ECO database of release 1.0 and then with the database of release
+# 1.1, each under its own configuration and followed by every own check on that database. The
+# whole runs take turns, never side by side. SIGNOFF_FROZEN=0, SIGNOFF_ECO=0 or SIGNOFF_APB=0
+# leaves one configuration out, so that a release can be run by configuration from clean
+# checkouts of one commit.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_FROZEN ?= 1
 SIGNOFF_ECO ?= 1
+SIGNOFF_APB ?= 1
 ECO_OWN_CHECKS := check-eco-budget check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 ECO_CHECK_LAYOUT := CHECK_LAYOUT=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final/after.spef \
+    CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
+APB_SIGNOFF_CONFIG := signoff/$(TOP)_eco_apb.toml
+APB_OWN_CHECKS := check-apb-budget check-utilization check-vt check-banned check-skew check-scan check-reset \
+    check-idle-power apb-equiv check-apb-bound check-r2t-invariant
+APB_CHECK_LAYOUT := CHECK_LAYOUT=$(APB_DIR) CHECK_SPEF=$(APB_DIR)/final/after.spef \
     CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
 # SIGNOFF_RELEASE=1 applies the release bars, under which nothing may stay open. A release run
 # compares its figures with the recorded ones, so it cannot record them too: record first.
 SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,$(if $(filter 1,$(SIGNOFF_RECORD)),--record))
 
-signoff: $(FLOW_DIR)/final.gds $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds)
+signoff: $(if $(filter 1,$(SIGNOFF_FROZEN)),$(FLOW_DIR)/final.gds) $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds) \
+    $(if $(filter 1,$(SIGNOFF_APB)),$(APB_DIR)/final.gds)
+	status=0; \
+	$(if $(filter 1,$(SIGNOFF_FROZEN)),$(MAKE) signoff-frozen || status=1;) \
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
+	$(if $(filter 1,$(SIGNOFF_APB)),$(MAKE) signoff-apb || status=1;) \
+	exit $$status
+
+signoff-frozen: $(FLOW_DIR)/final.gds
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || status=1; \
 	cat build/signoff/own_checks.log; \
-	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
 	exit $$status
 
 signoff-eco: $(ECO_DIR)/final.gds
@@ -339,6 +450,14 @@ signoff-eco: $(ECO_DIR)/final.gds
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_LAYOUT) > build/signoff/eco_own_checks.log 2>&1 || status=1; \
 	cat build/signoff/eco_own_checks.log; \
+	exit $$status
+
+signoff-apb: $(APB_DIR)/final.gds
+	mkdir -p build/signoff
+	status=0; \
+	signoff run $(APB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco_apb || status=1; \
+	$(MAKE) -k $(APB_OWN_CHECKS) $(APB_CHECK_LAYOUT) > build/signoff/eco_apb_own_checks.log 2>&1 || status=1; \
+	cat build/signoff/eco_apb_own_checks.log; \
 	exit $$status
 
 # FLOORPLAN AND SCAN RULES
@@ -442,7 +561,9 @@ test-model:
 # The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
 # the layout steps: the two halves take about the same time. The bench's log is printed once it
 # ends, so that its lines are not mixed with the layout's.
+# The patched copy of release 1.1 is made first, since both halves read it.
 ci: test-model
+	$(MAKE) apb-src
 	$(MAKE) -j2 ci-bench ci-layout
 
 ci-bench:
@@ -450,6 +571,9 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
 	    > build/signoff/ci_bench.log 2>&1 || { cat build/signoff/ci_bench.log; exit 1; }
 	cat build/signoff/ci_bench.log
+	signoff run $(APB_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_apb_bench \
+	    > build/signoff/ci_apb_bench.log 2>&1 || { cat build/signoff/ci_apb_bench.log; exit 1; }
+	cat build/signoff/ci_apb_bench.log
 
 ci-layout:
 	$(MAKE) -j1 place
@@ -461,8 +585,11 @@ ci-layout:
 	$(MAKE) -j1 equiv
 	$(MAKE) -j1 check-floorplan
 	$(MAKE) -j1 check-pin-order
+	$(MAKE) -j1 apb-equiv
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+include eco/mutants.mk
+include eco/bound.mk

@@ -5,8 +5,6 @@ import csv
 import re
 import sys
 
-BUDGET_SHARE = 0.10
-
 # What is counted
 # Logic cells count, tie cells and clock buffers included: each carries a net of the signed-off
 # netlist. Fillers and decaps are not counted, because they carry no logic and the ECO takes
@@ -78,6 +76,8 @@ def main():
     parser.add_argument("frozen_def")
     parser.add_argument("eco_def")
     parser.add_argument("--csv", help="writes each counted change")
+    parser.add_argument("--budget-pct", type=float, default=10.0,
+                        help="the share of the frozen logic cells that may change")
     args = parser.parse_args()
 
     failures = []
@@ -118,13 +118,13 @@ def main():
 
     counted = sum(1 for cell in frozen.values() if kind(cell[0]) == "logic")
     not_counted = {key: sum(1 for cell in frozen.values() if kind(cell[0]) == key) for key in ("fill", "tap", "macro")}
-    limit = int(BUDGET_SHARE * counted)
+    limit = int(args.budget_pct * counted / 100.0)
     by_kind = {change: sum(1 for item in changes if item[1] == change) for change in ("added", "removed", "resized", "moved")}
     print(f"frozen {len(frozen)} instances: {counted} logic cells counted, not counted {not_counted['fill']} "
           f"fillers and decaps, {not_counted['tap']} taps, {not_counted['macro']} macros")
     print("changes " + ", ".join(f"{change} {count}" for change, count in by_kind.items()))
     print(f"changed {len(changes)} of {counted} logic cells ({100.0 * len(changes) / max(counted, 1):.2f}%), "
-          f"limit {limit} ({100 * BUDGET_SHARE:.0f}%)")
+          f"limit {limit} ({args.budget_pct:g}%)")
     if len(changes) > limit:
         failures.append(f"{len(changes)} changed logic cells, over the limit of {limit}")
 

@@ -11,6 +11,22 @@ INLINE_CHANGES = 40
 SUMMARY_LINE = re.compile(r"^(\S+) \((\S+)\)\s+(\S+) \((\S+)\)\s+(-?\d+(\.\d+)?)$")
 MACRO = re.compile(r"^fakeram")
 
+INTROS = {
+    "kit-update": ("Kit update ECO", [
+        "Run {run} applied the kit update to the frozen routed database: M1 to M7 capacitance",
+        "x1.10 in the layer RC and the extraction rules, and FA, HA, XOR2xp5 and XNOR2xp5 barred in",
+        "the three Vt. Timing was read with the updated extraction on the frozen database (before)",
+        "and on the repaired one (after), setup at SS and hold at FF.",
+    ]),
+    "apb-turn": ("APB turn ECO (release 1.1)", [
+        "Run {run} applied the APB turn change of release 1.1 to the release 1.0 ECO database: one",
+        "register and its gates added beside their pins, the victim valid nets of the eviction",
+        "choice moved to the new gates, and only the touched nets routed again. Timing was read with",
+        "the kit update's extraction on the 1.0 ECO database (before) and on the 1.1 database",
+        "(after), setup at SS and hold at FF.",
+    ]),
+}
+
 
 def read_timing(folder):
     figures = {}
@@ -71,6 +87,7 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
     parser.add_argument("--command", required=True)
+    parser.add_argument("--kind", choices=sorted(INTROS), default="kit-update")
     args = parser.parse_args()
 
     try:
@@ -97,17 +114,10 @@ def main():
         writer.writeheader()
         writer.writerows(changes)
 
-    lines = [f".. {generated}", "", "Kit update ECO", "==============", ""]
-    lines += [
-        f"Run {args.run} applied the kit update to the frozen routed database: M1 to M7 capacitance",
-        "x1.10 in the layer RC and the extraction rules, and FA, HA, XOR2xp5 and XNOR2xp5 barred in",
-        "the three Vt. Timing was read with the updated extraction on the frozen database (before)",
-        "and on the repaired one (after), setup at SS and hold at FF.",
-        "",
-        "Timing",
-        "------",
-        "",
-    ]
+    title, intro = INTROS[args.kind]
+    lines = [f".. {generated}", "", title, "=" * len(title), ""]
+    lines += [line.format(run=args.run) for line in intro]
+    lines += ["", "Timing", "------", ""]
     rows = []
     for mode in ("func", "shift"):
         before = readings[f"before_{mode}"]
@@ -137,8 +147,9 @@ def main():
     vt_swaps = sum(1 for change in changes if change["change"] == "resized"
                    and change["master_before"].rsplit("_", 1)[0] == change["master_after"].rsplit("_", 1)[0])
     lines += ["Changes", "-------", ""]
-    lines += [f"The repair reported {repair.get('changed_cells', '?')} cells added, resized or moved, "
-              f"{repair.get('banned_swapped', '?')} banned cells replaced and the wires of "
+    swapped = f"{repair['banned_swapped']} banned cells replaced and " if "banned_swapped" in repair else ""
+    lines += [f"The {'repair' if args.kind == 'kit-update' else 'ECO stage'} reported {repair.get('changed_cells', '?')} cells added, resized or moved, "
+              f"{swapped}the wires of "
               f"{repair.get('nets_rerouted', '?')} nets routed again. The DEFs compare as follows "
               f"(logic cells only; fillers, taps and macros are not counted):", ""]
     lines += table([[kind, str(by_kind.get(kind, 0))] for kind in ("added", "removed", "resized", "moved")]
