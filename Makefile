@@ -10,7 +10,7 @@ include tools/sim.mk
 
 .PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record
+    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record compare-models
 .DELETE_ON_ERROR:
 
 all: place
@@ -209,6 +209,20 @@ $(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.
 	grep "^FAIL" $(VIEWS_FAULTS)/check.log | cut -d: -f1 | diff - tests/cases/views_faults.expected
 	ls -l $(VIEW_FILES) >> $@.part
 	mv $@.part $@
+
+# MODEL CHANGES
+# The timing models of release 1.1 against those of release 1.0, corner by corner, once make views
+# has written both (VIEWS_LAYOUT=build/eco and build/eco_apb). The comparison must also reject a
+# cut model.
+compare-models:
+	for corner in $(VIEWS_CORNERS); do \
+	    echo "$$corner"; \
+	    $(PYTHON) scripts/compare_models.py build/views/eco/$(TOP)_$$corner.lib build/views/eco_apb/$(TOP)_$$corner.lib || exit 1; \
+	done > build/views/compare_models.txt
+	cat build/views/compare_models.txt
+	head -c 300000 build/views/eco/$(TOP)_TT.lib > build/views/cut_model.lib
+	if $(PYTHON) scripts/compare_models.py build/views/cut_model.lib build/views/eco_apb/$(TOP)_TT.lib > /dev/null; then \
+	    echo "the model comparison passed a cut model"; exit 1; fi
 
 # KIT UPDATE
 # The updated layer RC, extraction rules and banned cells are derived from the installed kit
