@@ -8,9 +8,9 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model ci-bench ci-apb-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record compare-models
+    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record compare-models drc-windows
 .DELETE_ON_ERROR:
 
 all: place
@@ -474,6 +474,17 @@ signoff-apb: $(APB_DIR)/final.gds
 	cat build/signoff/eco_apb_own_checks.log; \
 	exit $$status
 
+# DRC WINDOWS
+# The sign-off DRC draws 98 of the die's windows a run, and signoff run --only drc --seed N
+# draws others. DRC_RUNS names the run folders whose window clips are placed on the grid, and
+# DRC_LAYOUT the layout whose SRAMs mark the windows that hold no drawn cell.
+DRC_LAYOUT ?= $(APB_DIR)
+DRC_RUNS ?= build/signoff/eco_apb
+
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_LAYOUT)/final.def --lef-folder $(PLATFORM_DIR)/lef \
+	    --die 267.30 178.20
+
 # FLOORPLAN AND SCAN RULES
 # The check also runs on a floorplan with planted faults, which it must reject with exactly
 # the expected findings.
@@ -573,18 +584,21 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
 # The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
-# the layout steps: the two halves take about the same time. The bench's log is printed once it
+# the layout steps, and so does the bench of release 1.1. The bench's log is printed once it
 # ends, so that its lines are not mixed with the layout's.
-# The patched copy of release 1.1 is made first, since both halves read it.
+# The patched copy of release 1.1 is made first, since two of the three parts read it.
 ci: test-model
 	$(MAKE) apb-src
-	$(MAKE) -j2 ci-bench ci-layout
+	$(MAKE) -j3 ci-bench ci-apb-bench ci-layout
 
 ci-bench:
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
 	    > build/signoff/ci_bench.log 2>&1 || { cat build/signoff/ci_bench.log; exit 1; }
 	cat build/signoff/ci_bench.log
+
+ci-apb-bench:
+	mkdir -p build/signoff
 	signoff run $(APB_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_apb_bench \
 	    > build/signoff/ci_apb_bench.log 2>&1 || { cat build/signoff/ci_apb_bench.log; exit 1; }
 	cat build/signoff/ci_apb_bench.log

@@ -353,3 +353,175 @@ otherwise.
        001, 002 and 006
      - run 001, whole sign-off of run 006
      - closed
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the release 1.0 database that gives a waiting
+APB access to the core its turn before an eviction (Mirepoix-TXS specification,
+section APB wait bound). Rows R11-1 to R11-5 are faults found in the plan for the
+release, rows C-1 to C-3 were found by the operation choice model (Protocol
+models, section Operation choice model), and rows RV-1 on come from a review of
+the change by a reviewer with no part in it, who had the requirements, the
+specification and the patch. Run 022 is the whole sign-off of the 1.1
+configuration (``runs/022-release-1.1-record.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R11-1
+     - The R2T list's surviving mutant changes ``work_next`` only when an append
+       meets a refill while that list's fetch is in flight, which looks
+       unreachable, so no directed test can catch it. The clock gate's mutant
+       changes no port, so no bench run can catch it either.
+     - serious
+     - the gate's mutant is caught by the idle power check with the hot set's
+       root gate enable tied high. The R2T term is proved unreachable and the
+       invariant is an assertion in the 1.1 RTL, and the mutant stays a listed
+       survivor with that reason.
+     - ``make check-gate-mutant`` (36.2% against 15%, fails as required),
+       ``make check-r2t-invariant``, the assertion in every bench run of run
+       022
+     - closed
+   * - R11-2
+     - The testbench already has the sign-off command's twelve runs, so a
+       thirteenth run for the bound would fail ``design``.
+     - serious
+     - the churn case is a phase of the apb run, in the testbench patch, and the
+       bench stays at twelve runs (4.4 s one after another, against 40 s)
+     - ``make check-apb-bound`` (1.0 RTL fails at 101, 1.1 passes at 8); run
+       022 ``bench`` and goal ``bench_apb_wait_pclk``
+     - closed
+   * - R11-3
+     - Three whole sign-offs with ``--record`` and a fourth with ``--release``
+       take about six hours, and DRC draws beside them would not fit.
+     - serious
+     - only the 1.1 configuration is recorded, in a run of its own, and the 1.0
+       rows stand. The release run may be split by configuration across clean
+       checkouts of one commit. DRC draws run only on an idle machine.
+     - run 022 (record); the release runs
+     - open until the release runs
+   * - R11-4
+     - A copy of the ECO configuration would name the 1.0 synthesis as its
+       netlist, so gate simulation and equivalence would judge the wrong
+       netlist, and the 1.1 record would overwrite the kit update's record.
+     - moderate
+     - the patched RTL is synthesized with the unchanged script into
+       ``build/eco_apb/synth``, which ``signoff/mirepoix_txs_eco_apb.toml``
+       names, and the ECO record has files of its own
+       (``runs/eco_apb_record.rst``)
+     - run 022 ``gatesim`` and ``equiv``; ``make apb-equiv``
+     - closed
+   * - R11-5
+     - The pipeline model has no eviction, refill or APB access, so it cannot
+       fail on the 1.0 order. A bound of a turn plus the crossings leaves out the
+       6 to 7 ``pclk`` that a core access takes with no wait.
+     - moderate
+     - the operation choice model counts ``request_pending`` against 221 cycles,
+       derived from every fixed wait state, and the planted 1.0 order fails it
+     - ``make -C model all`` (fault 1 caught)
+     - closed
+   * - C-1
+     - A dequeue waits in DEQUEUE_REFILL for ``claim_pending``, which each of up
+       to 31 chained cold claims keeps set. With one or two same-bank stalls a
+       refill, the sequencer is held for up to 184 cycles and a waiting access
+       misses the bound. With 40 or more entries it misses even without stalls.
+     - serious
+     - leave DEQUEUE_REFILL when its own refill is taken. Not in release 1.1,
+       whose bound holds only without such stalls.
+     - model finding ``choice_stalls`` and ``choice_entries``
+     - open
+   * - C-2
+     - An access to a filling entry looks it up again every 5 cycles, and
+       ``request_block`` holds the refill in four of them. A cold update to the
+       same bank issued two cycles before the fifth stalls the refill there, so
+       a grant stream in that phase keeps the access waiting without limit.
+     - serious
+     - hold a retried lookup in IDLE until the refill is taken. Not in release
+       1.1.
+     - model finding ``choice_retry``
+     - open
+   * - C-3
+     - ``evict_turn`` gives an eviction the first turn after a response, but the
+       handshake's gap between a response and the next request (over 50 cycles)
+       already serves a waiting eviction, so the turn only adds one eviction
+       (20 cycles) to an access's wait.
+     - minor
+     - none needed. The bound counts that eviction, and the turn still guards a
+       faster requester.
+     - model runs ``choice_wait`` and ``choice_evict``
+     - closed
+   * - RV-1
+     - ``presetn`` while a core access waits in the core resets the APB side
+       only, so the dropped access runs on in the core. A core access in the
+       first ``pclk`` cycle after release is taken only after the dropped one
+       answers, and then waits behind the turn eviction too: with a dropped
+       access held 192 cycles, the new one waits about 150 cycles more than its
+       own 192, far over 221.
+     - moderate
+     - none in release 1.1. The specification states the case (section APB
+       wait bound). Dropping a request whose requester is gone while it is
+       still in IDLE would end it.
+     - none; the resets run makes its first access after ``presetn`` to a local
+       register
+     - open
+   * - RV-2
+     - A link write waits while its bank is read every cycle (section Known
+       weaknesses). An append to the victim held in stage C for link room keeps
+       the eviction's quiet wait open, and a refill that needs a link place
+       waits too, so an access behind that eviction or that refill can wait
+       past the bound.
+     - moderate
+     - none in release 1.1; stated in the specification (section APB wait
+       bound). Giving a queued link write its bank after a fixed wait would end
+       it.
+     - none
+     - open
+   * - RV-3
+     - The model's counterexamples were described as testbench cases, but only
+       the churn case was written, so the misses C-1 and C-2 were never seen in
+       RTL simulation.
+     - moderate
+     - directed cases for C-1 and C-2 behind plusargs of the apb run, kept as
+       listed misses outside the twelve runs
+     - ``make check-apb-misses`` (Mirepoix-TXS verification, section Release
+       1.1)
+     - open
+   * - RV-4
+     - The churn phase checks only that CTX_STATE bits [15:7] are 0, with no
+       quantum or limit write and read-back and no STALE_RELEASES or DEFAULT
+       access under churn.
+     - minor
+     - none in release 1.1; listed under What is not checked
+     - none
+     - open
+   * - RV-5
+     - A turn left set never causes an eviction, since ``evict_go`` still needs
+       ``evict_needed``, and ``evict_close`` and ``cfg_done`` never fall in one
+       cycle. The turn also serves an eviction that no stalled append waits
+       for, which costs a request up to 20 cycles.
+     - minor
+     - none; the bound counts that eviction
+     - ``choice_wait``, ``choice_evict``
+     - closed
+   * - RV-6
+     - Cases worked through with no fault: an access arriving in each eviction
+       state; an access to a connection being evicted, refilled or appended to,
+       or on the waiting list; hot readout against bank path; a request against
+       a dequeue and a speculative read; STALE_RELEASES and DEFAULT accesses;
+       core reset during a waiting access; eviction starvation and header rate;
+       the fixed part and the 221-cycle budget (about 9 cycles pessimistic,
+       since the completing edge lies on the ``pclk`` grid); the ECO's gate form
+       of the choice.
+     - none
+     - none
+     - ``choice_wait``, ``choice_data``, the apb and resets runs, ``make
+       apb-equiv``
+     - closed

@@ -352,8 +352,9 @@ Views
 ``make views`` writes the views of a routed layout into ``build/views/frozen/`` and reads each
 one back. ``VIEWS_LAYOUT`` names another layout's folder, which must hold ``final.odb``,
 ``final.def`` and ``final/final.v``. The ECO database is taken with
-``make views VIEWS_LAYOUT=build/eco``, and its views go to ``build/views/eco/``. No view is
-committed.
+``make views VIEWS_LAYOUT=build/eco``, and its views go to ``build/views/eco/``. The release
+1.1 database is taken with ``make views VIEWS_LAYOUT=build/eco_apb`` (``build/views/eco_apb/``).
+No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +419,33 @@ frozen database's views measure:
    * - ``mirepoix_txs_func.sdc``, ``_shift.sdc``
      - 396,347, 396,794
 
+Release 1.1
+-----------
+
+Release 1.1 changes one choice in the context pipeline by a functional ECO on the release 1.0
+database: a waiting APB access to the core goes before an eviction, and after each answer one
+eviction goes first (Mirepoix-TXS specification, section APB wait bound). The ECO added seven
+cells and routed 17 nets again (``runs/eco_apb_record.rst``), and run 022 signed the database
+off with its own configuration (``signoff/mirepoix_txs_eco_apb.toml``).
+
+For integration nothing changes but the wait of a core access:
+
+- ports, pins, pin order, outline and abstract are those of 1.0. The LEF of the 1.1 views is
+  byte for byte the 1.0 ECO database's, and so are both modes' constraints.
+- the timing models differ by rounding only. ``make compare-models`` found the same
+  structure in every model and changed values of at most 0.021 ps at SS, 0.010 ps at TT and
+  0.012 ps at FF (the minimum period of ``clk`` and one ``win_ready`` arc), and the cell area
+  grew by 0.85 um2.
+- an APB access to the core waits at most 32 ``pclk`` cycles where no same-bank stall delays
+  a refill, no grant stream stalls the refill that an access waits for, no link write waits
+  for its bank and no access was dropped by ``presetn``. The testbench's churn case gives 8
+  wait states on 1.1 against 101 on 1.0, and the specification's model gives at most 28.
+  The cases outside those conditions are open (section Limitations and open items).
+
+The views of the 1.1 database measure the same as the 1.0 ECO database's within 0.1%
+(``mirepoix_txs.gds`` 195,647,928 bytes, ``mirepoix_txs.v`` 38,882,086, each SPEF
+183,680,391).
+
 Limitations and open items
 --------------------------
 
@@ -425,6 +453,8 @@ Limitations and open items
   run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
 - Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's
   release bars in run 021.
+- The release 1.1 database is signed off in run 022 (commit df15976). Its release bars have
+  not run yet.
 - The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed.
   With eleven more draws on the frozen database (run 020), 342 windows passed; 110 windows
   elsewhere, and the 34 wholly over SRAMs, were never checked.
@@ -446,9 +476,14 @@ Limitations and open items
   name a different one after each routing.
 - The pin order file is written for the frozen outline. A new outline needs it written again,
   and the floorplan stops on a pin whose die edge is not the die's own.
-- An APB access to the core can wait longer than the 32 ``pclk`` cycles that Mirepoix-TXS
-  interface states: a CTX_STATE read took 41 wait states under eviction churn, and up to 109
-  when 96 emptied entries were evicted one after the other, because the context serves a
-  pending eviction before an APB request. No run checks this case (Mirepoix-TXS verification,
-  section What is not checked). A bridge with a time-out of 32 ``pclk`` cycles would cut such an
+- Release 1.0: an APB access to the core can wait longer than the 32 ``pclk`` cycles that
+  Mirepoix-TXS interface states. A CTX_STATE read took 41 wait states under eviction churn,
+  and 101 in the churn case of release 1.1's testbench, because the context serves a pending
+  eviction before an APB request. A bridge with a time-out of 32 ``pclk`` cycles would cut
+  such an access. Release 1.1 fixes the common case.
+- Release 1.1: the wait is still unbounded when refills of a chain of cold claims take
+  same-bank stalls, when a grant stream stalls the refill of an entry that an access waits
+  for, when a link write waits for its bank, or for the first core access after ``presetn``
+  dropped one that waited in the core (Mirepoix-TXS specification, section APB wait bound).
+  Software that polls context registers under heavy cold traffic should allow for a cut
   access.

@@ -645,6 +645,10 @@ These are known in the built core and are not fixed:
   the rounds, because waiting connections take entries only as entries free.
 - Overlapping core and APB resets restart the generation at 0 (section Transfer
   tags and releases).
+- Release 1.1 bounds an APB access to the core only where no same-bank stall
+  delays a refill of a claim chain, no grant stream stalls the refill of an
+  entry that an access waits for, no link write waits for its bank, and no
+  access was dropped by ``presetn`` (section APB wait bound).
 
 Output stage and back-pressure
 ------------------------------
@@ -679,6 +683,95 @@ DEFAULT_QUANTUM and DEFAULT_R2T_LIMIT are also kept as a copy in the core, which
 the sweep uses. The APB side sends both again after every core reset, and
 STATUS[0] is set only once both have arrived, so that the core copy matches the
 APB copy before any context access is served.
+
+APB wait bound
+--------------
+
+An access to the core must end within the 32 ``pclk`` cycles of wait that
+Mirepoix-TXS interface, section APB registers, allows, which is 256 ns counted
+from the edge where an access with no wait would end. The wait has a fixed part
+and a wait for a turn in the context pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``clk``
+     - ``pclk``
+   * - request synchronizer, phase and two flops
+     - 2
+     -
+   * - ``cfg_valid``, then ``request_pending``
+     - 2
+     -
+   * - lookup, bank read or entry readout, response (IDLE to RESPOND)
+     - 9
+     -
+   * - ``acknowledge`` after ``cfg_done``
+     - 1
+     -
+   * - acknowledge synchronizer, phase and two flops
+     -
+     - 2
+   * - ``response_valid``, ``apb_ready`` and the completing edge
+     -
+     - 3
+
+The fixed part is 14 ``clk`` and 5 ``pclk`` cycles, 53.3 ns or 6.7 ``pclk``
+cycles (6.9 with two issue stalls of the bank read). An access whose
+``request_pending`` lasts P core cycles ends within (P + 5) x 0.952 ns + 40 ns,
+so P may be at most 221 cycles. That leaves at most 210 core cycles, about 25
+``pclk`` cycles, for the wait for a turn.
+
+In release 1.0 the sequencer's IDLE state served a needed eviction before a
+waiting request. Under eviction churn every eviction went first, each taking
+11 to 20 cycles, so the wait for a turn had no bound (101 ``pclk`` wait states
+in the apb run's churn phase on the 1.0 RTL).
+
+Release 1.1 changes the choice in IDLE:
+
+- a waiting request goes before an eviction,
+- after each response (``cfg_done``) one eviction goes first, even before a
+  request that arrives meanwhile (``evict_turn``, cleared when an eviction
+  closes its entry),
+- apart from that one, no eviction starts while a request waits, also while it
+  waits for a refill to end.
+
+An eviction start clears the turn, and only a response sets it again, so at
+most one eviction precedes a request: either the one in progress when it
+arrives, or the one that has the turn. Evictions cannot starve either, because
+the handshake allows one request at a time and the IDLE cycles after each
+response serve a waiting eviction.
+
+The operation choice model (Protocol models, section Operation choice model)
+counts the cycles of ``request_pending`` against the 221. With no same-bank
+stall of a refill, the worst case is 192 cycles, at most 28 wait states: a
+dequeue that waits in DEQUEUE_REFILL while 31 cold appends claim entries one
+after the other, two lookups that find the entry filling, the eviction that has
+the turn, a refill and the access with both issue stalls. An eviction starts at
+most 170 cycles after it is needed. The 1.0 order, planted in the model, misses
+the bound.
+
+The bound does not hold without that assumption, and these cases stay open in
+release 1.1:
+
+- Each refill of a claim chain can take up to two same-bank issue stalls. With
+  31 chained claims, DEQUEUE_REFILL then holds the sequencer for 184 cycles,
+  because it waits for ``claim_pending``, which each chained claim keeps set.
+  With 40 or more entries the bound is missed even without stalls. Leaving
+  DEQUEUE_REFILL when its own refill is taken would end both.
+- An access to a filling entry looks it up again every 5 cycles.
+  ``request_block`` holds the refill in four of them, and a cold update to the
+  same bank issued two cycles earlier can stall it in the fifth, so a grant
+  stream in that phase keeps the access waiting. Holding a retried lookup in
+  IDLE until the refill is taken would end it.
+- A link write waits while its bank is read every cycle (section Known
+  weaknesses). An append to the victim held for link room keeps the eviction's
+  quiet wait open, and a refill that needs a link place waits too, so an access
+  behind either can wait past the bound.
+- ``presetn`` resets only the APB side, so an access dropped while it waits in
+  the core runs on there. A core access in the first ``pclk`` cycle after
+  release is taken only after the dropped one answers, and can wait for both.
 
 Resets
 ------

@@ -400,19 +400,20 @@ The same sign-off run measured coverage and mutants on these runs:
   meets an R2T pick, no credit seen after a charge) and the victim order case
   one (bit 1 of the out-of-round victim stuck at 1).
 
-The two survivors change no port in any legal input sequence:
+The two survivors change no port in any legal input sequence, and release 1.1
+answers each with a check of its own (section Release 1.1):
 
 - ``ENA`` of the hot set's root clock gate stuck at 1, which only adds clock
   edges while the regions sleep. Sleep begins 32 cycles after the last input
   valid, APB request and entry with work, so the hot set's inputs are still by
   then, and a transfer wakes the regions in time for its first edge. STATUS[2]
   comes from the idle controller's own enable, not from the gate, and the
-  interface shows sleep nowhere else. This is an argument, not a proof, and
-  the sign-off command's own proof did not finish.
+  interface shows sleep nowhere else. The idle power check catches it.
 - ``append`` stuck at 0 in the R2T list's ``work_next`` of entry 9. The term
   differs only for an append during a refill of a list whose pop is still in
   flight, and a list is refilled only after its entry was freed, which waits
-  until no fetch is in flight.
+  until no fetch is in flight. That case is proved unreachable, and the 1.1 RTL
+  asserts it, so the mutant stays a survivor for that reason.
 
 Every transfer and header, by cycle, of all twelve runs is the same with each of
 the two mutants as without, in the sign-off command's mutant build.
@@ -463,6 +464,125 @@ Earlier RTL also gave a weight ratio of 6.75 for quanta of 40,960 and 4,096,
 where the reference model gives 10.1 for the same backlogged input, and a
 deficit of 0 for a hot connection blocked by credit, where the round advance
 gives it its quantum.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the context pipeline's choice between an eviction and a
+waiting APB request (Mirepoix-TXS specification, section APB wait bound). The
+RTL and testbench changes are patches that make applies to a copy of the frozen
+sources, and the frozen testbench stays as released.
+
+APB wait bound
+~~~~~~~~~~~~~~
+
+The apb run ends with an eviction churn phase. DEFAULT_QUANTUM is set to 48 and
+the core is reset, then connections 600 to 695 are fed one completion at a
+time, so nearly every completion is a cold append whose entry empties after one
+header and is evicted at once (about one eviction every 13 cycles). For 6,000
+cycles CTX_STATE is read back to back, with CTX_CONN moved to the next
+connection every eight reads, and the run then drains and checks the contexts
+of connections 600, 647 and 695. Every core access in the run is held to the
+32 ``pclk`` wait states of Mirepoix-TXS interface, section APB registers, and
+the run prints the longest as ``FIGURE apb_wait_pclk``, which the 1.1
+configuration bounds as a goal.
+
+``make check-apb-bound`` runs the apb run in the four-state simulator twice. On
+a copy of the release 1.0 RTL with only the testbench patch it must fail on a
+wait above 32, and on the 1.1 sources it must pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - result
+     - ``apb_wait_pclk``
+   * - release 1.0 RTL, testbench patch only
+     - fails, 7 accesses between 95 and 101 wait states
+     - 101
+   * - release 1.1 sources
+     - passes
+     - 8 (6 before the churn phase)
+
+The check rejected 13 doctored logs (a missing, doubled or unparsed figure
+line, no verdict, a crash or time-out status, no status file, a 1.1 wait of 33,
+a 1.0 run that passes or fails for another reason, and the 1.0 log given as
+1.1). The apb run grew from 7,045 to 14,666 cycles. In the sign-off command's
+Verilator build the twelve runs take 4.4 seconds one after another, against the
+40 seconds that the bench allows.
+
+The harsher case's 109 wait states were not reproduced. The phase reaches 101
+on the 1.0 RTL, completing only 9 reads in 6,000 cycles. The figure of 8 on 1.1
+comes from one traffic pattern and one seed, so it does not prove the bound.
+The operation choice model does (Protocol models, section Operation choice).
+Inside the phase, CTX_STATE is only checked for bits [15:7] being 0.
+
+Refill invariant
+~~~~~~~~~~~~~~~~
+
+A refill of a list never meets a pop of that list in flight. Each list of each
+hot-set entry asserts this in ``txs_hotset_list`` at every rising edge of
+``clk_hot`` (``!core_rst_n || !(refill && fetch_q)``), so every bench run in
+both simulators checks it. Synthesis drops the assertion, and the netlist of
+the 1.1 RTL is the same as the one synthesized without it (86,878 cells,
+14,744 registers). A copy of the RTL in which the assertion fires at every
+refill failed all twelve runs in the sign-off command's Verilator build, and
+the refill run in the four-state simulator exited with status 1.
+
+``make check-r2t-invariant`` proves the invariant for entry 9 alone, from a
+core reset. Its inputs are free except for the rules of the pick, the hot set
+and the context:
+
+- the pick grants only an entry that is ready or in the round,
+- a claim takes only a free entry,
+- a refill goes only to the entry claimed last, which is still filling,
+  because only valid entries are offered as victims,
+- an entry is released only while it is closed and has no fetch in flight.
+  The context releases it with the eviction's readout, two cycles after the
+  quiet flag showed no fetch, and a closed entry is never ready.
+
+Under these rules, k-induction proves the invariant for both lists, and proves
+that the R2T list's ``work_next`` without its append term equals the list's own
+in every reachable state. One further property is proved with them: a free or
+filling entry has no fetch in flight. A cover reaches an R2T append that meets
+the refill of an entry that was picked, evicted and freed before, so the rules
+do not make the case vacuous. Where a release is allowed while a fetch is in
+flight, bounded model checking breaks both properties within 7 cycles (grant,
+evict, release, claim, refill), and the target requires that failure. The rules
+are read from the RTL, not proved on the whole hot set, and only entry 9 is
+proved, though the others differ only in the pop index, which is a free input
+here.
+
+Hot set clock gate
+~~~~~~~~~~~~~~~~~~
+
+The gate's mutant changes no port, only the idle block's power.
+``make check-gate-mutant`` plants it in the routed netlist: it follows each
+clock gate through the clock tree to the registers it drives, takes the one
+gate that clocks only the hot set (``u_gate_hot``, 6,699 registers), and ties
+its enable high. The idle power check then runs on that netlist, and the target
+passes only if the check measures both windows and fails on its ratio. On the
+1.1 database it took 8.6 minutes at two simulator threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.1 netlist
+     - load window (mW)
+     - idle window (mW)
+     - idle over load
+   * - as routed
+     - 42.393
+     - 2.855
+     - 6.7%, pass
+   * - hot set's gate held open
+     - 42.393
+     - 15.332
+     - 36.2%, fails against 15%
+
+In the idle window, sequential power rose from 1.688 to 10.246 mW and clock
+power from 1.063 to 4.982 mW. The idle power script takes its workload run from
+the frozen testbench, which the 1.1 patches leave unchanged for that run.
 
 Seen to fail
 ------------
@@ -620,9 +740,15 @@ What is not checked
   that connection are timed against the bound.
 - The time a connection evicted again spends in the FIFO is not bounded, and
   is not checked beyond the drain after the cold connections stop.
-- With the waiting phase's traffic and cold connections every 160 cycles, a
-  CTX_STATE read took 41 ``pclk`` wait states, above the 32 that
-  Mirepoix-TXS interface allows, because the context serves a pending eviction
-  before an APB request. With 96 connections at quantum 48 whose emptied
-  entries were evicted one after the other, reads took up to 109. The committed
-  cadence of 200 cycles stays within the limit, so no run checks this case.
+- On the release 1.0 RTL, with the waiting phase's traffic and cold
+  connections every 160 cycles, a CTX_STATE read took 41 ``pclk`` wait states,
+  above the 32 that Mirepoix-TXS interface allows, because the context serves a
+  pending eviction before an APB request. The frozen testbench does not check
+  this case. The apb run of release 1.1 does, and fails on the 1.0 RTL (section
+  Release 1.1).
+- In release 1.1, the churn phase checks only CTX_STATE bits [15:7] under
+  churn, with no quantum or limit write and read-back and no STALE_RELEASES or
+  DEFAULT access. No run checks a core access after ``presetn`` dropped one that
+  waited in the core, or an access behind a link write that waits for its bank,
+  both of which can exceed the bound (Mirepoix-TXS specification, section APB
+  wait bound).

@@ -147,7 +147,7 @@ def main():
     vt_swaps = sum(1 for change in changes if change["change"] == "resized"
                    and change["master_before"].rsplit("_", 1)[0] == change["master_after"].rsplit("_", 1)[0])
     lines += ["Changes", "-------", ""]
-    swapped = f"{repair['banned_swapped']} banned cells replaced and " if "banned_swapped" in repair else ""
+    swapped = f"{repair['banned_swapped']} banned cells replaced and " if "banned_swapped" in repair else "and "
     lines += [f"The {'repair' if args.kind == 'kit-update' else 'ECO stage'} reported {repair.get('changed_cells', '?')} cells added, resized or moved, "
               f"{swapped}the wires of "
               f"{repair.get('nets_rerouted', '?')} nets routed again. The DEFs compare as follows "

@@ -17,7 +17,8 @@ credit banks surround the hot set in the middle, and the builder is on the east.
 
 ## Status
 
-Both databases are signed off. In run 020, from a clean checkout of commit c81921a, the whole
+The release 1.1 database is signed off in run 022 (section Release 1.1), and both 1.0
+databases are signed off. In run 020, from a clean checkout of commit c81921a, the whole
 sign-off ended in SIGNOFF PASS for the frozen database (`signoff/mirepoix_txs.toml`) and for
 the kit-update ECO database (`signoff/mirepoix_txs_eco.toml`), and every own check passed on
 each. `signoff/pending` holds no row of the sign-off command's; its one row, under a key of
@@ -29,6 +30,44 @@ own check passed on both databases again (`runs/021-release.rst`).
 The RTL is frozen at commit 4bd1688 (Mirepoix-TXS specification, section RTL freeze). The
 outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um
 (47,633 um2).
+
+## Release 1.1
+
+Release 1.1 is a functional ECO on the release 1.0 database: a waiting APB access to the core
+now goes before an eviction, and after each answer one eviction goes first
+(Mirepoix-TXS specification, section APB wait bound). The RTL and testbench changes are the
+patches in `eco/`, which make applies to a copy of the frozen sources in `build/eco_apb/src`.
+The frozen RTL, constraints and scripts are unchanged, and make still rebuilds both 1.0
+databases. The copy is synthesized with the unchanged script into `build/eco_apb/synth`, and
+a scripted stage (`flow/eco_apb.tcl`) adds seven cells to a copy of the 1.0 ECO database and
+routes only their 17 nets again. Run 022 (commit df15976, `runs/022-release-1.1-record.rst`)
+signed the database off with its own configuration, `signoff/mirepoix_txs_eco_apb.toml`, and
+recorded it.
+
+| target | specification | release 1.1 database | source |
+|---|---|---|---|
+| APB core access wait | at most 32 `pclk` cycles | 8 in the apb run's churn phase (1.0 RTL: 101); at most 28 by the operation choice model, under its assumptions | sign-off bench goal `apb_wait_pclk`, run 022; `make check-apb-bound`; `make -C model all` |
+| setup at SS, hold at FF, both modes | slack >= 0 | +15.2 / +617.2 ps setup, +8.5 ps hold | sign-off slack, run 022 |
+| ECO budget | at most 1% of 111,131 logic cells (1,111) | 7 added, none removed, resized or moved | own check, run 022 |
+| banned cells | none | 0 | own check, run 022 |
+| frozen against 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 0 changes beyond the ECO's cells | sign-off frozen, run 022 |
+| core clock skew | at most 60 ps | 57.2 / 49.8 / 45.4 ps at SS / TT / FF | own check, run 022 |
+| scan shift | every chain flushes | 14,728 flops on 17 chains, the new register among them, all pass | own check, run 022 |
+| static IR drop, idle power | at most 3%, at most 15% | 1.755% / 1.475%; 6.7% | sign-off ir and own check, run 022 |
+| equivalence | ECO netlist equal to the patched RTL | pass | own check (`make apb-equiv`) and sign-off equiv, run 022 |
+| coverage, mutants | 90%; 85% and 70% | lines 98.56%, branches 97.80%; 28 of 30 and 20 of 20 | sign-off, run 022 |
+| clock gate mutant | caught | idle power 36.2% with the hot set's gate held open, against 15%: caught | `make check-gate-mutant` |
+| R2T term mutant | caught or proved unreachable | unreachable by induction, asserted in the 1.1 RTL and checked in every bench run | `make check-r2t-invariant`, run 022 |
+| timing models against 1.0 | reported | at most 0.021 ps apart; LEF and constraints the same | `make compare-models` |
+
+Open in release 1.1: the release bars have not yet run on the three configurations. The
+operation choice model and the review of the change found cases where an access still waits
+past 32 `pclk` cycles (refills of a claim chain with same-bank stalls, a grant stream that
+stalls the refill an access waits for, a link write that waits for its bank, and the first
+core access after `presetn` dropped one in the core); they are listed in the specification,
+section APB wait bound, and in `doc/design_review.rst` (rows C-1, C-2, RV-1 to RV-4), and no
+testbench run reaches them yet. The DRC windows of the 1.1 database have had only the
+sign-off's own draw.
 
 ## Targets and results
 
@@ -72,8 +111,9 @@ layout (the same cell counts, slacks and layout picture).
 ## What is closed and what is open
 
 Closed (run 020, commit c81921a, unless named):
-- The specification, the interface, the design review table, two Murphi models of the hot-set
-  ownership and the context pipeline, and a Python reference model with its tests.
+- The specification, the interface, the design review table, Murphi models of the hot-set
+  ownership, the context pipeline and (for release 1.1) its operation choice, and a Python
+  reference model with its tests.
 - The whole RTL at full size, frozen, and a self-checking testbench of twelve runs, all passing
   in sign-off's `bench`, with sign-off's `coverage` and `mutants` passing.
 - Constraints for both modes, synthesis, floorplan, power grid, placement with 17 scan chains,
@@ -106,16 +146,17 @@ Closed (run 020, commit c81921a, unless named):
   placed netlist with the RTL, and the floorplan, scan and pin order checks.
 
 Open:
-- An APB access to the core can wait more than the 32 `pclk` cycles that the interface states
-  under eviction churn (41 in one run, up to 109 in a harsher one), and no run checks it
-  (Mirepoix-TXS verification, section What is not checked).
+- Release 1.0: an APB access to the core can wait more than the 32 `pclk` cycles that the
+  interface states under eviction churn (41 in one run, 101 in the churn case of release
+  1.1's testbench). Release 1.1 fixes the common case (section Release 1.1).
 - The sign-off DRC runs the deck on 98 of the die's 486 windows, drawn by seed. Eleven more
   draws on the frozen database passed too, and with the sign-off's own draw they covered 342
   windows; 110 other windows, and the 34 wholly over SRAMs, were never checked
   (`runs/020-whole-signoff.rst`, section DRC windows).
-- Two mutants survive (the hot set's root clock gate enable stuck at 1, and one term of an
-  R2T list's next-work logic); an argument that neither changes a port is in Mirepoix-TXS
-  verification, section Coverage and mutants, but no proof or test settles them.
+- Two mutants survive on the 1.0 RTL (the hot set's root clock gate enable stuck at 1, and
+  one term of an R2T list's next-work logic). Release 1.1 answers both: the idle power check
+  catches the first, and the second is proved unreachable and asserted (Mirepoix-TXS
+  verification, section Release 1.1).
 - The locked limits allow up to 160,000 cells, where the requirements ask for about 80,000;
   the design has 86,324 synthesized and 111,130 placed, so the looser bar changes no verdict.
 
@@ -128,16 +169,18 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, then `signoff run --only lock,design,bench,coverage,mutants` beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks |
+| `make ci` | the test command: reference model tests, then `signoff run --only lock,design,bench,coverage,mutants` on the frozen configuration and `--only lock,design,bench` on the 1.1 configuration, beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks, and the 1.1 ECO with the equivalence of its netlist and the patched RTL |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes (about 6 minutes from RTL to GDS on 8 threads) |
 | `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure; `CHECK_LAYOUT=build/eco` with `CHECK_SPEF` and `CHECK_RULES` runs them on the ECO database |
-| `make signoff` | both databases to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 1.25 hours a database here in run 020, its largest process up to 21 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | the three databases (frozen, 1.0 ECO, 1.1) to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 1.25 hours a database here in runs 020 and 022, its largest process up to 21 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars, and `SIGNOFF_FROZEN=0`, `SIGNOFF_ECO=0` or `SIGNOFF_APB=0` leaves a configuration out |
 | `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
 | `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` |
 | `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed |
 | `make eco-record` | the ECO record, `runs/eco_record.rst` with its CSV of changes |
 | `make signoff-eco` | the ECO's sign-off configuration, then its own checks |
 | `make views` | the hand-off views of the frozen database into `build/views/frozen/`; `VIEWS_LAYOUT=build/eco` for the ECO database |
+| `make apb-src`, `apb-synth`, `apb-layout`, `apb-equiv` | release 1.1: the patched copy of the sources, its synthesis, the ECO on a copy of the 1.0 ECO database, and the equivalence of its netlist with the patched RTL, into `build/eco_apb/` |
+| `make check-apb-budget`, `check-apb-bound`, `check-r2t-invariant`, `check-gate-mutant`, `apb-record`, `compare-models`, `drc-windows` | release 1.1's own checks and records: the 1% ECO budget, the wait bound on the 1.0 and 1.1 sources, the R2T invariant's proof, the clock gate mutant, `runs/eco_apb_record.rst`, the timing models against 1.0, and the DRC windows drawn |
 | `make picture` | `runs/layout.png` from the routed frozen database |
 | `make model` | the Murphi models (outside CI) |
 
@@ -155,4 +198,5 @@ beside it.
 - `doc/design_review.rst`: the review table and what covers each row.
 - `doc/models.rst`, `doc/verification.rst`: the Murphi models and the testbench.
 - `runs/`: the run table, a record of each run that decided something, the sign-off figures
-  (`runs/signoff.csv`) and the ECO record (`runs/eco_record.rst`).
+  (`runs/signoff.csv`) and the ECO records (`runs/eco_record.rst` for the kit update,
+  `runs/eco_apb_record.rst` for release 1.1).
