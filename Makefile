@@ -586,9 +586,10 @@ test-model:
 # The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
 # the layout steps, and so does the bench of release 1.1. The bench's log is printed once it
 # ends, so that its lines are not mixed with the layout's.
-# The patched copy of release 1.1 is made first, since two of the three parts read it.
+# The patched copy of release 1.1 and the kit update are made first, since two of the three
+# parts read them: the 1.1 configuration reads the kit update's extraction rules at every corner.
 ci: test-model
-	$(MAKE) apb-src
+	$(MAKE) apb-src kit-update
 	$(MAKE) -j3 ci-bench ci-apb-bench ci-layout
 
 ci-bench:
@@ -621,3 +622,4 @@ clean:
 FORCE:
 include eco/mutants.mk
 include eco/bound.mk
+include eco/misses.mk
