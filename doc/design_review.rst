@@ -436,7 +436,9 @@ configuration (``runs/022-release-1.1-record.rst``).
      - serious
      - leave DEQUEUE_REFILL when its own refill is taken. Not in release 1.1,
        whose bound holds only without such stalls.
-     - model finding ``choice_stalls`` and ``choice_entries``
+     - model finding ``choice_stalls`` and ``choice_entries``; not reached by
+       the apb run's claims phase (8 wait states), since in the RTL at most one
+       entry was free while a connection waited
      - open
    * - C-2
      - An access to a filling entry looks it up again every 5 cycles, and
@@ -446,7 +448,8 @@ configuration (``runs/022-release-1.1-record.rst``).
      - serious
      - hold a retried lookup in IDLE until the refill is taken. Not in release
        1.1.
-     - model finding ``choice_retry``
+     - model finding ``choice_retry``; the apb run's retry phase, 102 wait
+       states (``make check-apb-misses``)
      - open
    * - C-3
      - ``evict_turn`` gives an eviction the first turn after a response, but the
@@ -491,9 +494,9 @@ configuration (``runs/022-release-1.1-record.rst``).
      - moderate
      - directed cases for C-1 and C-2 behind plusargs of the apb run, kept as
        listed misses outside the twelve runs
-     - ``make check-apb-misses`` (Mirepoix-TXS verification, section Release
-       1.1)
-     - open
+     - ``make check-apb-misses`` (Mirepoix-TXS verification, section Cases past
+       the bound): C-2 reached, C-1 not
+     - closed
    * - RV-4
      - The churn phase checks only that CTX_STATE bits [15:7] are 0, with no
        quantum or limit write and read-back and no STALE_RELEASES or DEFAULT

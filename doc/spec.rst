@@ -755,16 +755,22 @@ the bound.
 The bound does not hold without that assumption, and these cases stay open in
 release 1.1:
 
-- Each refill of a claim chain can take up to two same-bank issue stalls. With
-  31 chained claims, DEQUEUE_REFILL then holds the sequencer for 184 cycles,
-  because it waits for ``claim_pending``, which each chained claim keeps set.
-  With 40 or more entries the bound is missed even without stalls. Leaving
-  DEQUEUE_REFILL when its own refill is taken would end both.
 - An access to a filling entry looks it up again every 5 cycles.
   ``request_block`` holds the refill in four of them, and a cold update to the
   same bank issued two cycles earlier can stall it in the fifth, so a grant
-  stream in that phase keeps the access waiting. Holding a retried lookup in
+  stream in that phase keeps the access waiting. The apb run's retry phase
+  reaches it in the RTL, with 102 wait states. Holding a retried lookup in
   IDLE until the refill is taken would end it.
+- In the model, each refill of a claim chain can take up to two same-bank issue
+  stalls, and with 31 chained claims DEQUEUE_REFILL then holds the sequencer
+  for 184 cycles, because it waits for ``claim_pending``, which each chained
+  claim keeps set. With 40 or more entries the model misses the bound even
+  without stalls. The model lets other connections claim without counting free
+  entries. In the RTL an entry is freed only by an eviction, which starts only
+  when no entry is free, so the chain may not be reachable once the hot set has
+  filled: the apb run's claims phase found at most one entry free while a
+  connection waited, and a longest wait of 8. Leaving DEQUEUE_REFILL when its
+  own refill is taken would end the case either way.
 - A link write waits while its bank is read every cycle (section Known
   weaknesses). An append to the victim held for link room keeps the eviction's
   quiet wait open, and a refill that needs a link place waits too, so an access

@@ -517,6 +517,46 @@ comes from one traffic pattern and one seed, so it does not prove the bound.
 The operation choice model does (Protocol models, section Operation choice).
 Inside the phase, CTX_STATE is only checked for bits [15:7] being 0.
 
+Cases past the bound
+~~~~~~~~~~~~~~~~~~~~
+
+The apb run has two directed phases for the cases that the APB wait bound
+leaves open in release 1.1 (Mirepoix-TXS specification, section APB wait
+bound). They run only with ``+apb_miss=retry`` or ``+apb_miss=claims``, each
+after a core reset, and print ``FIGURE apb_miss_retry_pclk`` or
+``apb_miss_claims_pclk``. Without the plusargs all twelve runs give the same
+logs, byte for byte, and the sign-off bench passes with the same figures.
+``make check-apb-misses`` runs both on the 1.1 sources and records the longest
+wait of each. It passes once both have measured their case, whatever the wait,
+and fails on a crash, a time-out, the watchdog, a missing or unparsed figure or
+a failure other than a wait.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - release 1.1
+     - release 1.0 RTL
+   * - retry
+     - 102 wait states, 3 accesses above 32
+     - 102 wait states, 3 accesses above 32
+   * - claims
+     - 8 wait states
+     - 12 wait states
+
+In the retry phase a stream of grants to cold connections runs through the
+banks so that a same-bank write sits in the last stage in the IDLE cycle of
+every retried lookup. Three of 24 trials (six completion offsets and four
+stream rotations) locked, each access retried about 161 times, and each ended
+only when the testbench stopped the stream at 96 ``pclk`` cycles of wait, short
+of its own abort at 128. This miss is in the RTL as well as the model. The
+claims phase fills the hot set with 32 connections without credit, adds cold
+appends at random gaps and stalls refills with grants, but no claim chain
+formed. A probe in a scratch copy saw at most one entry free while a connection
+waited, DEQUEUE_REFILL held at most 6 cycles and ``request_pending`` at most 25
+cycles, so that case stands on the model alone. The miss phases run only in the
+four-state simulator, not in the sign-off command's Verilator build.
+
 Refill invariant
 ~~~~~~~~~~~~~~~~
 

@@ -65,8 +65,10 @@ operation choice model and the review of the change found cases where an access 
 past 32 `pclk` cycles (refills of a claim chain with same-bank stalls, a grant stream that
 stalls the refill an access waits for, a link write that waits for its bank, and the first
 core access after `presetn` dropped one in the core); they are listed in the specification,
-section APB wait bound, and in `doc/design_review.rst` (rows C-1, C-2, RV-1 to RV-4), and no
-testbench run reaches them yet. The DRC windows of the 1.1 database have had only the
+section APB wait bound, and in `doc/design_review.rst` (rows C-1, C-2, RV-1, RV-2 and RV-4).
+A directed phase of the apb run reaches the grant stream case in the RTL with 102 wait states,
+kept as a listed miss outside the twelve runs (`make check-apb-misses`); the claim chain case
+was not reached. The DRC windows of the 1.1 database have had only the
 sign-off's own draw.
 
 ## Targets and results
@@ -180,7 +182,7 @@ SIGNOFF PASS counts as signed off.
 | `make signoff-eco` | the ECO's sign-off configuration, then its own checks |
 | `make views` | the hand-off views of the frozen database into `build/views/frozen/`; `VIEWS_LAYOUT=build/eco` for the ECO database |
 | `make apb-src`, `apb-synth`, `apb-layout`, `apb-equiv` | release 1.1: the patched copy of the sources, its synthesis, the ECO on a copy of the 1.0 ECO database, and the equivalence of its netlist with the patched RTL, into `build/eco_apb/` |
-| `make check-apb-budget`, `check-apb-bound`, `check-r2t-invariant`, `check-gate-mutant`, `apb-record`, `compare-models`, `drc-windows` | release 1.1's own checks and records: the 1% ECO budget, the wait bound on the 1.0 and 1.1 sources, the R2T invariant's proof, the clock gate mutant, `runs/eco_apb_record.rst`, the timing models against 1.0, and the DRC windows drawn |
+| `make check-apb-budget`, `check-apb-bound`, `check-apb-misses`, `check-r2t-invariant`, `check-gate-mutant`, `apb-record`, `compare-models`, `drc-windows` | release 1.1's own checks and records: the 1% ECO budget, the wait bound on the 1.0 and 1.1 sources, the waits of the cases past the bound, the R2T invariant's proof, the clock gate mutant, `runs/eco_apb_record.rst`, the timing models against 1.0, and the DRC windows drawn |
 | `make picture` | `runs/layout.png` from the routed frozen database |
 | `make model` | the Murphi models (outside CI) |
 
