@@ -442,6 +442,10 @@ APB_CHECK_LAYOUT := CHECK_LAYOUT=$(APB_DIR) CHECK_SPEF=$(APB_DIR)/final/after.sp
 # compares its figures with the recorded ones, so it cannot record them too: record first.
 SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,$(if $(filter 1,$(SIGNOFF_RECORD)),--record))
 
+# The command's default of every core ran two release runs of the 1.1 configuration out of
+# memory, one of them with nothing beside it, so the whole runs take six.
+SIGNOFF_JOBS ?= 6
+
 signoff: $(if $(filter 1,$(SIGNOFF_FROZEN)),$(FLOW_DIR)/final.gds) $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds) \
     $(if $(filter 1,$(SIGNOFF_APB)),$(APB_DIR)/final.gds)
 	status=0; \
@@ -453,7 +457,7 @@ signoff: $(if $(filter 1,$(SIGNOFF_FROZEN)),$(FLOW_DIR)/final.gds) $(if $(filter
 signoff-frozen: $(FLOW_DIR)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) > build/signoff/own_checks.log 2>&1 || status=1; \
 	cat build/signoff/own_checks.log; \
 	exit $$status
@@ -461,7 +465,7 @@ signoff-frozen: $(FLOW_DIR)/final.gds
 signoff-eco: $(ECO_DIR)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco || status=1; \
 	$(MAKE) -k $(ECO_OWN_CHECKS) $(ECO_CHECK_LAYOUT) > build/signoff/eco_own_checks.log 2>&1 || status=1; \
 	cat build/signoff/eco_own_checks.log; \
 	exit $$status
@@ -469,7 +473,7 @@ signoff-eco: $(ECO_DIR)/final.gds
 signoff-apb: $(APB_DIR)/final.gds
 	mkdir -p build/signoff
 	status=0; \
-	signoff run $(APB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/eco_apb || status=1; \
+	signoff run $(APB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_apb || status=1; \
 	$(MAKE) -k $(APB_OWN_CHECKS) $(APB_CHECK_LAYOUT) > build/signoff/eco_apb_own_checks.log 2>&1 || status=1; \
 	cat build/signoff/eco_apb_own_checks.log; \
 	exit $$status

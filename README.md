@@ -145,7 +145,9 @@ Closed (run 020, commit c81921a, unless named):
 - CI: the reference model's tests, the testbench with coverage and mutants beside the flow
   through detailed routing (stopping on any router violation or negative routed slack), the
   early sign-off of the placed design, the scan shift and reset checks, equivalence of the
-  placed netlist with the RTL, and the floorplan, scan and pin order checks.
+  placed netlist with the RTL, and the floorplan, scan and pin order checks. Since release
+  1.1 it also runs the 1.1 configuration's bench and builds the 1.1 ECO to prove its netlist
+  equal to the patched RTL. A clean-checkout CI of commit 8482f56 passed in 22 minutes.
 
 Open:
 - Release 1.0: an APB access to the core can wait more than the 32 `pclk` cycles that the
