@@ -60,7 +60,10 @@ recorded it.
 | R2T term mutant | caught or proved unreachable | unreachable by induction, asserted in the 1.1 RTL and checked in every bench run | `make check-r2t-invariant`, run 022 |
 | timing models against 1.0 | reported | at most 0.021 ps apart; LEF and constraints the same | `make compare-models` |
 
-Open in release 1.1: the release bars have not yet run on the three configurations. The
+Open in release 1.1: no configuration has passed under the release bars yet. Two release
+runs of the 1.1 configuration, from clean checkouts of commits 9c5b91c and 8482f56, were
+killed for memory during the sign-off, the first with a CI run beside it and the second with
+nothing beside it; the whole runs now take six cores (`SIGNOFF_JOBS`). The
 operation choice model and the review of the change found cases where an access still waits
 past 32 `pclk` cycles (refills of a claim chain with same-bank stalls, a grant stream that
 stalls the refill an access waits for, a link write that waits for its bank, and the first
