@@ -64,7 +64,9 @@ Open in release 1.1: no configuration has passed under the release bars yet. Two
 runs of the 1.1 configuration, from clean checkouts of commits 9c5b91c and 8482f56, were
 killed for memory during the sign-off, the first with a CI run beside it and the second with
 nothing beside it; the whole runs now take six cores (`SIGNOFF_JOBS`), and a third attempt
-had passed 21 checks when this was written (`runs/023-release-1.1-attempts.rst`). The
+at commit c59c8c6 ended in SIGNOFF PASS under the release bars, every recorded figure within
+2% (`runs/023-release-1.1-attempts.rst`); its own checks had not ended when this was written,
+and the frozen and 1.0 ECO configurations still need their release runs on that commit. The
 operation choice model and the review of the change found cases where an access still waits
 past 32 `pclk` cycles (refills of a claim chain with same-bank stalls, a grant stream that
 stalls the refill an access waits for, a link write that waits for its bank, and the first
