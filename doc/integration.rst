@@ -453,8 +453,9 @@ Limitations and open items
   run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
 - Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's
   release bars in run 021.
-- The release 1.1 database is signed off in run 022 (commit df15976). No release run has
-  passed on it yet.
+- The release 1.1 database is signed off in run 022 (commit df15976), and passed under the
+  release bars in run 023 (commit c59c8c6). The release runs of the two 1.0 configurations
+  on that commit are still to come.
 - The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed.
   With eleven more draws on the frozen database (run 020), 342 windows passed; 110 windows
   elsewhere, and the 34 wholly over SRAMs, were never checked.

@@ -60,8 +60,8 @@ recorded it.
 | R2T term mutant | caught or proved unreachable | unreachable by induction, asserted in the 1.1 RTL and checked in every bench run | `make check-r2t-invariant`, run 022 |
 | timing models against 1.0 | reported | at most 0.021 ps apart; LEF and constraints the same | `make compare-models` |
 
-Open in release 1.1: no configuration has passed under the release bars yet. Two release
-runs of the 1.1 configuration, from clean checkouts of commits 9c5b91c and 8482f56, were
+Open in release 1.1: the release bars have passed on the 1.1 configuration only. Two earlier
+release runs of the 1.1 configuration, from clean checkouts of commits 9c5b91c and 8482f56, were
 killed for memory during the sign-off, the first with a CI run beside it and the second with
 nothing beside it; the whole runs now take six cores (`SIGNOFF_JOBS`), and a third attempt
 at commit c59c8c6 ended in SIGNOFF PASS under the release bars, every recorded figure within
