@@ -48,6 +48,8 @@ On six cores it took about twice as long as run 022.
 Not run
 -------
 
-The own checks after the release sign-off had not ended when this was written. The release runs of the frozen and the 1.0 ECO configurations, which must come from the same
+The own checks after the release sign-off had not ended when this was written. By 23:12 UTC
+the ECO budget, utilization, Vt, banned cell, skew, scan and reset checks had passed; idle
+power, equivalence, the APB wait bound and the R2T invariant had not yet run. The release runs of the frozen and the 1.0 ECO configurations, which must come from the same
 commit as the 1.1 configuration's, and further DRC draws on the 1.1 database, which need an
 otherwise idle machine.
