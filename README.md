@@ -21,8 +21,7 @@ The release 1.1 database is signed off in run 022 (section Release 1.1), and bot
 databases are signed off. In run 020, from a clean checkout of commit c81921a, the whole
 sign-off ended in SIGNOFF PASS for the frozen database (`signoff/mirepoix_txs.toml`) and for
 the kit-update ECO database (`signoff/mirepoix_txs_eco.toml`), and every own check passed on
-each. `signoff/pending` holds no row of the sign-off command's; its one row, under a key of
-the project's own, notes that the locked cells figure is twice the requirements'.
+each. There is no `signoff/pending`: nothing is open on the sign-off command's list.
 Release 1.0 is commit 467b57b. In run 021 both configurations passed under the sign-off
 command's release bars (`--release`), each figure within 2% of `runs/signoff.csv`, and every
 own check passed on both databases again (`runs/021-release.rst`).
@@ -167,8 +166,6 @@ Open:
   one term of an R2T list's next-work logic). Release 1.1 answers both: the idle power check
   catches the first, and the second is proved unreachable and asserted (Mirepoix-TXS
   verification, section Release 1.1).
-- The locked limits allow up to 160,000 cells, where the requirements ask for about 80,000;
-  the design has 86,324 synthesized and 111,130 placed, so the looser bar changes no verdict.
 
 ## Building
 
