@@ -179,9 +179,10 @@ unchanged from the cycle it raises valid until that transfer. Every ready comes
 from a register and never depends on valid in the same cycle, and a ready may be
 high while valid is low.
 
-``hdr_valid`` follows the same rule, with one exception. A core reset withdraws
-``hdr_valid`` on the first ``clk`` edge after ``rst_n`` is asserted, and the
-header it offered is lost with the rest of the core state.
+``hdr_valid`` follows the same rule, with one exception. A core reset clears
+the register that drives ``hdr_valid`` on the first ``clk`` edge after ``rst_n``
+is asserted. A header shown with ``hdr_ready`` high on that edge is transferred,
+and the headers not yet shown are lost with the rest of the core state.
 
 We count cycles by the edge that ends them. "A transfer in cycle 0" is a transfer
 on the edge that ends cycle 0, and the first cycle in which the block can act on
@@ -210,7 +211,8 @@ Bits not listed are reserved. The block ignores them.
      - flags
      - copied into the CapsuleResp FLAGS byte, bits [5:0]
 
-The SQHD of every accepted completion becomes its connection's SQ head.
+The SQHD of every accepted completion becomes its connection's SQ head when the
+completion is appended to its list.
 
 .. list-table:: ``c2h_data``
    :header-rows: 1
@@ -503,7 +505,8 @@ specification, section Unit boundaries). While the output stage is empty and
 ``hdr_ready`` is high, ``hdr_valid`` rises for a header exactly six cycles after
 its pick. An input transferred in cycle g can affect a pick no earlier than cycle
 g+2, so a header no earlier than cycle g+8. From these, the testbench checks at
-every header of connection c that leaves in cycle t:
+every header of connection c, where t is the cycle in which ``hdr_valid`` first
+shows the header:
 
 - credit: the credit of c, from the power-on or reset value 0, all grants of c
   transferred up to cycle t-8 and the costs of all earlier headers of c, applied
@@ -517,7 +520,7 @@ every header of connection c that leaves in cycle t:
   compares the bytes sent by each connection over a steady window with the
   reference model in ``model/``, which applies these rules at its own pick
   cycles. The tolerance is given in the Mirepoix-TXS specification,
-  section Scheduling.
+  section Order.
 
 Across connections, the order is free within these rules.
 
@@ -544,6 +547,14 @@ seen on ``hdr`` has no fixed outcome, and the testbench sends none except a
 release that is stale for another reason. ``rel_ready`` consumes every release,
 accepted or not.
 
+A dropped release is counted in STALE_RELEASES at most 17 cycles after its
+transfer, except while a release check waits for its payload bank or an accepted
+release waits to be applied (Known differences). The generation and index are
+checked as the release leaves its port register, the connection only after a
+payload read, and a release waits while one of the same index is checked, so
+three releases of one tag in a row, each naming the wrong connection, take the
+longest.
+
 Latency and rate
 ~~~~~~~~~~~~~~~~
 
@@ -564,7 +575,8 @@ Three events take a pick slot from the rate above:
 - each APB read of CTX_CREDIT, CTX_DEFICIT or CTX_STATE for a hot connection
   holds the pick for one cycle,
 - a connection sits out the pick in the cycle before its window grant is
-  applied, and in the cycle after a write of its R2T limit.
+  applied, and in the cycle after a write of its R2T limit, so grants to one
+  connection in every cycle can hold it out of every pick while they last.
 
 Payload pool and readies
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,11 +611,14 @@ less the accepted releases never exceed 256.
 
 Every core input ready is also low while the core is in reset or sweeping. A
 ``cpl``, ``c2h`` or ``wcmd`` transfer for a cold connection that finds no free
-hot-set entry, or other connections already waiting for one, waits in its port
-register, and that port's ready stays low meanwhile. The connection then queues for an entry behind the connections
-already waiting, and an entry is freed for it by eviction. Other ports go on. Any
-ready may also drop for a few cycles while an internal resource is busy, and the
-testbench must accept that.
+hot-set entry, or other connections already waiting for one, waits in the append
+stage that these three ports share. The connection then queues for an entry
+behind the connections already waiting, and an entry is freed for it by
+eviction. Meanwhile the appends of all three ports wait behind it. Each of these
+ports takes at most four more transfers before its ready falls, and the three
+together at most eight. The ``win`` and ``rel`` ports go on. Any ready may also
+drop for a few cycles while an internal resource is busy, and the testbench must
+accept that.
 
 Back-pressure
 ~~~~~~~~~~~~~
@@ -665,7 +680,7 @@ Where requests meet
    * - STALE_RELEASES clear and a dropped release in one core cycle
      - the order is free, the counter reads 0 or 1 after
    * - cold append with no free hot-set entry
-     - waits at its port, see Payload pool and readies
+     - waits in the append stage, see Payload pool and readies
    * - pool share of a kind full
      - that port's ready is low, the other ports go on
 
@@ -674,9 +689,17 @@ APB registers
 
 APB transfers follow the usual setup and access phases. Addresses decode all of
 bits [11:2]. An access to a local register completes in its access phase with no
-wait state. An access that goes to the core holds ``apb_ready`` low until the
-core answers, which takes at most 32 ``pclk`` cycles. While the core is in reset
-or sweeping, such an access ends with ``apb_slverr``, read data 0 and no effect.
+wait state, except a DEFAULT write. That write waits for the core copy as a core
+access does while STATUS[0] is set, and otherwise only while an earlier transfer
+to the core is still in flight. An access that goes to the core holds
+``apb_ready`` low until the core answers, which takes at most 32 ``pclk`` cycles.
+The Mirepoix-TXS specification, section APB wait bound, lists the cases where
+this does not hold: an access to a filling entry while a stream of cold grants
+stalls its refill (102 wait states measured), a long chain of claims whose
+refills meet bank stalls, a link write that waits for its bank, and the first
+core access after ``presetn`` dropped one in progress. While the core is in
+reset or sweeping, an access to the core ends with ``apb_slverr``, read data 0
+and no effect.
 
 .. list-table::
    :header-rows: 1
@@ -750,20 +773,23 @@ STALE_RELEASES, which any write clears.
 
 - Local registers: ID, STATUS, DEFAULT_QUANTUM, DEFAULT_R2T_LIMIT and CTX_CONN.
   The core registers are STALE_RELEASES and the CTX registers other than
-  CTX_CONN. A CTX access uses the CTX_CONN value at its start.
+  CTX_CONN. Writes to CTX_CREDIT, CTX_DEFICIT and CTX_STATE stay local, so they
+  never end with ``apb_slverr``, even while the core is in reset or sweeping. A
+  CTX access uses the CTX_CONN value at its start.
 - A write of 0 to bits [17:0] of DEFAULT_QUANTUM or CTX_QUANTUM, or to bits [3:0]
   of DEFAULT_R2T_LIMIT or CTX_R2T_LIMIT, is refused with ``apb_slverr`` in the
   access phase and has no effect. The upper bits of the written word are
   ignored.
 - A DEFAULT write changes the value read back at once and is sent on to the
   core's own copy, which only the sweep after a core reset uses. Connections
-  already swept keep their quantum and limit. While the core is ready, the write
-  completes once the core copy holds the new value. Otherwise it completes at
-  once, and the value reaches the core copy when the core is ready again, before
-  any core access is served.
+  already swept keep their quantum and limit. A write made while STATUS[0] is
+  clear reaches the core copy before STATUS[0] is set again, and so before any
+  core access is served.
 - STATUS[0] is set when the core is out of reset, its sweep is done and its copy
-  of both DEFAULT values matches the APB copy. STATUS bits reach ``pclk``
-  through synchronizers and lag the core by up to three ``pclk`` cycles.
+  of both DEFAULT values matches the APB copy. ``presetn`` alone does not clear
+  it, even where the core copy then differs from the APB copy. STATUS bits reach
+  ``pclk`` through synchronizers and lag the core by up to three ``pclk``
+  cycles.
 - CTX writes to a hot connection go to its entry and to memory, and to a cold
   one go to memory, with the same outcome. A new quantum is first used at the next round
   advance that adds one, and a new limit at the next pick.
@@ -784,11 +810,11 @@ synchronizers, so each takes effect two cycles of its own clock after release.
    * - ``rst_n`` alone
      - all connection state, lists, the payload pool, the hot set and
        STALE_RELEASES cleared. Readies and ``hdr_valid`` low from the first
-       ``clk`` edge after assertion, and a transfer on that edge is lost. After
-       release, the generation flips and every connection is swept to credit 0,
-       deficit 0, SQ head 0, R2T count 0, lists empty and the core copies of the
-       DEFAULT values, in 256 cycles. Readies rise between 258 and 270 cycles
-       after ``rst_n`` rises.
+       ``clk`` edge after assertion, and an input transfer on that edge is
+       lost. After release, the generation flips and every connection is swept
+       to credit 0, deficit 0, SQ head 0, R2T count 0, lists empty and the core
+       copies of the DEFAULT values, in 256 cycles. Readies rise between 258 and
+       270 cycles after ``rst_n`` rises.
      - keeps its registers. Core accesses end with ``apb_slverr`` and no effect
        until STATUS[0] is set again, including one waiting for the core when the
        reset arrived. Both DEFAULT values are sent to the core again before
@@ -829,10 +855,11 @@ Idle and wake
 
 The block stops the clocks of its gated regions 32 cycles after its work has
 drained with no input valid and APB quiet, and wakes them in the cycle after any
-input valid, APB core request or pending work. Sleep is not seen at the ports
-except in STATUS[2]. The readies keep their values while asleep, a transfer on
-any port in the first cycle after sleep is taken whole, and a cold completion
-after sleep has the latency given above.
+input valid, APB core request or pending work. Whether it sleeps while the work
+it holds waits only for credit or a release is free. Sleep is not seen at the
+ports except in STATUS[2]. The readies keep their values while asleep, a
+transfer on any port in the first cycle after sleep is taken whole, and a cold
+completion after sleep has the latency given above.
 
 Scan
 ----
@@ -851,17 +878,18 @@ The RTL departs from this note in these cases, which the testbench runs do not
 reach:
 
 - The latency bound of 12 cycles holds only while the core's context pipeline is
-  idle. A window grant for the cold connection transferred just before its
-  completion is written to memory first, and the refill waits behind it. That
-  case gave 18 cycles on the core before its rework at commit 304a964, and has
-  not been measured since.
-- A cold ``cpl``, ``c2h`` or ``wcmd`` transfer that finds no free hot-set entry
-  does not queue behind the connections already waiting. It waits at the single
-  append stage until an eviction frees an entry, so the appends of the other two
-  of these ports wait behind it as well. A cold append that finds a free entry
-  takes it even while other connections wait.
+  idle. A window grant for the cold connection transferred one, two or four
+  cycles before its completion is written to memory first, and the refill waits
+  behind it. The CapsuleResp then takes up to 15 cycles with the grant one cycle
+  before, and 14 with it two or four cycles before. When the claim takes the
+  last free hot-set entry, as it does once idle connections hold the others,
+  the eviction that this starts also goes ahead of the refill, and the
+  CapsuleResp takes 22 cycles.
 - A DEFAULT write that reaches the core while it sweeps after a core reset can
   leave some connections with the old value and some with the new.
 - A release check or a queued memory write can wait for as long as one memory
-  bank is read in every cycle, so ``rel_ready`` can stay low for longer than a
-  few cycles.
+  bank is read in every cycle. A window grant or an accepted release waits while
+  its connection takes an append in that cycle or the one before, so appends to
+  one connection in at least every other cycle hold it. The grants and releases
+  behind a held one can wait too, so ``win_ready`` and ``rel_ready`` can stay
+  low for longer than a few cycles.

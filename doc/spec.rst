@@ -169,11 +169,11 @@ connection transferred on the same edge enter the response list descriptor first
 Across connections the order is free within the rules above. For the testbench,
 the drr run compares the bytes sent by each connection over its steady window,
 with at least six connections backlogged and credit open, with the reference
-model under the same input. The tolerance is one largest cost plus one quantum,
-or 5% of the connection's bytes, whichever is larger. We set it by reasoning
-about the model's timing, which differs from the RTL's by a cycle or two at a
-refill or a memory conflict. The per-connection comparison has not been made on
-an RTL run. The drr run checks the ratio of headers sent by connections of
+model under the same input. The tolerance is the connection's own largest cost
+plus its own quantum, or 5% of its bytes, whichever is larger. We set it by
+reasoning about the model's timing, which differs from the RTL's by a cycle or
+two at a refill or a memory conflict. The per-connection comparison has not been
+made on an RTL run. The drr run checks the ratio of headers sent by connections of
 quantum 40,960 and 4,096 instead, which read 10.15 at commit 0436bc1 against the
 model's 10.1.
 
@@ -606,15 +606,16 @@ These are known in the built core and are not fixed:
 
 - An entry costs far more than planned (section Size of the hot set).
 - The cold latency of 11 holds only with the context idle. A window grant
-  transferred just before the completion gave 18 cycles, measured on the core
-  before its rework at commit 304a964 and not measured since.
+  transferred just before the completion delays the refill past the 12 cycles
+  required (Mirepoix-TXS interface, section Known differences).
 - Deficit round robin is approximate, because the fallback fills the gaps, so
   unequal quanta set the byte shares only roughly.
 - An entry cannot be picked in the cycle its grant applies.
 - Every eviction and every hot APB read of credit, deficit or state costs a pick
   slot.
-- Window and release stages stall while their target fills, and appends stall
-  behind an append to a filling entry.
+- Window and release stages stall while their target fills or takes an append
+  in that cycle or the one before, and appends stall behind an append to a
+  filling entry.
 - The context reads both banks for every append while it is idle.
 - A release check or a queued bank write can starve if one bank is read every
   cycle.
