@@ -29,3 +29,9 @@ $(PYTHON) scripts/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --out $(1
 timeout 300 poppy sim $(2) $(1)/cells.v --top mirepoix_txs_tb -nospecify --timescale 1ns/1ps --seed 1 \
     --threads 4 --build-threads 4 +test=apb $(3) > $(1)/apb.log 2>&1; echo $$? > $(1)/status
 endef
+
+# run_reset_cross,OUT_DIR,RTL_FILES
+# The reset crossing testbench in Poppy (poppy sim -nospecify, 4 threads, seed 1, 900 s limit).
+define run_reset_cross
+PYTHON=$(PYTHON) tools/reset_cross.sh $(1) $(2)
+endef
