@@ -1,6 +1,7 @@
 import json
 import random
 import sys
+from collections import deque
 from dataclasses import replace
 from pathlib import Path
 
@@ -9,9 +10,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).parent))
 
 from txs_model import (  # noqa: E402
-    C2H, CAPSULE, CREDIT_MAX, DECIDED, R2T, C2HDescriptor, Completion, Model, Release,
-    Stimulus, StimulusError, Trace, WindowGrant, WriteCommand, c2h_header, capsule_header,
-    check, decode_header, field_of, main, r2t_header, service_bytes,
+    C2H, CAPSULE, CREDIT_MAX, DECIDED, HEADER_BYTES, PORT_TYPES, R2T, SHARES, C2HDescriptor,
+    Completion, Model, Release, Stimulus, StimulusError, Trace, WindowGrant, WriteCommand,
+    c2h_header, capsule_header, check, decode_header, field_of, main, r2t_header, service_bytes,
 )
 
 
@@ -205,7 +206,7 @@ def debt_then_completion(rules, cycles=400):
 
 
 def test_r2_5_deficit_debt_keeps_latency():
-    assert debt_then_completion(DECIDED, 150).context(7)["deficit"] == -983_064
+    assert debt_then_completion(DECIDED, 150).context(7)["deficit"] == -1_048_600
     model = debt_then_completion(DECIDED)
     capsule = [header for header in sent_by(model, 7) if header.kind == CAPSULE][0]
     assert capsule.valid - 200 <= 12
@@ -394,3 +395,237 @@ def test_byte_shares_follow_the_model():
     model = c2h_workload(6, 4096, 3000, quanta={0: 8192})
     shares = service_bytes(model.sent(), 500, 1400)
     assert set(shares) == set(range(6))
+
+
+# FALLBACK PICKS
+
+def stepper(model, stimulus):
+    queues = {port: deque() for port in PORT_TYPES}
+    cycle = 0
+
+    def run_to(last):
+        nonlocal cycle
+        while cycle <= last:
+            for item in stimulus.offers.get(cycle, []):
+                queues[item.port].append(item)
+            model.step(cycle, stimulus, queues)
+            cycle += 1
+    return run_to, queues
+
+
+# Every connection is kept backlogged with descriptors, within an even part of the descriptor share,
+# and granted 0xFFFFFF whenever its credit falls below 3,000,000. Headers are held while the lists
+# fill, and bytes are counted over the last window.
+def backlogged(quanta, lengths, rules=DECIDED, fill=700, settle=500, count=3000):
+    conns = range(len(quanta))
+    depth = SHARES["c2h"] // len(quanta)
+    stimulus = Stimulus()
+    for conn, quantum in zip(conns, quanta):
+        stimulus.write_context(0, conn, "quantum", quantum)
+    stimulus.hold_headers(0, fill - 1)
+    model = Model(rules, hot_entries=32)
+    run_to, queues = stepper(model, stimulus)
+    offered = [0] * len(quanta)
+    picked = [0] * len(quanta)
+    seen = 0
+    granted = [0] * len(quanta)
+    for cycle in range(fill + settle + count):
+        for header in model.headers[seen:]:
+            picked[header.conn] += 1
+        seen = len(model.headers)
+        if not queues["c2h"]:
+            conn = min(conns, key=lambda c: (offered[c] - picked[c], (c - cycle) % len(quanta)))
+            if offered[conn] - picked[conn] < depth:
+                offered[conn] += 1
+                queues["c2h"].append(C2HDescriptor(conn, cycle & 0xFFFF, 0, lengths[conn], cycle))
+        if not queues["win"]:
+            for conn in conns:
+                if model.contexts[conn].credit + granted[conn] < 3_000_000:
+                    queues["win"].append(WindowGrant(conn, 0xFFFFFF))
+                    granted[conn] += 0xFFFFFF
+                    break
+        transfers = len(model.transfers)
+        run_to(cycle)
+        for _, port, item in model.transfers[transfers:]:
+            if port == "win":
+                granted[item.conn] -= item.grant
+    first = fill + settle
+    window = [header for header in model.sent() if first <= header.transfer < first + count]
+    return service_bytes(window, first, first + count), len(window)
+
+
+def unequal_groups(quanta, lengths, shares):
+    groups = {}
+    for conn, key in enumerate(zip(quanta, lengths)):
+        groups.setdefault(key, []).append(shares.get(conn, 0))
+    unequal = []
+    for (quantum, length), group in groups.items():
+        tolerance = max(HEADER_BYTES + length + quantum, 0.05 * max(group))
+        if max(group) - min(group) > tolerance:
+            unequal.append((quantum, length, group))
+    return unequal
+
+
+DRR_CASES = {
+    "two_quanta": ([40960] * 4 + [4096] * 4, [4096] * 8),
+    "mixed": ([65536] * 2 + [40960] * 2 + [4096] * 4 + [1000] * 4,
+              [8192] * 2 + [1024] * 2 + [4096] * 4 + [512] * 4),
+}
+
+
+@pytest.mark.parametrize("case", sorted(DRR_CASES))
+def test_equal_connections_get_equal_fallback_shares(case):
+    quanta, lengths = DRR_CASES[case]
+    shares, headers = backlogged(quanta, lengths)
+    assert headers == 3000
+    assert unequal_groups(quanta, lengths, shares) == []
+
+    shares, _ = backlogged(quanta, lengths, replace(DECIDED, fallback_pointer=False))
+    assert unequal_groups(quanta, lengths, shares)
+
+
+# WAITING CONNECTIONS
+
+UNMENDED = replace(DECIDED, evict_for_head=False, keep_unpicked=False)
+
+
+def hot_conns(model):
+    return {slot.conn for slot in model.slots if slot is not None}
+
+
+# Every entry holds a connection whose credit is spent, with one completion left. A cold completion
+# evicts the first of them, w, and w waits until a grant lets it go.
+def blocked_by_credit(rules, entries=8):
+    stimulus = Stimulus()
+    for conn in range(entries):
+        stimulus.offer(conn, WindowGrant(conn, 1))
+        stimulus.offer(20 + 2 * conn, Completion(conn, conn << 64 | 1))
+        stimulus.offer(21 + 2 * conn, Completion(conn, conn << 64 | 2))
+    stimulus.offer(200, Completion(100, 100 << 64))
+    model = Model(rules, hot_entries=entries)
+    run_to, _ = stepper(model, stimulus)
+    run_to(599)
+    return model, stimulus, run_to
+
+
+def test_waiting_connection_blocked_by_credit_gets_an_entry():
+    model, stimulus, run_to = blocked_by_credit(DECIDED)
+    assert 0 not in hot_conns(model) and model.contexts[0].waiting
+    assert hot_conns(model) == set(range(1, 8)) | {100}
+    stimulus.offer(600, WindowGrant(0, 1000))
+    run_to(1000)
+    assert [header.kind for header in sent_by(model, 0)] == [CAPSULE, CAPSULE]
+    assert sent_by(model, 0)[1].pick < 650
+    assert_clean(model, drained=False)
+
+    stuck, stimulus, run_to = blocked_by_credit(UNMENDED)
+    stimulus.offer(600, WindowGrant(0, 1000))
+    run_to(3000)
+    assert len(sent_by(stuck, 0)) == 1
+
+
+# Every entry holds a connection at its R2T limit of 1 with a second write command. A cold completion
+# evicts w, and then w's outstanding R2T is released.
+def blocked_by_limit(rules, entries=8):
+    stimulus = Stimulus()
+    for conn in range(entries):
+        stimulus.write_context(0, conn, "r2t_limit", 1)
+        stimulus.offer(conn, WindowGrant(conn, 100_000))
+        stimulus.offer(20 + 2 * conn, WriteCommand(conn, 1, 0, 4096))
+        stimulus.offer(21 + 2 * conn, WriteCommand(conn, 2, 4096, 4096))
+    stimulus.offer(200, Completion(100, 100 << 64))
+    model = Model(rules, hot_entries=entries)
+    run_to, _ = stepper(model, stimulus)
+    run_to(399)
+    (first,) = sent_by(model, 0)
+    stimulus.offer(400, Release(0, decode_header(first.word)["index"], 0))
+    run_to(1000)
+    return model
+
+
+def test_waiting_connection_with_r2t_room_from_a_release_gets_an_entry():
+    model = blocked_by_limit(DECIDED)
+    assert model.context(0)["r2t_count"] == 1
+    assert len(sent_by(model, 0)) == 2 and sent_by(model, 0)[1].pick < 450
+    assert_clean(model, drained=False)
+
+    assert len(sent_by(blocked_by_limit(UNMENDED), 0)) == 1
+
+
+# Seven connections keep completions queued while headers are held. Connection 7 spends its credit of 1,
+# a cold connection with steady descriptors evicts it, and a grant lets it go while the others stay
+# busy. Its entry is made once a busy entry leaves the round, up to 7 x 4,096 / 24 picks later.
+def busy_others(rules, entries=8, cycles=3000):
+    stimulus = Stimulus()
+    grant_all(stimulus, range(entries - 1))
+    stimulus.offer(0, WindowGrant(entries - 1, 1))
+    stimulus.offer(5, Completion(entries - 1, 1 << 64 | 1))
+    stimulus.offer(6, Completion(entries - 1, 2 << 64 | 2))
+    for cycle in range(10, cycles):
+        stimulus.offer(cycle, Completion(cycle % (entries - 1), (cycle & 0xFFFF) << 64 | cycle))
+    stimulus.hold_headers(60, 399)
+    stimulus.offer(90, WindowGrant(20, 100_000))
+    stimulus.offer(100, C2HDescriptor(20, 1, 0, 512, 3, 1))
+    for cycle in range(101, cycles, 8):
+        stimulus.offer(cycle, C2HDescriptor(20, cycle & 0xFFFF, 0, 64, cycle))
+    stimulus.offer(400, WindowGrant(entries - 1, 100_000))
+    return Model(rules, hot_entries=entries).run(stimulus, cycles)
+
+
+def test_waiting_connection_beside_busy_entries_gets_an_entry():
+    model = busy_others(DECIDED)
+    assert sent_by(model, 20)
+    assert len(sent_by(model, 7)) == 2 and sent_by(model, 7)[1].pick < 400 + 1500
+    assert_clean(model, drained=False)
+
+    assert len(sent_by(busy_others(UNMENDED), 7)) == 1
+
+
+# Records each eviction of an entry with work that can go, with whether it was picked since its claim.
+class EvictionRecord(Model):
+    def start_eviction(self, number, cycle):
+        slot = self.slots[number]
+        context = self.contexts[slot.conn]
+        if (context.response or context.r2t) and not context.blocked():
+            self.out_of_round.append((cycle, slot.conn, slot.picked))
+        super().start_eviction(number, cycle)
+
+
+# Review case R2-1 with refills at deficit 0: every entry is busy at quantum 192, hdr_ready is high in
+# about half the cycles, and cold connections keep arriving.
+def arrivals_at_deficit_zero(rules, seed, entries=8, cycles=4000):
+    generator = random.Random(seed)
+    stimulus = Stimulus()
+    grant_all(stimulus, range(entries))
+    for conn in range(entries):
+        stimulus.write_context(0, conn, "quantum", 192)
+    for cycle in range(10, cycles):
+        if generator.random() < 0.5:
+            stimulus.offer(cycle, Completion(generator.randrange(entries), generator.getrandbits(128)))
+        if generator.random() < 0.5:
+            stimulus.hold_headers(cycle, cycle)
+    arrivals = []
+    for number in range(6):
+        conn = 100 + number
+        cycle = 300 + 400 * number + generator.randrange(100)
+        stimulus.offer(cycle - 5, WindowGrant(conn, 100_000))
+        stimulus.offer(cycle, C2HDescriptor(conn, number, 0, 64, number, 1))
+        arrivals.append((conn, cycle))
+    model = EvictionRecord(rules, hot_entries=entries)
+    model.out_of_round = []
+    return model.run(stimulus, cycles), arrivals
+
+
+def test_connections_arriving_at_deficit_zero_get_an_entry():
+    evicted = []
+    evicted_unmended = []
+    for seed in range(12):
+        model, arrivals = arrivals_at_deficit_zero(DECIDED, seed)
+        for conn, cycle in arrivals:
+            (header,) = sent_by(model, conn)
+            assert header.pick - cycle < 1000
+        assert_clean(model, drained=False)
+        evicted += model.out_of_round
+        evicted_unmended += arrivals_at_deficit_zero(UNMENDED, seed)[0].out_of_round
+    assert evicted and all(picked for _, _, picked in evicted)
+    assert not all(picked for _, _, picked in evicted_unmended)

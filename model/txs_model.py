@@ -203,6 +203,9 @@ class Rules:
     credit_at_least_cost: bool = False
     free_tag_at_pick: bool = False
     evict_for_waiting: bool = True
+    evict_for_head: bool = True
+    keep_unpicked: bool = True
+    fallback_pointer: bool = True
 
 
 DECIDED = Rules()
@@ -285,6 +288,7 @@ class Slot:
     valid_from: int
     free_at: int = None
     fetch_until: dict = field(default_factory=lambda: {"response": 0, "r2t": 0})
+    picked: bool = False
 
 
 # Memory conflicts and the W3 port are not modelled, so a pick may come a cycle or two
@@ -313,11 +317,15 @@ class Model:
         self.write_commands = {}
         self.stale_releases = 0
         self.waiting = deque()
+        self.walk_left = 0          # heads still to examine since the last event
+        self.head_go = None         # head whose work can go, for which an entry is made
+        self.waiting_turn = False   # the FIFO goes before the next eviction for a cold append
         self.port_register = {port: None for port in PORT_TYPES}
         self.arrived = []
         self.output = deque()
-        self.advance_next = False
-        self.pointer = self.hot_entries - 1
+        self.advance_due = set()
+        self.round_pointer = self.hot_entries - 1
+        self.fallback_pointer = self.hot_entries - 1
         self.ready_at = cycle
 
     def core_reset(self, cycle):
@@ -358,6 +366,7 @@ class Model:
                 if not context.waiting:
                     context.waiting = True
                     self.waiting.append(slot.conn)
+                    self.restart_pass()
             elif context.deficit > 0:
                 context.deficit = 0
 
@@ -377,9 +386,40 @@ class Model:
         if not self.rules.evict_for_waiting:
             return None
         for number, slot in candidates:
-            if self.contexts[slot.conn].deficit <= 0:
+            if self.contexts[slot.conn].deficit <= 0 and (slot.picked or not self.rules.keep_unpicked):
                 return number
         return None
+
+    # WAITING CONNECTIONS
+
+    def restart_pass(self):
+        self.walk_left = len(self.waiting)
+
+    def leave_waiting(self):
+        conn = self.waiting.popleft()
+        self.contexts[conn].waiting = False
+        if self.head_go == conn:
+            self.head_go = None
+        return conn
+
+    def can_go(self, context):
+        return context.credit > 0 and context.has_work()
+
+    # With no entry free, each head is examined once since the last event. One that can go has an
+    # entry made for it, and one that cannot moves to the tail.
+    def examine_waiting(self):
+        while self.waiting and self.walk_left > 0:
+            conn = self.waiting[0]
+            context = self.contexts[conn]
+            if self.slot_of(conn) is not None or not (context.response or context.r2t):
+                self.leave_waiting()
+                self.walk_left = min(self.walk_left, len(self.waiting))
+                continue
+            if self.rules.evict_for_head and self.can_go(context):
+                self.head_go = conn
+                return
+            self.walk_left -= 1
+            self.waiting.rotate(-1)
 
     def maintain_hot_set(self, cycle):
         for slot in self.slots:
@@ -397,18 +437,24 @@ class Model:
                 self.start_eviction(number, cycle)
                 evicting = True
 
+        # A free entry goes to the head, whether its work can go or not.
         while self.waiting and self.free_slot() is not None:
-            conn = self.waiting.popleft()
-            self.contexts[conn].waiting = False
+            conn = self.leave_waiting()
             if self.slot_of(conn) is None:
                 self.claim(conn, cycle)
                 break
+        if evicting or self.free_slot() is not None:
+            return
 
-        needed = self.waiting or any(register is not None for register in self.port_register.values())
-        if needed and not evicting and self.free_slot() is None:
+        stalled = any(register is not None for register in self.port_register.values())
+        if self.head_go is None and (self.waiting_turn or not stalled):
+            self.waiting_turn = False
+            self.examine_waiting()
+        if self.head_go is not None or stalled:
             victim = self.choose_victim(cycle)
             if victim is not None:
                 self.start_eviction(victim, cycle)
+                self.waiting_turn = self.head_go is None
 
     # INGRESS
 
@@ -421,10 +467,7 @@ class Model:
     def append(self, item, cycle):
         context = self.contexts[item.conn]
         if self.slot_of(item.conn) is None:
-            if self.free_slot() is None or self.waiting:
-                if not context.waiting:
-                    context.waiting = True
-                    self.waiting.append(item.conn)
+            if self.free_slot() is None or self.head_go is not None:
                 return False
             self.claim(item.conn, cycle)
         index = self.allocate(item.port)
@@ -447,6 +490,8 @@ class Model:
             return
         context = self.contexts[item.conn]
         context.r2t_count = max(0, context.r2t_count - 1)
+        if context.waiting:
+            self.restart_pass()
         if self.rules.free_tag_at_pick:
             command[1] = False
             return
@@ -460,6 +505,8 @@ class Model:
             if isinstance(item, WindowGrant):
                 context = self.contexts[item.conn]
                 context.credit = saturate(context.credit + item.grant, CREDIT_MIN, CREDIT_MAX)
+                if context.waiting:
+                    self.restart_pass()
             elif isinstance(item, Release):
                 self.release(item)
             else:
@@ -513,9 +560,10 @@ class Model:
             return context.has_work()
         return bool(self.ready(slot, cycle))
 
-    def round_robin(self, candidates):
+    # Each search starts above the entry that its own kind of pick granted last, and wraps.
+    def round_robin(self, candidates, pointer):
         for step in range(1, self.hot_entries + 1):
-            number = (self.pointer + step) % self.hot_entries
+            number = (pointer + step) % self.hot_entries
             if number in candidates:
                 return number
         return None
@@ -524,13 +572,21 @@ class Model:
         ready = {number: self.ready(slot, cycle) for number, slot in enumerate(self.slots)}
         ready = {number: names for number, names in ready.items() if names}
         in_round = {number for number in ready if self.contexts[self.slots[number].conn].deficit > 0}
-        number = self.round_robin(in_round)
-        if number is None and self.rules.fallback:
-            number = self.round_robin(set(ready))
+        number = self.round_robin(in_round, self.round_pointer)
+        if number is not None:
+            self.round_pointer = number
+        elif self.rules.fallback and self.rules.fallback_pointer:
+            number = self.round_robin(set(ready), self.fallback_pointer)
+            if number is not None:
+                self.fallback_pointer = number
+        elif self.rules.fallback:
+            number = self.round_robin(set(ready), self.round_pointer)
+            if number is not None:
+                self.round_pointer = number
         if number is None:
             return
-        self.pointer = number
         slot = self.slots[number]
+        slot.picked = True
         context = self.contexts[slot.conn]
         names = ready[number]
         name = names[0] if len(names) == 1 else ("response", "r2t")[context.toggle]
@@ -580,6 +636,8 @@ class Model:
             context.quantum = write.value & QUANTUM_MAX
         else:
             context.r2t_limit = write.value & LIMIT_MAX
+            if context.waiting:
+                self.restart_pass()
 
     def write_default(self, register, value):
         if value == 0:
@@ -616,16 +674,21 @@ class Model:
         self.pending_frees = [entry for entry in self.pending_frees if entry[0] > cycle]
         self.finish_evictions(cycle)
 
-        # The pick sees inputs transferred two cycles before or earlier, and a round
-        # advance decided last cycle shows in the deficits from the next cycle on.
-        joining = self.joining_round(cycle) if self.advance_next else []
+        # The pick sees inputs transferred two cycles before or earlier. A round advance is
+        # decided from the hold flags one cycle after the state they show, is registered, and
+        # shows in the deficits one cycle after that, so the cycle after an advance never
+        # advances again.
+        joining = self.joining_round(cycle) if cycle in self.advance_due else []
+        self.advance_due.discard(cycle)
         if len(self.output) < OUTPUT_CAPACITY:
             self.pick(cycle)
         for context in joining:
             context.deficit += context.quantum
         self.process_arrivals(cycle)
         self.maintain_hot_set(cycle)
-        self.advance_next = not any(self.holds_round(slot, cycle) for slot in self.slots)
+        if (cycle + 1 not in self.advance_due and self.joining_round(cycle + 1)
+                and not any(self.holds_round(slot, cycle + 1) for slot in self.slots)):
+            self.advance_due.add(cycle + 2)
 
         if self.output and self.output[0].valid <= cycle and cycle not in stimulus.header_held:
             header = self.output.popleft()

@@ -51,7 +51,7 @@ module mirepoix_txs #(
 
   logic        core_rst_n;
   logic        apb_rst_n;
-  logic        apb_rst_clk_n;                  // presetn in the clk domain, for the power-on condition
+  logic        apb_rst_clk_n;                  // presetn on clk, taken only through two more flops
   logic        region_enable;
   logic        clk_hot;
   logic        clk_ctx;
@@ -148,6 +148,7 @@ module mirepoix_txs #(
   logic [9:0]             claim_conn;
   logic                   claim_stalled;
   logic                   entry_free_any;
+  logic                   claim_hold;
   logic                   lookup_valid;
   logic [9:0]             lookup_conn;
   logic                   lookup_claim;
@@ -432,6 +433,7 @@ module mirepoix_txs #(
     .claim_conn                (claim_conn),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
+    .claim_hold                (claim_hold),
     .lookup_valid              (lookup_valid),
     .lookup_conn               (lookup_conn),
     .lookup_claim              (lookup_claim),
@@ -550,6 +552,7 @@ module mirepoix_txs #(
     .claim_conn                (claim_conn),
     .claim_stalled             (claim_stalled),
     .entry_free_any            (entry_free_any),
+    .claim_hold                (claim_hold),
     .lookup_valid              (lookup_valid),
     .lookup_conn               (lookup_conn),
     .lookup_claim              (lookup_claim),

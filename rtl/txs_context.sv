@@ -45,6 +45,7 @@ module txs_context (
   input  logic [9:0]   claim_conn,
   input  logic         claim_stalled,
   input  logic         entry_free_any,
+  output logic         claim_hold,
 
   // lookups
   output logic         lookup_valid,
@@ -178,8 +179,10 @@ module txs_context (
 
   // RESET, GENERATION AND DEFAULTS
 
+  logic        power_on_raw;
+  logic        power_on_first;
   logic        power_on;
-  logic        reset_seen;
+  logic [2:0]  reset_seen;
   logic        reset_end;
   logic        power_on_seen;
   logic [17:0] default_quantum;
@@ -187,14 +190,26 @@ module txs_context (
   logic        default_quantum_write;
   logic        default_limit_write;
 
-  assign power_on  = ~core_rst_n & ~apb_rst_clk_n;
-  assign reset_end = core_rst_n & ~reset_seen;
+  // Both resets reach clk with an asynchronous assertion, so their overlap is taken through two flops
+  // once, and only the registered value moves the generation and the defaults. Its last pulse is
+  // seen two cycles after the core reset ends, so the sweep starts and the generation flips one
+  // cycle after that.
+  assign power_on_raw = ~core_rst_n & ~apb_rst_clk_n;
 
   always_ff @(posedge clk_ctx) begin
-    reset_seen <= core_rst_n;
+    power_on_first <= power_on_raw;
+    power_on       <= power_on_first;
   end
 
-  // These flops keep their value through a core reset alone, and take the power-on values only while both resets are asserted.
+  // A shift of core_rst_n with no reset of its own, so a split capture as the reset asserts can
+  // never make reset_end pulse.
+  always_ff @(posedge clk_ctx) begin
+    reset_seen <= {reset_seen[1:0], core_rst_n};
+  end
+
+  assign reset_end = reset_seen[1] & ~reset_seen[2];
+
+  // These flops keep their value through a core reset alone, and take the power-on values only after both resets were asserted together.
   always_ff @(posedge clk_ctx) begin
     if (power_on) begin
       power_on_seen <= 1'b1;
@@ -205,8 +220,10 @@ module txs_context (
     end
   end
 
-  assign default_quantum_write = cfg_valid & cfg_write & (cfg_address == ADDRESS_DEFAULT_QUANTUM) & (cfg_wdata[17:0] != '0);
-  assign default_limit_write   = cfg_valid & cfg_write & (cfg_address == ADDRESS_DEFAULT_LIMIT) & (cfg_wdata[3:0] != '0);
+  // A DEFAULT write is taken only while the core is ready, so a sweep writes one value everywhere.
+  // One that arrives during a core reset or its sweep is sent again by the APB side once the core is ready.
+  assign default_quantum_write = cfg_valid & core_ready & cfg_write & (cfg_address == ADDRESS_DEFAULT_QUANTUM) & (cfg_wdata[17:0] != '0);
+  assign default_limit_write   = cfg_valid & core_ready & cfg_write & (cfg_address == ADDRESS_DEFAULT_LIMIT) & (cfg_wdata[3:0] != '0);
 
   always_ff @(posedge clk_ctx) begin
     if (power_on) begin
@@ -832,27 +849,51 @@ module txs_context (
 
   // OPERATION CHOICE
 
-  logic       evict_needed;
-  logic [7:0] evict_victim;
-  logic       dequeue_ready;
+  logic        evict_needed;
+  logic [7:0]  evict_victim;
+  logic        evict_for_head;
+  logic        dequeue_ready;
+  logic        waiting_go;                        // the head's work can go, and an entry is made for it
+  logic        waiting_turn;                      // the waiting list goes before the next eviction
+  logic        waiting_step;
+  logic        waiting_first;
+  logic [10:0] waiting_count;
+  logic [10:0] walk_left;                         // heads still to examine since the last event
+  logic        walk_event;
+  logic        head_can_go;
 
-  // An entry is evicted for a cold append that waits; the waiting list takes entries only as they free,
-  // because a waiting connection may itself be blocked.
+  // An entry is evicted for a cold append that waits, and for a waiting head whose work can go. A head
+  // that cannot go is not given one, since it would only hold it.
+  assign evict_for_head = waiting_go & ~entry_free_any & ~claim_pending;
+
   always_comb begin
     evict_needed = 1'b0;
     evict_victim = victim_empty_entry;
-    if (victim_empty_valid & (claim_stalled | ~entry_free_any)) begin
+    if (victim_empty_valid & (claim_stalled | evict_for_head | ~entry_free_any)) begin
       evict_needed = 1'b1;
-    end else if (victim_blocked_valid & claim_stalled) begin
+    end else if (victim_blocked_valid & (claim_stalled | evict_for_head)) begin
       evict_needed = 1'b1;
       evict_victim = victim_blocked_entry;
-    end else if (victim_round_valid & claim_stalled) begin
+    end else if (victim_round_valid & (claim_stalled | evict_for_head)) begin
       evict_needed = 1'b1;
       evict_victim = victim_round_entry;
     end
   end
 
+  // The head takes a free entry as before. With none free, the heads are examined in turn after any
+  // change that can let a waiting connection go, and each that cannot go moves to the tail.
   assign dequeue_ready = waiting_valid & entry_free_any & ~claim_pending & ~refill_busy;
+  assign waiting_step  = dequeue_ready
+                       | (waiting_valid & ~waiting_go & (walk_left != '0) & ~claim_pending & ~refill_busy);
+  assign waiting_first = waiting_turn & waiting_step;
+  assign claim_hold    = waiting_go;
+
+  assign head_can_go = ~w_crd_word[23] & (w_crd_word[23:0] != '0)
+                     & (w_ctx_word[24] | (w_ctx_word[67] & (w_ctx_word[19:16] < w_ctx_word[23:20])));
+
+  // A grant, a release or a limit written to a waiting connection, or a connection joining, starts a
+  // new pass over the list.
+  assign walk_event = w_valid & ((w_op == OP_WINDOW) | (w_op == OP_RELEASE) | (w_op == OP_LIMIT)) & w_ctx_word[88];
 
   // EVICTION AND APB TURNS
 
@@ -873,7 +914,7 @@ module txs_context (
     end
   end
 
-  assign evict_go = evict_needed & (evict_turn | ~request_pending);
+  assign evict_go = evict_needed & (evict_turn | ~request_pending) & ~waiting_first;
 
   // SEQUENCES
 
@@ -930,7 +971,9 @@ module txs_context (
       case (state)
 
         SWEEP: begin
-          sweep_address <= sweep_address + 1'b1;
+          if (reset_seen[2]) begin
+            sweep_address <= sweep_address + 1'b1;
+          end
           if (sweep_address == 8'hFF) begin
             state      <= IDLE;
             core_ready <= 1'b1;
@@ -952,7 +995,7 @@ module txs_context (
             end else begin
               state <= RESPOND;
             end
-          end else if (dequeue_ready) begin
+          end else if (waiting_step) begin
             fsm_issue <= 1'b1;
             fsm_op    <= OP_DEQUEUE;
             fsm_conn  <= waiting_head;
@@ -1113,16 +1156,25 @@ module txs_context (
           end
         end
 
-        // A waiting connection whose lists have emptied needs no entry.
+        // A waiting connection whose lists have emptied needs no entry. With no entry free, a head that
+        // can go waits for an eviction made for it, and one that cannot moves to the tail.
         DEQUEUE_READ_WAIT: begin
           if (w_fsm) begin
             if (w_lists_empty) begin
               state <= IDLE;
-            end else begin
+            end else if (entry_free_any) begin
               lookup_valid <= 1'b1;
               lookup_conn  <= waiting_head;
               lookup_claim <= 1'b1;
               state        <= DEQUEUE_LOOKUP;
+            end else if (~head_can_go & (waiting_head != waiting_tail)) begin
+              waiting_head <= w_next_waiting;
+              waiting_tail <= waiting_head;
+              link_conn    <= waiting_head;
+              link_tail    <= waiting_tail;
+              state        <= EVICT_LINK;
+            end else begin
+              state <= IDLE;
             end
           end
         end
@@ -1171,6 +1223,51 @@ module txs_context (
         end
 
       endcase
+    end
+  end
+
+  // WAITING LIST PASSES
+
+  logic waiting_join;
+  logic waiting_leave;
+  logic head_examined;
+
+  assign waiting_join  = (state == EVICT_WRITE_WAIT) & w_fsm & w_join;
+  assign waiting_leave = w_valid & (w_from_waiting | (w_op == OP_SKIP) | ((w_op == OP_DEQUEUE) & w_lists_empty));
+  assign head_examined = (state == DEQUEUE_READ_WAIT) & w_fsm & ~w_lists_empty & ~entry_free_any;
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      waiting_count <= '0;
+      walk_left     <= '0;
+      waiting_go    <= 1'b0;
+      waiting_turn  <= 1'b0;
+    end else begin
+      if (waiting_join) begin
+        waiting_count <= waiting_count + 1'b1;
+      end else if (waiting_leave) begin
+        waiting_count <= waiting_count - 1'b1;
+      end
+
+      if (waiting_join) begin
+        walk_left <= waiting_count + 1'b1;
+      end else if (walk_event) begin
+        walk_left <= waiting_count;
+      end else if (head_examined & ~head_can_go & (walk_left != '0)) begin
+        walk_left <= walk_left - 1'b1;
+      end
+
+      if (head_examined & head_can_go) begin
+        waiting_go <= 1'b1;
+      end else if (((state == DEQUEUE_RESULT) & lookup_done) | waiting_leave) begin
+        waiting_go <= 1'b0;
+      end
+
+      if ((state == IDLE) & evict_go & ~waiting_go) begin
+        waiting_turn <= 1'b1;
+      end else if ((state == IDLE) & ~evict_go & ~(request_pending & core_ready & ~refill_busy) & waiting_step) begin
+        waiting_turn <= 1'b0;
+      end
     end
   end
 

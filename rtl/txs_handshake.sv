@@ -122,8 +122,19 @@ module txs_handshake (
 
   // CORE SIDE
 
+  // presetn reaches clk with an asynchronous assertion, so it is taken through two flops before any
+  // register here uses it. Otherwise the access registers could see it in different cycles.
+  logic apb_live;
+
+  txs_sync u_apb_reset_level_sync (
+    .clk      (clk),
+    .reset_n  (core_reset_n),
+    .data_in  (apb_reset_clk_n),
+    .data_out (apb_live)
+  );
+
   // After a reset of either side a request level may belong to an access that is already gone, so it is only taken once it has been seen low.
-  assign accept = request_clk & ~acknowledge & ~outstanding & ~stale & apb_reset_clk_n;
+  assign accept = request_clk & ~acknowledge & ~outstanding & ~stale & apb_live;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -136,7 +147,7 @@ module txs_handshake (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n || !apb_reset_clk_n) begin
+    if (!core_reset_n || !apb_live) begin
       stale       <= 1'b1;
       owned       <= 1'b0;
       acknowledge <= 1'b0;

@@ -39,6 +39,7 @@ module txs_hotset #(
   output logic [9:0]  claim_conn,
   output logic        claim_stalled,           // an append waits for a free entry
   output logic        entry_free_any,
+  input  logic        claim_hold,              // the free entry is kept for the waiting head
 
   // lookups by the context
   input  logic        lookup_valid,
@@ -332,7 +333,7 @@ module txs_hotset #(
     end else if (~lookup_first & append_buffer_valid & c_accept) begin
       if (b_hit) begin
         append_take = 1'b1;
-      end else if (b_can_claim) begin
+      end else if (b_can_claim & ~claim_hold) begin
         append_take = 1'b1;
         b_claim     = 1'b1;
       end

@@ -127,6 +127,7 @@ module txs_hotset_entry #(
   logic        ready_q;
   logic        in_round_q;
   logic        holds_q;
+  logic        fresh_q;                           // refilled and not yet picked
 
   logic        valid;
   logic        filling;
@@ -515,6 +516,18 @@ module txs_hotset_entry #(
     end
   end
 
+  // A refilled entry often has a deficit of 0, so it is kept from the out-of-round victims until its
+  // first pick. Otherwise the next cold append could evict it again before it ever sends.
+  always_ff @(posedge clk_hot) begin
+    if (!core_rst_n) begin
+      fresh_q <= 1'b0;
+    end else if (refill) begin
+      fresh_q <= 1'b1;
+    end else if (grant) begin
+      fresh_q <= 1'b0;
+    end
+  end
+
   // A free entry follows the claiming connection, so a claim sets only the state.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
@@ -531,7 +544,7 @@ module txs_hotset_entry #(
   assign fetching            = response_fetch | r2t_fetch;
   assign victim_empty        = valid & ~fetching & ~response_valid & ~r2t_valid;
   assign victim_blocked      = valid & ~fetching & (response_valid | r2t_valid) & (~credit_positive | (~response_valid & ~r2t_room));
-  assign victim_out_of_round = valid & ~fetching & ~deficit_positive;
+  assign victim_out_of_round = valid & ~fetching & ~deficit_positive & ~fresh_q;
 
   assign conn          = conn_q;
   assign picked_list   = picked_list_q;

@@ -135,7 +135,7 @@ module txs_hotset_list (
   // A refill follows only the claim of a free entry, and an entry is freed only after its fetch has
   // cleared, so a refill never meets a pop in flight. The append term of work_next differs only there.
   always @(posedge clk_hot) begin
-    assert (!core_rst_n || !(refill && fetch_q));
+    assert (core_rst_n !== 1'b1 || !(refill && fetch_q));
   end
 
   assign valid    = valid_q;

@@ -14,10 +14,10 @@ module txs_pick #(
 
   localparam int N = HOT_ENTRIES;
 
-  logic [N-1:0] mask;                                 // entries above an earlier grant
-  logic [N-1:0] above_granted;
+  logic [N-1:0] round_mask;                           // entries above the last in-round grant
+  logic [N-1:0] fallback_mask;                        // entries above the last fallback grant
   logic [N-1:0] request [4];
-  logic [N-1:0] below [4];                           // OR of the requests below each position
+  logic [N-1:0] below [4];                            // OR of the requests below each position
   logic [3:0]   any;
   logic [N-1:0] first [4];
   logic [N-1:0] selected;
@@ -37,13 +37,11 @@ module txs_pick #(
     return result;
   endfunction
 
-  assign above_granted = prefix_or({granted[N-2:0], 1'b0});
-
   // FOUR PRIORITY TIERS
 
-  assign request[0] = in_round & mask;
+  assign request[0] = in_round & round_mask;
   assign request[1] = in_round;
-  assign request[2] = ready & mask;
+  assign request[2] = ready & fallback_mask;
   assign request[3] = ready;
 
   for (genvar tier = 0; tier < 4; tier++) begin : gen_tier
@@ -71,20 +69,25 @@ module txs_pick #(
   assign selected_any = any[3];
   assign grant        = allow ? selected : '0;
 
-  // POINTER
+  // POINTERS
 
-  // The search starts above the entry granted two cycles before, taken from the registered grant to keep
-  // the pointer off the pick loop. The entry granted last is fetching and cannot be granted again.
+  // Each kind of pick keeps its own mask, so in-round grants never move the fallback search. The
+  // winning tier's below vector is exactly the set of entries above its grant, so the mask is loaded in
+  // the grant cycle with no logic after the grant.
   always_ff @(posedge clk_hot) begin
     if (!core_rst_n) begin
-      mask          <= '0;
+      round_mask    <= '0;
+      fallback_mask <= '0;
       granted_valid <= 1'b0;
       granted       <= '0;
     end else begin
       granted_valid <= allow & selected_any;
       granted       <= grant;
-      if (granted_valid) begin
-        mask <= above_granted;
+      if (allow & any[1]) begin
+        round_mask <= any[0] ? below[0] : below[1];
+      end
+      if (allow & ~any[1] & any[3]) begin
+        fallback_mask <= any[2] ? below[2] : below[3];
       end
     end
   end

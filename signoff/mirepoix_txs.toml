@@ -6,6 +6,12 @@ synth = "build/synth/mirepoix_txs.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The wait of an APB access to the core, measured by the testbench's apb run in pclk cycles, is
+# bounded by the interface's 32 cycles (Mirepoix-TXS interface, section APB registers).
+[[goal]]
+figure = "bench_apb_wait_pclk"
+max = 32
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -74,7 +80,7 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage", "u_apb_reset_clk_sync.first_stage", "u_apb_reset_clk_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset is released through a synchronizer on pclk, and through one on clk for the power-on condition of the core"
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer on pclk, and through one on clk whose output the handshake and the power-on condition take only through two more flops on clk"
 
 [[crossing]]
 scheme = "synchroniser"

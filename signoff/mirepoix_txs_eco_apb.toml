@@ -110,7 +110,7 @@ scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage", "u_apb_reset_clk_sync.first_stage", "u_apb_reset_clk_sync.second_stage"]
 modes = ["func"]
-reason = "the APB reset is released through a synchronizer on pclk, and through one on clk for the power-on condition of the core"
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer on pclk, and through one on clk whose output the handshake and the power-on condition take only through two more flops on clk"
 
 [[crossing]]
 scheme = "synchroniser"
