@@ -8,9 +8,10 @@ PYTHON := python3
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: check-route test-model ci-bench ci-apb-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
+.PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
-    kit-update eco signoff-eco signoff-frozen signoff-apb check-eco-budget eco-record apb-src apb-synth apb-layout apb-equiv check-apb-budget apb-record compare-models drc-windows
+    kit-update eco signoff-eco signoff-frozen check-eco-budget eco-record drc-windows check-r2t-invariant check-apb-misses \
+    check-gate-mutant check-reset-cross
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,7 +148,7 @@ VIEWS_LOG := $(VIEWS_DIR)/log
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES := func shift
 VIEWS_INPUTS = FLOW_INPUT_DB=$(VIEWS_LAYOUT)/final.odb FLOW_VIEWS_DIR=$(VIEWS_DIR) \
-    $(if $(filter $(ECO_DIR) $(APB_DIR),$(VIEWS_LAYOUT)),$(ECO_RULES))
+    $(if $(filter $(ECO_DIR),$(VIEWS_LAYOUT)),$(ECO_RULES))
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .v .lef $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_CORNERS:%=_%.lib) \
     $(VIEWS_MODES:%=_%.sdc))
 
@@ -211,19 +212,6 @@ $(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl scripts/check_gds.
 	mv $@.part $@
 
 # MODEL CHANGES
-# The timing models of release 1.1 against those of release 1.0, corner by corner, once make views
-# has written both (VIEWS_LAYOUT=build/eco and build/eco_apb). The comparison must also reject a
-# cut model.
-compare-models:
-	for corner in $(VIEWS_CORNERS); do \
-	    echo "$$corner"; \
-	    $(PYTHON) scripts/compare_models.py build/views/eco/$(TOP)_$$corner.lib build/views/eco_apb/$(TOP)_$$corner.lib || exit 1; \
-	done > build/views/compare_models.txt
-	cat build/views/compare_models.txt
-	head -c 300000 build/views/eco/$(TOP)_TT.lib > build/views/cut_model.lib
-	if $(PYTHON) scripts/compare_models.py build/views/cut_model.lib build/views/eco_apb/$(TOP)_TT.lib > /dev/null; then \
-	    echo "the model comparison passed a cut model"; exit 1; fi
-
 # KIT UPDATE
 # The updated layer RC, extraction rules and banned cells are derived from the installed kit
 # at build time. The derivation must also reject a planted faulty kit with exactly the
@@ -305,100 +293,114 @@ eco-record: check-eco-budget
 	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(ECO_DIR)/timing/$(reading)) \
 	    --rst $(ECO_RECORD) --csv $(ECO_RECORD:.rst=.csv) --command "make eco-record ECO_RUN=$(ECO_RUN)"
 
-# RELEASE 1.1: APB TURN ECO
-# The frozen RTL and testbench stay as released. The patches in eco/ are applied, in name order,
-# to a copy of rtl/ and tb/ in $(APB_SRC), which the 1.1 configuration names as its design
-# (design_eco_apb.json), and the copy is synthesized with the unchanged synthesis script into a
-# folder of its own.
-APB_DIR := build/eco_apb
-APB_SRC := $(APB_DIR)/src
-APB_PATCHES := $(sort $(wildcard eco/*.patch))
-APB_RTL = $(patsubst rtl/%,$(APB_SRC)/rtl/%,$(RTL))
-APB_SYNTH_DIR := $(APB_DIR)/synth
+# MUTANT AND BOUND CHECKS
+# Tests of the two mutants that survive the sign-off bench, which change no port or no reachable
+# state, and of the cases that the APB wait bound leaves open.
 
-apb-src: $(APB_SRC)/applied.txt
+# HOT SET CLOCK GATE
+# The hot set's root clock gate is found from the clock path of the routed netlist and its
+# enable is tied high. The idle power check must then fail on its ratio, with both windows
+# measured. The run takes about 20 minutes.
+GATE_MUTANT_DIR := $(CHECK_DIR)/gate_mutant
+GATE_MUTANT_THREADS ?= 2
 
-$(APB_SRC)/inputs.md5: FORCE
-	@mkdir -p $(APB_SRC)
-	@scripts/stamp $@ $(RTL) $(wildcard tb/*.sv tb/models/*.v) $(APB_PATCHES)
-
-$(APB_SRC)/applied.txt: $(APB_SRC)/inputs.md5
-	rm -rf $(APB_SRC)/rtl $(APB_SRC)/tb
-	cp -r rtl tb $(APB_SRC)/
-	for patch in $(APB_PATCHES); do \
-	    echo "$$patch" >> $@.part; \
-	    patch -d $(APB_SRC) -p1 --no-backup-if-mismatch --batch < $$patch >> $@.part || { cat $@.part; exit 1; }; \
+check-gate-mutant: $(CHECK_LAYOUT)/final/final.v $(CHECK_SPEF)
+	mkdir -p $(GATE_MUTANT_DIR)
+	$(PYTHON) tests/idle_power/tie_gate_enable.py --unit u_hotset $(CHECK_LAYOUT)/final/final.v \
+	    $(GATE_MUTANT_DIR)/final.v > $(GATE_MUTANT_DIR)/plant.txt || { cat $(GATE_MUTANT_DIR)/plant.txt; exit 1; }
+	cat $(GATE_MUTANT_DIR)/plant.txt
+	if IDLE_POWER_SIM_THREADS=$(GATE_MUTANT_THREADS) $(call run_idle_power,$(GATE_MUTANT_DIR)/run,$(GATE_MUTANT_DIR)/final.v,$(CHECK_SPEF)) \
+	    > $(GATE_MUTANT_DIR)/run.txt; then \
+	    cat $(GATE_MUTANT_DIR)/run.txt; echo "the idle power check passed with the hot set's clock gate held open"; exit 1; fi
+	cat $(GATE_MUTANT_DIR)/run.txt
+	for window in load idle; do \
+	    grep -q "^$$window window: standard-cell power" $(GATE_MUTANT_DIR)/run.txt \
+	        || { echo "no $$window window figure in the idle power run"; exit 1; }; \
 	done
-	mv $@.part $@
+	grep -q "^FAIL idle power: [0-9.]*% of the load window's standard-cell power, above" $(GATE_MUTANT_DIR)/run.txt \
+	    || { echo "the idle power check failed before it compared the windows"; exit 1; }
 
-apb-synth: $(APB_SYNTH_DIR)/$(TOP).v
+# R2T REFILL INVARIANT
+# The refill invariant of the hot-set lists and the survivor's work_next are proved on entry 9,
+# with the rules of the hot set and the context as assumptions. The proof must close by
+# induction, the cover must reach an R2T append that meets the refill of an entry used before,
+# and the run that lets an entry be freed with its fetch in flight must fail on the invariant.
+# Each run takes a few seconds.
+R2T_DIR := build/checks/r2t
+R2T_SBY := tests/formal/r2t/r2t_refill.sby
+R2T_TIME_LIMIT_S := 600
 
-$(APB_SYNTH_DIR)/inputs.md5: $(APB_SRC)/applied.txt FORCE
-	@mkdir -p $(APB_SYNTH_DIR)
-	@scripts/stamp $@ $(APB_RTL) constraints/func.sdc $(TOOL_FILES)
-
-$(APB_SYNTH_DIR)/$(TOP).v: $(APB_SYNTH_DIR)/inputs.md5
-	$(call run_synthesis,$(APB_SYNTH_DIR),$(APB_RTL),constraints/func.sdc)
-
-# The ECO starts from a copy of the release 1.0 database and adds the patch's register and gates
-# beside their pins, reconnects their nets and routes only those again (flow/eco_apb.tcl).
-# Timing is read in both modes before, on the 1.0 database and its extraction, and after.
-
-# apb_reading,NAME,DATABASE,SPEF,MODE
-define apb_reading
-$(call run_layout,flow/eco_timing.tcl,$(APB_DIR)/timing/$(1),FLOW_INPUT_DB=$(2) \
-    ECO_SPEF=$(3) ECO_SDC=constraints/$(4).sdc ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_RULES) $(ECO_CORNERS))
+# run_r2t,TASK
+define run_r2t
+timeout $(R2T_TIME_LIMIT_S) sby -f -d $(R2T_DIR)/$(1) $(R2T_SBY) $(1) > $(R2T_DIR)/$(1).log 2>&1
 endef
 
-apb-layout: $(APB_DIR)/final.gds
+check-r2t-invariant: rtl/txs_hotset_list.sv rtl/txs_hotset_entry.sv $(wildcard tests/formal/r2t/*)
+	rm -rf $(R2T_DIR)
+	mkdir -p $(R2T_DIR)
+	$(call run_r2t,prove) || { tail -20 $(R2T_DIR)/prove.log; exit 1; }
+	grep -q "successful proof by k-induction" $(R2T_DIR)/prove.log \
+	    || { tail -20 $(R2T_DIR)/prove.log; echo "the refill invariant was not proved by induction"; exit 1; }
+	$(call run_r2t,reach) || { tail -20 $(R2T_DIR)/reach.log; exit 1; }
+	grep -q "reached cover statement" $(R2T_DIR)/reach.log \
+	    || { tail -20 $(R2T_DIR)/reach.log; echo "the cover of an append meeting a refill was not reached"; exit 1; }
+	status=0; $(call run_r2t,release_in_flight) || status=$$?; \
+	    if [ $$status -ne 2 ]; then \
+	        tail -20 $(R2T_DIR)/release_in_flight.log; \
+	        echo "the run with a release in flight ended with status $$status, not with a failed assertion"; exit 1; fi
+	grep -q "summary:  *failed assertion .* at txs_hotset_list.sv:" $(R2T_DIR)/release_in_flight.log \
+	    || { echo "the run with a release in flight did not fail on the refill invariant"; exit 1; }
+	grep -q "summary:  *failed assertion .* at r2t_refill_env.sv:" $(R2T_DIR)/release_in_flight.log \
+	    || { echo "the run with a release in flight did not fail on the survivor's work_next"; exit 1; }
+	grep -h "summary: \(successful\|  \)" $(R2T_DIR)/prove.log $(R2T_DIR)/reach.log $(R2T_DIR)/release_in_flight.log
+	echo "check: R2T refill invariant PASS"
 
-$(APB_DIR)/final/inputs.md5: $(ECO_DIR)/final.def $(APB_SYNTH_DIR)/$(TOP).v FORCE
-	@mkdir -p $(APB_DIR)/final
-	@scripts/stamp $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final/after.spef $(KIT_UPDATE_FILES) $(FLOW_COMMON) \
-	    flow/eco_apb.tcl flow/eco_timing.tcl
+# APB WAIT BOUND MISSES
+# Two cases of the APB wait bound are open (Mirepoix-TXS specification, section APB wait bound).
+# The apb run has a directed phase for each, run only with +apb_miss=NAME, and this check runs
+# both and prints the longest core access wait of each. It records the misses and does not judge
+# the wait: it passes once both runs measured their case, and fails on a run that crashed or
+# timed out, printed no figure, or failed on anything but a wait.
+APB_MISS_DIR := build/checks/apb_misses
+APB_WAIT_LIMIT := 32
+APB_BENCH_FILES = $(RTL) tb/models/*.v tb/txs_tb_pkg.sv tb/mirepoix_txs_tb.sv
 
-$(APB_DIR)/final.def: $(APB_DIR)/final/inputs.md5
-	cp $(ECO_DIR)/final.odb $(APB_DIR)/final/start.odb
-	$(call run_layout,flow/eco_apb.tcl,$(APB_DIR)/final,FLOW_INPUT_DB=$(APB_DIR)/final/start.odb \
-	    ECO_KIT_DIR=$(KIT_UPDATE_DIR) $(ECO_RULES) $(LAYOUT_CORNERS))
-	$(call apb_reading,before_func,$(APB_DIR)/final/start.odb,$(ECO_DIR)/final/after.spef,func)
-	$(call apb_reading,before_shift,$(APB_DIR)/final/start.odb,$(ECO_DIR)/final/after.spef,shift)
-	$(call apb_reading,after_func,$(APB_DIR)/final/final.odb,$(APB_DIR)/final/after.spef,func)
-	$(call apb_reading,after_shift,$(APB_DIR)/final/final.odb,$(APB_DIR)/final/after.spef,shift)
-	cp $(APB_DIR)/final/final.odb $(APB_DIR)/final.odb
-	cp $(APB_DIR)/final/final.def $(APB_DIR)/final.def
+# apb_miss_reading,NAME
+define apb_miss_reading
+log=$(APB_MISS_DIR)/$(1)/apb.log; \
+status=$$(cat $(APB_MISS_DIR)/$(1)/status 2>/dev/null); \
+[ "$$status" = 0 ] || { echo "FAIL $$log: the simulator ended with status '$$status'"; exit 1; }; \
+! grep -q '^BENCH FAIL watchdog:' $$log || { echo "FAIL $$log: the testbench watchdog ended the run"; exit 1; }; \
+figures=$$(grep -c '^FIGURE apb_miss_$(1)_pclk ' $$log); \
+[ "$$figures" = 1 ] || { echo "FAIL $$log: $$figures FIGURE apb_miss_$(1)_pclk lines, expected 1"; exit 1; }; \
+wait=$$(sed -n 's/^FIGURE apb_miss_$(1)_pclk \([0-9][0-9]*\)$$/\1/p' $$log); \
+[ -n "$$wait" ] || { echo "FAIL $$log: unparsed FIGURE apb_miss_$(1)_pclk line"; exit 1; }; \
+verdict=$$(tail -n 1 $$log); \
+case "$$verdict" in "BENCH PASS"|"BENCH FAIL "*" errors in test=apb") ;; \
+    *) echo "FAIL $$log: last line is not a verdict: $$verdict"; exit 1;; esac; \
+other=$$(grep '^BENCH FAIL' $$log | grep -v -c -e '^BENCH FAIL APB access to [0-9a-f]* took [0-9]* wait states' \
+    -e '^BENCH FAIL [0-9]* errors in test=apb$$'); \
+[ "$$other" = 0 ] || { echo "FAIL $$log: $$other failures other than APB waits"; exit 1; }; \
+over=$$(grep -c '^BENCH FAIL APB access to [0-9a-f]* took [0-9]* wait states' $$log); \
+if [ $$wait -gt $(APB_WAIT_LIMIT) ]; then \
+    [ $$over -gt 0 ] || { echo "FAIL $$log: wait $$wait above $(APB_WAIT_LIMIT) with no wait failure"; exit 1; }; \
+    echo "$(1): longest core access wait $$wait pclk, above the limit of $(APB_WAIT_LIMIT) ($$over accesses above it)"; \
+else \
+    [ $$over = 0 ] || { echo "FAIL $$log: wait failures with a longest wait of $$wait"; exit 1; }; \
+    echo "$(1): longest core access wait $$wait pclk, within the limit of $(APB_WAIT_LIMIT)"; \
+fi
+endef
 
-$(APB_DIR)/final.gds: $(APB_DIR)/final.def scripts/write_gds.py
-	$(PYTHON) scripts/write_gds.py $(APB_DIR)/final.def $@.part --platform $(PLATFORM_DIR) --top $(TOP) \
-	    $(addprefix --black-box ,$(SRAM_MACROS)) > $(APB_DIR)/gds.log 2>&1 || { cat $(APB_DIR)/gds.log; exit 1; }
-	mv $@.part $@
-
-# The ECO's routed netlist against the patched RTL, with the scan chains held in functional mode.
-apb-equiv: $(APB_DIR)/final.def
-	$(call run_equivalence,$(APB_DIR)/equiv,$(APB_DIR)/final/final.v,$(APB_SYNTH_DIR)/stages,$(APB_RTL))
-
-# APB ECO BUDGET
-# At most 1% of the release 1.0 database's logic cells may be added, removed, resized or moved,
-# counted as the kit-update budget is. The check must also reject a single moved cell in a
-# case of 20 cells, which the 10% budget accepts.
-check-apb-budget: $(APB_DIR)/final.def
-	$(PYTHON) scripts/eco_budget.py $(ECO_DIR)/final.def $(APB_DIR)/final.def --budget-pct 1 --csv $(APB_DIR)/changes.csv \
-	    > $(APB_DIR)/budget.txt || { cat $(APB_DIR)/budget.txt; exit 1; }
-	cat $(APB_DIR)/budget.txt
-	if $(PYTHON) scripts/eco_budget.py tests/cases/eco_budget_frozen.def tests/cases/eco_budget_one_move.def --budget-pct 1 \
-	    > $(APB_DIR)/budget_faults.txt; then echo "the 1% budget passed tests/cases/eco_budget_one_move.def"; exit 1; fi
-	grep "^FAIL" $(APB_DIR)/budget_faults.txt | diff - tests/cases/eco_budget_one_move.expected
-
-# APB ECO RECORD
-# APB_RUN names the run in the record.
-APB_RUN ?= 022
-APB_RECORD := runs/eco_apb_record.rst
-
-apb-record: check-apb-budget
-	$(PYTHON) scripts/eco_record.py --kind apb-turn --run $(APB_RUN) --changes $(APB_DIR)/changes.csv \
-	    --repair $(APB_DIR)/final/eco.txt \
-	    $(foreach reading,$(ECO_READINGS),--reading $(reading)=$(APB_DIR)/timing/$(reading)) \
-	    --rst $(APB_RECORD) --csv $(APB_RECORD:.rst=.csv) --command "make apb-record APB_RUN=$(APB_RUN)"
+check-apb-misses:
+	rm -rf $(APB_MISS_DIR)
+	mkdir -p $(APB_MISS_DIR)
+	$(call run_apb_bench,$(APB_MISS_DIR)/claims,$(APB_BENCH_FILES),+apb_miss=claims)
+	$(call run_apb_bench,$(APB_MISS_DIR)/retry,$(APB_BENCH_FILES),+apb_miss=retry)
+	: > $(APB_MISS_DIR)/misses.txt.part
+	($(call apb_miss_reading,claims)) >> $(APB_MISS_DIR)/misses.txt.part || { cat $(APB_MISS_DIR)/misses.txt.part; exit 1; }
+	($(call apb_miss_reading,retry)) >> $(APB_MISS_DIR)/misses.txt.part || { cat $(APB_MISS_DIR)/misses.txt.part; exit 1; }
+	mv $(APB_MISS_DIR)/misses.txt.part $(APB_MISS_DIR)/misses.txt
+	cat $(APB_MISS_DIR)/misses.txt
 
 # LAYOUT PICTURE
 picture: runs/layout.png
@@ -417,41 +419,32 @@ runs/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
 # target fails if sign-off or any of them does. SIGNOFF_RECORD=1 writes the run's figures into
 # runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-utilization check-vt check-banned check-skew check-scan check-reset \
-    check-idle-power
+    check-idle-power check-r2t-invariant check-reset-cross
 
-# make signoff goes on with the ECO database of release 1.0 and then with the database of release
-# 1.1, each under its own configuration and followed by every own check on that database. The
-# whole runs take turns, never side by side. SIGNOFF_FROZEN=0, SIGNOFF_ECO=0 or SIGNOFF_APB=0
-# leaves one configuration out, so that a release can be run by configuration from clean
-# checkouts of one commit.
+# make signoff goes on with the kit-update ECO database, under its own configuration and followed
+# by every own check on that database. The whole runs take turns, never side by side.
+# SIGNOFF_FROZEN=0 or SIGNOFF_ECO=0 leaves one configuration out, so that a release can be run by
+# configuration from clean checkouts of one commit.
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 SIGNOFF_FROZEN ?= 1
 SIGNOFF_ECO ?= 1
-SIGNOFF_APB ?= 1
 ECO_OWN_CHECKS := check-eco-budget check-utilization check-vt check-banned check-skew check-scan check-reset \
     check-idle-power
 ECO_CHECK_LAYOUT := CHECK_LAYOUT=$(ECO_DIR) CHECK_SPEF=$(ECO_DIR)/final/after.spef \
-    CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
-APB_SIGNOFF_CONFIG := signoff/$(TOP)_eco_apb.toml
-APB_OWN_CHECKS := check-apb-budget check-utilization check-vt check-banned check-skew check-scan check-reset \
-    check-idle-power apb-equiv check-apb-bound check-r2t-invariant
-APB_CHECK_LAYOUT := CHECK_LAYOUT=$(APB_DIR) CHECK_SPEF=$(APB_DIR)/final/after.spef \
     CHECK_RULES=$(KIT_UPDATE_DIR)/rcx_patterns.rules
 
 # SIGNOFF_RELEASE=1 applies the release bars, under which nothing may stay open. A release run
 # compares its figures with the recorded ones, so it cannot record them too: record first.
 SIGNOFF_FLAGS := $(if $(filter 1,$(SIGNOFF_RELEASE)),--release,$(if $(filter 1,$(SIGNOFF_RECORD)),--record))
 
-# The command's default of every core ran two release runs of the 1.1 configuration out of
-# memory, one of them with nothing beside it, so the whole runs take six.
+# The command's default of every core ran two whole runs out of memory, one of them with nothing
+# beside it, so the whole runs take six.
 SIGNOFF_JOBS ?= 6
 
-signoff: $(if $(filter 1,$(SIGNOFF_FROZEN)),$(FLOW_DIR)/final.gds) $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds) \
-    $(if $(filter 1,$(SIGNOFF_APB)),$(APB_DIR)/final.gds)
+signoff: $(if $(filter 1,$(SIGNOFF_FROZEN)),$(FLOW_DIR)/final.gds) $(if $(filter 1,$(SIGNOFF_ECO)),$(ECO_DIR)/final.gds)
 	status=0; \
 	$(if $(filter 1,$(SIGNOFF_FROZEN)),$(MAKE) signoff-frozen || status=1;) \
 	$(if $(filter 1,$(SIGNOFF_ECO)),$(MAKE) signoff-eco || status=1;) \
-	$(if $(filter 1,$(SIGNOFF_APB)),$(MAKE) signoff-apb || status=1;) \
 	exit $$status
 
 signoff-frozen: $(FLOW_DIR)/final.gds
@@ -470,20 +463,12 @@ signoff-eco: $(ECO_DIR)/final.gds
 	cat build/signoff/eco_own_checks.log; \
 	exit $$status
 
-signoff-apb: $(APB_DIR)/final.gds
-	mkdir -p build/signoff
-	status=0; \
-	signoff run $(APB_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco_apb || status=1; \
-	$(MAKE) -k $(APB_OWN_CHECKS) $(APB_CHECK_LAYOUT) > build/signoff/eco_apb_own_checks.log 2>&1 || status=1; \
-	cat build/signoff/eco_apb_own_checks.log; \
-	exit $$status
-
 # DRC WINDOWS
 # The sign-off DRC draws 98 of the die's windows a run, and signoff run --only drc --seed N
 # draws others. DRC_RUNS names the run folders whose window clips are placed on the grid, and
 # DRC_LAYOUT the layout whose SRAMs mark the windows that hold no drawn cell.
-DRC_LAYOUT ?= $(APB_DIR)
-DRC_RUNS ?= build/signoff/eco_apb
+DRC_LAYOUT ?= $(ECO_DIR)
+DRC_RUNS ?= build/signoff/eco
 
 drc-windows:
 	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --def $(DRC_LAYOUT)/final.def --lef-folder $(PLATFORM_DIR)/lef \
@@ -551,6 +536,16 @@ check-reset: $(CHECK_LAYOUT)/final.def
 	$(call run_reset_x,$(CHECK_DIR)/reset_x,$(SYNTH_NETLIST),$(RTL))
 	$(call run_reset_x,$(CHECK_DIR)/reset_x_routed,$(CHECK_LAYOUT)/final/final.v,$(RTL))
 
+# RESET CROSSINGS
+# A reset asserted in the setup window of a clk edge is emulated in the RTL. Each scenario runs
+# with the reset just before and just after the edge, every register that differs between the
+# two is then deposited alone, each way, and the outcome is checked (Mirepoix-TXS verification,
+# section Reset crossings). It takes about a minute and a half.
+RESET_CROSS_DIR ?= build/reset_cross
+
+check-reset-cross:
+	$(call run_reset_cross,$(RESET_CROSS_DIR),$(RTL))
+
 # IDLE POWER
 # Standard-cell power in the workload's idle window must be at most 15% of that in its load
 # window, both from one gate-level run of the workload on the routed netlist. The same run with
@@ -588,25 +583,16 @@ test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
 
 # The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
-# the layout steps, and so does the bench of release 1.1. The bench's log is printed once it
-# ends, so that its lines are not mixed with the layout's.
-# The patched copy of release 1.1 and the kit update are made first, since two of the three
-# parts read them: the 1.1 configuration reads the kit update's extraction rules at every corner.
+# the layout steps. The bench's log is printed once it ends, so that its lines are not mixed with
+# the layout's.
 ci: test-model
-	$(MAKE) apb-src kit-update
-	$(MAKE) -j3 ci-bench ci-apb-bench ci-layout
+	$(MAKE) -j2 ci-bench ci-layout
 
 ci-bench:
 	mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench \
 	    > build/signoff/ci_bench.log 2>&1 || { cat build/signoff/ci_bench.log; exit 1; }
 	cat build/signoff/ci_bench.log
-
-ci-apb-bench:
-	mkdir -p build/signoff
-	signoff run $(APB_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci_apb_bench \
-	    > build/signoff/ci_apb_bench.log 2>&1 || { cat build/signoff/ci_apb_bench.log; exit 1; }
-	cat build/signoff/ci_apb_bench.log
 
 ci-layout:
 	$(MAKE) -j1 place
@@ -615,15 +601,12 @@ ci-layout:
 	$(MAKE) -j1 check-route
 	$(MAKE) -j1 check-scan
 	$(MAKE) -j1 check-reset
+	$(MAKE) -j1 check-reset-cross
 	$(MAKE) -j1 equiv
 	$(MAKE) -j1 check-floorplan
 	$(MAKE) -j1 check-pin-order
-	$(MAKE) -j1 apb-equiv
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
-include eco/mutants.mk
-include eco/bound.mk
-include eco/misses.mk
