@@ -11,7 +11,7 @@ include tools/sim.mk
 .PHONY: check-route test-model ci-bench ci-layout all synth pin-order check-pin-order floorplan pdn place cts route gds views picture signoff check-floorplan check-skew check-vt \
     check-banned check-utilization check-scan check-reset check-idle-power equiv model ci clean FORCE \
     kit-update eco signoff-eco signoff-frozen check-eco-budget eco-record drc-windows check-r2t-invariant check-apb-misses \
-    check-gate-mutant check-reset-cross
+    check-gate-mutant check-reset-cross drr-reference
 .DELETE_ON_ERROR:
 
 all: place
@@ -579,8 +579,14 @@ check-route: $(FLOW_DIR)/final.def
 	if $(PYTHON) scripts/check_route_slack.py tests/cases/route_summary_negative.txt > /dev/null; then \
 	    echo "the route slack check passed tests/cases/route_summary_negative.txt"; exit 1; fi
 
+# The drr run's expected bytes are generated from the reference model and committed; the check
+# fails when the model now gives other figures.
 test-model:
 	$(PYTHON) -m pytest -q model/test_txs_model.py
+	$(PYTHON) model/drr_reference.py --check
+
+drr-reference:
+	$(PYTHON) model/drr_reference.py
 
 # The sign-off bench, coverage and mutants need only the RTL and the testbench, so they run beside
 # the layout steps. The bench's log is printed once it ends, so that its lines are not mixed with

@@ -1,6 +1,10 @@
 include = "signoff/mirepoix_txs.limits.toml"
 design = "design.json"
 
+# The testbench's Verilator build compiles one 21 MB C++ file on one core, which took 51 minutes
+# here with other work beside it, past the command's time-out at its own patience of 3.
+patience = 6
+
 [files]
 synth = "build/synth/mirepoix_txs.v"
 def = "build/flow/final.def"

@@ -1,6 +1,10 @@
 include = "signoff/mirepoix_txs.limits.toml"
 design = "design.json"
 
+# The testbench's Verilator build compiles one 21 MB C++ file on one core, which took 51 minutes
+# here with other work beside it, past the command's time-out at its own patience of 3.
+patience = 6
+
 # The kit update's ECO on the frozen routed database. Synthesis stays the frozen one, since
 # the ECO changes no RTL.
 [files]

@@ -230,6 +230,7 @@ module mirepoix_txs_tb;
   int     latency_max;
   int     latency_count;
   int     apb_wait_max;                // most wait states of a core access so far
+  longint waiting_max;                 // longest wait of a waiting connection for its header
   string  apb_miss;                    // directed phase of the apb run, from +apb_miss
   bit     apb_miss_on;
   bit     apb_miss_done;
@@ -1514,6 +1515,61 @@ module mirepoix_txs_tb;
     write_register(REG_CTX_R2T_LIMIT, value);
   endtask
 
+  // Each connection is kept backlogged with descriptors of its own length, within an even part of the
+  // descriptor share, and granted whenever its credit falls low. Headers are held while the lists fill,
+  // and the bytes sent over the last window are compared with the reference model's under the same feed
+  // (tb/txs_drr_expected.svh).
+  task automatic drr_compare(int index, int base);
+    int conns [$];
+    longint start [$];
+    longint bytes_sent;
+    longint expected;
+    longint tolerance;
+    longint off;
+    longint worst;
+    for (int i = 0; i < DRR_CONNECTIONS[index]; i++) begin
+      conns.push_back(base + i);
+      c2h_length_of[base + i] = DRR_LENGTH[index][i];
+      if (quantum[base + i] != DRR_QUANTUM[index][i])
+        set_quantum(base + i, DRR_QUANTUM[index][i]);
+    end
+    setup_traffic(conns);
+    keeper_low = DRR_GRANT_BELOW;
+    keeper_grant_low = DRR_GRANT;
+    keeper_grant_high = DRR_GRANT;
+    keep_next = 0;
+    feed_next[PORT_C2H] = 0;
+    feed_depth[PORT_C2H] = C2H_POOL / conns.size();
+    fill_lists(DRR_FILL_CYCLES);
+    wait_cycles(DRR_SETTLE_CYCLES);
+    foreach (conns[i])
+      start.push_back(sent_bytes[conns[i]]);
+    wait_cycles(DRR_COUNT_CYCLES);
+
+    // per connection against the model
+    worst = 0;
+    foreach (conns[i]) begin
+      bytes_sent = sent_bytes[conns[i]] - start[i];
+      expected = DRR_MODEL_BYTES[index][i];
+      tolerance = longint'(HEADER_COST + DRR_LENGTH[index][i] + DRR_QUANTUM[index][i]);
+      if (expected / 20 > tolerance)
+        tolerance = expected / 20;
+      off = bytes_sent > expected ? bytes_sent - expected : expected - bytes_sent;
+      if (1000 * off / expected > worst)
+        worst = 1000 * off / expected;
+      $display("DRR %s connection %0d quantum %0d DATAL %0d: %0d bytes, model %0d, tolerance %0d",
+               DRR_NAME[index], conns[i], DRR_QUANTUM[index][i], DRR_LENGTH[index][i], bytes_sent, expected, tolerance);
+      if (off > tolerance)
+        fail($sformatf("drr %s: connection %0d (quantum %0d, DATAL %0d) sent %0d bytes in %0d cycles, the reference model %0d, beyond the tolerance of %0d",
+                       DRR_NAME[index], conns[i], DRR_QUANTUM[index][i], DRR_LENGTH[index][i], bytes_sent,
+                       DRR_COUNT_CYCLES, expected, tolerance));
+    end
+    $display("FIGURE drr_%s_off_pct %0.1f", DRR_NAME[index], real'(worst) / 10.0);
+    drain(20000);
+    foreach (conns[i])
+      c2h_length_of[conns[i]] = 0;
+  endtask
+
   task automatic run_drr();
     int heavy [$];
     int light [$];
@@ -1573,6 +1629,10 @@ module mirepoix_txs_tb;
     if (ratio < 9.0 || ratio > 11.2)
       fail($sformatf("quanta 40,960 and 4,096 gave %0d and %0d headers, not about 10:1", heavy_count, light_count));
     drain(20000);
+
+    // bytes per connection against the reference model
+    for (int index = 0; index < DRR_CASES; index++)
+      drr_compare(index, 250 + 20 * index);
 
     // PDUs larger than one and two quanta, under contention
     for (int i = 0; i < 6; i++) begin
@@ -1837,6 +1897,7 @@ module mirepoix_txs_tb;
     int tag;
     longint start;
     longint cold_edge;
+    watchdog_cycles = 90000;
     auto_release = 1'b0;
 
     // grants around the refill of a cold connection
@@ -1938,6 +1999,18 @@ module mirepoix_txs_tb;
     final_checks(checked);
     victim_order(860);
     waiting_refill(100);
+
+    // waiting connections, cases A to D, each after a core reset
+    for (int k = 0; k < 4; k++) begin
+      fresh_hot_set(k < 2 ? DEFAULT_QUANTUM_RESET : 192, k == 1 ? 1 : DEFAULT_R2T_LIMIT_RESET);
+      case (k)
+        0, 1: waiting_blocked(200 + 100 * k, k == 1);
+        2: waiting_busy(400);
+        default: waiting_arrivals(500, '{1, 2, 3});
+      endcase
+    end
+    $display("FIGURE waiting_service_cycles %0d", waiting_max);
+    final_checks('{500, 531, 540});
   endtask
 
   // Victim kinds in a full hot set with the output stage holding the picks. After a core reset the
@@ -2007,11 +2080,11 @@ module mirepoix_txs_tb;
     final_checks(conns);
   endtask
 
-  // Eight connections at quantum 2,400 claim entries 0 to 7 and hold every round, and 24 fillers with
-  // debt take entries 8 to 31 out of the round. A cold connection then arrives every 200 cycles, so its
-  // stalled claim evicts the lowest entry out of the round. The first filler takes entry 8, is evicted
-  // first and leads the waiting FIFO, and after the next round advance it is refilled into entry 8
-  // with a deficit of 0, where the next stalled claim can find it again before its first pick.
+  // Eight connections at quantum 2,400 claim entries 0 to 7 and hold most rounds, and 24 fillers take
+  // entries 8 to 31 out of the round. A cold connection then arrives every 200 cycles, so its stalled
+  // claim evicts an entry out of the round. The first filler is watched: an entry claimed or refilled
+  // with a deficit of 0 must not be taken as out of the round before its first pick, so the filler is
+  // never seen evicted again after a refill before it sends.
   task automatic waiting_refill(int base);
     int members [$];
     int fillers [$];
@@ -2129,14 +2202,182 @@ module mirepoix_txs_tb;
     stream_on = 1'b0;
     watch_conn = -1;
     $display("FIGURE refilled_wait_cycles %0d", stint_max);
-    if (requeued == 0)
-      fail($sformatf("connection %0d was never seen evicted again after a refill before its first pick", watched));
+    if (requeued != 0)
+      fail($sformatf("connection %0d was evicted again after a refill before its first pick, %0d times", watched, requeued));
 
     // Every connection evicted with work must leave once the cold stream stops.
     drain(8000);
     if (pending_pdus != 0)
       return;
     final_checks('{members[0], watched, fillers[23], cold[0]});
+  endtask
+
+  // WAITING CONNECTIONS
+
+  // A core reset with the given DEFAULT values, so that the next connections claim entries 0 up in turn.
+  task automatic fresh_hot_set(int default_quantum, int default_limit);
+    if (apb_default_quantum != default_quantum)
+      write_register(REG_DEFAULT_QUANTUM, default_quantum);
+    if (apb_default_limit != default_limit)
+      write_register(REG_DEFAULT_R2T_LIMIT, default_limit);
+    core_reset_pulse(10);
+    wait_core_up();
+    wait_status_ready();
+  endtask
+
+  // The first of the connections found cold with work, which an eviction has put in the waiting FIFO.
+  task automatic find_waiting(int conns [$], string what, output int found);
+    logic [31:0] value;
+    found = -1;
+    foreach (conns[i]) begin
+      select_context(conns[i]);
+      read_register(REG_CTX_STATE, value);
+      if (found < 0 && value[6] == 1'b0 && value[5:4] != 2'b00)
+        found = conns[i];
+      if (found >= 0)
+        break;
+    end
+    if (found < 0)
+      fail($sformatf("%s: no connection was evicted with work", what));
+  endtask
+
+  // The connection must send a header within WAITING_LIMIT cycles. Its context goes to the log when it
+  // does not.
+  task automatic wait_header(int conn, string what);
+    longint start;
+    longint count;
+    logic [31:0] state;
+    logic [31:0] credit_value;
+    start = cycle;
+    count = sent_headers[conn];
+    while (sent_headers[conn] == count && cycle - start < WAITING_LIMIT)
+      @(posedge clk);
+    if (cycle - start > waiting_max)
+      waiting_max = cycle - start;
+    if (sent_headers[conn] != count)
+      return;
+    select_context(conn);
+    read_register(REG_CTX_STATE, state);
+    read_register(REG_CTX_CREDIT, credit_value);
+    fail($sformatf("%s: connection %0d sent nothing in %0d cycles, CTX_STATE %h, CTX_CREDIT %0d",
+                   what, conn, WAITING_LIMIT, state, $signed(credit_value)));
+  endtask
+
+  // Cases A and B. Every entry holds a blocked connection with work left: its credit of 1 spent on one
+  // CapsuleResp with a second completion left (A), or an R2T out at its limit of 1, the release held
+  // back, with a second write command waiting (B). A cold completion with no credit evicts one of them,
+  // which a grant (A) or that release (B) then lets go.
+  task automatic waiting_blocked(int base, bit by_limit);
+    int held [$];
+    int waiting;
+    string what;
+    what = by_limit ? "waiting case B, every entry blocked, then R2T room from a release"
+                    : "waiting case A, every entry blocked by credit, then a grant";
+    auto_release = 1'b0;
+    for (int k = 0; k < HOT_ENTRIES; k++) begin
+      held.push_back(base + k);
+      push_grant(base + k, by_limit ? 100000 : 1, 0);
+    end
+    wait_port(PORT_WIN, 200);
+    foreach (held[i]) begin
+      for (int n = 0; n < 2; n++) begin
+        if (by_limit)
+          send_write(held[i], 0);
+        else
+          send_completion(held[i], 1'b0, 0);
+      end
+    end
+    wait_port(PORT_WCMD, 400);
+    wait_port(PORT_CPL, 400);
+    wait_cycles(40);
+    send_completion(base + 40, 1'b0, 0);
+    wait_port(PORT_CPL, 400);
+    wait_cycles(40);
+    find_waiting(held, what, waiting);
+    if (waiting < 0)
+      return;
+    if (by_limit)
+      send_release(waiting, outstanding_tag(waiting, 0), generation, 0);
+    else
+      push_grant(waiting, 1000, 0);
+    wait_header(waiting, what);
+  endtask
+
+  // Case C. Every entry but one holds a connection that keeps completions refilled before its list
+  // drains, and connection base, with a credit of 1, is the only blocked entry. With hdr_ready low a cold
+  // completion with credit evicts it, and it gets a grant while the others, the cold one among them, stay
+  // busy. The quantum is small, so that each round is short.
+  task automatic waiting_busy(int base);
+    int busy [$];
+    int waiting;
+    int cold;
+    longint start;
+    logic [31:0] value;
+    waiting = base;
+    cold = base + 40;
+    push_grant(waiting, 1, 0);
+    send_completion(waiting, 1'b0, 0);
+    send_completion(waiting, 1'b0, 0);
+    start = cycle;
+    while (sent_headers[waiting] == 0 && cycle - start < 400)
+      @(posedge clk);
+    if (sent_headers[waiting] == 0)
+      fail($sformatf("waiting case C: connection %0d sent nothing with a credit of 1", waiting));
+    for (int k = 1; k < HOT_ENTRIES; k++)
+      busy.push_back(base + k);
+    setup_traffic(busy);
+    feed_depth[PORT_CPL] = 4;
+    wait_cycles(300);
+
+    // eviction of the blocked entry
+    hdr_mode = HDR_LOW;
+    push_grant(cold, 100000, 0);
+    wait_cycles(100);
+    send_completion(cold, 1'b0, 0);
+    start = cycle;
+    while (response_expect[cold].size() == 0 && cycle - start < 400)
+      @(posedge clk);
+    wait_cycles(60);
+    select_context(waiting);
+    read_register(REG_CTX_STATE, value);
+    if (value[6] !== 1'b0)
+      fail($sformatf("waiting case C: connection %0d still hot after the cold completion of %0d, CTX_STATE %h",
+                     waiting, cold, value));
+
+    feed_list.push_back(cold);
+    push_grant(waiting, 100000, 0);
+    hdr_mode = HDR_HIGH;
+    wait_header(waiting, "waiting case C, every other entry busy, then a grant");
+    stop_traffic();
+  endtask
+
+  // Case D, review case R2-1. Every entry holds a connection at quantum 192 whose list is filled to
+  // eight completions with hdr_ready low and then refilled before it drains, with hdr_ready high in
+  // about half the cycles. Cold connections with credit arrive one at a time, each once the one before
+  // has sent. With these seeds, the connection evicted for a new arrival appends again within a few
+  // dozen cycles, while the new entry, claimed with a deficit of 0, is the lowest one out of the round.
+  task automatic waiting_arrivals(int base, int seeds [$]);
+    int busy [$];
+    int cold;
+    for (int k = 0; k < HOT_ENTRIES; k++)
+      busy.push_back(base + k);
+    setup_traffic(busy);
+    feed_depth[PORT_CPL] = 8;
+    hdr_mode = HDR_LOW;
+    wait_cycles(400);
+    seed_random(seeds[0]);
+    hdr_mode = HDR_RANDOM;
+    hdr_percent = 50;
+    wait_cycles(200);
+    foreach (seeds[i]) begin
+      seed_random(seeds[i]);
+      cold = base + 40 + i;
+      push_grant(cold, 100000, 0);
+      send_completion(cold, 1'b0, 0);
+      wait_header(cold, $sformatf("waiting case D, R2-1 arrival %0d, seed %0d", i, seeds[i]));
+    end
+    stop_traffic();
+    hdr_mode = HDR_HIGH;
   endtask
 
   // TEST: BACKPRESSURE
@@ -2620,6 +2861,71 @@ module mirepoix_txs_tb;
 
   // TEST: RESETS
 
+  // A DEFAULT write met by a core reset. With the core ready and DEFAULT_R2T_LIMIT at 4, 15 is written
+  // (DEFAULT_QUANTUM: 1000 over 4096), and distance clk cycles after the access starts rst_n is asserted
+  // for one to six cycles. The sweep must give connections 0, 513 and 1023 one value, the old or the new.
+  task automatic default_race(bit is_quantum, int distance);
+    logic [31:0] value;
+    logic [31:0] values [3];
+    logic [31:0] first;
+    logic error;
+    int waits;
+    bit aborted;
+    int checked [3] = '{0, 513, 1023};
+    logic [11:0] address;
+    logic [11:0] context_address;
+    int old_value;
+    int new_value;
+    string name;
+    address = is_quantum ? REG_DEFAULT_QUANTUM : REG_DEFAULT_R2T_LIMIT;
+    context_address = is_quantum ? REG_CTX_QUANTUM : REG_CTX_R2T_LIMIT;
+    old_value = is_quantum ? DEFAULT_QUANTUM_RESET : DEFAULT_R2T_LIMIT_RESET;
+    new_value = is_quantum ? 1000 : 15;
+    name = is_quantum ? "DEFAULT_QUANTUM" : "DEFAULT_R2T_LIMIT";
+    if ((is_quantum ? apb_default_quantum : apb_default_limit) != old_value)
+      write_register(address, old_value);
+
+    // write and core reset
+    fork
+      apb_access(1'b1, address, new_value, value, error, waits, aborted);
+      begin
+        wait (apb_sel === 1'b1);
+        repeat (distance) @(posedge clk);
+        core_reset_pulse(1 + distance % 6);
+      end
+    join
+    if (aborted || error !== 1'b0)
+      fail($sformatf("%s write met by a core reset %0d cycles after its start ended with slverr %b", name, distance, error));
+    if (is_quantum)
+      apb_default_quantum = new_value;
+    else
+      apb_default_limit = new_value;
+    if (core_up) begin
+      core_default_quantum = apb_default_quantum;
+      core_default_limit = apb_default_limit;
+    end
+    wait_core_up();
+    wait_status_ready();
+
+    // one value for the whole sweep
+    foreach (checked[i]) begin
+      select_context(checked[i]);
+      read_register(context_address, values[i]);
+    end
+    first = values[0];
+    if (values[1] != first || values[2] != first || (first != old_value && first != new_value))
+      fail($sformatf("%s write of %0d over %0d met by a core reset %0d cycles after its start: connections 0, 513 and 1023 were swept with %0d, %0d and %0d",
+                     name, new_value, old_value, distance, values[0], values[1], values[2]));
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if (is_quantum) begin
+        quantum[c] = int'(first);
+      end else begin
+        r2t_limit[c] = int'(first);
+        r2t_limit_check[c] = int'(first);
+      end
+    end
+  endtask
+
   task automatic run_resets();
     int conns [$];
     logic [31:0] value;
@@ -2627,6 +2933,7 @@ module mirepoix_txs_tb;
     int waits;
     bit aborted;
     longint start;
+    watchdog_cycles = 80000;
     for (int i = 0; i < 8; i++)
       conns.push_back(600 + i * 3);
     write_register(REG_DEFAULT_QUANTUM, 3000);
@@ -2734,7 +3041,15 @@ module mirepoix_txs_tb;
       fail("connection 660 sent a header with its credit below zero");
     push_grant(660, 5000, 0);
     wait_drained(200, "C2HData after a grant");
-    final_checks('{conns[0], conns[3], 650, 651, 660});
+
+    // DEFAULT writes met by a core reset, at distances of 30 down to 0 cycles. The next core reset must
+    // sweep with the last values written.
+    for (int trial = 0; trial < 62; trial++)
+      default_race(trial >= 31, 30 - trial % 31);
+    core_reset_pulse(10);
+    wait_core_up();
+    wait_status_ready();
+    final_checks('{conns[0], conns[3], 650, 651, 660, 0, 513, 1023});
   endtask
 
   // TEST: RANDOM
@@ -2841,6 +3156,7 @@ module mirepoix_txs_tb;
     latency_max = 0;
     latency_count = 0;
     apb_wait_max = 0;
+    waiting_max = 0;
     apb_miss = "";
     apb_miss_on = 1'b0;
     apb_miss_done = 1'b0;

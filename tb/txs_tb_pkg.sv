@@ -9,6 +9,7 @@ package txs_tb_pkg;
   localparam int C2H_POOL = 256;
   localparam int WRITE_POOL = 256;
   localparam int SLEEP_CYCLES = 32;
+  localparam int HOT_ENTRIES = 32;         // the design's value, which the bench cannot set
   localparam int LATENCY_LIMIT = 12;
 
   // Headers in the output stage have had their payload freed, so the port counts may pass the
@@ -28,10 +29,14 @@ package txs_tb_pkg;
 
   localparam int APB_CORE_WAIT_LIMIT = 32;
 
-  // A connection refilled from the waiting FIFO with a deficit of 0 is picked or evicted again within
-  // two rounds. In the refill run's waiting phase a round holds at most 848 picks in the round, five
-  // cycles each, and evictions and APB reads take fewer than a quarter of the pick slots.
+  // A connection refilled from the waiting FIFO with a deficit of 0 is picked within two rounds. In
+  // the refill run's waiting phase a round holds at most 848 picks in the round, five cycles each,
+  // and evictions and APB reads take fewer than a quarter of the pick slots.
   localparam int REFILL_WAIT_LIMIT = 12000;
+
+  // A waiting connection whose work can go gets an entry within one pass over the waiting FIFO. With
+  // one connection waiting, and rounds of a few hundred picks, that is far below this.
+  localparam int WAITING_LIMIT = 4000;
 
   // input ports, by index into the bench's port arrays
   // A descriptor and a completion of one connection on one edge count as descriptor first, so
@@ -71,6 +76,10 @@ package txs_tb_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5458_5301;
   localparam int DEFAULT_QUANTUM_RESET = 4096;
   localparam int DEFAULT_R2T_LIMIT_RESET = 4;
+
+  // DRR REFERENCE
+
+  `include "txs_drr_expected.svh"
 
   // PORT WORDS
 
