@@ -14,7 +14,7 @@ the first synthesis.
 self-test, and the Murphi models are ``model/ownership.m`` and
 ``model/pipeline.m``. This is what has run:
 
-- the reference model's self-test, 20 tests, all passing,
+- the reference model's self-test, 26 tests, all passing,
 - all twelve testbench runs, passing at commit 0436bc1, with
   ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and ``drr_weight_ratio``
   10.15 (Mirepoix-TXS verification),
@@ -168,8 +168,9 @@ otherwise.
        connections are refilled from a FIFO in order
      - test=refill passing (``cold_service_cycles`` 86 in the CI run of commit
        bdb935e), Murphi ownership model, model test
-       ``test_r2_1_connection_outside_hot_set_gets_an_entry``
-     - closed
+       ``test_r2_1_connection_outside_hot_set_gets_an_entry``. The fix covered
+       only a cold append not yet evicted; row P-1 is the rest of the case.
+     - closed with P-1
    * - R2-2
      - 256 KiB of credit and a 512 KiB C2HData with nothing in flight, so no
        grant comes. With credit of at least the cost required, the connection
@@ -197,19 +198,19 @@ otherwise.
      - serious
      - a member with positive deficit keeps the round open while it fetches,
        and the fallback fills the gaps. In the model, with ten connections and
-       A at twice the others' quantum, A takes 10 of the first 60 picks instead
+       A at twice the others' quantum, A takes 9 of the first 60 picks instead
        of 6.
      - test=drr passing, ``drr_weight_ratio`` 10.15 against the model's 10.1,
        model test ``test_r2_4_round_stays_open_while_a_member_fetches``
      - closed
    * - R2-5
-     - A 1 MiB C2HData leaves a deficit of -983,064, so a later completion
-       waits 16 advances, beyond 12 cycles. Sixteen connections with 8,192-byte
-       PDUs and a quantum of 4,096 reach only 89% of the rate.
+     - A 1 MiB C2HData leaves a deficit of -1,048,600, so a later completion
+       waits 17 advances, beyond 12 cycles. Sixteen connections with 8,192-byte
+       PDUs and a quantum of 4,096 reach only 80% of the rate.
      - serious
      - the fallback grants an entry ready except for deficit in any cycle where
        no entry of the round can go, charging its deficit. The model gives 11
-       cycles and 100% with it, 27 cycles and 88.9% without.
+       cycles and 100% with it, 43 cycles and 80.0% without.
      - test=latency, test=workload, test=drr, all passing, model tests
        ``test_r2_5_*``
      - closed
@@ -243,12 +244,11 @@ otherwise.
        runs, and a refilled entry can be evicted again before its first pick,
        until the round ends.
      - moderate
-     - none yet. A bit marking an entry picked since its claim, exempting
-       unpicked entries from the third kind, would stop it. Rounds always end,
-       so each refill's wait is bounded (12,000 cycles in the run's phase,
-       Mirepoix-TXS specification, section Known weaknesses).
-     - test=refill, waiting phase. The case is seen at the ports and the
-       bound holds (``refilled_wait_cycles`` 354 against 12,000). The phase
+     - an entry refilled and not yet picked is no victim of the third kind
+       (``fresh_q`` in each entry, row P-1)
+     - test=refill, waiting phase, which now fails if the watched connection
+       is evicted again before its first pick (``refilled_wait_cycles`` 0;
+       354 before the mend, when the case was seen at the ports). The phase
        also found connections dropped from the waiting FIFO when an append's
        claim was taken for the head's, which failed the run on the frozen RTL.
        The context now takes a claim for the head's only from the lookup's own
@@ -527,4 +527,77 @@ configuration (``runs/022-release-1.1-record.rst``).
      - none
      - ``choice_wait``, ``choice_data``, the apb and resets runs, ``make
        apb-equiv``
+     - closed
+
+Mends after release 1.1
+-----------------------
+
+Rows P-1 to P-5 are faults found by directed probes of the signed-off design.
+Each was mended in the sources and laid out in a new run (run 024), and each
+has a test that fails on the RTL before the mend (Mirepoix-TXS verification,
+section Mends after release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - P-1
+     - Every entry blocked by credit, a cold completion evicts connection w
+       with its work, and w is then granted 1,000: w never sends. The same
+       with R2T room from a release, with every other entry busy, and in case
+       R2-1 itself, where a connection claimed with a deficit of 0 was evicted
+       again before its first pick. A waiting connection never caused an
+       eviction, and each eviction went to a cold append.
+     - serious
+     - waiting heads are examined while no entry is free, after any change
+       that can let one go; a head whose work can go gets an eviction and
+       keeps cold appends off the freed entry, one that cannot moves to the
+       tail; the waiting list takes a step after each eviction for a cold
+       append; a refilled entry is no out-of-round victim before its first
+       pick (Mirepoix-TXS specification, section Waiting connections)
+     - test=refill, cases A to D and the waiting phase; model tests of the
+       four cases
+     - closed
+   * - P-2
+     - Quanta 40,960 on four connections and 4,096 on four, all backlogged
+       with 4,096-byte C2HData: the equal connections sent 2,047,640, 243,080,
+       238,960 and 238,960 bytes. One mask served both searches, so the first
+       ready entry above the in-round group took nearly every fallback pick.
+     - serious
+     - each search keeps its own mask, loaded in the grant cycle; the
+       reference model's pick follows it
+     - test=drr per-connection comparison on two cases; model tests
+     - closed
+   * - P-3
+     - ``presetn`` asserted in the setup window of the edge that ends an
+       accepted core access: ``outstanding`` and ``cfg_valid`` could capture
+       differently, hanging the core APB path or sending a write elsewhere.
+     - serious
+     - the handshake takes ``apb_rst_clk_n`` through a two-flop synchronizer
+     - ``make check-reset-cross``
+     - closed
+   * - P-4
+     - ``presetn`` asserted in the setup window of the edge where
+       ``core_rst_n`` rises: the generation and the 22 bits of both DEFAULT
+       copies took the power-on condition on their own, and the sweep wrote a
+       mix, such as a limit of 0.
+     - serious
+     - the power-on condition passes one two-flop synchronizer, and the sweep
+       and the generation wait until it has settled
+     - ``make check-reset-cross``
+     - closed
+   * - P-5
+     - A DEFAULT_R2T_LIMIT write of 15 met by a core reset one cycle after its
+       start reached the core copy during the sweep: connection 0 read 4,
+       connections 513 and 1,023 read 15.
+     - moderate
+     - the core takes a DEFAULT write only while ready; the APB side sends it
+       again once the core is ready
+     - test=resets, 62 trials
      - closed

@@ -480,6 +480,11 @@ connection:
 #. round robin over the connections in the round, or, when none is,
 #. round robin over the ready connections (the fallback).
 
+Each of the two searches goes in the order of the hot-set entries, starts after
+the entry that it granted last and wraps around. A grant in the round never
+moves the fallback search, nor the reverse, so ready connections of equal
+quantum and equal load get equal shares of the fallback picks.
+
 Both charge the cost: credit takes ``credit - cost`` and deficit takes
 ``deficit - cost``, with their saturation, and an R2T adds 1 to the R2T count.
 Credit need only be above 0, not above the cost, so a header may take credit
@@ -611,10 +616,12 @@ less the accepted releases never exceed 256.
 
 Every core input ready is also low while the core is in reset or sweeping. A
 ``cpl``, ``c2h`` or ``wcmd`` transfer for a cold connection that finds no free
-hot-set entry, or other connections already waiting for one, waits in the append
-stage that these three ports share. The connection then queues for an entry
-behind the connections already waiting, and an entry is freed for it by
-eviction. Meanwhile the appends of all three ports wait behind it. Each of these
+hot-set entry waits in the append stage that these three ports share, and an
+entry is freed for it by eviction. It also waits while an entry is made for a
+waiting connection whose work can go, and after each eviction made for a cold
+append the waiting connections take the next step (Mirepoix-TXS specification,
+section Waiting connections). Meanwhile the appends of all three ports wait
+behind it. Each of these
 ports takes at most four more transfers before its ready falls, and the three
 together at most eight. The ``win`` and ``rel`` ports go on. Any ready may also
 drop for a few cycles while an internal resource is busy, and the testbench must
@@ -827,7 +834,12 @@ synchronizers, so each takes effect two cycles of its own clock after release.
        is free.
    * - both asserted together while ``clk`` runs
      - as ``rst_n`` alone, and also the core copy of the DEFAULT values returns
-       to 4096 and 4, and the generation is 0 after release instead of flipping
+       to 4096 and 4, and the generation is 0 after release instead of flipping.
+       The resets count as together when ``presetn`` is asserted no later than
+       one ``clk`` cycle after ``rst_n`` rises, or ``rst_n`` no later than one
+       cycle after ``presetn`` rises, and as apart when the gap is two cycles or
+       more. In between, either outcome can occur, and the generation and both
+       DEFAULT values take the same one.
      - as ``presetn`` alone
 
 The core copy of the DEFAULT values and the generation are the only core state
@@ -885,8 +897,6 @@ reach:
   last free hot-set entry, as it does once idle connections hold the others,
   the eviction that this starts also goes ahead of the refill, and the
   CapsuleResp takes 22 cycles.
-- A DEFAULT write that reaches the core while it sweeps after a core reset can
-  leave some connections with the old value and some with the new.
 - A release check or a queued memory write can wait for as long as one memory
   bank is read in every cycle. A window grant or an accepted release waits while
   its connection takes an append in that cycle or the one before, so appends to

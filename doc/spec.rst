@@ -106,13 +106,19 @@ deficit is above 0.
 
 Each cycle that ``pick_allow`` is high, the pick grants round robin over the
 entries in the round. When none is in the round, it grants round robin over the
-ready entries instead, which we call the fallback. Both charge the cost to credit
-and deficit, and an R2T adds 1 to the count. When both lists of the granted
-entry may go, a toggle in the entry picks between them and flips at each of its
-picks.
+ready entries instead, which we call the fallback. The two searches keep
+separate pointers. The search in the round starts at the entry after the last
+grant in the round, and the fallback starts at the entry after the last fallback
+grant. Each wraps from the highest entry to entry 0, and after a core reset both
+start at entry 0. A grant of one kind never moves the other pointer, so ready
+entries of equal quantum and load get equal shares of the fallback.
+
+Both kinds of grant charge the cost to credit and deficit, and an R2T adds 1 to
+the count. When both lists of the granted entry may go, a toggle in the entry
+picks between them and flips at each of its picks.
 
 The pick loop closes in one cycle: the registered ready and in-round vectors,
-the two round-robin arbiters, and the next state of the granted entry. The
+the arbiter with its two pointers, and the next state of the granted entry. The
 granted entry's credit and deficit after the charge decide its eligibility for
 the next cycle's pick, and its eligibility is false while the popped list's next
 head is fetched. No pick uses stale credit or deficit.
@@ -144,11 +150,11 @@ These rules come from four failures of simpler ones:
   the round open, and the fallback fills the gaps.
 - Without the fallback, deficit debt costs whole cycles. Sixteen connections
   sending 8,192-byte PDUs with a quantum of 4,096 need two advances a round, and
-  each costs a cycle without a pick. The reference model gives 88.9% of one
+  each costs a cycle without a pick. The reference model gives 80.0% of one
   header a cycle for that case without the fallback and 100% with it (test
   ``test_r2_5_deficit_debt_keeps_rate``). The same debt would also delay a cold
   completion: after a 1 MiB C2HData with a quantum of 65,536 the deficit is
-  -983,064 and needs 16 advances, and the model gives 27 cycles of latency
+  -1,048,600 and needs 17 advances, and the model gives 43 cycles of latency
   without the fallback and 11 with it (``test_r2_5_deficit_debt_keeps_latency``).
 
 Rate
@@ -196,8 +202,8 @@ other release is dropped and counted in STALE_RELEASES, which saturates at
 65,535. ``rel_ready`` consumes every release.
 
 The generation flips at the end of each core reset. While ``rst_n`` and
-``presetn`` are both asserted, which the core sees through a synchronizer of
-``presetn`` on ``clk``, the generation is set to 0 and stays 0 after release.
+``presetn`` are both asserted, the generation is set to 0 and stays 0 after
+release (section Resets).
 
 Two weaknesses remain, and we accept both:
 
@@ -253,31 +259,50 @@ queued before the claim, and reads what that update wrote.
 Eviction
 ~~~~~~~~
 
-An entry is evicted only when an entry is needed. An entry whose lists are both
-empty stays hot until then, and counts as idle, so the block can still sleep.
-The victim is, in this order:
+An entry is evicted only when an entry is needed: for a cold append that waits,
+or for the waiting head whose work can go. An entry whose lists are both empty
+stays hot until then, and counts as idle, so the block can still sleep. The
+victim is, in this order:
 
-#. an entry with both lists empty, when a cold append waits or no entry is free,
+#. an entry with both lists empty, when an entry is needed or no entry is free,
 #. an entry that is blocked (credit at or below 0, or only R2T work at its
-   limit), when a cold append waits,
-#. an entry whose deficit is at or below 0, which is out of the round, when a
-   cold append waits.
+   limit), when an entry is needed,
+#. an entry whose deficit is at or below 0, which is out of the round, and which
+   has been picked since its refill, when an entry is needed.
 
-Within each kind the lowest-numbered entry is taken. No update to an evicting
-entry is lost. One matched before the entry closes lands in the entry and is
-read out with it, and one after the close goes to the banks as a cold update,
-which is ordered behind the write-back.
+A refilled entry often has a deficit of 0, so without the last condition the
+next stalled claim could take it again before it ever sends. Within each kind the
+lowest-numbered entry is taken. No update to an evicting entry is lost. One
+matched before the entry closes lands in the entry and is read out with it, and
+one after the close goes to the banks as a cold update, which is ordered behind
+the write-back.
 
 Waiting connections
 ~~~~~~~~~~~~~~~~~~~
 
 A connection evicted with work waits in a FIFO kept as a linked list through the
 context banks (the waiting bit and next field of the context word). It joins the
-tail in its own write-back. Waiting connections take entries only as entries
-free, in order, and never cause an eviction, because a waiting connection may
-itself be blocked. A cold append that finds no free entry waits in the append
-stage until an eviction frees one, and does not join the FIFO. One claim and one
-eviction are in progress at a time.
+tail in its own write-back. When an entry is free, the head takes it. When none
+is free, the heads are examined in turn, each with one read of its words: a head
+whose lists have emptied leaves, a head whose work can go (credit above 0, and a
+response head or an R2T head below its limit) gets an entry by eviction, and any
+other head moves to the tail. While an entry is made for the head, cold appends
+may not claim a free entry. A pass examines as many heads as the FIFO holds, and
+a new pass starts whenever a connection joins, or a window grant, a release or a
+limit write reaches a waiting connection, since only these can let a waiting
+connection go. A head that cannot go is never given an entry by eviction,
+because it would only hold it. A cold append that finds no free entry waits in
+the append stage until an eviction frees one, and does not join the FIFO. After
+each eviction made for a cold append, the FIFO's next step goes before the next
+eviction. One claim and one eviction are in progress at a time.
+
+A waiting connection whose work can go therefore gets an entry within one pass.
+Each head ahead of it costs at most about 12 cycles of the context if it cannot
+go, and one eviction and one refill (about 40 cycles) once a victim exists if it
+can. A victim exists once an entry empties, blocks, or has been picked and is
+out of the round, which with ``hdr_ready`` high takes at most one round of
+picks. APB accesses to the core go before both. With W connections waiting,
+the bound is W times these costs.
 
 Without the eviction of entries out of the round, a cold connection could wait
 forever: with every entry held by connections that each keep two or more
@@ -285,12 +310,15 @@ completions refilled before they drain, one more connection never gets an
 entry. The reference model shows it with four entries (test
 ``test_r2_1_connection_outside_hot_set_gets_an_entry``).
 
-The linked FIFO needs three rules:
+The linked FIFO needs four rules:
 
 - A connection is in the FIFO at most once. Its waiting bit is set when it
   joins and cleared only when it leaves the head.
 - A connection that claimed an entry through an append while still in the FIFO
   keeps its place and is skipped when it reaches the head.
+- A head that moves to the tail keeps its waiting bit, and the old tail's next
+  field is written with it. Its own next field is written when the next
+  connection joins behind it.
 - The waiting bit and next field are never written back from a hot entry's copy.
   The eviction write-back keeps them from the bank, together with the quantum
   and R2T limit.
@@ -498,8 +526,13 @@ Pick loop
 ~~~~~~~~~
 
 The loop runs from the registered ready and in-round vectors through a
-four-tier arbiter (in the round above the pointer, in the round, ready above the
-pointer, ready) to the next eligibility of every entry. The eligibility after a
+four-tier arbiter (in the round above the round pointer, in the round, ready
+above the fallback pointer, ready) to the next eligibility of every entry. Each
+pointer is a mask of the entries above its last grant. The OR prefix of the
+winning tier, which the arbiter forms to find its first request, already marks
+the entries above the grant, so the mask of that kind of grant is loaded from it
+in the grant cycle. The next cycle's search therefore starts after this cycle's
+grant, and no logic follows the grant on the way to the masks. The eligibility after a
 pick compares credit and deficit with the cost (credit above the cost, deficit
 above the cost), so no adder sits in the loop. A window grant and a pick share
 the credit adder and never meet, because an entry whose grant applies in the next
@@ -623,27 +656,6 @@ These are known in the built core and are not fixed:
   first.
 - A bank is not allocated from in two cycles running, so the append rate halves
   when only one bank has free entries.
-- A DEFAULT write that reaches the core during the sweep can leave some
-  connections with the old default and some with the new.
-- A connection refilled from the FIFO arrives with a deficit at or below 0, so
-  a stalled claim can evict it again before its first pick. A bit that marks an
-  entry picked since its claim, and exempts it from the third victim kind, would
-  stop that. The rounds bound the delay of each refill. With credit open, a
-  connection refilled with deficit d and quantum Q is a victim of the third kind
-  only until the ceil((1 - d) / Q)-th round advance that finds it valid, and it
-  is picked within the round that this advance opens, because it then holds the
-  round. A round holds at most one pick in the round for every 24 bytes of the
-  entries' quanta, and with ``hdr_ready`` high each of these picks takes at most
-  five cycles, since a member waits at most four cycles for its list fetch.
-  Slots taken by evictions, hot APB reads and grants come on top. In the waiting
-  phase of the refill run (eight connections at quantum 2,400 and 24 at 48) a
-  round holds at most 848 picks in the round, or 4,240 cycles of pick slots.
-  An eviction takes at least five cycles of the context and an APB read at
-  least three ``pclk`` cycles, so fewer than a quarter of the cycles lose their
-  slot, and grants to the eight connections are rare. A connection refilled
-  with deficit 0 must therefore be picked or evicted again within 12,000 cycles
-  of its refill. The time it then spends in the FIFO again is not bounded by
-  the rounds, because waiting connections take entries only as entries free.
 - Overlapping core and APB resets restart the generation at 0 (section Transfer
   tags and releases).
 - Release 1.1 bounds an APB access to the core only where no same-bank stall
@@ -724,19 +736,20 @@ cycles (6.9 with two issue stalls of the bank read). An access whose
 so P may be at most 221 cycles. That leaves at most 210 core cycles, about 25
 ``pclk`` cycles, for the wait for a turn.
 
-In release 1.0 the sequencer's IDLE state served a needed eviction before a
-waiting request. Under eviction churn every eviction went first, each taking
-11 to 20 cycles, so the wait for a turn had no bound (101 ``pclk`` wait states
-in the apb run's churn phase on the 1.0 RTL).
+Were a needed eviction served before a waiting request, every eviction would go
+first under eviction churn, each taking 11 to 20 cycles, and the wait for a turn
+would have no bound (101 ``pclk`` wait states in the apb run's churn phase on
+release 1.0, which had that order). The choice in IDLE is therefore:
 
-Release 1.1 changes the choice in IDLE:
-
-- a waiting request goes before an eviction,
+- a waiting request goes before an eviction and before a step of the waiting
+  list,
 - after each response (``cfg_done``) one eviction goes first, even before a
   request that arrives meanwhile (``evict_turn``, cleared when an eviction
   closes its entry),
 - apart from that one, no eviction starts while a request waits, also while it
-  waits for a refill to end.
+  waits for a refill to end,
+- after each eviction made for a cold append, the waiting list's next step goes
+  before the next eviction (section Waiting connections).
 
 An eviction start clears the turn, and only a response sets it again, so at
 most one eviction precedes a request: either the one in progress when it
@@ -745,7 +758,10 @@ the handshake allows one request at a time and the IDLE cycles after each
 response serve a waiting eviction.
 
 The operation choice model (Protocol models, section Operation choice model)
-counts the cycles of ``request_pending`` against the 221. With no same-bank
+counts the cycles of ``request_pending`` against the 221, for the sequencer as
+it was before the waiting list's examination steps. A request can also find one
+such step in progress (a read of the head and a link write, about 12 cycles),
+which the model does not cover. With no same-bank
 stall of a refill, the worst case is 192 cycles, at most 28 wait states: a
 dequeue that waits in DEQUEUE_REFILL while 31 cold appends claim entries one
 after the other, two lookups that find the entry filling, the eviction that has
@@ -753,8 +769,7 @@ the turn, a refill and the access with both issue stalls. An eviction starts at
 most 170 cycles after it is needed. The 1.0 order, planted in the model, misses
 the bound.
 
-The bound does not hold without that assumption, and these cases stay open in
-release 1.1:
+The bound does not hold without that assumption, and these cases stay open:
 
 - An access to a filling entry looks it up again every 5 cycles.
   ``request_block`` holds the refill in four of them, and a cold update to the
@@ -787,7 +802,19 @@ Each domain's reset alone resets that domain, and the other keeps running. Both
 are asserted asynchronously and released through a two-flop synchronizer in each
 domain (``txs_reset_sync``, flops with asynchronous clear, kept off the scan
 chains). Every other flop takes the synchronized reset synchronously, because no
-ASAP7 scan flop has an asynchronous reset.
+ASAP7 scan flop has an asynchronous reset. A flop that sees ``core_rst_n`` fall
+in its setup window may miss it for one cycle, which is harmless because every
+core flop it feeds is reset at the next edge.
+
+``presetn`` also reaches ``clk`` through a ``txs_reset_sync`` (``apb_rst_clk_n``),
+whose output falls at any time relative to ``clk``. No ``clk`` flop takes it as
+data directly. The handshake takes it through a two-flop synchronizer before it
+gates the acceptance of a core access and resets the acknowledge, so that the
+access registers all see one cycle. The power-on condition, both synchronized
+resets asserted, is taken through a two-flop synchronizer once, and only that
+registered value sets the generation and the core copy of the DEFAULT values.
+Its last pulse arrives two cycles after ``core_rst_n`` rises, so the sweep holds
+at address 0 and the generation flips three cycles after ``core_rst_n`` rises.
 
 After ``rst_n`` the context pipeline sweeps the 256 addresses of ``u_crd0..3`` and
 ``u_ctx0..3`` in 256 cycles: credit 0, deficit 0, quantum and limit from the core
@@ -795,7 +822,9 @@ copy of the DEFAULT values, lists empty, not waiting. The pool and its counts ar
 cleared, and the generation flips. Every core input ready and ``hdr_valid`` stay
 low until the sweep ends. The core copy of the DEFAULT values and the generation
 survive a core reset alone, and return to 4096, 4 and 0 only while both resets are
-asserted together. After ``presetn`` the APB registers return to their defaults,
+asserted together. The core takes a DEFAULT write only while it is ready, so the
+sweep writes one value to every address, and the APB side sends a write that
+arrives during a core reset or its sweep again once the core is ready. After ``presetn`` the APB registers return to their defaults,
 ``apb_ready`` is low while it is asserted, and a request in flight is dropped.
 What each reset does at the ports, and what an access in the first cycle after
 each sees, is in Mirepoix-TXS interface, section Resets.
@@ -1459,8 +1488,9 @@ on the driving side.
    * - ``apb_rst_n``
      - ``presetn`` through ``txs_reset_sync`` on ``pclk``
    * - ``apb_rst_clk_n``
-     - ``presetn`` through ``txs_reset_sync`` on ``clk``, used only for the
-       power-on condition ``!core_rst_n && !apb_rst_clk_n``
+     - ``presetn`` through ``txs_reset_sync`` on ``clk``, taken only through a
+       further two-flop synchronizer in the handshake and in the power-on
+       condition ``!core_rst_n && !apb_rst_clk_n``
    * - ``scan_en``
      - to every macro wrapper and clock gate
 
