@@ -2006,7 +2006,7 @@ module mirepoix_txs_tb;
       case (k)
         0, 1: waiting_blocked(200 + 100 * k, k == 1);
         2: waiting_busy(400);
-        default: waiting_arrivals(500, '{1, 2, 3});
+        default: waiting_arrivals(500, '{1, 2, 3, 4, 5, 6, 7, 8});
       endcase
     end
     $display("FIGURE waiting_service_cycles %0d", waiting_max);
@@ -2223,6 +2223,8 @@ module mirepoix_txs_tb;
     core_reset_pulse(10);
     wait_core_up();
     wait_status_ready();
+    keep_next = 0;
+    feed_next = '{default: 0};
   endtask
 
   // The first of the connections found cold with work, which an eviction has put in the waiting FIFO.
@@ -2306,7 +2308,8 @@ module mirepoix_txs_tb;
   // Case C. Every entry but one holds a connection that keeps completions refilled before its list
   // drains, and connection base, with a credit of 1, is the only blocked entry. With hdr_ready low a cold
   // completion with credit evicts it, and it gets a grant while the others, the cold one among them, stay
-  // busy. The quantum is small, so that each round is short.
+  // busy. The quantum is small, so that each round is short, and each list holds more completions than
+  // a round takes from it, so that no entry empties and frees itself.
   task automatic waiting_busy(int base);
     int busy [$];
     int waiting;
@@ -2326,13 +2329,12 @@ module mirepoix_txs_tb;
     for (int k = 1; k < HOT_ENTRIES; k++)
       busy.push_back(base + k);
     setup_traffic(busy);
-    feed_depth[PORT_CPL] = 4;
-    wait_cycles(300);
+    feed_depth[PORT_CPL] = 12;
+    push_grant(cold, 100000, 0);
+    fill_lists(450);
+    hdr_mode = HDR_LOW;
 
     // eviction of the blocked entry
-    hdr_mode = HDR_LOW;
-    push_grant(cold, 100000, 0);
-    wait_cycles(100);
     send_completion(cold, 1'b0, 0);
     start = cycle;
     while (response_expect[cold].size() == 0 && cycle - start < 400)
@@ -2354,11 +2356,13 @@ module mirepoix_txs_tb;
   // Case D, review case R2-1. Every entry holds a connection at quantum 192 whose list is filled to
   // eight completions with hdr_ready low and then refilled before it drains, with hdr_ready high in
   // about half the cycles. Cold connections with credit arrive one at a time, each once the one before
-  // has sent. With these seeds, the connection evicted for a new arrival appends again within a few
-  // dozen cycles, while the new entry, claimed with a deficit of 0, is the lowest one out of the round.
+  // has sent. Often the connection evicted for a new arrival appends again within a few dozen cycles,
+  // while the new entry, claimed with a deficit of 0, is the lowest one out of the round. Which arrival
+  // meets that depends on the timing, so there are eight, and the first that sends nothing ends the case.
   task automatic waiting_arrivals(int base, int seeds [$]);
     int busy [$];
     int cold;
+    longint sent;
     for (int k = 0; k < HOT_ENTRIES; k++)
       busy.push_back(base + k);
     setup_traffic(busy);
@@ -2372,9 +2376,12 @@ module mirepoix_txs_tb;
     foreach (seeds[i]) begin
       seed_random(seeds[i]);
       cold = base + 40 + i;
+      sent = sent_headers[cold];
       push_grant(cold, 100000, 0);
       send_completion(cold, 1'b0, 0);
       wait_header(cold, $sformatf("waiting case D, R2-1 arrival %0d, seed %0d", i, seeds[i]));
+      if (sent_headers[cold] == sent)
+        break;
     end
     stop_traffic();
     hdr_mode = HDR_HIGH;
@@ -3150,6 +3157,10 @@ module mirepoix_txs_tb;
 
   // MAIN
 
+  int     seed_value;
+  event   tests_go;                      // power-on reset done, the selected run starts
+  bit     test_over;
+
   initial begin
     int seed;
     errors = 0;
@@ -3250,24 +3261,34 @@ module mirepoix_txs_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     seed_random(seed + 1000);
+    seed_value = seed;
+    test_over = 1'b0;
 
     power_on_reset();
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "streams": run_streams();
-      "order": run_order();
-      "drr": run_drr();
-      "r2t": run_r2t();
-      "refill": run_refill();
-      "backpressure": run_backpressure();
-      "wake": run_wake();
-      "apb": run_apb();
-      "resets": run_resets();
-      "random": run_random(seed);
+      "workload", "latency", "streams", "order", "drr", "r2t", "refill", "backpressure", "wake", "apb",
+      "resets", "random": begin
+        -> tests_go;
+        wait (test_over);
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
   end
+
+  // Each run has a process of its own, so that the simulator compiles it as a function of its own.
+  // In one process the tasks of all twelve runs made one function too large to compile in time.
+  initial begin @(tests_go); if (test_name == "workload") begin run_workload(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "latency") begin run_latency(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "streams") begin run_streams(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "order") begin run_order(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "drr") begin run_drr(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "r2t") begin run_r2t(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "refill") begin run_refill(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "backpressure") begin run_backpressure(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "wake") begin run_wake(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "apb") begin run_apb(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "resets") begin run_resets(); test_over = 1'b1; end end
+  initial begin @(tests_go); if (test_name == "random") begin run_random(seed_value); test_over = 1'b1; end end
 
 endmodule
