@@ -449,6 +449,14 @@ The views of the 1.1 database measure the same as the 1.0 ECO database's within 
 Limitations and open items
 --------------------------
 
+- The current sources, with release 1.1's change and the mends of Mirepoix-TXS design review,
+  rows P-1 to P-5, were laid out in run 024 and are not yet signed off, and their views have
+  not been made. The figures of these notes are of the release 1.0 and 1.1 databases. Run 024
+  keeps the outline, pins and pin order, and its ECO database reads +14.8 ps of setup and
+  +6.4 ps of hold slack at sign-off. For integration the mends change only behaviour at the
+  ports: waiting connections are served, fallback picks are round robin, and the reset
+  crossings of Mirepoix-TXS interface, section Resets, hold at any phase of the two resets.
+
 - Both databases are signed off: SIGNOFF PASS for the frozen and the ECO configuration in
   run 020 (commit c81921a), with every own check passing. Integration takes the ECO database.
 - Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's

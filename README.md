@@ -9,76 +9,49 @@ send-window credit and, for an R2T, below its outstanding-R2T limit. The block i
 in ASAP7 at 1.05 GHz (952 ps at SS, 0.63 V, 100 C) with 16 SRAM macros and a hot set of
 `HOT_ENTRIES` = 32 cached connections.
 
-![Routed block, run 020](runs/layout.png)
+![Routed block, run 024](runs/layout.png)
 
-The routed frozen database of run 020: the payload SRAMs form a double wall on the west behind
+The routed frozen database of run 024: the payload SRAMs form a double wall on the west behind
 the ingress band, the link SRAMs stand on the north and south edges beside them, the context and
 credit banks surround the hot set in the middle, and the builder is on the east.
 
 ## Status
 
-The release 1.1 database is signed off in run 022 (section Release 1.1), and both 1.0
-databases are signed off. In run 020, from a clean checkout of commit c81921a, the whole
-sign-off ended in SIGNOFF PASS for the frozen database (`signoff/mirepoix_txs.toml`) and for
-the kit-update ECO database (`signoff/mirepoix_txs_eco.toml`), and every own check passed on
-each. There is no `signoff/pending`: nothing is open on the sign-off command's list.
-Release 1.0 is commit 467b57b. In run 021 both configurations passed under the sign-off
-command's release bars (`--release`), each figure within 2% of `runs/signoff.csv`, and every
-own check passed on both databases again (`runs/021-release.rst`).
+The sources hold release 1.1's change to the context pipeline and five mends of faults found on
+the signed-off design (Mirepoix-TXS design review, rows P-1 to P-5): waiting connections that
+never got an entry, fallback picks that were not round robin, `presetn` taken as data at an
+accepted core access, the power-on condition taken as data by 24 flops, and a DEFAULT write
+taken during the sweep. Run 024 laid them out in a new run (RTL of commit f4935bf), with the
+kit update as an ECO on it, which changed no cell (`runs/024-mended-rtl-new-layout.rst`).
 
-The RTL is frozen at commit 4bd1688 (Mirepoix-TXS specification, section RTL freeze). The
-outline is a core of 260.82 x 173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um
-(47,633 um2).
+**The current sources are not signed off.** No whole sign-off has run on run 024's databases.
+What has run on them:
 
-## Release 1.1
-
-Release 1.1 is a functional ECO on the release 1.0 database: a waiting APB access to the core
-now goes before an eviction, and after each answer one eviction goes first
-(Mirepoix-TXS specification, section APB wait bound). The RTL and testbench changes are the
-patches in `eco/`, which make applies to a copy of the frozen sources in `build/eco_apb/src`.
-The frozen RTL, constraints and scripts are unchanged, and make still rebuilds both 1.0
-databases. The copy is synthesized with the unchanged script into `build/eco_apb/synth`, and
-a scripted stage (`flow/eco_apb.tcl`) adds seven cells to a copy of the 1.0 ECO database and
-routes only their 17 nets again. Run 022 (commit df15976, `runs/022-release-1.1-record.rst`)
-signed the database off with its own configuration, `signoff/mirepoix_txs_eco_apb.toml`, and
-recorded it.
-
-| target | specification | release 1.1 database | source |
+| target | specification | run 024 | source |
 |---|---|---|---|
-| APB core access wait | at most 32 `pclk` cycles | 8 in the apb run's churn phase (1.0 RTL: 101); at most 28 by the operation choice model, under its assumptions | sign-off bench goal `apb_wait_pclk`, run 022; `make check-apb-bound`; `make -C model all` |
-| setup at SS, hold at FF, both modes | slack >= 0 | +15.2 / +617.2 ps setup, +8.5 ps hold | sign-off slack, run 022 |
-| ECO budget | at most 1% of 111,131 logic cells (1,111) | 7 added, none removed, resized or moved | own check, run 022 |
-| banned cells | none | 0 | own check, run 022 |
-| frozen against 1.0 | ports, pins, pin order, outline, placement and clock tree kept | 0 changes beyond the ECO's cells | sign-off frozen, run 022 |
-| core clock skew | at most 60 ps | 57.2 / 49.8 / 45.4 ps at SS / TT / FF | own check, run 022 |
-| scan shift | every chain flushes | 14,728 flops on 17 chains, the new register among them, all pass | own check, run 022 |
-| static IR drop, idle power | at most 3%, at most 15% | 1.755% / 1.475%; 6.7% | sign-off ir and own check, run 022 |
-| equivalence | ECO netlist equal to the patched RTL | pass | own check (`make apb-equiv`) and sign-off equiv, run 022 |
-| coverage, mutants | 90%; 85% and 70% | lines 98.56%, branches 97.80%; 28 of 30 and 20 of 20 | sign-off, run 022 |
-| clock gate mutant | caught | idle power 36.2% with the hot set's gate held open, against 15%: caught | `make check-gate-mutant` |
-| R2T term mutant | caught or proved unreachable | unreachable by induction, asserted in the 1.1 RTL and checked in every bench run | `make check-r2t-invariant`, run 022 |
-| timing models against 1.0 | reported | at most 0.021 ps apart; LEF and constraints the same | `make compare-models` |
+| setup at SS, hold at FF | slack >= 0 | +14.8 / +6.4 ps on the ECO database, `electrical` passing; +15.9 / +6.5 ps on the frozen one in the flow | sign-off `slack,electrical`; flow |
+| bench, coverage, mutants | all runs pass; 90%; 85% and 70% | 12 runs pass; lines 98.60%, branches 98.02%; 28 of 30, 19 of 20 | sign-off `bench,coverage,mutants` |
+| header rate, cold latency | 100%, at most 12 cycles | 100%, 11 | sign-off bench |
+| DRR per connection | within the connection's largest cost plus quantum, or 5%, of the reference model | 0.0% and 0.8% off on the two drr cases | sign-off bench (`drr_*_off_pct`) |
+| waiting connection served | within the bound of the specification, section Waiting connections | at most 176 cycles in the refill run's cases A to D | sign-off bench (`waiting_service_cycles`) |
+| APB core access wait | at most 32 `pclk` cycles | 8 in the churn phase; 102 in the grant stream case (open) | sign-off bench goal `apb_wait_pclk`; `make check-apb-misses` |
+| reset crossings | no split capture changes the outcome | 0 of 578 runs fail (78 of 722 before the mends) | `make check-reset-cross` |
+| kit-update ECO budget | at most 10% of cells | 0 of 112,457 changed | `make check-eco-budget` |
+| utilization, SLVT share, banned cells | 62% start; at most 25%; none | 67.2% routed; 7.8%; 0 | own checks |
 
-Open in release 1.1: the release bars have passed on the 1.1 configuration only. Two earlier
-release runs of the 1.1 configuration, from clean checkouts of commits 9c5b91c and 8482f56, were
-killed for memory during the sign-off, the first with a CI run beside it and the second with
-nothing beside it; the whole runs now take six cores (`SIGNOFF_JOBS`), and a third attempt
-at commit c59c8c6 ended in SIGNOFF PASS under the release bars, every recorded figure within
-2% (`runs/023-release-1.1-attempts.rst`); its own checks had not ended when this was written,
-and the frozen and 1.0 ECO configurations still need their release runs on that commit. The
-operation choice model and the review of the change found cases where an access still waits
-past 32 `pclk` cycles (refills of a claim chain with same-bank stalls, a grant stream that
-stalls the refill an access waits for, a link write that waits for its bank, and the first
-core access after `presetn` dropped one in the core); they are listed in the specification,
-section APB wait bound, and in `doc/design_review.rst` (rows C-1, C-2, RV-1, RV-2 and RV-4).
-A directed phase of the apb run reaches the grant stream case in the RTL with 102 wait states,
-kept as a listed miss outside the twelve runs (`make check-apb-misses`); the claim chain case
-was not reached. The DRC windows of the 1.1 database have had only the
-sign-off's own draw.
+`signoff/pending` holds one row: the sign-off command ends its `frozen` check of the ECO
+configuration with an error when the ECO changed nothing, as here, and the budget check and a
+compare of the two DEFs stand in.
 
-## Targets and results
+Releases 1.0 (commit 467b57b, runs 020 and 021) and 1.1 (commit c59c8c6, runs 022 and 023)
+remain signed off as released. Release 1.1's ECO (the patches in `eco/`, `eco/*.mk`,
+`flow/eco_apb.tcl`, `design_eco_apb.json` and `signoff/mirepoix_txs_eco_apb.toml`) is no longer
+part of the build and runs at commit 275f803. The outline is unchanged: a core of 260.82 x
+173.88 um (45,351 um2) in a die of 3:2, 267.30 x 178.20 um (47,633 um2).
 
-Run 020 is the whole sign-off of commit c81921a, from a clean checkout into an empty build
+## Release 1.0 results
+
+The table below is of the release 1.0 databases, not of the current sources. Run 020 is the whole sign-off of commit c81921a, from a clean checkout into an empty build
 folder: the flow rebuilt both databases to GDS (`make gds eco`, 3.5 minutes), then the sign-off
 command ran `signoff/mirepoix_txs_eco.toml` (kit-update ECO database) and
 `signoff/mirepoix_txs.toml` (frozen database) one after the other, each with `--record`, and
@@ -117,55 +90,43 @@ layout (the same cell counts, slacks and layout picture).
 
 ## What is closed and what is open
 
-Closed (run 020, commit c81921a, unless named):
+Closed:
 - The specification, the interface, the design review table, Murphi models of the hot-set
-  ownership, the context pipeline and (for release 1.1) its operation choice, and a Python
-  reference model with its tests.
-- The whole RTL at full size, frozen, and a self-checking testbench of twelve runs, all passing
-  in sign-off's `bench`, with sign-off's `coverage` and `mutants` passing.
-- Constraints for both modes, synthesis, floorplan, power grid, placement with 17 scan chains,
-  clock tree, routing, routed repair and GDS, rebuilt from a clean checkout in about 8 minutes.
-- SIGNOFF PASS on the frozen database, with every own check passing on it.
-- The outline: a 3:2 die of 267.30 x 178.20 um around the frozen core, held by the floorplan
-  check.
-- The clock tree, fixed at its cause: the layout's wire estimates follow the extraction rules,
-  repair on global routes runs at placement so that the tree is built on the placement that is
-  routed, and the placer holds the area east of the payload wall's gap to half density. Only
-  2,627 cells come after placement, the register clock slew is 31.1 ps at TT, and the own skew
-  check passes at every corner on both databases.
-- The power grid, designed from the SRAMs' currents (Mirepoix-TXS specification, section Power
-  grid), with the stack pad-end markers fixed and global routing free of overflow; sign-off
-  reads 1.673% and 1.442% of static drop.
-- The kit-update ECO as a scripted stage on a copy of the frozen database: 1 buffer added, no
-  banned cell, 1 of 111,130 cells changed against a budget of 11,113, with its record in
-  `runs/eco_record.rst`.
-- SIGNOFF PASS on the ECO database, with every own check passing on it.
-- Release 1.0: both configurations pass under the release bars (run 021, commit 467b57b).
-- The hand-off views of both databases (`make views`), each timing
-  model written with one corner loaded and from constraints without driving cells, read back
-  and checked, and the integration notes.
-- The project's own checks of the scan shift, the reset, skew, utilization, Vt share, banned
-  cells, idle power, ECO budget and the floorplan and scan rules, each seen to fail on a
-  planted fault, all passing on both databases.
-- CI: the reference model's tests, the testbench with coverage and mutants beside the flow
-  through detailed routing (stopping on any router violation or negative routed slack), the
-  early sign-off of the placed design, the scan shift and reset checks, equivalence of the
-  placed netlist with the RTL, and the floorplan, scan and pin order checks. Since release
-  1.1 it also runs the 1.1 configuration's bench and builds the 1.1 ECO to prove its netlist
-  equal to the patched RTL. A clean-checkout CI of commit 8482f56 passed in 22 minutes.
+  ownership and the context pipeline, a Python reference model with its tests (26), and a
+  self-checking testbench of twelve runs, all passing on the current sources with coverage and
+  mutants passing (run 024).
+- The five mends of rows P-1 to P-5, each with a test that fails on the RTL before it: the
+  refill run's waiting cases A to D, the drr run's per-connection comparison with the reference
+  model, the resets run's DEFAULT writes met by a core reset, and `make check-reset-cross`.
+- The flow from RTL to GDS (about 9 minutes with the kit-update ECO), with 0 router violations
+  and positive slack on both databases of run 024.
+- Releases 1.0 and 1.1, signed off as released (runs 020 to 023).
+- CI: the reference model's tests and the check of the drr run's generated expectations, the
+  testbench with coverage and mutants beside the flow through detailed routing (stopping on any
+  router violation or negative routed slack), the early sign-off of the placed design, the scan
+  shift, reset and reset crossing checks, equivalence of the placed netlist with the RTL, and
+  the floorplan, scan and pin order checks.
 
 Open:
-- Release 1.0: an APB access to the core can wait more than the 32 `pclk` cycles that the
-  interface states under eviction churn (41 in one run, 101 in the churn case of release
-  1.1's testbench). Release 1.1 fixes the common case (section Release 1.1).
-- The sign-off DRC runs the deck on 98 of the die's 486 windows, drawn by seed. Eleven more
-  draws on the frozen database passed too, and with the sign-off's own draw they covered 342
-  windows; 110 other windows, and the 34 wholly over SRAMs, were never checked
-  (`runs/020-whole-signoff.rst`, section DRC windows).
-- Two mutants survive on the 1.0 RTL (the hot set's root clock gate enable stuck at 1, and
-  one term of an R2T list's next-work logic). Release 1.1 answers both: the idle power check
-  catches the first, and the second is proved unreachable and asserted (Mirepoix-TXS
-  verification, section Release 1.1).
+- The whole sign-off of the frozen and the ECO configuration on run 024's databases, and their
+  release runs; until then the current sources are not signed off.
+- On run 024's databases: the own checks of skew, scan shift, four-state reset and idle power,
+  the clock gate mutant, the block views and the integration notes' figures (which are of
+  release 1.0 and 1.1), and the DRC window draws (on release 1.0 the sign-off's draw and eleven
+  more covered 342 of 486 windows; 110 others and the 34 over SRAMs were never checked).
+- A new mutant survives on the current RTL: `deficit_charged_positive` stuck at 0 in one
+  entry's in-round term after a pick (`runs/024-mended-rtl-new-layout.rst`). The other two
+  survivors are answered as in release 1.1 (Mirepoix-TXS verification, section Release 1.1).
+- The APB wait bound still fails where a grant stream stalls the refill that an access waits for
+  (102 wait states, `make check-apb-misses`), and the claim chain, link write and
+  `presetn` cases of the specification, section APB wait bound, stay open; the operation choice
+  model does not cover the waiting list's new steps.
+- The cold completion latency misses the requirements' 12 cycles when a window grant for the
+  connection is transferred one, two or four cycles before the completion: up to 15 cycles, and
+  22 when the claim takes the last free hot-set entry, which it does once idle connections hold
+  the others (Mirepoix-TXS interface, section Known differences).
+- The sign-off command cannot judge the ECO configuration's frozen check when the ECO changed
+  nothing (`signoff/pending`).
 
 ## Building
 
@@ -176,19 +137,15 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: reference model tests, then `signoff run --only lock,design,bench,coverage,mutants` on the frozen configuration and `--only lock,design,bench` on the 1.1 configuration, beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift and reset checks, equivalence, floorplan and pin order checks, and the 1.1 ECO with the equivalence of its netlist and the patched RTL |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes (about 6 minutes from RTL to GDS on 8 threads) |
+| `make ci` | the test command: reference model tests and `model/drr_reference.py --check`, then `signoff run --only lock,design,bench,coverage,mutants` on the frozen configuration beside the flow through routing, `signoff run --early` on the placed DEF, routed slack check, scan shift, reset and reset crossing checks, equivalence, floorplan and pin order checks |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `gds` | one stage each, into `build/`; a stage is redone when its inputs' content changes |
 | `make check-floorplan`, `check-route`, `check-skew`, `check-vt`, `check-banned`, `check-utilization`, `check-scan`, `check-reset`, `check-idle-power` | the project's own checks of targets that sign-off does not measure; `CHECK_LAYOUT=build/eco` with `CHECK_SPEF` and `CHECK_RULES` runs them on the ECO database |
-| `make signoff` | the three databases (frozen, 1.0 ECO, 1.1) to GDS, the whole sign-off of each, one after the other, each followed by every own check (about 1.25 hours a database here in runs 020 and 022, its largest process up to 21 GB); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars, and `SIGNOFF_FROZEN=0`, `SIGNOFF_ECO=0` or `SIGNOFF_APB=0` leaves a configuration out |
-| `make kit-update` | the kit update's layer RC, extraction rules and banned cells, derived from the installed kit into `build/kit_update/` |
-| `make eco` | the kit update as an ECO on a copy of the frozen routed database, with timing before and after, into `build/eco/` |
-| `make check-eco-budget` | the ECO's own budget check: at most 10% of logic cells changed |
-| `make eco-record` | the ECO record, `runs/eco_record.rst` with its CSV of changes |
-| `make signoff-eco` | the ECO's sign-off configuration, then its own checks |
+| `make check-reset-cross`, `check-r2t-invariant`, `check-apb-misses`, `check-gate-mutant` | split captures at the reset edges, the R2T refill invariant's proof, the waits of the APB bound's open cases, and the clock gate mutant |
+| `make drr-reference` | the drr run's expected bytes from the reference model, `tb/txs_drr_expected.svh` |
+| `make signoff` | both databases to GDS and the whole sign-off of each, one after the other on six cores (`SIGNOFF_JOBS`), each followed by every own check (about two hours a database); `SIGNOFF_RECORD=1` records the runs in `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars, and `SIGNOFF_FROZEN=0` or `SIGNOFF_ECO=0` leaves a configuration out |
+| `make kit-update`, `eco`, `check-eco-budget`, `eco-record`, `signoff-eco` | the kit update's derived files, its ECO on a copy of the frozen routed database, its budget check, its record (`runs/eco_record.rst`) and its sign-off |
 | `make views` | the hand-off views of the frozen database into `build/views/frozen/`; `VIEWS_LAYOUT=build/eco` for the ECO database |
-| `make apb-src`, `apb-synth`, `apb-layout`, `apb-equiv` | release 1.1: the patched copy of the sources, its synthesis, the ECO on a copy of the 1.0 ECO database, and the equivalence of its netlist with the patched RTL, into `build/eco_apb/` |
-| `make check-apb-budget`, `check-apb-bound`, `check-apb-misses`, `check-r2t-invariant`, `check-gate-mutant`, `apb-record`, `compare-models`, `drc-windows` | release 1.1's own checks and records: the 1% ECO budget, the wait bound on the 1.0 and 1.1 sources, the waits of the cases past the bound, the R2T invariant's proof, the clock gate mutant, `runs/eco_apb_record.rst`, the timing models against 1.0, and the DRC windows drawn |
-| `make picture` | `runs/layout.png` from the routed frozen database |
+| `make picture`, `drc-windows` | `runs/layout.png` from the routed frozen database; the DRC windows that sign-off runs drew |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` is where every stage writes; it can be a link to a cache folder. The whole sign-off
