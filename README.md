@@ -105,12 +105,15 @@ Closed:
   testbench with coverage and mutants beside the flow through detailed routing (stopping on any
   router violation or negative routed slack), the early sign-off of the placed design, the scan
   shift, reset and reset crossing checks, equivalence of the placed netlist with the RTL, and
-  the floorplan, scan and pin order checks.
+  the floorplan, scan and pin order checks. A clean-checkout CI of commit d7ec83a passed in 18
+  minutes, with scan shift, four-state reset, reset crossing and equivalence passing on its own
+  rebuild of the layout through routing.
 
 Open:
 - The whole sign-off of the frozen and the ECO configuration on run 024's databases, and their
   release runs; until then the current sources are not signed off.
-- On run 024's databases: the own checks of skew, scan shift, four-state reset and idle power,
+- On run 024's databases: the own checks of skew and idle power (scan shift and four-state reset
+  passed on CI's rebuild of the same flow through routing),
   the clock gate mutant, the block views and the integration notes' figures (which are of
   release 1.0 and 1.1), and the DRC window draws (on release 1.0 the sign-off's draw and eleven
   more covered 342 of 486 windows; 110 others and the 34 over SRAMs were never checked).
