@@ -267,6 +267,7 @@ module mirepoix_txs_tb;
   bit  release_twice;                    // every timed release is sent again 20 cycles later
   int  watch_conn;                       // connection whose headers are logged, or -1
   longint watch_first [$];               // first-seen cycles of the watched connection's headers
+  longint watch_order [$];               // their places in the order of all headers, from 1
   bit  core_reset_request;
   longint watchdog_cycles;
 
@@ -614,8 +615,10 @@ module mirepoix_txs_tb;
       $display("TRACE %0d header connection %0d kind %0d first seen %0d data %h", edge_index, conn, header[1:0], first_cycle, header);
     headers_total++;
     last_activity = edge_index;
-    if (conn == watch_conn)
+    if (conn == watch_conn) begin
       watch_first.push_back(first_cycle);
+      watch_order.push_back(headers_total);
+    end
     case (header[1:0])
       KIND_CAPSULE, KIND_C2H: check_response(conn, header, edge_index, first_cycle);
       KIND_R2T: check_r2t(conn, header, edge_index, first_cycle);
@@ -1705,6 +1708,115 @@ module mirepoix_txs_tb;
       fail($sformatf("connection 245: deficit %0d after three 1 MiB C2HData at quantum 1", deficit));
     check_status("STATUS after the weighted rounds");
     final_checks('{200, 206, 220, 225, 230, 231, 235, 240, 245});
+
+    in_round_pairs(300);
+  endtask
+
+  // A connection in the round whose other list can go right after its pick is granted again in the
+  // next cycle when no other entry is in the round (Mirepoix-TXS specification, section Pick). After a
+  // core reset with a default quantum of 1, HOT_ENTRIES connections take every entry and keep them,
+  // since no other connection claims one. Each takes a turn with 12 completions and 12 write commands
+  // and the largest quantum, while the others keep 8,192-byte C2HData, whose cost against a quantum of
+  // 1 keeps them out of the round and ready for the fallback. The turn's work arrives with hdr_ready
+  // low, so that both of its lists have a head when the picks resume, and one advance puts the
+  // connection alone in the round. It is then picked on one list and, in the next cycle, on the other,
+  // and both lists come round again together five cycles later, so its response and R2T headers leave
+  // in pairs with no other header between the two. If its entry dropped out of the round after each of
+  // its picks, the fallback would grant another connection between them, and the two lists would stay
+  // apart. After its turn a 1 MiB C2HData spends the connection's deficit, and its quantum goes back to
+  // 1. Each entry is held by one of the connections, so each entry has a turn, whatever the order of
+  // the claims.
+  localparam int IN_ROUND_PAIRS = 12;
+
+  task automatic in_round_pairs(int base);
+    int all [$];
+    int conn;
+    int pairs;
+    int fewest;
+    longint start;
+    longint headers;
+    watchdog_cycles = cycle + 60000;
+    for (int k = 0; k < HOT_ENTRIES; k++)
+      all.push_back(base + k);
+    fresh_hot_set(1, 15);
+    foreach (all[i]) begin
+      c2h_length_of[all[i]] = 8192;
+      push_grant(all[i], 4000000, 0);
+    end
+    wait_port(PORT_WIN, 400);
+    auto_release = 1'b1;
+    release_step = 1'b0;
+    release_delay_low = 4;
+    release_delay_high = 16;
+    setup_traffic(all);
+    feed_depth = '{default: 0};
+    feed_depth[PORT_C2H] = 2;
+    hdr_mode = HDR_HIGH;
+    wait_cycles(400);
+    fewest = 2 * IN_ROUND_PAIRS;
+    foreach (all[i]) begin
+      conn = all[i];
+      feed_list = all;
+      feed_list.delete(i);
+      start = cycle;
+      while (response_expect[conn].size() != 0 || (offers[PORT_C2H].size() != 0 &&
+             word_conn(PORT_C2H, offers[PORT_C2H].at(0).word) == conn)) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("in-round pairs: connection %0d still has C2HData after %0d cycles", conn, 4000));
+          return;
+        end
+      end
+      hdr_mode = HDR_LOW;
+      set_quantum(conn, 262143);
+      wait_cycles(16);
+      for (int n = 0; n < IN_ROUND_PAIRS; n++) begin
+        send_completion(conn, 1'b0, 0);
+        send_write(conn, 0);
+      end
+      wait_port(PORT_CPL, 400);
+      wait_port(PORT_WCMD, 400);
+      wait_cycles(100);
+      watch_first.delete();
+      watch_order.delete();
+      watch_conn = conn;
+      hdr_mode = HDR_HIGH;
+      start = cycle;
+      while (response_expect[conn].size() != 0 || r2t_expect[conn].size() != 0) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("in-round pairs: connection %0d still has work after %0d cycles", conn, 4000));
+          watch_conn = -1;
+          return;
+        end
+      end
+      watch_conn = -1;
+      pairs = 0;
+      for (int k = 1; k < watch_order.size(); k++)
+        if (watch_order[k] == watch_order[k - 1] + 1)
+          pairs++;
+      if (pairs < fewest)
+        fewest = pairs;
+      if (pairs < IN_ROUND_PAIRS - 2)
+        fail($sformatf("in-round pairs: connection %0d, alone in the round with both lists, sent %0d of its %0d headers right after its own, expected at least %0d",
+                       conn, pairs, watch_order.size(), IN_ROUND_PAIRS - 2));
+      set_quantum(conn, 1);
+      headers = sent_headers[conn];
+      send_c2h(conn, MAX_DATA_LENGTH, 0);
+      start = cycle;
+      while (sent_headers[conn] == headers || response_expect[conn].size() != 0) begin
+        @(posedge clk);
+        if (cycle - start > 4000) begin
+          fail($sformatf("in-round pairs: the 1 MiB C2HData of connection %0d not sent after %0d cycles", conn, 4000));
+          return;
+        end
+      end
+    end
+    $display("in-round pairs: at least %0d of %0d headers followed their connection's own in each of %0d turns",
+             fewest, 2 * IN_ROUND_PAIRS, HOT_ENTRIES);
+    final_checks(all);
+    foreach (all[i])
+      c2h_length_of[all[i]] = 0;
   endtask
 
   // TEST: R2T

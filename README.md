@@ -117,9 +117,11 @@ Open:
   the clock gate mutant, the block views and the integration notes' figures (which are of
   release 1.0 and 1.1), and the DRC window draws (on release 1.0 the sign-off's draw and eleven
   more covered 342 of 486 windows; 110 others and the 34 over SRAMs were never checked).
-- A new mutant survives on the current RTL: `deficit_charged_positive` stuck at 0 in one
-  entry's in-round term after a pick (`runs/024-mended-rtl-new-layout.rst`). The other two
-  survivors are answered as in release 1.1 (Mirepoix-TXS verification, section Release 1.1).
+- The mutant that survived the sign-off's mutant run on run 024 (`deficit_charged_positive`
+  stuck at 0 in one entry's in-round term after a pick) now has a test, the drr run's in-round
+  pairs phase, which fails with it planted by hand in entries 0, 18 and 31; the sign-off's own
+  mutant run has not yet run on that testbench. The other two survivors are answered as in
+  release 1.1 (Mirepoix-TXS verification, section Release 1.1).
 - The APB wait bound still fails where a grant stream stalls the refill that an access waits for
   (102 wait states, `make check-apb-misses`), and the claim chain, link write and
   `presetn` cases of the specification, section APB wait bound, stay open; the operation choice
