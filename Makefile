@@ -301,7 +301,7 @@ eco-record: check-eco-budget
 # The hot set's root clock gate is found from the clock path of the routed netlist and its
 # enable is tied high. The idle power check must then fail on its ratio, with both windows
 # measured. The run takes about 20 minutes.
-GATE_MUTANT_DIR := $(CHECK_DIR)/gate_mutant
+GATE_MUTANT_DIR = $(CHECK_DIR)/gate_mutant
 GATE_MUTANT_THREADS ?= 2
 
 check-gate-mutant: $(CHECK_LAYOUT)/final/final.v $(CHECK_SPEF)
