@@ -24,15 +24,20 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - both Murphi models, with no error, liveness proved and all eleven planted
   faults caught (Protocol models, section Results),
 - the flow to a routed block with 0 router violations, and whole sign-off runs
-  in both modes at every corner (runs 006, 010, 011 and 013), and SIGNOFF PASS
-  on both the frozen and the ECO database in run 020 (README, Status),
+  in both modes at every corner (runs 006, 010, 011 and 013), SIGNOFF PASS
+  on both the frozen and the ECO database of release 1.0 in run 020, and on the
+  current sources (run 024's layout) in run 025: SIGNOFF PASS on the frozen
+  database and every check but the ``frozen`` one, which the command cannot
+  judge for an ECO that changed nothing, on the ECO database (README, Status),
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
   control logic, with coverage of 98.3% of lines and 97.4% of branches, from the
   sign-off command's ``bench``, ``mutants`` and ``coverage`` checks on the RTL of
   commit 4819939 (Mirepoix-TXS verification, section Results).
 
 The kit update's ECO ran on the frozen database, and in run 020 both databases ended in
-SIGNOFF PASS with every own check passing. A row is "closed" when a run that covers it has passed, and "open"
+SIGNOFF PASS with every own check passing. On the current sources the ECO changed no cell; in
+run 025 the frozen database ended in SIGNOFF PASS and the ECO database in SIGNOFF OPEN on the
+``frozen`` row alone, with every own check passing on both. A row is "closed" when a run that covers it has passed, and "open"
 otherwise.
 
 .. list-table::
@@ -533,7 +538,8 @@ Mends after release 1.1
 -----------------------
 
 Rows P-1 to P-5 are faults found by directed probes of the signed-off design.
-Each was mended in the sources and laid out in a new run (run 024), and each
+Each was mended in the sources, laid out in a new run (run 024) and signed off
+in run 025, and each
 has a test that fails on the RTL before the mend (Mirepoix-TXS verification,
 section Mends after release 1.1).
 

@@ -701,6 +701,9 @@ connection is alone in the round; its headers must then leave in pairs, at
 least 10 of its 24 headers right after one of its own. On the current RTL every
 turn gives 12. With the mutant planted by hand in entry 18, entry 0 or entry 31
 of a private copy of the RTL, the turn in that entry gives 0 and the run fails.
+In run 025's mutant runs on both configurations the same mutant is drawn again
+(number 104) and caught by the drr run; the survivors are the two of release
+1.1 (28 of 30, 20 of 20 in control logic, lines 98.60%, branches 98.02%).
 The drr run takes 45,767 cycles with the phase in the four-state simulator.
 
 Reset crossings
