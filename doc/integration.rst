@@ -461,7 +461,8 @@ Limitations and open items
   a release is named. Run 024 keeps the outline, pins and pin order. For integration the mends
   change only behaviour at the ports: waiting connections are served, fallback picks are round
   robin, and the reset crossings of Mirepoix-TXS interface, section Resets, hold at any phase
-  of the two resets. No release run (``--release``) has run on these sources.
+  of the two resets. The frozen configuration passed the release bars (``--release``) in
+  run 026 (commit 15fd497); the ECO configuration cannot while its ``frozen`` row is open.
 - Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's
   release bars in run 021.
 - The release 1.1 database is signed off in run 022 (commit df15976), and passed under the
@@ -470,7 +471,8 @@ Limitations and open items
 - The sign-off DRC runs the deck on 98 of the die's 486 windows of 9.9 um, drawn by seed.
   On release 1.0, eleven more draws on the frozen database (run 020) passed 342 windows; 110
   windows elsewhere, and the 34 wholly over SRAMs, were never checked. On run 024's layout
-  only the draw of each sign-off run has run.
+  the sign-off draw and eight more (run 025) passed 329 windows; 127 windows outside the SRAMs
+  and 30 wholly over them were never checked.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter

@@ -136,9 +136,48 @@ models 1,955,716, 1,962,576 and 1,971,213 bytes at SS, TT and FF. Their ``clk`` 
 for a sharp edge is 219 to 248 ps at SS, 169 to 193 ps at TT and 140 to 168 ps at FF (the frozen
 database's: 216 to 240, 165 to 187 and 138 to 163 ps).
 
+DRC windows
+-----------
+
+Each sign-off run draws 98 of the die's 486 windows of 9.9 um, the same ones in both
+configurations. Eight more draws on the frozen database, ``signoff run
+signoff/mirepoix_txs.toml --only drc --seed N --out build/signoff/drc_seedN`` for N = 1 to 8
+(14 to 18 minutes each on four or six jobs), passed with 0 judged markers each. ``make
+drc-windows`` with all of them (excerpt)::
+
+    build/signoff/full: 98 windows, 98 new, 98 in all
+    build/signoff/drc_seed1: 98 windows, 60 new, 158 in all
+    build/signoff/drc_seed4: 98 windows, 30 new, 278 in all
+    build/signoff/drc_seed8: 98 windows, 5 new, 329 in all
+    grid 27 x 18 = 486 windows, 34 wholly over SRAMs
+    drawn 329, of them over SRAMs 4; never drawn 127 outside the SRAMs
+
+Map, north at the top (``#`` drawn, ``S`` wholly over an SRAM, ``.`` never drawn)::
+
+    #.#.####.##.##..####..#..##
+    ....#.#..##S##.#####S.#...#
+    .#..S##..##S##..####S.#..#.
+    ....S##.###S##..####S.##.##
+    .#..S######S###.######.....
+    .#..#######S##########.#..#
+    .#..######.S############.#.
+    ####S.####.####.#######...#
+    #.#.######################.
+    .#..########.###########.##
+    ####S######S###########..##
+    #.#.S.#####S.##########..#.
+    ##..S######S.##############
+    .#..S######S########.##..##
+    ..#.S##..##S.#..####S##..##
+    .#..S##.###S##..####S######
+    .#..S###.##S##..####S######
+    .#...###.#.###..####.###.##
+
+The last draws added few windows, so further seeds are not a way to cover the rest.
+
 Not run
 -------
 
-- The release bars (``--release``) of this commit, which the ECO configuration cannot pass while
-  its ``frozen`` row is open.
-- DRC windows beyond the 98 that each sign-off draws.
+- The release bars (``--release``) on the ECO configuration, which cannot pass them while its
+  ``frozen`` row is open. The frozen configuration passed them in run 026.
+- DRC on the 157 windows that no draw reached.

@@ -38,8 +38,11 @@ that rebuilt both databases from the sources first:
   kit update's extraction.
 
 Commits 020b7e9 and a1ecaa4 have the same RTL, testbench, constraints and flow; a1ecaa4 adds a
-Makefile folder mend for the clock gate mutant and the pending row's text. No release run
-(`--release`) has run on them.
+Makefile folder mend for the clock gate mutant and the pending row's text. Run 026 rebuilt the
+frozen database from a clean checkout of commit 15fd497 and passed the release bars on it
+(`--release`, SIGNOFF PASS, its 32 figures equal to run 025's, every own check passing;
+`runs/026-release-bars.rst`). The ECO configuration cannot pass the release bars while its
+`frozen` row is open.
 
 ## Results of run 025
 
@@ -67,7 +70,7 @@ which measure what sign-off does not.
 | starting utilization | 62% | 62.06% at the floorplan, 66.09% placed, 67.2% routed | the same | own check |
 | die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check and sign-off goals |
 | placed cells | about 80,000 | 86,879 synthesized (86,694 without buffers and ties), 112,457 logic cells routed | the same | sign-off size, run 024 |
-| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers on the 98 of 486 windows drawn | the same | sign-off routing and drc |
+| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers on the 98 of 486 windows drawn, and on 329 with eight more draws | 0 router violations; 0 judged markers on the 98 windows drawn | sign-off routing and drc |
 | LVS, equivalence, gate simulation | clean | pass | pass | sign-off |
 | coverage | 90% of lines and branches | lines 98.60%, branches 98.02% | the same | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 20 of 20 | the same | sign-off mutants |
@@ -108,15 +111,17 @@ Closed:
   testbench with coverage and mutants beside the flow through detailed routing (stopping on any
   router violation or negative routed slack), the early sign-off of the placed design, the scan
   shift, reset and reset crossing checks, equivalence of the placed netlist with the RTL, and
-  the floorplan, scan and pin order checks. A clean-checkout CI of commit d7ec83a passed in 18
-  minutes, with scan shift, four-state reset, reset crossing and equivalence passing on its own
-  rebuild of the layout through routing.
+  the floorplan, scan and pin order checks. A clean-checkout CI of commit 15fd497, with an
+  empty home folder, passed in 10 minutes, with scan shift, four-state reset, reset crossing
+  and equivalence passing on its own rebuild of the layout through routing.
 
 Open:
-- The release bars (`--release`) on the current sources. The ECO configuration cannot pass them
-  while its `frozen` row is open.
-- DRC beyond the 98 of 486 windows that each sign-off run draws (on release 1.0 the sign-off's
-  draw and eleven more covered 342; 110 others and the 34 over SRAMs were never checked).
+- The release bars (`--release`) on the ECO configuration, which cannot pass them while its
+  `frozen` row is open; the frozen configuration passed them in run 026.
+- DRC of the whole die. Each sign-off run draws 98 of its 486 windows; on run 024's layout the
+  draw of run 025 and eight more draws (`signoff run --only drc --seed 1` to `8` on the frozen
+  database) passed 329 windows with 0 judged markers, and 127 windows outside the SRAMs and 30
+  wholly over them were never drawn (`make drc-windows`, map in `runs/025-whole-signoff.rst`).
 - The APB wait bound still fails where a grant stream stalls the refill that an access waits for
   (102 wait states, `make check-apb-misses`), and the claim chain, link write and
   `presetn` cases of the specification, section APB wait bound, stay open; the operation choice
