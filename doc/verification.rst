@@ -699,7 +699,7 @@ them out of the round and ready for the fallback. The turn's work arrives with
 ``hdr_ready`` low, so both lists have a head when the picks resume and the
 connection is alone in the round; its headers must then leave in pairs, at
 least 10 of its 24 headers right after one of its own. On the current RTL every
-turn gives 12. With the mutant planted by hand in entry 18, entry 0 or entry 31
+turn gives 12. With the mutant planted in entry 18, entry 0 or entry 31
 of a private copy of the RTL, the turn in that entry gives 0 and the run fails.
 In run 025's mutant runs on both configurations the same mutant is drawn again
 (number 104) and caught by the drr run; the survivors are the two of release

@@ -104,7 +104,7 @@ Closed:
   checked.
 - The mutant that survived run 024's mutant run (`deficit_charged_positive` stuck at 0 in one
   entry's in-round term after a pick) is caught by the drr run's new in-round pairs phase, in
-  run 025's mutant run as well as with it planted by hand in entries 0, 18 and 31. The other two
+  run 025's mutant run as well as with it planted in entries 0, 18 and 31 of a copy of the RTL. The other two
   survivors are answered as in release 1.1 (Mirepoix-TXS verification, section Release 1.1).
 - Releases 1.0 and 1.1, signed off as released (runs 020 to 023).
 - CI: the reference model's tests and the check of the drr run's generated expectations, the
