@@ -178,10 +178,8 @@ with at least six connections backlogged and credit open, with the reference
 model under the same input. The tolerance is the connection's own largest cost
 plus its own quantum, or 5% of its bytes, whichever is larger. We set it by
 reasoning about the model's timing, which differs from the RTL's by a cycle or
-two at a refill or a memory conflict. The per-connection comparison has not been
-made on an RTL run. The drr run checks the ratio of headers sent by connections of
-quantum 40,960 and 4,096 instead, which read 10.15 at commit 0436bc1 against the
-model's 10.1.
+two at a refill or a memory conflict. The drr run checks every connection of its
+two cases in this way.
 
 Transfer tags and releases
 --------------------------
@@ -1604,10 +1602,9 @@ a release with no fixed outcome.
 
 The self-checking testbench is written from Mirepoix-TXS interface, apart from
 the RTL. Its runs are workload, latency, streams, order, drr, r2t, refill,
-backpressure, wake, apb, resets and random, and all twelve passed at commit
-0436bc1, with ``header_rate_pct`` 100, ``cpl_latency_cycles`` 11 and
-``drr_weight_ratio`` 10.15. Its checks and cases are in Mirepoix-TXS
-verification.
+backpressure, wake, apb, resets and random. Their checks and cases are in
+Mirepoix-TXS verification, and the figures of the last sign-off run are in the
+README's results table.
 
 Because the hot set caches context while grants, releases and appends keep
 arriving, the ownership between banks and hot set, and the pipeline that pops
