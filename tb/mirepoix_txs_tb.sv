@@ -229,6 +229,8 @@ module mirepoix_txs_tb;
   longint last_activity;
   int     latency_max;
   int     latency_count;
+  int     latency_last;
+  string  latency_case;                // names the trial in a latency failure, or empty
   int     apb_wait_max;                // most wait states of a core access so far
   longint waiting_max;                 // longest wait of a waiting connection for its header
   string  apb_miss;                    // directed phase of the apb run, from +apb_miss
@@ -545,10 +547,13 @@ module mirepoix_txs_tb;
     charge(conn, header_cost(header), first_cycle);
     if (item.timed) begin
       latency = first_cycle - longint'(item.accepted);
+      latency_last = int'(latency);
       latency_count++;
       if (latency > latency_max)
         latency_max = int'(latency);
-      if (latency > LATENCY_LIMIT)
+      if (latency > LATENCY_LIMIT && latency_case != "")
+        fail($sformatf("%s: completion of connection %0d took %0d cycles to hdr_valid", latency_case, conn, latency));
+      else if (latency > LATENCY_LIMIT)
         fail($sformatf("completion of connection %0d took %0d cycles to hdr_valid", conn, latency));
     end
     void'(response_expect[conn].pop());
@@ -1399,9 +1404,94 @@ module mirepoix_txs_tb;
 
   // TEST: LATENCY
 
+  // A grant of 100,000 for a fresh connection, settled in its bank while the connection stays cold.
+  task automatic open_window(int conn);
+    push_grant(conn, 100000, 0);
+    wait_port(PORT_WIN, 200);
+    wait_cycles(20);
+    select_context(conn);
+    expect_register(REG_CTX_CREDIT, 32'(credit_now(conn)), $sformatf("CTX_CREDIT of connection %0d", conn));
+    check_state(conn, 0);
+  endtask
+
+  // One timed completion transferred gap cycles after a grant of 1,000 for the same connection, with
+  // the block asleep or idle and awake. Both edges are planned, and a trial whose transfers land on
+  // other edges fails, since it tests nothing.
+  task automatic grant_trial(string name, int conn, int gap, bit asleep);
+    string what;
+    string state;
+    longint grant_edge;
+    longint completion_edge;
+    int measured;
+    logic [31:0] value;
+    what = $sformatf("latency case %s d=%0d", name, gap);
+    state = asleep ? "asleep" : "awake";
+
+    // idle
+    if (asleep) begin
+      wait_idle(SLEEP_CYCLES + 40);
+      read_register(REG_STATUS, value);
+      if (value[2] !== 1'b0)
+        fail($sformatf("%s: STATUS reads %h with the block idle for %0d cycles", what, value, cycle - last_activity));
+    end else begin
+      // The regions stop 32 cycles after the work has drained, so 16 cycles after the last header
+      // they still run.
+      wait_idle(SLEEP_CYCLES / 2);
+    end
+
+    // grant, then the completion
+    measured = latency_count;
+    latency_case = {what, ", block ", state};
+    grant_edge = cycle + 2;
+    completion_edge = grant_edge + longint'(gap);
+    push_grant(conn, 1000, grant_edge);
+    send_completion(conn, 1'b1, completion_edge);
+    wait_port(PORT_WIN, 100);
+    wait_port(PORT_CPL, 100);
+    if (port_accepted[PORT_WIN] != grant_edge || port_accepted[PORT_CPL] != completion_edge)
+      fail($sformatf("%s: grant transferred at edge %0d and completion at edge %0d, planned %0d and %0d",
+                     what, port_accepted[PORT_WIN], port_accepted[PORT_CPL], grant_edge, completion_edge));
+    wait_drained(200, what);
+    latency_case = "";
+    if (latency_count != measured + 1)
+      fail($sformatf("%s: no latency measured for connection %0d", what, conn));
+    else
+      $display("%s: %0d cycles, block %s", what, latency_last, state);
+  endtask
+
+  // Every hot-set entry but the one the block keeps free ends up holding an idle connection, so that
+  // the next cold claim takes the last free entry.
+  task automatic idle_fill(int fill [$]);
+    int hot;
+    logic [31:0] value;
+    foreach (fill[i])
+      push_grant(fill[i], 1000, 0);
+    wait_port(PORT_WIN, 400);
+    foreach (fill[i])
+      send_completion(fill[i], 1'b0, 0);
+    wait_drained(4000, "idle fill");
+    wait_cycles(500);
+
+    // hot entries
+    hot = 0;
+    for (int c = 0; c < CONNECTIONS; c++) begin
+      if (!touched[c])
+        continue;
+      select_context(c);
+      read_register(REG_CTX_STATE, value);
+      if (value[6] === 1'b1)
+        hot++;
+    end
+    if (hot != HOT_ENTRIES - 1)
+      fail($sformatf("idle fill: %0d connections hot, expected %0d", hot, HOT_ENTRIES - 1));
+  endtask
+
   task automatic run_latency();
+    int gaps [3] = '{1, 2, 4};
     int conns [$];
+    int fill [$];
     int conn;
+    int trials;
     logic [31:0] value;
     for (int trial = 0; trial < 20; trial++) begin
       conn = trial < 14 ? 40 + trial * 37 : 40 + (trial - 14) * 37;
@@ -1419,10 +1509,39 @@ module mirepoix_txs_tb;
       send_completion(conn, 1'b1, 0);
       wait_drained(200, "latency trial");
     end
-    if (latency_count != 20)
-      fail($sformatf("%0d completion latencies measured of 20", latency_count));
+
+    // case A, a grant just before the completion
+    trials = 0;
+    conn = 600;
+    foreach (gaps[i]) begin
+      open_window(conn);
+      open_window(conn + 1);
+      grant_trial("A", conn, gaps[i], 1'b1);
+      grant_trial("A", conn + 1, gaps[i], 1'b0);
+      conn += 2;
+      trials += 2;
+    end
+
+    // case B, the claim taking the last free entry
+    // No new fill goes between the asleep and the awake trial. The first claim starts an eviction
+    // that frees another entry before its header, which leaves the hot set as the fill did.
+    for (int k = 0; k < HOT_ENTRIES; k++)
+      fill.push_back(700 + k);
+    conn = 800;
+    foreach (gaps[i]) begin
+      idle_fill(fill);
+      open_window(conn);
+      open_window(conn + 1);
+      grant_trial("B", conn, gaps[i], 1'b1);
+      grant_trial("B", conn + 1, gaps[i], 1'b0);
+      conn += 2;
+      trials += 2;
+    end
+
+    if (latency_count != 20 + trials)
+      fail($sformatf("%0d completion latencies measured of %0d", latency_count, 20 + trials));
     $display("FIGURE cpl_latency_cycles %0d", latency_max);
-    final_checks('{conns[0], conns[7], conns[14]});
+    final_checks('{conns[0], conns[7], conns[14], 600, 805, 731});
   endtask
 
   // TEST: STREAMS
@@ -3278,6 +3397,8 @@ module mirepoix_txs_tb;
     errors = 0;
     latency_max = 0;
     latency_count = 0;
+    latency_last = 0;
+    latency_case = "";
     apb_wait_max = 0;
     waiting_max = 0;
     apb_miss = "";
