@@ -334,9 +334,15 @@ module txs_context (
   logic        release_queue_pop;
   logic [2:0]  window_count_next;
   logic [2:0]  release_count_next;
+  logic        window_bypass;                    // an arriving update issues at once and takes no place
+  logic        release_bypass;
+  logic        window_push;
+  logic        release_push;
 
-  assign window_count_next  = window_queue_count + 3'(cold_window_valid) - 3'(window_queue_pop);
-  assign release_count_next = release_queue_count + 3'(cold_release_valid) - 3'(release_queue_pop);
+  assign window_push        = cold_window_valid & ~window_bypass;
+  assign release_push       = cold_release_valid & ~release_bypass;
+  assign window_count_next  = window_queue_count + 3'(window_push) - 3'(window_queue_pop);
+  assign release_count_next = release_queue_count + 3'(release_push) - 3'(release_queue_pop);
 
   // A push arrives the cycle after ready was seen, so ready keeps two places free. Ready leaves out the
   // pop of the same cycle, which keeps the issue choice off its path.
@@ -358,7 +364,7 @@ module txs_context (
         release_queue_conn[i] <= '0;
       end
     end else begin
-      if (cold_window_valid) begin
+      if (window_push) begin
         window_queue_conn[window_queue_write]  <= cold_window_conn;
         window_queue_grant[window_queue_write] <= cold_window_grant;
         window_queue_write                     <= window_queue_write + 1'b1;
@@ -367,7 +373,7 @@ module txs_context (
         window_queue_read <= window_queue_read + 1'b1;
       end
       for (int i = 0; i < 4; i++) begin
-        if (cold_window_valid & (window_queue_write == 2'(i))) begin
+        if (window_push & (window_queue_write == 2'(i))) begin
           window_queue_valid[i] <= 1'b1;
         end else if (window_queue_pop & (window_queue_read == 2'(i))) begin
           window_queue_valid[i] <= 1'b0;
@@ -376,7 +382,7 @@ module txs_context (
       window_queue_count <= window_count_next;
       cold_window_ready  <= core_ready & ((window_queue_count + 3'(cold_window_valid)) <= 3'd2);
 
-      if (cold_release_valid) begin
+      if (release_push) begin
         release_queue_conn[release_queue_write] <= cold_release_conn;
         release_queue_write                     <= release_queue_write + 1'b1;
       end
@@ -384,7 +390,7 @@ module txs_context (
         release_queue_read <= release_queue_read + 1'b1;
       end
       for (int i = 0; i < 4; i++) begin
-        if (cold_release_valid & (release_queue_write == 2'(i))) begin
+        if (release_push & (release_queue_write == 2'(i))) begin
           release_queue_valid[i] <= 1'b1;
         end else if (release_queue_pop & (release_queue_read == 2'(i))) begin
           release_queue_valid[i] <= 1'b0;
@@ -497,10 +503,18 @@ module txs_context (
   logic [9:0]  fsm_conn;
   logic [23:0] fsm_value;
   logic        refill_issue_ready;
+  logic        speculate_open;
+  logic        speculate_late;
   logic        speculate_ready;
+  logic [9:0]  speculate_conn;
+  logic        speculate_retry;                  // last cycle's append had no early read
+  logic [9:0]  speculate_retry_conn;
+  logic        append_read;                      // this cycle's append has its early read
   logic        cold_turn;                        // window and release queues take turns
   logic        window_ready_op;
   logic        release_ready_op;
+  logic        window_arrival_op;
+  logic        release_arrival_op;
   logic        evict_block;
   logic        request_block;
   logic        issue_valid;
@@ -508,6 +522,11 @@ module txs_context (
   logic [23:0] issue_value;
   logic        issue_stall;
   logic        issue_go;
+  logic        window_choice;
+  logic        release_choice;
+  logic        window_arrival_choice;
+  logic        release_arrival_choice;
+  logic        speculate_choice;
 
   // A connection being evicted is written back before any cold update or refill reads its bank.
   assign evict_block   = (state == EVICT_SETTLE) | (state == EVICT_QUIET) | (state == EVICT_BLOCK)
@@ -518,19 +537,32 @@ module txs_context (
   assign window_ready_op    = (window_queue_count != '0) & ~evict_block;
   assign release_ready_op   = (release_queue_count != '0) & ~evict_block;
 
+  // An update that finds its queue empty issues as it arrives, so an early read of its connection can
+  // follow in the next cycle.
+  assign window_arrival_op  = cold_window_valid & (window_queue_count == '0) & ~evict_block;
+  assign release_arrival_op = cold_release_valid & (release_queue_count == '0) & ~evict_block;
+
   // The early read of an append's connection starts before its lookup and is offered to the hot set two
-  // cycles later; the hot set takes it only if the append has claimed an entry by then.
-  assign speculate_ready = (state == IDLE) & ~request_pending & ~claim_pending & ~refill_busy
+  // cycles later. The hot set takes it if the append has claimed an entry by then. When a cold update
+  // holds the issue slot, the read starts one cycle after the append instead, unless a claim is made in
+  // that cycle, whose own refill then follows.
+  assign speculate_open  = (state == IDLE) & ~request_pending & ~claim_pending & ~refill_busy
                          & (window_queue_count == '0) & (release_queue_count == '0)
-                         & ~cold_window_valid & ~cold_release_valid & append_valid & append_ready;
+                         & ~cold_window_valid & ~cold_release_valid;
+  assign speculate_late  = speculate_retry & ~claim_valid;
+  assign speculate_ready = speculate_open & (speculate_late | (append_valid & append_ready));
+  assign speculate_conn  = speculate_late ? speculate_retry_conn : append_conn;
 
   always_comb begin
-    issue_valid       = 1'b0;
-    issue_op          = OP_READ;
-    issue_conn        = '0;
-    issue_value       = '0;
-    window_queue_pop  = 1'b0;
-    release_queue_pop = 1'b0;
+    issue_valid            = 1'b0;
+    issue_op               = OP_READ;
+    issue_conn             = '0;
+    issue_value            = '0;
+    window_choice          = 1'b0;
+    release_choice         = 1'b0;
+    window_arrival_choice  = 1'b0;
+    release_arrival_choice = 1'b0;
+    speculate_choice       = 1'b0;
     if (fsm_issue) begin
       issue_valid = 1'b1;
       issue_op    = fsm_op;
@@ -541,24 +573,52 @@ module txs_context (
       issue_op    = OP_REFILL;
       issue_conn  = claim_conn_q;
     end else if (window_ready_op & (cold_turn | ~release_ready_op)) begin
-      issue_valid = 1'b1;
-      issue_op    = OP_WINDOW;
-      issue_conn  = window_queue_conn[window_queue_read];
-      issue_value = window_queue_grant[window_queue_read];
+      issue_valid   = 1'b1;
+      issue_op      = OP_WINDOW;
+      issue_conn    = window_queue_conn[window_queue_read];
+      issue_value   = window_queue_grant[window_queue_read];
+      window_choice = 1'b1;
     end else if (release_ready_op) begin
-      issue_valid = 1'b1;
-      issue_op    = OP_RELEASE;
-      issue_conn  = release_queue_conn[release_queue_read];
+      issue_valid    = 1'b1;
+      issue_op       = OP_RELEASE;
+      issue_conn     = release_queue_conn[release_queue_read];
+      release_choice = 1'b1;
+    end else if (window_arrival_op) begin
+      issue_valid           = 1'b1;
+      issue_op              = OP_WINDOW;
+      issue_conn            = cold_window_conn;
+      issue_value           = cold_window_grant;
+      window_arrival_choice = 1'b1;
+    end else if (release_arrival_op) begin
+      issue_valid            = 1'b1;
+      issue_op               = OP_RELEASE;
+      issue_conn             = cold_release_conn;
+      release_arrival_choice = 1'b1;
     end else if (speculate_ready) begin
-      issue_valid = 1'b1;
-      issue_op    = OP_REFILL;
-      issue_conn  = append_conn;
+      issue_valid      = 1'b1;
+      issue_op         = OP_REFILL;
+      issue_conn       = speculate_conn;
+      speculate_choice = 1'b1;
     end
-    issue_stall = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0]);
-    issue_go    = issue_valid & ~issue_stall & core_ready;
-    if (issue_go & ~fsm_issue & ~refill_issue_ready) begin
-      window_queue_pop  = (issue_op == OP_WINDOW);
-      release_queue_pop = (issue_op == OP_RELEASE);
+    issue_stall       = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0]);
+    issue_go          = issue_valid & ~issue_stall & core_ready;
+    window_queue_pop  = issue_go & window_choice;
+    release_queue_pop = issue_go & release_choice;
+    window_bypass     = issue_go & window_arrival_choice;
+    release_bypass    = issue_go & release_arrival_choice;
+  end
+
+  assign append_read = speculate_choice & issue_go & ~speculate_late;
+
+  always_ff @(posedge clk_ctx) begin
+    if (!core_rst_n) begin
+      speculate_retry      <= 1'b0;
+      speculate_retry_conn <= '0;
+    end else begin
+      speculate_retry <= append_valid & append_ready & ~append_read;
+      if (append_valid & append_ready) begin
+        speculate_retry_conn <= append_conn;
+      end
     end
   end
 
@@ -852,6 +912,7 @@ module txs_context (
   logic        evict_needed;
   logic [7:0]  evict_victim;
   logic        evict_for_head;
+  logic        evict_keep_free;
   logic        dequeue_ready;
   logic        waiting_go;                        // the head's work can go, and an entry is made for it
   logic        waiting_turn;                      // the waiting list goes before the next eviction
@@ -866,10 +927,14 @@ module txs_context (
   // that cannot go is not given one, since it would only hold it.
   assign evict_for_head = waiting_go & ~entry_free_any & ~claim_pending;
 
+  // The eviction that keeps one entry free waits until the claim that took the last one is refilled,
+  // since an eviction holds every refill read until its write-back.
+  assign evict_keep_free = ~entry_free_any & ~claim_valid & ~claim_pending & ~refill_busy;
+
   always_comb begin
     evict_needed = 1'b0;
     evict_victim = victim_empty_entry;
-    if (victim_empty_valid & (claim_stalled | evict_for_head | ~entry_free_any)) begin
+    if (victim_empty_valid & (claim_stalled | evict_for_head | evict_keep_free)) begin
       evict_needed = 1'b1;
     end else if (victim_blocked_valid & (claim_stalled | evict_for_head)) begin
       evict_needed = 1'b1;
