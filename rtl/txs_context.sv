@@ -266,7 +266,8 @@ module txs_context (
 
   assign sweeping = (state == SWEEP);
 
-  // A write of the last stage takes its bank first; a read of the same bank waits a cycle.
+  // A write of the last stage takes its bank first. A read of another connection in that bank waits a
+  // cycle, and a read of the same connection takes the written words instead.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_control
     logic write_here;
     logic read_here;
@@ -600,7 +601,8 @@ module txs_context (
       issue_conn       = speculate_conn;
       speculate_choice = 1'b1;
     end
-    issue_stall       = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0]);
+    issue_stall       = w_valid & (w_crd_write | w_ctx_write) & (w_conn[1:0] == issue_conn[1:0])
+                      & (w_conn[9:2] != issue_conn[9:2]);
     issue_go          = issue_valid & ~issue_stall & core_ready;
     window_queue_pop  = issue_go & window_choice;
     release_queue_pop = issue_go & release_choice;
@@ -645,6 +647,10 @@ module txs_context (
   logic         d_writes_ctx;
   logic         d_forward_crd;                  // the op ahead writes this connection's word
   logic         d_forward_ctx;
+  logic         d_written_crd;                  // the op two ahead wrote it in the read's cycle
+  logic         d_written_ctx;
+  logic [63:0]  crd_written;
+  logic [127:0] ctx_written;
   logic         issue_writes_crd;
   logic         issue_writes_ctx;
   logic         issue_from_waiting;
@@ -669,6 +675,8 @@ module txs_context (
       d_writes_ctx   <= 1'b0;
       d_forward_crd  <= 1'b0;
       d_forward_ctx  <= 1'b0;
+      d_written_crd  <= 1'b0;
+      d_written_ctx  <= 1'b0;
     end else begin
       d_valid        <= issue_go;
       d_op           <= issue_op;
@@ -681,13 +689,25 @@ module txs_context (
       d_writes_ctx   <= issue_writes_ctx;
       d_forward_crd  <= d_valid & d_writes_crd & (d_conn == issue_conn);
       d_forward_ctx  <= d_valid & d_writes_ctx & (d_conn == issue_conn);
+      d_written_crd  <= w_crd_write & (w_conn == issue_conn);
+      d_written_ctx  <= w_ctx_write & (w_conn == issue_conn);
     end
   end
 
   assign d_refill = d_valid & (d_op == OP_REFILL);
 
-  // The write of the op one cycle ahead is newer than the bank word read. Its match and the bank are
-  // decided at issue, so only registered selects reach the read data.
+  // The write of the op one cycle ahead is newer than the bank word read, and the word written in the
+  // read's own cycle stands in for a bank read that the write took. Matches and the bank are decided at
+  // issue, so only registered selects reach the read data.
+
+  always_ff @(posedge clk_ctx) begin
+    if (w_crd_write) begin
+      crd_written <= crd_next;
+    end
+    if (w_ctx_write) begin
+      ctx_written <= ctx_next;
+    end
+  end
 
   always_comb begin
     crd_word = '0;
@@ -700,9 +720,13 @@ module txs_context (
     end
     if (d_forward_crd) begin
       crd_word = crd_next;
+    end else if (d_written_crd) begin
+      crd_word = crd_written;
     end
     if (d_forward_ctx) begin
       ctx_word = ctx_next;
+    end else if (d_written_ctx) begin
+      ctx_word = ctx_written;
     end
   end
 
