@@ -165,6 +165,7 @@ module txs_context (
   typedef enum logic [3:0] {
     OP_WINDOW,            // credit += grant
     OP_RELEASE,           // R2T count -= 1
+    OP_WINDOW_RELEASE,    // both, for one connection
     OP_REFILL,            // read for a claimed entry
     OP_READ,              // configuration read
     OP_QUANTUM,
@@ -516,6 +517,7 @@ module txs_context (
   logic        release_ready_op;
   logic        window_arrival_op;
   logic        release_arrival_op;
+  logic        arrival_pair;                     // both arrive for one connection
   logic        evict_block;
   logic        request_block;
   logic        issue_valid;
@@ -542,6 +544,7 @@ module txs_context (
   // follow in the next cycle.
   assign window_arrival_op  = cold_window_valid & (window_queue_count == '0) & ~evict_block;
   assign release_arrival_op = cold_release_valid & (release_queue_count == '0) & ~evict_block;
+  assign arrival_pair       = release_arrival_op & (cold_release_conn == cold_window_conn);
 
   // The early read of an append's connection starts before its lookup and is offered to the hot set two
   // cycles later. The hot set takes it if the append has claimed an entry by then. When a cold update
@@ -585,11 +588,12 @@ module txs_context (
       issue_conn     = release_queue_conn[release_queue_read];
       release_choice = 1'b1;
     end else if (window_arrival_op) begin
-      issue_valid           = 1'b1;
-      issue_op              = OP_WINDOW;
-      issue_conn            = cold_window_conn;
-      issue_value           = cold_window_grant;
-      window_arrival_choice = 1'b1;
+      issue_valid            = 1'b1;
+      issue_op               = arrival_pair ? OP_WINDOW_RELEASE : OP_WINDOW;
+      issue_conn             = cold_window_conn;
+      issue_value            = cold_window_grant;
+      window_arrival_choice  = 1'b1;
+      release_arrival_choice = arrival_pair;
     end else if (release_arrival_op) begin
       issue_valid            = 1'b1;
       issue_op               = OP_RELEASE;
@@ -658,8 +662,9 @@ module txs_context (
   logic [127:0] ctx_word;
 
   assign issue_from_waiting = ~fsm_issue & refill_issue_ready & claim_from_waiting;
-  assign issue_writes_crd   = (issue_op == OP_WINDOW) | (issue_op == OP_QUANTUM) | (issue_op == OP_EVICT);
-  assign issue_writes_ctx   = (issue_op == OP_RELEASE) | (issue_op == OP_LIMIT) | (issue_op == OP_EVICT) | (issue_op == OP_LINK)
+  assign issue_writes_crd   = (issue_op == OP_WINDOW) | (issue_op == OP_WINDOW_RELEASE) | (issue_op == OP_QUANTUM)
+                            | (issue_op == OP_EVICT);
+  assign issue_writes_ctx   = (issue_op == OP_RELEASE) | (issue_op == OP_WINDOW_RELEASE) | (issue_op == OP_LIMIT) | (issue_op == OP_EVICT) | (issue_op == OP_LINK)
                             | (issue_op == OP_DEQUEUE) | (issue_op == OP_SKIP) | ((issue_op == OP_REFILL) & issue_from_waiting);
 
   always_ff @(posedge clk_ctx) begin
@@ -804,6 +809,10 @@ module txs_context (
         crd_next = {w_crd_word[63:24], window_credit};
       end
       OP_RELEASE: begin
+        ctx_next = {w_ctx_word[127:20], released_count, w_ctx_word[15:0]};
+      end
+      OP_WINDOW_RELEASE: begin
+        crd_next = {w_crd_word[63:24], window_credit};
         ctx_next = {w_ctx_word[127:20], released_count, w_ctx_word[15:0]};
       end
       OP_QUANTUM: begin
@@ -982,7 +991,8 @@ module txs_context (
 
   // A grant, a release or a limit written to a waiting connection, or a connection joining, starts a
   // new pass over the list.
-  assign walk_event = w_valid & ((w_op == OP_WINDOW) | (w_op == OP_RELEASE) | (w_op == OP_LIMIT)) & w_ctx_word[88];
+  assign walk_event = w_valid & ((w_op == OP_WINDOW) | (w_op == OP_RELEASE) | (w_op == OP_WINDOW_RELEASE) | (w_op == OP_LIMIT))
+                    & w_ctx_word[88];
 
   // EVICTION AND APB TURNS
 
