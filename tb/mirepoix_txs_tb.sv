@@ -1414,18 +1414,31 @@ module mirepoix_txs_tb;
     check_state(conn, 0);
   endtask
 
-  // One timed completion transferred gap cycles after a grant of 1,000 for the same connection, with
-  // the block asleep or idle and awake. Both edges are planned, and a trial whose transfers land on
-  // other edges fails, since it tests nothing.
-  task automatic grant_trial(string name, int conn, int gap, bit asleep);
+  // One timed completion transferred after grants of 1,000 for the same connection, one for each
+  // gap and that many cycles before it, with the block asleep or idle and awake. Every edge is
+  // planned, and a trial whose transfers land on other edges fails, since it tests nothing.
+  task automatic grant_trial(string name, int conn, int gaps [$], bit asleep);
     string what;
     string state;
-    longint grant_edge;
+    string planned_text;
+    string taken_text;
+    longint planned [$];
+    longint taken [$];
     longint completion_edge;
+    longint seen;
+    longint start;
+    bit on_plan;
     int measured;
     logic [31:0] value;
-    what = $sformatf("latency case %s d=%0d", name, gap);
+    what = $sformatf("latency case %s d=%0d", name, gaps[0]);
+    for (int i = 1; i < gaps.size(); i++)
+      what = $sformatf("%s,%0d", what, gaps[i]);
     state = asleep ? "asleep" : "awake";
+
+    // The grant port takes one word an edge, in order, so the gaps must fall.
+    for (int i = 1; i < gaps.size(); i++)
+      if (gaps[i] >= gaps[i - 1])
+        fail($sformatf("%s: the gaps must fall from first to last", what));
 
     // idle
     if (asleep) begin
@@ -1439,18 +1452,45 @@ module mirepoix_txs_tb;
       wait_idle(SLEEP_CYCLES / 2);
     end
 
-    // grant, then the completion
+    // grants, then the completion
     measured = latency_count;
     latency_case = {what, ", block ", state};
-    grant_edge = cycle + 2;
-    completion_edge = grant_edge + longint'(gap);
-    push_grant(conn, 1000, grant_edge);
+    completion_edge = cycle + 2 + longint'(gaps[0]);
+    seen = port_accepted[PORT_WIN];
+    foreach (gaps[i]) begin
+      planned.push_back(completion_edge - longint'(gaps[i]));
+      push_grant(conn, 1000, planned[i]);
+    end
     send_completion(conn, 1'b1, completion_edge);
-    wait_port(PORT_WIN, 100);
+
+    // The driver moves a port at the falling edge, so sampling at each rising edge sees every
+    // grant transfer.
+    start = cycle;
+    while (offers[PORT_WIN].size() != 0 || port_valid[PORT_WIN]) begin
+      @(posedge clk);
+      if (port_accepted[PORT_WIN] != seen) begin
+        seen = port_accepted[PORT_WIN];
+        taken.push_back(seen);
+      end
+      if (cycle - start > 100) begin
+        fail($sformatf("%s: grants still waiting after 100 cycles", what));
+        break;
+      end
+    end
     wait_port(PORT_CPL, 100);
-    if (port_accepted[PORT_WIN] != grant_edge || port_accepted[PORT_CPL] != completion_edge)
-      fail($sformatf("%s: grant transferred at edge %0d and completion at edge %0d, planned %0d and %0d",
-                     what, port_accepted[PORT_WIN], port_accepted[PORT_CPL], grant_edge, completion_edge));
+
+    // edges against the plan
+    on_plan = taken.size() == planned.size() && port_accepted[PORT_CPL] == completion_edge;
+    foreach (planned[i])
+      planned_text = i == 0 ? $sformatf("%0d", planned[i]) : $sformatf("%s,%0d", planned_text, planned[i]);
+    foreach (taken[i]) begin
+      taken_text = i == 0 ? $sformatf("%0d", taken[i]) : $sformatf("%s,%0d", taken_text, taken[i]);
+      if (on_plan && taken[i] != planned[i])
+        on_plan = 1'b0;
+    end
+    if (!on_plan)
+      fail($sformatf("%s: grants transferred at edges %s and completion at edge %0d, planned %s and %0d",
+                     what, taken_text, port_accepted[PORT_CPL], planned_text, completion_edge));
     wait_drained(200, what);
     latency_case = "";
     if (latency_count != measured + 1)
@@ -1459,20 +1499,9 @@ module mirepoix_txs_tb;
       $display("%s: %0d cycles, block %s", what, latency_last, state);
   endtask
 
-  // Every hot-set entry but the one the block keeps free ends up holding an idle connection, so that
-  // the next cold claim takes the last free entry.
-  task automatic idle_fill(int fill [$]);
-    int hot;
+  // How many of the connections touched so far the hot set holds.
+  task automatic count_hot(output int hot);
     logic [31:0] value;
-    foreach (fill[i])
-      push_grant(fill[i], 1000, 0);
-    wait_port(PORT_WIN, 400);
-    foreach (fill[i])
-      send_completion(fill[i], 1'b0, 0);
-    wait_drained(4000, "idle fill");
-    wait_cycles(500);
-
-    // hot entries
     hot = 0;
     for (int c = 0; c < CONNECTIONS; c++) begin
       if (!touched[c])
@@ -1482,16 +1511,33 @@ module mirepoix_txs_tb;
       if (value[6] === 1'b1)
         hot++;
     end
+  endtask
+
+  // Every hot-set entry but the one the block keeps free ends up holding an idle connection, so that
+  // the next cold claim takes the last free entry.
+  task automatic idle_fill(int fill [$]);
+    int hot;
+    foreach (fill[i])
+      push_grant(fill[i], 1000, 0);
+    wait_port(PORT_WIN, 400);
+    foreach (fill[i])
+      send_completion(fill[i], 1'b0, 0);
+    wait_drained(4000, "idle fill");
+    wait_cycles(500);
+
+    count_hot(hot);
     if (hot != HOT_ENTRIES - 1)
       fail($sformatf("idle fill: %0d connections hot, expected %0d", hot, HOT_ENTRIES - 1));
   endtask
 
   task automatic run_latency();
     int gaps [3] = '{1, 2, 4};
+    int pairs [3][$] = '{'{3, 1}, '{2, 1}, '{4, 3}};
     int conns [$];
     int fill [$];
     int conn;
     int trials;
+    int hot;
     logic [31:0] value;
     for (int trial = 0; trial < 20; trial++) begin
       conn = trial < 14 ? 40 + trial * 37 : 40 + (trial - 14) * 37;
@@ -1516,10 +1562,25 @@ module mirepoix_txs_tb;
     foreach (gaps[i]) begin
       open_window(conn);
       open_window(conn + 1);
-      grant_trial("A", conn, gaps[i], 1'b1);
-      grant_trial("A", conn + 1, gaps[i], 1'b0);
+      grant_trial("A", conn, '{gaps[i]}, 1'b1);
+      grant_trial("A", conn + 1, '{gaps[i]}, 1'b0);
       conn += 2;
       trials += 2;
+    end
+
+    // case C, two grants just before the completion
+    // These trials go before case B, because from the first fill on the block keeps only one entry
+    // free.
+    conn = 900;
+    foreach (pairs[i]) begin
+      count_hot(hot);
+      if (hot >= HOT_ENTRIES - 1)
+        fail($sformatf("latency case C: %0d connections hot before connection %0d, expected at most %0d",
+                       hot, conn, HOT_ENTRIES - 2));
+      open_window(conn);
+      grant_trial("C", conn, pairs[i], 1'b1);
+      conn++;
+      trials++;
     end
 
     // case B, the claim taking the last free entry
@@ -1532,16 +1593,22 @@ module mirepoix_txs_tb;
       idle_fill(fill);
       open_window(conn);
       open_window(conn + 1);
-      grant_trial("B", conn, gaps[i], 1'b1);
-      grant_trial("B", conn + 1, gaps[i], 1'b0);
+      grant_trial("B", conn, '{gaps[i]}, 1'b1);
+      grant_trial("B", conn + 1, '{gaps[i]}, 1'b0);
       conn += 2;
       trials += 2;
     end
 
+    // case C with the fill, two grants before the claim of the last free entry
+    idle_fill(fill);
+    open_window(903);
+    grant_trial("C with the fill", 903, '{3, 1}, 1'b1);
+    trials++;
+
     if (latency_count != 20 + trials)
       fail($sformatf("%0d completion latencies measured of %0d", latency_count, 20 + trials));
     $display("FIGURE cpl_latency_cycles %0d", latency_max);
-    final_checks('{conns[0], conns[7], conns[14], 600, 805, 731});
+    final_checks('{conns[0], conns[7], conns[14], 600, 805, 731, 903});
   endtask
 
   // TEST: STREAMS
