@@ -1530,9 +1530,84 @@ module mirepoix_txs_tb;
       fail($sformatf("idle fill: %0d connections hot, expected %0d", hot, HOT_ENTRIES - 1));
   endtask
 
+  // One timed completion of a cold connection with one R2T outstanding, transferred gap cycles after
+  // the release of that R2T and, with a grant, one cycle after a grant of 1,000, with the block
+  // asleep. A release takes longer than a grant to reach the context, so the gap decides whether the
+  // two arrive there together. Every edge is planned, as in grant_trial.
+  task automatic release_trial(string name, int conn, int gap, bit with_grant);
+    string what;
+    int tag;
+    int measured;
+    longint release_edge;
+    longint grant_edge;
+    longint completion_edge;
+    longint grant_before;
+    string grant_planned;
+    string grant_taken;
+    logic [31:0] value;
+    what = $sformatf("latency case %s r=%0d %s", name, gap, with_grant ? "with grant" : "alone");
+
+    // the outstanding R2T
+    tag = outstanding_tag(conn, 0);
+    if (tag < 0 || outstanding_tag(conn, 1) >= 0 || r2t_sent[conn] - r2t_release_total[conn] != 1) begin
+      fail($sformatf("%s: connection %0d does not hold exactly one outstanding R2T", what, conn));
+      return;
+    end
+    foreach (timed_releases[i])
+      if (word_conn(PORT_REL, timed_releases[i].word) == conn)
+        fail($sformatf("%s: a release of connection %0d is already scheduled", what, conn));
+
+    // cold, with the R2T counted
+    select_context(conn);
+    read_register(REG_CTX_STATE, value);
+    if (value[6] !== 1'b0 || value[3:0] !== 4'd1)
+      fail($sformatf("%s: CTX_STATE of connection %0d reads %h, expected it cold with one R2T out",
+                     what, conn, value));
+
+    // idle
+    wait_idle(SLEEP_CYCLES + 40);
+    read_register(REG_STATUS, value);
+    if (value[2] !== 1'b0)
+      fail($sformatf("%s: STATUS reads %h with the block idle for %0d cycles", what, value, cycle - last_activity));
+
+    // release, grant, then the completion
+    measured = latency_count;
+    latency_case = {what, ", block asleep"};
+    release_edge = cycle + 2;
+    completion_edge = release_edge + longint'(gap);
+    grant_edge = completion_edge - 1;
+    grant_before = port_accepted[PORT_WIN];
+    send_release(conn, tag, generation, release_edge);
+    if (with_grant)
+      push_grant(conn, 1000, grant_edge);
+    send_completion(conn, 1'b1, completion_edge);
+    wait_port(PORT_REL, 100);
+    wait_port(PORT_WIN, 100);
+    wait_port(PORT_CPL, 100);
+
+    // Each port carries at most one word of the trial, so its last transfer is that word's.
+    grant_planned = with_grant ? $sformatf("%0d", grant_edge) : "none";
+    grant_taken = port_accepted[PORT_WIN] != grant_before ? $sformatf("%0d", port_accepted[PORT_WIN]) : "none";
+    if (port_accepted[PORT_REL] != release_edge || port_accepted[PORT_CPL] != completion_edge ||
+        grant_taken != grant_planned)
+      fail($sformatf("%s: release, grant and completion transferred at edges %0d, %s and %0d, planned %0d, %s and %0d",
+                     what, port_accepted[PORT_REL], grant_taken, port_accepted[PORT_CPL],
+                     release_edge, grant_planned, completion_edge));
+    if (tag_owner[tag] >= 0)
+      fail($sformatf("%s: release of index %0d not taken for connection %0d", what, tag, conn));
+    wait_drained(200, what);
+    latency_case = "";
+    if (latency_count != measured + 1)
+      fail($sformatf("%s: no latency measured for connection %0d", what, conn));
+    else
+      $display("%s: %0d cycles, block asleep", what, latency_last);
+  endtask
+
   task automatic run_latency();
     int gaps [3] = '{1, 2, 4};
     int pairs [3][$] = '{'{3, 1}, '{2, 1}, '{4, 3}};
+    int release_gaps [4] = '{7, 8, 9, 8};
+    bit release_grants [4] = '{1'b1, 1'b1, 1'b1, 1'b0};
     int conns [$];
     int fill [$];
     int conn;
@@ -1605,10 +1680,29 @@ module mirepoix_txs_tb;
     grant_trial("C with the fill", 903, '{3, 1}, 1'b1);
     trials++;
 
+    // case D, a release and a grant before the completion of a cold connection with an R2T out
+    // Automatic releases stay off, so that each R2T is released only by its trial. One fill makes
+    // the four connections cold, and each stays cold until its own completion claims an entry.
+    auto_release = 1'b0;
+    foreach (release_gaps[i]) begin
+      auto_release_of[920 + i] = 1'b0;
+      open_window(920 + i);
+      send_write(920 + i, 0);
+      wait_sent(920 + i, 400, "latency case D");
+    end
+    fill.delete();
+    for (int k = 0; k < HOT_ENTRIES; k++)
+      fill.push_back(940 + k);
+    idle_fill(fill);
+    foreach (release_gaps[i]) begin
+      release_trial("D", 920 + i, release_gaps[i], release_grants[i]);
+      trials++;
+    end
+
     if (latency_count != 20 + trials)
       fail($sformatf("%0d completion latencies measured of %0d", latency_count, 20 + trials));
     $display("FIGURE cpl_latency_cycles %0d", latency_max);
-    final_checks('{conns[0], conns[7], conns[14], 600, 805, 731, 903});
+    final_checks('{conns[0], conns[7], conns[14], 600, 805, 731, 903, 920});
   endtask
 
   // TEST: STREAMS
