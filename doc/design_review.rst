@@ -537,11 +537,11 @@ configuration (``runs/022-release-1.1-record.rst``).
 Mends after release 1.1
 -----------------------
 
-Rows P-1 to P-5 are faults found by directed probes of the signed-off design.
-Each was mended in the sources, laid out in a new run (run 024) and signed off
-in run 025, and each
-has a test that fails on the RTL before the mend (Mirepoix-TXS verification,
-section Mends after release 1.1).
+Rows P-1 to P-6 are faults found by directed probes of the signed-off design.
+P-1 to P-5 were mended in the sources, laid out in a new run (run 024) and
+signed off in run 025. P-6 was found on run 025's design, and mended, laid out
+and signed off in run 027. Each has a test that fails on the RTL before the
+mend (Mirepoix-TXS verification, section Mends after release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -606,4 +606,22 @@ section Mends after release 1.1).
      - the core takes a DEFAULT write only while ready; the APB side sends it
        again once the core is ready
      - test=resets, 62 trials
+     - closed
+   * - P-6
+     - A cold connection with an open window is granted 1,000 one, two or four
+       cycles before its completion, with the block idle: the CapsuleResp takes
+       15 or 14 cycles against the limit of 12, because the queued update turns
+       the early read off and the refill waits behind it. Once idle
+       connections hold every entry but one, the claim takes the last free
+       entry, the eviction that keeps one free starts in the same cycle and
+       holds the refill until its write-back: 22 cycles.
+     - serious
+     - a cold update that finds its queue empty issues as it arrives, with a
+       release of the same connection arriving together, a read takes the
+       words that the last stage writes for its connection in the same cycle,
+       an early read kept from the issue slot goes one cycle after its append,
+       and the eviction that keeps one entry free waits until the claim that
+       took the last one is refilled (Mirepoix-TXS specification, sections
+       Cold completion, Claims and refill, and Eviction)
+     - test=latency, cases A to D
      - closed

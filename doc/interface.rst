@@ -565,8 +565,8 @@ Latency and rate
 
 A completion for a cold connection with credit above 0 and no other work, with
 the block idle (asleep or not) and ``hdr_ready`` high, gives ``hdr_valid`` for
-its CapsuleResp at most 12 cycles after its transfer. The latency run measured
-11 at commit 0436bc1.
+its CapsuleResp at most 12 cycles after its transfer. This holds also when a
+window grant for the same connection is transferred just before the completion.
 
 With five or more hot connections that each have a header that may go, and
 ``hdr_ready`` high, the block sends one header every cycle. Deficit does not
@@ -889,14 +889,6 @@ Known differences
 The RTL departs from this note in these cases, which the testbench runs do not
 reach:
 
-- The latency bound of 12 cycles holds only while the core's context pipeline is
-  idle. A window grant for the cold connection transferred one, two or four
-  cycles before its completion is written to memory first, and the refill waits
-  behind it. The CapsuleResp then takes up to 15 cycles with the grant one cycle
-  before, and 14 with it two or four cycles before. When the claim takes the
-  last free hot-set entry, as it does once idle connections hold the others,
-  the eviction that this starts also goes ahead of the refill, and the
-  CapsuleResp takes 22 cycles.
 - A release check or a queued memory write can wait for as long as one memory
   bank is read in every cycle. A window grant or an accepted release waits while
   its connection takes an append in that cycle or the one before, so appends to

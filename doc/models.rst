@@ -47,7 +47,7 @@ Invariants:
 Operation choice model
 ----------------------
 
-``model/choice.m`` follows the sequencer of the context pipeline (``txs_context``) as changed in release 1.1, before the waiting list's examination pass was added. The sequencer now also examines waiting heads while no entry is free, evicts for a head whose work can go, and lets the waiting list's next step go before the next eviction once after each eviction made for a cold append. APB requests still go before these steps, but the model has not been extended to them, so its results below hold for the release 1.1 sequencer only. In IDLE the release 1.1 sequencer starts an eviction, an APB access or a dequeue of the waiting head, in that order of priority, and a refill issues from the claim registers whenever the issue slot is free. Release 1.1 lets a waiting APB request go before an eviction, except that after each response (``cfg_done``) one eviction goes first (``evict_turn``, cleared by ``evict_close``). An eviction waits only while a request is pending, and no eviction starts while a request waits for a refill to end.
+``model/choice.m`` follows the sequencer of the context pipeline (``txs_context``) as changed in release 1.1, before the waiting list's examination pass was added. The sequencer now also examines waiting heads while no entry is free, evicts for a head whose work can go, and lets the waiting list's next step go before the next eviction once after each eviction made for a cold append. APB requests still go before these steps, but the model has not been extended to them, so its results below hold for the release 1.1 sequencer only. The issue stage has changed since too: a cold update that finds its queue empty issues as it arrives (with a release of the same connection that arrives together, as one operation), a read takes the words that W writes for its connection in the same cycle instead of stalling, and an early read that a cold update kept from the slot goes one cycle after its append. The model keeps the release 1.1 issue stage, with the stall of two operations of the subject on their shared bank that the RTL no longer takes, and has not been run on the new one. In IDLE the release 1.1 sequencer starts an eviction, an APB access or a dequeue of the waiting head, in that order of priority, and a refill issues from the claim registers whenever the issue slot is free. Release 1.1 lets a waiting APB request go before an eviction, except that after each response (``cfg_done``) one eviction goes first (``evict_turn``, cleared by ``evict_close``). An eviction waits only while a request is pending, and no eviction starts while a request waits for a refill to end.
 
 The model is cycle accurate for the sequencer. One rule is one ``clk`` cycle, and its parameters are the inputs of that cycle. It holds every sequencer state of the RTL, the issue, data and write stages with their forwarding and same-bank stalls, the two-cycle lookup through stage B, and the claim and refill registers (``claim_pending``, ``refill_busy``, the offer, ``refill_taken``) with the holds of the refill during an eviction and during an access. Every APB request is for one connection, the subject. The hot set is modelled for the subject only: its entry (free, filling or valid), the entry being evicted, the write-back, its words in the banks, its stage C append, its pops and its place on the waiting list.
 

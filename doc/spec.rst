@@ -262,7 +262,8 @@ or for the waiting head whose work can go. An entry whose lists are both empty
 stays hot until then, and counts as idle, so the block can still sleep. The
 victim is, in this order:
 
-#. an entry with both lists empty, when an entry is needed or no entry is free,
+#. an entry with both lists empty, when an entry is needed, or when no entry is
+   free and the claim that took the last one has been refilled,
 #. an entry that is blocked (credit at or below 0, or only R2T work at its
    limit), when an entry is needed,
 #. an entry whose deficit is at or below 0, which is out of the round, and which
@@ -508,15 +509,18 @@ registered at its end.
    * - 11
      - ``hdr_valid`` high
 
-The limit is 12 cycles. The latency run measured 11 at commit 0436bc1. Two
-conditions keep the table:
+The limit is 12 cycles. Two conditions keep the table:
 
 - The regions must take the edge that ends cycle 1, so the wake enable is formed
   from the registered port valids without a further register.
 - The fallback picks a fresh entry whose deficit is at or below 0 in cycle 5.
 
-The early read depends on an idle context. When the context is busy with a cold
-update of the same connection, the refill waits behind it (Known weaknesses).
+A cold update takes the context's issue slot ahead of the early read. A window
+grant of the same connection transferred one cycle before the completion reaches
+the context in cycle 2 and issues as it arrives, together with a release of the
+connection that arrives in the same cycle. The early read then issues in cycle
+3, behind the update, and ``hdr_valid`` rises in cycle 12.
+
 For a hot connection the append is written in stage C, in cycle 3, so the pick
 can follow in cycle 4.
 
@@ -543,8 +547,13 @@ Claims and refill
 
 Every claim, by an append miss or by the waiting FIFO's head, queues a refill in
 the context. A refill waits behind any cold update already queued for its
-connection. A cold update that arrives in the cycle of the refill read cancels
-the refill, which is then read again behind the update. Grants and releases that
+connection. A cold update that finds its queue empty issues in the cycle it
+arrives, and a grant and a release of one connection that arrive together then
+issue as one read-modify-write. A read of a connection whose words the last
+stage writes in the same cycle takes the written words, where a read of another
+connection in that bank waits a cycle. A cold update that arrives in the cycle
+of the refill read cancels the refill, which is then read again behind the
+update. Grants and releases that
 match a filling entry are saved beside the hot set and applied in the cycles
 after the refill. If the bank's list is not empty, the claimed append goes
 behind it with one link write. A grant or release for a connection whose append
@@ -636,9 +645,6 @@ Known weaknesses
 These are known in the built core and are not fixed:
 
 - An entry costs far more than planned (section Size of the hot set).
-- The cold latency of 11 holds only with the context idle. A window grant
-  transferred just before the completion delays the refill past the 12 cycles
-  required (Mirepoix-TXS interface, section Known differences).
 - Deficit round robin is approximate, because the fallback fills the gaps, so
   unequal quanta set the byte shares only roughly.
 - An entry cannot be picked in the cycle its grant applies.

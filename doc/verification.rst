@@ -131,8 +131,19 @@ A run passes when its last line is ``BENCH PASS``.
    * - ``+test=latency``
      - 20 single completions, 14 on connections never used and 6 on
        connections used before, each after 33 to 72 idle cycles with credit
-       open.
-     - every latency at most 12, and STATUS[2] low after 72 idle cycles.
+       open. Then case A: a fresh cold connection with credit open is granted
+       1,000 one, two or four cycles before its completion, once asleep and
+       once awake. Case C: two grants of 1,000, three and one, two and one, or
+       four and three cycles before. Case B: case A after 32 other connections
+       have each sent one CapsuleResp and idled for 500 cycles, so that the
+       claim takes the last free entry, and case C's first pair once more.
+       Case D: four cold connections with one R2T out each get their release
+       seven, eight or nine cycles before the completion with a grant one
+       cycle before it, or the release alone eight cycles before.
+     - every latency at most 12, and STATUS[2] low after 72 idle cycles. Each
+       grant and completion must transfer on its planned edge. Case A and C
+       need two free entries, and case B exactly 31 hot connections, before
+       their trials.
    * - ``+test=streams``
      - a C2HData-only and a CapsuleResp-only stream on 8 connections, each with
        its lists filled first.
@@ -633,9 +644,9 @@ the frozen testbench, which the 1.1 patches leave unchanged for that run.
 Mends after release 1.1
 -----------------------
 
-Five RTL defects were found on the signed-off design by directed probes and
-mended in the sources (Mirepoix-TXS design review, rows P-1 to P-5). Each has a
-test that fails on the RTL before the mends and passes after it. Three are
+Six RTL defects were found on the signed-off design by directed probes and
+mended in the sources (Mirepoix-TXS design review, rows P-1 to P-6). Each has a
+test that fails on the RTL before its mend and passes after it. Four are
 phases of the twelve runs, and the two reset crossings have a check of their
 own, because the sign-off testbench may not reach inside the block.
 
@@ -645,7 +656,7 @@ own, because the sign-off testbench may not reach inside the block.
 
    * - defect
      - test
-     - before the mend (RTL of commit e006c00)
+     - before the mend (RTL of commit e006c00 unless given)
    * - waiting connections (P-1)
      - refill run: cases A (every entry blocked by credit, then a grant to the
        evicted connection), B (every entry at its R2T limit, then a release),
@@ -673,6 +684,18 @@ own, because the sign-off testbench may not reach inside the block.
        one to six cycles at 30 down to 0 cycles after its start; connections 0,
        513 and 1,023 must be swept with one value
      - 12 failures, such as connections swept with 4, 15 and 15
+   * - cold latency behind a grant (P-6)
+     - latency run, cases A and B above, each grant one, two and four cycles
+       before the completion, case C's two grants, and case D's release and
+       grant
+     - RTL of commit 5f7ecc1: 12 failures, case A 15 cycles with the grant one
+       cycle before and 14 with it two or four before, case B 22 for every
+       gap. With the mend's first commit alone (374cff2) cases
+       A and B pass and case C fails three times, 15 cycles with the grants
+       three and one cycle before, 14 with them two and one before. With the
+       second commit too (9441108) case D fails once, 14 cycles with the
+       release seven cycles before, when both updates reach the context in
+       one cycle
 
 After the mends all twelve runs pass. The refill run reads
 ``waiting_service_cycles`` 487, the longest wait of a waiting connection from
