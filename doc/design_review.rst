@@ -26,7 +26,7 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 - the flow to a routed block with 0 router violations, and whole sign-off runs
   in both modes at every corner (runs 006, 010, 011 and 013), SIGNOFF PASS
   on both the frozen and the ECO database of release 1.0 in run 020, and on the
-  current sources (run 024's layout) in run 025: SIGNOFF PASS on the frozen
+  current sources (run 027's layout) in run 027: SIGNOFF PASS on the frozen
   database and every check but the ``frozen`` one, which the command cannot
   judge for an ECO that changed nothing, on the ECO database (README, Status),
 - the mutants, 28 of 30 caught (93%, at least 85% needed) and 20 of 20 in
@@ -36,7 +36,7 @@ self-test, and the Murphi models are ``model/ownership.m`` and
 
 The kit update's ECO ran on the frozen database, and in run 020 both databases ended in
 SIGNOFF PASS with every own check passing. On the current sources the ECO changed no cell; in
-run 025 the frozen database ended in SIGNOFF PASS and the ECO database in SIGNOFF OPEN on the
+run 027 the frozen database ended in SIGNOFF PASS and the ECO database in SIGNOFF OPEN on the
 ``frozen`` row alone, with every own check passing on both. A row is "closed" when a run that covers it has passed, and "open"
 otherwise.
 

@@ -4,8 +4,8 @@ Mirepoix-TXS integration
 Mirepoix-TXS is handed to chip integration as one flat hard block, ``mirepoix_txs``, in ASAP7.
 The NIC holds two instances, one for each 200 Gb/s port. Both take the same views, since the
 block has no parameter beyond the default ``HOT_ENTRIES`` of 32, and nothing in the views
-depends on which port an instance serves. Each instance drew 152.9 mW on the workload at TT
-in run 025 (ECO database), 108.5 mW of it in its SRAMs, whose power is an estimate from their
+depends on which port an instance serves. Each instance drew 153.0 mW on the workload at TT
+in run 027 (ECO database), 108.6 mW of it in its SRAMs, whose power is an estimate from their
 Liberty and the specification's figure for each macro. These notes give what the top level needs to place,
 clock, reset, time and supply an instance.
 
@@ -56,9 +56,9 @@ Clocks
 gates for four gated regions (Mirepoix-TXS specification, section Clocks, gating and idle
 power). The timing models give its insertion delay as the clock pin's minimum and maximum
 clock tree paths. For a sharp edge at the pin they read
-216 to 240 ps at SS, 165 to 187 ps at TT and 138 to 163 ps at FF on the frozen database of run
-024 (views made in run 025, commit a1ecaa4). The ECO database, extracted with the kit update's
-10% more wire capacitance on M1 to M7, reads 219 to 248, 169 to 193 and 140 to 168 ps:
+218 to 240 ps at SS, 166 to 186 ps at TT and 138 to 160 ps at FF on the frozen database of run
+027. The ECO database, extracted with the kit update's
+10% more wire capacitance on M1 to M7, reads 222 to 245, 169 to 192 and 140 to 165 ps:
 integration takes the ECO database's views. Because ``clk`` is shared with the TCP
 engine, the east ports close between this tree and the engine's, and the top must balance the
 engine's registers against the block's insertion, not against its clock pin.
@@ -337,14 +337,13 @@ the chip the drop of the top, from its bumps to those straps, adds to the block'
 cell, so the 3% is shared between the levels. The block's share is its own measured drop, and
 the top keeps the rest of the 3% for its bumps and grid.
 
-The block's measured drop on the ECO database, which integration takes, is 1.612% (11.3 mV)
-on ``VDD`` and 1.427% (10.0 mV) on ``VSS`` (sign-off ``ir`` of run 025, commit a1ecaa4), which
-leaves the top 1.39% of the supply for its own drop to the straps on ``VDD`` and 1.57% on
-``VSS``. The frozen database reads 1.535% and 1.403% (run 025, commit 020b7e9). The ECO
-changed no cell and does not change the grid; its drop is read with the kit update's
-extraction rules. The worst ``VDD`` node is an input buffer by the payload wall
-(x 44.4, y 88.8 um) on both databases; the worst ``VSS`` node is a clock buffer, at x 135.5,
-y 148.0 um on the ECO database and x 90.9, y 44.3 um on the frozen one. The grid is designed from the
+The block's measured drop on the ECO database, which integration takes, is 1.723% (12.1 mV)
+on ``VDD`` and 1.542% (10.8 mV) on ``VSS`` (sign-off ``ir`` of run 027, commit aea8eb4), which
+leaves the top 1.27% of the supply for its own drop to the straps on ``VDD`` and 1.45% on
+``VSS``. The frozen database reads 1.645% and 1.511%. The ECO changed no cell and does not
+change the grid; its drop is read with the kit update's extraction rules. The worst ``VDD``
+node is a buffer by the payload wall (x 34.3, y 89.4 um) and the worst ``VSS`` node a clock
+buffer (x 136.2, y 144.7 um), on both databases. The grid is designed from the
 SRAMs' currents (Mirepoix-TXS specification, section Power grid), since they draw most of the
 block's power.
 
@@ -398,10 +397,10 @@ both clocks defined. The target fails otherwise. It also plants five faults in a
 views (a cut GDS, an abstract without ``VSS``, a cut TT model, an empty FF SPEF and no
 ``shift`` constraints) and fails unless the check finds exactly those.
 
-On the frozen and the ECO database of run 024 (run 025, commit a1ecaa4) ``make views`` took
+On the frozen and the ECO database of run 027 (commit aea8eb4) ``make views`` took
 about 5 minutes each and passed, with 11 views and no failure, and rejected the planted faults.
-The ECO database's views are of the same sizes but for the SPEF files (192,539,661 bytes each)
-and the models (1,955,716, 1,962,576 and 1,971,213 bytes). The
+The ECO database's views are of the same sizes but for the SPEF files (187,375,171 bytes each)
+and the models (1,984,534, 1,961,754 and 1,964,792 bytes). The
 frozen database's views measure:
 
 .. list-table::
@@ -410,17 +409,17 @@ frozen database's views measure:
    * - file
      - size (bytes)
    * - ``mirepoix_txs.gds``
-     - 199,394,364
+     - 193,991,190
    * - ``mirepoix_txs.lef``
      - 124,725
    * - ``mirepoix_txs.v``
-     - 38,791,514
+     - 38,875,286
    * - ``mirepoix_txs_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - 1,947,610, 1,954,057, 1,963,971
+     - 1,988,033, 1,956,312, 1,956,864
    * - ``mirepoix_txs_SS.spef``, each corner
-     - 187,516,549
+     - 182,545,539
    * - ``mirepoix_txs_func.sdc``, ``_shift.sdc``
-     - 431,631, 432,028
+     - 409,109, 409,538
 
 Release 1.1
 -----------
@@ -453,16 +452,18 @@ Limitations and open items
 --------------------------
 
 - The current sources, with release 1.1's change and the mends of Mirepoix-TXS design review,
-  rows P-1 to P-5, were laid out in run 024 and signed off in run 025: SIGNOFF PASS on the
-  frozen database (commit 020b7e9), and on the ECO database every check passing but the
-  ``frozen`` one, which the sign-off command cannot judge when the kit update's ECO changes
-  nothing, as here (commit a1ecaa4; the row is in ``signoff/pending``). Every own check passed
-  on both. Integration takes the ECO database. The figures of these notes are of run 025 unless
-  a release is named. Run 024 keeps the outline, pins and pin order. For integration the mends
-  change only behaviour at the ports: waiting connections are served, fallback picks are round
-  robin, and the reset crossings of Mirepoix-TXS interface, section Resets, hold at any phase
-  of the two resets. The frozen configuration passed the release bars (``--release``) in
-  run 026 (commit 15fd497); the ECO configuration cannot while its ``frozen`` row is open.
+  rows P-1 to P-6, were laid out and signed off in run 027 (commit aea8eb4): SIGNOFF PASS on
+  the frozen database, and on the ECO database every check passing but the ``frozen`` one,
+  which the sign-off command cannot judge when the kit update's ECO changes nothing, as here
+  (the row is in ``signoff/pending``). Every own check passed on both. Integration takes the
+  ECO database. The figures of these notes are of run 027 unless a release is named. Run 027
+  keeps the outline, pins and pin order. For integration the mends change only behaviour at
+  the ports: waiting connections are served, fallback picks are round robin, the reset
+  crossings of Mirepoix-TXS interface, section Resets, hold at any phase of the two resets,
+  and a cold completion leaves within 12 cycles also after a grant or release of its own
+  connection. The frozen configuration of run 024's layout passed the release bars
+  (``--release``) in run 026 (commit 15fd497); they have not been run on run 027's, and the
+  ECO configuration cannot pass them while its ``frozen`` row is open.
 - Release 1.0 is commit 467b57b: both configurations passed under the sign-off command's
   release bars in run 021.
 - The release 1.1 database is signed off in run 022 (commit df15976), and passed under the
@@ -472,7 +473,8 @@ Limitations and open items
   On release 1.0, eleven more draws on the frozen database (run 020) passed 342 windows; 110
   windows elsewhere, and the 34 wholly over SRAMs, were never checked. On run 024's layout
   the sign-off draw and eight more (run 025) passed 329 windows; 127 windows outside the SRAMs
-  and 30 wholly over them were never checked.
+  and 30 wholly over them were never checked. On run 027's layout only the sign-off draw of 98
+  windows has run, and passed.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter

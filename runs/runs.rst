@@ -39,3 +39,4 @@ of each run that decided something is in this folder.
    "024 mended RTL (release 1.1 change and rows P-1 to P-5) in a new layout; kit-update ECO with 0 changes; sign-off slack and electrical on the ECO configuration, function checks", f4935bf (RTL), "GDS, ECO, sign-off slack and electrical (ECO configuration), lock, design, bench, coverage, mutants", "+15.9 (flow); ECO +14.8 (sign-off)", 0, "+6.5 (flow FF); ECO +6.4 (sign-off)", 0, 0 router, "112,457 logic; ECO the same", 
    "025 whole sign-off of run 024's layout on a new machine (both databases rebuilt first)", "020b7e9 (frozen), a1ecaa4 (ECO)", "GDS, ECO, views, own checks, whole sign-off of both configurations (frozen SIGNOFF PASS; ECO SIGNOFF OPEN on the frozen check of a zero-change ECO)", "+19.3 (sign-off); ECO +14.8 (sign-off)", 0, "+6.0 (sign-off FF); ECO +6.4", 0, "0 router, 0 judged deck markers", "112,457 logic; ECO the same", "14,803"
    "026 release bars on the frozen configuration, from a clean checkout", 15fd497, "GDS, own checks, sign-off with --release (SIGNOFF PASS)", +19.3 (sign-off), 0, +6.0 (sign-off FF), 0, "0 router, 0 judged deck markers", "112,457 logic", "14,803"
+   "027 cold latency mend (row P-6) in a new layout; kit-update ECO with 0 changes; whole sign-off of both databases", "62ffeb6 (RTL), aea8eb4 (sign-off)", "GDS, ECO, views, own checks, whole sign-off of both configurations (frozen SIGNOFF PASS; ECO SIGNOFF OPEN on the frozen check of a zero-change ECO)", "+31.5 (sign-off); ECO +26.0 (sign-off)", 0, "+7.8 (sign-off FF); ECO +7.9", 0, "0 router, 0 judged deck markers", "113,144 logic; ECO the same", "14,883"
