@@ -105,7 +105,10 @@ Closed:
   testbench with coverage and mutants beside the flow through detailed routing (stopping on any
   router violation or negative routed slack), the early sign-off of the placed design, the scan
   shift, reset and reset crossing checks, equivalence of the placed netlist with the RTL, and
-  the floorplan, scan and pin order checks.
+  the floorplan, scan and pin order checks. A clean-checkout CI of commit 3e5162f, with an
+  empty home folder, passed in 8.5 minutes, with its rebuild of the layout reading the same
+  routed slacks as run 027 (+24.1 ps setup, +8.3 ps hold in the flow) and scan shift,
+  four-state reset, reset crossing and equivalence passing on it.
 
 Open:
 - The release bars (`--release`) on the ECO configuration, which cannot pass them while its
