@@ -473,8 +473,9 @@ Limitations and open items
   On release 1.0, eleven more draws on the frozen database (run 020) passed 342 windows; 110
   windows elsewhere, and the 34 wholly over SRAMs, were never checked. On run 024's layout
   the sign-off draw and eight more (run 025) passed 329 windows; 127 windows outside the SRAMs
-  and 30 wholly over them were never checked. On run 027's layout only the sign-off draw of 98
-  windows has run, and passed.
+  and 30 wholly over them were never checked. On run 027's layout the sign-off draw and four
+  more passed 277 windows; 178 windows outside the SRAMs and 31 wholly over them were never
+  checked.
 - The timing models cover ``func`` only. The written constraints are the way to time
   ``shift``.
 - The models leave out the exceptions between ``clk`` and ``pclk``, so they can be tighter

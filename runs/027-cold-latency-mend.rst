@@ -221,10 +221,25 @@ ps at SS, 166 to 186 ps at TT and 138 to 160 ps at FF on the frozen database, an
 to 192 and 140 to 165 ps on the ECO database (run 025: 219 to 248, 169 to 193 and 140 to 168 on
 its ECO database).
 
+DRC windows
+-----------
+
+Four more draws on the frozen database, ``signoff run signoff/mirepoix_txs.toml --only drc
+--seed N --out build/signoff/drc_seedN`` for N = 1 to 4 (two at a time on four jobs, about 14
+minutes each), passed with 0 judged markers each. ``make drc-windows`` with the sign-off's draw
+and these::
+
+    build/signoff/full: 98 windows, 98 new, 98 in all
+    build/signoff/drc_seed1: 98 windows, 63 new, 161 in all
+    build/signoff/drc_seed2: 98 windows, 53 new, 214 in all
+    build/signoff/drc_seed3: 98 windows, 32 new, 246 in all
+    build/signoff/drc_seed4: 98 windows, 31 new, 277 in all
+    grid 27 x 18 = 486 windows, 34 wholly over SRAMs
+    drawn 277, of them over SRAMs 3; never drawn 178 outside the SRAMs
+
 Not run
 -------
 
 - The release bars (``--release``) on this layout.
-- DRC draws beyond the sign-off's own 98 windows.
 - The Murphi models, which keep the release 1.1 issue stage (Protocol models, section Operation
   choice model); they were not changed or run.

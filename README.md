@@ -64,7 +64,7 @@ project's own scripts, which measure what sign-off does not.
 | starting utilization | 62% | 62.37% at the floorplan, 66.37% placed, 67.4% routed | the same | own check |
 | die | 3:2, at most 47,650 um2 (goal) | 267.30 x 178.20 um, 47,633 um2 | the same | own floorplan check and sign-off goals |
 | placed cells | about 80,000 | 87,762 synthesized (87,566 without buffers and ties), 113,144 logic cells routed | the same | sign-off size |
-| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers on the 98 of 486 windows drawn | the same | sign-off routing and drc |
+| router violations and DRC | 0; no class beyond a stock block's | 0 router violations, no open or short; 0 judged DRC markers on the 98 of 486 windows drawn, and on 277 with four more draws | 0 router violations; 0 judged markers on the 98 windows drawn | sign-off routing and drc |
 | LVS, equivalence, gate simulation | clean | pass | pass | sign-off |
 | coverage | 90% of lines and branches | lines 98.52%, branches 97.80% | the same | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 (93%), 20 of 20 | the same | sign-off mutants |
@@ -114,9 +114,10 @@ Open:
 - The release bars (`--release`) on the ECO configuration, which cannot pass them while its
   `frozen` row is open. Run 026 passed them on the frozen configuration of run 024's layout;
   they have not been run on run 027's.
-- DRC of the whole die. Each sign-off run draws 98 of its 486 windows, and run 027's draw passed
-  with 0 judged markers. On run 024's layout nine draws had passed 329 windows (`make
-  drc-windows`, map in `runs/025-whole-signoff.rst`); no further draw has run on run 027's.
+- DRC of the whole die. Each sign-off run draws 98 of its 486 windows. On run 027's frozen
+  database the sign-off's draw and four more (`signoff run --only drc --seed 1` to `4`) passed
+  277 windows with 0 judged markers; 178 windows outside the SRAMs and 31 wholly over them were
+  never drawn (`make drc-windows`, in `runs/027-cold-latency-mend.rst`).
 - The APB wait bound still fails where a grant stream stalls the refill that an access waits for
   (103 wait states, `make check-apb-misses`), and the claim chain, link write and
   `presetn` cases of the specification, section APB wait bound, stay open; the operation choice
