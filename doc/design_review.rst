@@ -453,8 +453,8 @@ configuration (``runs/022-release-1.1-record.rst``).
      - serious
      - hold a retried lookup in IDLE until the refill is taken. Not in release
        1.1.
-     - model finding ``choice_retry``; the apb run's retry phase, 102 wait
-       states (``make check-apb-misses``)
+     - model finding ``choice_retry``; the apb run's retry phase (``make
+       check-apb-misses``)
      - open
    * - C-3
      - ``evict_turn`` gives an eviction the first turn after a response, but the

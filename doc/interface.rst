@@ -702,11 +702,11 @@ to the core is still in flight. An access that goes to the core holds
 ``apb_ready`` low until the core answers, which takes at most 32 ``pclk`` cycles.
 The Mirepoix-TXS specification, section APB wait bound, lists the cases where
 this does not hold: an access to a filling entry while a stream of cold grants
-stalls its refill (102 wait states measured), a long chain of claims whose
-refills meet bank stalls, a link write that waits for its bank, and the first
-core access after ``presetn`` dropped one in progress. While the core is in
-reset or sweeping, an access to the core ends with ``apb_slverr``, read data 0
-and no effect.
+stalls its refill, which keeps it waiting as long as the stream lasts; a long
+chain of claims whose refills meet bank stalls; a link write that waits for its
+bank; and the first core access after ``presetn`` dropped one in progress.
+While the core is in reset or sweeping, an access to the core ends with
+``apb_slverr``, read data 0 and no effect.
 
 .. list-table::
    :header-rows: 1

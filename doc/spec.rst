@@ -779,8 +779,8 @@ The bound does not hold without that assumption, and these cases stay open:
   ``request_block`` holds the refill in four of them, and a cold update to the
   same bank issued two cycles earlier can stall it in the fifth, so a grant
   stream in that phase keeps the access waiting. The apb run's retry phase
-  reaches it in the RTL, with 102 wait states. Holding a retried lookup in
-  IDLE until the refill is taken would end it.
+  reaches it in the RTL. Holding a retried lookup in IDLE until the refill is
+  taken would end it.
 - In the model, each refill of a claim chain can take up to two same-bank issue
   stalls, and with 31 chained claims DEQUEUE_REFILL then holds the sequencer
   for 184 cycles, because it waits for ``claim_pending``, which each chained

@@ -553,8 +553,8 @@ a failure other than a wait.
      - release 1.1
      - release 1.0 RTL
    * - retry
-     - 102 wait states, 3 accesses above 32
-     - 102 wait states, 3 accesses above 32
+     - 3 accesses above 32, each waiting until the stream stops
+     - 3 accesses above 32, each waiting until the stream stops
    * - claims
      - 8 wait states
      - 12 wait states
