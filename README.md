@@ -50,7 +50,7 @@ project's own scripts, which measure what sign-off does not.
 | DRR weight ratio, quanta 10:1 | the reference model's 10.1, within the tolerance of the specification, section Order | 10.11 (`drr_weight_ratio`) | 10.11 | sign-off bench |
 | DRR per connection | within the connection's largest cost plus quantum, or 5%, of the reference model | 0.0% and 0.8% off on the two drr cases | the same | sign-off bench (`drr_*_off_pct`) |
 | waiting connection served | within the bound of the specification, section Waiting connections | at most 279 cycles in the refill run's cases A to D | the same | sign-off bench (`waiting_service_cycles`) |
-| APB core access wait | at most 32 `pclk` cycles | 8 in the churn phase; 103 in the grant stream case (open) | 8 | sign-off goal `apb_wait_pclk`; `make check-apb-misses` |
+| APB core access wait | at most 32 `pclk` cycles | 8 in the churn phase; 103 in the grant stream case, where the apb run stops the stream (open) | 8 | sign-off goal `apb_wait_pclk`; `make check-apb-misses` |
 | setup at SS, both modes | slack >= 0 | +31.5 ps in `func`, +717.8 ps in `shift` | +26.0 ps in `func`, +713.2 ps in `shift` | sign-off slack |
 | hold at FF, both modes | slack >= 0 | +7.8 ps in both modes | +7.9 ps in both modes | sign-off slack |
 | clock slew at the registers, TT | at most 60 ps | 39.1 ps, no pin over | 41.3 ps, no pin over | sign-off clocks |
@@ -118,10 +118,11 @@ Open:
   database the sign-off's draw and four more (`signoff run --only drc --seed 1` to `4`) passed
   277 windows with 0 judged markers; 178 windows outside the SRAMs and 31 wholly over them were
   never drawn (`make drc-windows`, in `runs/027-cold-latency-mend.rst`).
-- The APB wait bound still fails where a grant stream stalls the refill that an access waits for
-  (103 wait states, `make check-apb-misses`), and the claim chain, link write and
-  `presetn` cases of the specification, section APB wait bound, stay open; the operation choice
-  model covers neither the waiting list's new steps nor the issue stage of row P-6's mend.
+- The APB wait bound still fails where a grant stream stalls the refill that an access waits for,
+  which keeps the access waiting as long as the stream lasts (`make check-apb-misses`), and the
+  claim chain, link write and `presetn` cases of the specification, section APB wait bound, stay
+  open; the operation choice model covers neither the waiting list's new steps nor the issue
+  stage of row P-6's mend.
 - The sign-off command cannot judge the ECO configuration's frozen check when the ECO changed
   nothing (`signoff/pending`).
 
